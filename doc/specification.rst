@@ -1,0 +1,717 @@
+==========================
+Daphne-BTBPF specification
+==========================
+
+1. Design
+=========
+
+Daphne-BTBPF is a branch target buffer stream prefetcher for one core of a
+server CPU, built on ASAP7 for a 900 MHz core clock and instanced once per
+core. It records the core's committed taken branches in a history of 4,096
+entries and indexes each trigger branch by its latest occurrence. When the BTB
+misses on a branch, the index is looked up, and a stream engine replays into
+the BTB the branches that followed the last occurrence of that branch, until
+the stream ends. With all engines active, the block records two commits and
+issues two fills per cycle.
+
+The mechanism is that of Temporal Instruction Fetch Streaming (Ferdman et al.,
+MICRO 2008), sections 5.1 and 5.2, applied to committed taken branches instead
+of instruction cache misses. The history takes the place of the instruction
+miss log, the index that of the index table, and a stream engine with its
+window that of a streamed value buffer.
+
+The block is one flat hardened level named ``btbpf``, and the RTL top module
+has the same name. The block is not partitioned, because about 50,000 standard
+cells and 20 SRAM macros fit one sign-off run. The number of stream engines is
+the parameter ``NUM_ENGINES``, which is 8 and may be set from 4 to 12 (section
+3.1). The ports, port words, registers and counters are given in the interface
+specification, which is part of this specification. The specification's limits
+are kept in ``signoff/btbpf.limits.toml``.
+
+2. Function
+===========
+
+2.1 Recording
+-------------
+
+The recorder takes both commit lanes in each cycle while the ports are open,
+and lane 0 holds the older commit. Not-taken branches are ignored. Each taken
+branch is appended to the history at the write pointer. Up to two entries are
+appended in a cycle, lane 0's first. Addresses are byte addresses of 4-byte
+instructions, and bits 1:0 of addresses and targets are ignored.
+
+The region of a branch is its address bits 47:42. A taken branch is appended as
+a record when both of the following hold, and as a marker otherwise:
+
+* Its word offset (target bits 47:2 minus address bits 47:2) lies from -2\
+  :sup:`21` + 64 to 2\ :sup:`21` - 1. This is the 22-bit signed range without
+  the 64 codes that identify a marker.
+* Its region equals the region of the previous entry appended. Lane 1 is
+  compared with lane 0's entry of the same cycle, and after a core reset the
+  previous region is 0.
+
+The record layout is given below.
+
++-----------+----------------------------------------------+
+| Bits      | Field                                        |
++===========+==============================================+
+| [39:0]    | Branch address bits 41:2                     |
++-----------+----------------------------------------------+
+| [61:40]   | Word offset, 22 bits, two's complement       |
++-----------+----------------------------------------------+
+| [63:62]   | Class, as in the commit word                 |
++-----------+----------------------------------------------+
+
+A marker has the layout of a record with an offset that no record can hold. It
+keeps the branch's address and class but no target. Its layout is given below.
+
++-----------+----------------------------------------------+
+| Bits      | Field                                        |
++===========+==============================================+
+| [39:0]    | Branch address bits 41:2                     |
++-----------+----------------------------------------------+
+| [45:40]   | Region (branch address bits 47:42)           |
++-----------+----------------------------------------------+
+| [61:46]   | 16'h8000                                     |
++-----------+----------------------------------------------+
+| [63:62]   | Class                                        |
++-----------+----------------------------------------------+
+
+A branch becomes a marker either because its target is too far or because it
+enters a new region. In the first case the target is dropped and counted
+(FAR_DROPPED). A marker takes a slot and a read like a record, but it produces
+no fill (section 2.3).
+
+The history holds 4,096 entries in 16 banks of 256 x 64 bits. The 12-bit entry
+pointer *e* selects bank *e*\ [3:0] and row *e*\ [11:4], Consecutive entries
+therefore lie in consecutive banks, and the two appends of one cycle always
+write two different banks. The write pointer counts modulo 4,096, and an entry
+is overwritten by the 4,096th append after it.
+
+A trigger is a taken branch whose BTB-miss flag is set. A not-taken branch is
+not a trigger, even with the flag set. A trigger is appended like any other
+taken branch and also sends an update to the index, which points to the entry
+after the trigger's slot, (slot + 1) mod 4,096.
+
+2.2 Index
+---------
+
+The index holds 1,024 triggers in 256 sets of four ways, with one 256 x 34
+macro for each way. The set is address bits 9:2. The 21-bit tag is address bits
+30:10 XOR address bits 47:31, the latter zero-extended to 21 bits. The entry
+layout is given below.
+
++-----------+----------------------------------------------+
+| Bits      | Field                                        |
++===========+==============================================+
+| [11:0]    | Pointer to the entry after the trigger       |
++-----------+----------------------------------------------+
+| [32:12]   | Tag                                          |
++-----------+----------------------------------------------+
+| [33]      | Valid                                        |
++-----------+----------------------------------------------+
+
+An update reads the four ways of its set and then writes one of them: the way
+whose tag matches, else an invalid way, else the pseudo-LRU victim. The way is
+written valid, with the update's tag and pointer. Updates wait in a four-entry
+queue in arrival order, because lookups have priority on the macros. An update
+that finds the queue full is dropped and counted (UPDATES_DROPPED). At most one
+update of a set is in flight at a time, because two read-modify-writes of one
+set would both miss and write the same tag into two ways. Updates of one set
+therefore take effect in commit order.
+
+The pseudo-LRU state is three bits per set, held in flops as a binary tree over
+the four ways. A lookup hit and an update each make the way they touch the most
+recent one.
+
+A lookup reads the four ways of the miss address's set, compares the tags and
+returns the pointer of the valid way whose tag matches. One miss can be looked
+up per cycle.
+
+2.3 Streams
+-----------
+
+A lookup hit starts a stream unless its pointer lies in the range of an active
+engine. The range of an engine is the MAX_LEN entries from its start pointer,
+with MAX_LEN as the engine took it when it started (4,096 for a value of 0). A
+hit pointer *h* lies in the range when (*h* - start pointer) mod 4,096 is less
+than that length. Such a hit starts nothing and is counted (HITS_IN_STREAM), so
+misses on the branches of a running stream do not copy it. Any other hit starts
+a free engine or, when none is free, replaces the engine that started longest
+ago.
+
+An engine holds its start pointer, its next pointer, the region of its stream,
+its remaining length and a window of four entries. The region starts as the
+miss address bits 47:42. The first read fetches the entry at the pointer and,
+in the same cycle, the entry before it from the adjacent bank. The stream is
+kept only if that earlier entry holds the miss address, because a 12-bit
+pointer cannot tell a live entry from one written 4,096 entries later. Its bits
+39:0 must equal the miss address bits 41:2, and a marker's region must also
+equal the miss address bits 47:42. The engine then requests the next entry
+whenever a window slot is free, counting the reads in flight. Each request
+advances the pointer and lowers the remaining length by one.
+
+The entries of a stream leave the window in history order. A record becomes a
+fill whose address bits 47:42 are the region of the stream at that point. A
+marker sets the region for the entries after it and is removed without a fill.
+
+An engine is active from its start until its stream ends. It is free when it is
+not active and its window is empty. A stream that ends by the start check or by
+replacement is discarded at once, with its reads in flight. A stream that ends
+for any other cause still delivers the entries it has requested.
+
+2.4 End of stream
+-----------------
+
+A stream ends for one of the five causes below. Each started stream is counted
+once, under the cause that ends it, and a stream does not wait at the write
+pointer for later entries.
+
++-----------------+------------------------------------------------+----------------+
+| Cause           | Condition                                      | Counter        |
++=================+================================================+================+
+| Head            | The next entry to request is at the write      | END_HEAD       |
+|                 | pointer, counting the appends presented in the |                |
+|                 | same cycle.                                    |                |
++-----------------+------------------------------------------------+----------------+
+| Start check     | The entry before the start pointer does not    | END_CHECK      |
+|                 | hold the miss address.                         |                |
++-----------------+------------------------------------------------+----------------+
+| Overwrite       | The next entry could be overwritten before its | END_OVERWRITE  |
+|                 | read completes. This is checked when the entry |                |
+|                 | is requested and again at the read grant,      |                |
+|                 | against the commits already accepted.          |                |
++-----------------+------------------------------------------------+----------------+
+| Maximum length  | The stream has requested MAX_LEN entries from  | END_MAX_LEN    |
+|                 | its start pointer. The start-check read does   |                |
+|                 | not count, and 0 means 4,096.                  |                |
++-----------------+------------------------------------------------+----------------+
+| Replacement     | The engine is taken for a new stream before    | END_REPLACED   |
+|                 | its stream has ended.                          |                |
++-----------------+------------------------------------------------+----------------+
+
+2.5 Insertion arbiter and duplicate filter
+------------------------------------------
+
+The insertion arbiter grants up to two window heads in each cycle, from two
+different engines, in round-robin order over the engines. A head is granted
+only to a lane whose skid buffer has room. Each fill lane ends in a two-entry
+skid buffer, and ``fill0_ready`` and ``fill1_ready`` reach only its flops.
+
+The duplicate filter holds the branch addresses (bits 47:2) of the last 32
+fills granted, in first-in first-out order. Duplicates are found before the
+grant and do not cost a fill slot. A record is compared with the filter and
+with the entries of the other windows when it enters its window, and each
+window entry is compared with each fill as it is granted. A matching entry is
+marked, and a marked head is removed without a grant and counted (DUPLICATES).
+No branch address is therefore granted twice within 32 fills.
+
+2.6 Control and counters
+------------------------
+
+The APB4 slave holds the control registers (CTRL and MAX_LEN) and reads sixteen
+32-bit event counters. The register map, the counter events and the effect of
+ENABLE and MAX_LEN are given in the interface specification, sections 3 and 4.
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The RTL units are listed below with their estimated cell counts. The engines
+and the insertion arbiter hold the two loops that set the clock (section 3.5).
+
++--------------------------+----------------------------------------+-----------------+
+| Unit                     | Contents                               | Estimated cells |
++==========================+========================================+=================+
+| ``btbpf_engine`` x       | Pointer, window, start check, end      | 1,500 each      |
+| ``NUM_ENGINES``          | detection, duplicate marks             |                 |
++--------------------------+----------------------------------------+-----------------+
+| ``btbpf_fill_arb``       | Read arbiter, insertion arbiter,       | 12,000          |
+|                          | duplicate filter, skid buffers         |                 |
++--------------------------+----------------------------------------+-----------------+
+| ``btbpf_index``          | Lookup, update queue, pseudo-LRU, four | 4,500           |
+|                          | way wrappers                           |                 |
++--------------------------+----------------------------------------+-----------------+
+| ``btbpf_history``        | Bank multiplexers, three read          | 5,500           |
+|                          | channels, sixteen bank wrappers        |                 |
++--------------------------+----------------------------------------+-----------------+
+| ``btbpf_recorder``       | Commit intake, packing, append,        | 2,500           |
+|                          | trigger updates                        |                 |
++--------------------------+----------------------------------------+-----------------+
+| ``btbpf_apb``,           | Registers, crossings, counters         | 3,500           |
+| ``btbpf_counters``       |                                        |                 |
++--------------------------+----------------------------------------+-----------------+
+
+SRAMs, clock gates and synchronizers are placed behind wrappers
+(``btbpf_sram_history``, ``btbpf_sram_index``, ``btbpf_clock_gate``,
+``btbpf_sync`` and ``btbpf_reset_sync``).
+
+The placed cell count is estimated below for 8 engines. The SRAM inputs are
+counted without their clocks, which gives 74 on each history macro (enable,
+write, 8 address and 64 data bits) and 44 on each index macro.
+
++------------------------------+--------------------------------------------+-------------------+
+| Item                         | Derivation                                 | Cells             |
++==============================+============================================+===================+
+| Synthesized units            | Sum of the unit table at 8 engines         | 40,000            |
++------------------------------+--------------------------------------------+-------------------+
+| Hold buffers at SRAM inputs  | About 5 x (16 x 74 + 4 x 44) = 5 x 1,360   | 6,800             |
++------------------------------+--------------------------------------------+-------------------+
+| Before repair                |                                            | 46,800            |
++------------------------------+--------------------------------------------+-------------------+
+| Placed cells                 | Repair buffers add 8% to 24%               | 50,500 to 58,000  |
++------------------------------+--------------------------------------------+-------------------+
+
+All these figures are estimates. The cells are counted at the first synthesis
+and the first placement, and ``NUM_ENGINES`` is then set to come nearest 50,000
+placed cells. Each engine adds or removes about 1,500 synthesized cells.
+
+3.2 Record path
+---------------
+
+The record path is given below in clock edges after the edge that accepts a
+commit.
+
++--------+----------------------------------------------------------------+
+| Edge   | Stage                                                          |
++========+================================================================+
+| 0      | Commit captured at the port register                           |
++--------+----------------------------------------------------------------+
+| 1      | Record or marker formed, slot assigned, write request and      |
+|        | write pointer registered                                       |
++--------+----------------------------------------------------------------+
+| 2      | Entry written into its bank                                    |
++--------+----------------------------------------------------------------+
+
+A trigger's update then enters the index queue. Each update takes at least one
+cycle to read the four ways of its set and one more to write the chosen way,
+and a lookup in the same cycle delays either step by a cycle.
+
+3.3 Miss-to-fill latency
+------------------------
+
+The miss path is budgeted below in clock edges after the edge that accepts the
+miss, with no other traffic.
+
++--------+----------------------------------------------------------------+
+| Edge   | Stage                                                          |
++========+================================================================+
+| 0      | Miss captured at the port register                             |
++--------+----------------------------------------------------------------+
+| 1      | Four index ways read                                           |
++--------+----------------------------------------------------------------+
+| 2      | Tags compared, way selected, pointer registered                |
++--------+----------------------------------------------------------------+
+| 3      | Engine started                                                 |
++--------+----------------------------------------------------------------+
+| 4      | Read granted, bank address captured by the macro               |
++--------+----------------------------------------------------------------+
+| 5      | Entry registered at the inner edge of its field                |
++--------+----------------------------------------------------------------+
+| 6      | Entry written into the engine window                           |
++--------+----------------------------------------------------------------+
+| 7      | Insertion grant                                                |
++--------+----------------------------------------------------------------+
+| 8      | Filter compare and fill register, ``fill*_valid`` high         |
++--------+----------------------------------------------------------------+
+| 9      | Fill accepted by the BTB                                       |
++--------+----------------------------------------------------------------+
+
+The budget is nine edges, one less than the limit in section 10. Whether it
+holds at 1.111 ns depends on the SRAM paths, and it remains an estimate until
+placed timing.
+
+3.4 History reads
+-----------------
+
+The history has three read channels. Each field reduces its eight banks to one
+entry per read channel, in the bank logic of its channels, and registers that
+entry at its inner edge. Three channels keep reads ahead of two fills per cycle
+around the two writes, because markers, duplicates and the start-check read
+also use reads. Each bank serves one access per cycle and a write wins. The
+read arbiter does not grant a read to a bank that is written in the same cycle,
+and that read waits.
+
+The read arbiter decides on each engine's next pointer one cycle ahead. A new
+stream's pointer is known at edge 2, which leaves the bank address a whole
+cycle to reach the far bank (section 9.3).
+
+3.5 Single-cycle loops
+----------------------
+
+The engine's pointer advance and the insertion arbiter's grant each close in
+one cycle. Neither loop can be pipelined, because a stream must sustain two
+fills per cycle and reach its first fill within the budget of section 3.3.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The two clocks and the two modes are listed below. The clocks are asynchronous
+to each other.
+
++----------+--------------------+----------------+--------------------------------------+
+| Clock    | Mode ``func``      | Mode ``shift`` | Domain                               |
++==========+====================+================+======================================+
+| ``clk``  | 1.111 ns (900 MHz) | 10 ns          | Datapath, macros, counters, core     |
+|          |                    |                | side of the crossings                |
++----------+--------------------+----------------+--------------------------------------+
+| ``pclk`` | 10 ns (100 MHz)    | 10 ns          | APB slave, control registers, APB    |
+|          |                    |                | side of the crossings                |
++----------+--------------------+----------------+--------------------------------------+
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and shifts
+the chains at 100 MHz on both clocks.
+
+4.2 Scan and clock gating
+-------------------------
+
+All registers are plain flops in the RTL and are replaced by scan flops after
+the floorplan. The 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, are
+stitched by location after the first global placement. No chain mixes the two
+domains, so no lockup latch is needed. In the RTL ``scan_in`` is not read and
+``scan_out`` is 0.
+
+Clock gates are instances of one wrapper around the kit's integrated clock gate
+(ICGx1_ASAP7_75t_R), with its test enable on ``scan_en``. They gate at least
+the engine windows, the filter entries and the APB registers. The enable of
+each gate is its functional enable OR the synchronized reset of its domain,
+because a synchronous reset must also reach the gated registers.
+
+4.3 Resets
+----------
+
+Each domain has one active-low reset input, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. Each is synchronized into its clock by two flops and
+becomes an active-high reset (``core_rst``, ``apb_rst``) that all registers of
+the domain use synchronously. No register has an asynchronous reset, because
+the kit's scan flops have none.
+
+A core reset alone returns the core side to its reset state, with the core's
+copy of control at the defaults, while the APB registers keep their values.
+After ``core_rst`` falls, the index is swept one row of all four ways per
+cycle, which leaves all 1,024 entries invalid after 256 cycles. The history
+macros are not cleared, because the head rule of section 2.4 keeps their old
+contents from being read. The core ports stay closed until the sweep has
+finished and a fresh copy of control has arrived, to avoid running on a copy
+older than the reset.
+
+An APB reset alone resets the APB side only. The core side goes on with its
+last copy of control until the APB side sends the defaults after the reset.
+
+The behaviour of each reset at the ports and registers, with its cycle timing
+and the exact condition for opening the ports, is given in the interface
+specification, section 6.
+
+4.4 Clock-domain crossings
+--------------------------
+
+Control crosses from ``pclk`` to ``clk`` as held data (ENABLE and MAX_LEN)
+behind a four-phase handshake. The request and the acknowledge each pass a
+two-flop synchronizer. The APB side starts a transfer after each write to CTRL
+or MAX_LEN, after the APB reset ends, and whenever it sees the core leave
+reset. A write during a transfer sets a pending flag, and the transfer is
+repeated with the latest values once the handshake is idle.
+
+A four-phase handshake cannot be completed by a cleared flop, so a reset on
+either side never retires a transfer. The APB side holds the request until it
+sees the acknowledge, or until it sees the core in reset, and in that case it
+sends again once the core has left reset. Each side sees the other side's reset
+through a synchronizer.
+
+Counter reads cross back the same way. The APB side raises a request with the
+counter index held. The core side copies that counter into a 32-bit snapshot
+register and raises the acknowledge. The APB side samples the snapshot, which
+is held and therefore stable, lowers the request and completes the access. The
+core side lowers the acknowledge when it sees the request low.
+
+All paths between the two clocks end at a synchronizer or carry data that the
+handshake holds stable. These paths are bounded to one core period and have no
+hold check.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is derived below from the macro abstracts and the estimated cell
+area. Utilization counts macros and cells over the core area. The macro sizes
+are those of the kit's memory abstracts, and the outline is therefore an
+estimate.
+
++------------------+----------------------------------------------+----------------+
+| Item             | Derivation                                   | Value          |
++==================+==============================================+================+
+| History macros   | 16 x 16.72 x 42 um                           | 11,236 um2     |
++------------------+----------------------------------------------+----------------+
+| Index macros     | 4 x 8.93 x 42 um                             | 1,500 um2      |
++------------------+----------------------------------------------+----------------+
+| All macros       |                                              | 12,736 um2     |
++------------------+----------------------------------------------+----------------+
+| Standard cells   | About 50,000 cells, confirmed at synthesis   | 6,400 um2      |
++------------------+----------------------------------------------+----------------+
+| Core area        | (12,736 + 6,400) / 0.48 starting utilization | 39,870 um2     |
++------------------+----------------------------------------------+----------------+
+| Core at 4:1      |                                              | 400 x 100 um   |
++------------------+----------------------------------------------+----------------+
+
+The outline is set from the first synthesized area, and the band height is
+derived again from it before the floorplan is frozen. The BTB is to the north
+and the back end to the south.
+
+5.2 Macros
+----------
+
+The macros stand in columns of two, 84 um tall, flush with one long edge. All
+macros have their pins on the west edge, on M4. In each column pair the west
+column is mirrored, and the two columns face their pins across a channel at
+least 15 um wide. The channel holds the bank logic of that pair. The history
+forms two fields of eight banks, one at each end of the strip, and the four
+index ways form one column pair between the west field and the logic. The
+length along the strip is divided as below.
+
++----------------------+----------------------------+------------+
+| Part                 | Derivation                 | Length     |
++======================+============================+============+
+| West history field   | 4 x 16.72 + 2 x 15 um      | 96.9 um    |
++----------------------+----------------------------+------------+
+| Index column pair    | 2 x 8.93 + 15 um           | 32.9 um    |
++----------------------+----------------------------+------------+
+| Middle               | Remainder                  | 173.4 um   |
++----------------------+----------------------------+------------+
+| East history field   | 4 x 16.72 + 2 x 15 um      | 96.9 um    |
++----------------------+----------------------------+------------+
+| Core                 |                            | 400 um     |
++----------------------+----------------------------+------------+
+
+5.3 Logic and band
+------------------
+
+All other logic is placed in the middle. The engines, the arbiter and the fill
+lanes are toward the north edge, and the recorder toward the south edge. The
+band between the macro columns and the other long edge is 100 - 84 = 16 um
+high. It carries the three read channels from the fields to the middle and the
+write data and addresses from the recorder to both fields.
+
+5.4 Pins
+--------
+
+The pins are placed as listed below. The BTB and commit pins are on M5 over the
+middle, where 204 pins at the M5 pitch of 48 nm take under 10 um. The west pins
+are on M4 and M6, with ``clk`` and ``pclk`` on M6 because a clock trunk starts
+at its pin. The M4 pins on the west edge lie in the band, since the macros
+block M1 to M4.
+
++--------+--------------------------------------------+-------+---------+
+| Edge   | Ports                                      | Pins  | Layer   |
++========+============================================+=======+=========+
+| North  | ``miss_*``, ``fill0_*``, ``fill1_*``       | 198   | M5      |
++--------+--------------------------------------------+-------+---------+
+| South  | ``cmt0_*``, ``cmt1_*``                     | 204   | M5      |
++--------+--------------------------------------------+-------+---------+
+| West   | ``clk``, ``pclk``                          | 2     | M6      |
++--------+--------------------------------------------+-------+---------+
+| West   | ``rst_n``, ``presetn``, ``apb_*``,         | 123   | M4, M6  |
+|        | ``scan_*``                                 |       |         |
++--------+--------------------------------------------+-------+---------+
+
+6. Clock tree
+=============
+
+The ``clk`` root enters on the west edge on M6. Its trunk runs along the strip
+on M6 near mid-height and drops on M7, between the reserved groups, to the last
+buffer level. Only the nets from the last buffer level to the sinks may use
+other layers. The SRAM clock pins hang on the register tree, and the skew
+within the ``clk`` domain, over register and SRAM clock pins, is at most 80 ps.
+The ``pclk`` tree follows the same layer rule.
+
+7. Power grid
+=============
+
+The grid is built from the layers listed below. Signals route on M1 to M7 and
+M8 and M9 carry only power.
+
++----------+----------------------------------------------------------------+
+| Layer    | Use                                                            |
++==========+================================================================+
+| M1, M2   | Followpin rails along the rows                                 |
++----------+----------------------------------------------------------------+
+| M5       | Vertical straps, placed only between the reserved M7 groups,   |
+|          | which also take the macros' M4 supply pins                     |
++----------+----------------------------------------------------------------+
+| M8       | Horizontal straps                                              |
++----------+----------------------------------------------------------------+
+| M9       | Vertical straps, which are the block's supply pins             |
++----------+----------------------------------------------------------------+
+
+No power via is placed on M7 inside a reserved group. The static drop is at
+most 3% of the supply on each rail. Its budget is derived below, with the macro
+power assumed by the specification.
+
++------------------+----------------------+------------+
+| Item             | Derivation           | Value      |
++==================+======================+============+
+| Limit per rail   | 3% of 0.63 V         | 18.9 mV    |
++------------------+----------------------+------------+
+| History macros   | 16 x 2.5 mW          | 40 mW      |
++------------------+----------------------+------------+
+| Index macros     | 4 x 1.5 mW           | 6 mW       |
++------------------+----------------------+------------+
+| Macro current    | 46 mW / 0.63 V       | 73 mA      |
++------------------+----------------------+------------+
+
+The logic's power is taken from the activity of the sustained workload run.
+Strap widths and pitches are set by the power grid script, and the static IR
+check measures the drop. As the block is one level, the whole limit applies to
+its grid from the M9 pins down.
+
+8. Manufacturability rules
+==========================
+
+The three rules are generated at build time by a project script that reads the
+installed kit. The same output drives the flow and the conformance report on
+the routed database. The rules are listed below.
+
++--------------------------------+--------------------------+--------------------------+
+| Rule                           | Generated from           | Applied as               |
++================================+==========================+==========================+
+| Clock trunks, from the root to | Layer names in the tech  | Clock layer range for    |
+| the last buffer level, on M6   | LEF                      | non-leaf clock nets      |
+| and M7 only                    |                          |                          |
++--------------------------------+--------------------------+--------------------------+
+| One site of padding on each    | Pin directions and       | Placement padding before |
+| side of every combinational    | functions in the Liberty | each placement and       |
+| cell with four or more inputs  | files                    | legalization             |
++--------------------------------+--------------------------+--------------------------+
+| A quarter of the M7 tracks     | M7 pitch and offset in   | Routing obstructions on  |
+| kept free, in evenly spaced    | the tech LEF, core width | M7, and no power via on  |
+| groups                         |                          | M7 inside them           |
++--------------------------------+--------------------------+--------------------------+
+
+The M7 groups are derived below. M7 is vertical, and the free tracks cross the
+strip from the BTB to the back end.
+
++----------------------+------------------------------------------+------------+
+| Item                 | Derivation                               | Value      |
++======================+==========================================+============+
+| M7 pitch             | Tech LEF                                 | 64 nm      |
++----------------------+------------------------------------------+------------+
+| Group                | 32 tracks                                | 2.048 um   |
++----------------------+------------------------------------------+------------+
+| Period               | 128 tracks                               | 8.192 um   |
++----------------------+------------------------------------------+------------+
+| Reserved share       | 32 / 128                                 | 25%        |
++----------------------+------------------------------------------+------------+
+| Position             | Tracks 48 to 79 of each period, counted  | Centred    |
+|                      | from the first M7 track inside the       |            |
+|                      | core's west edge                         |            |
++----------------------+------------------------------------------+------------+
+| Free between groups  | 96 tracks                                | 6.144 um   |
++----------------------+------------------------------------------+------------+
+| Groups               | 400 um / 8.192 um                        | About 49   |
++----------------------+------------------------------------------+------------+
+
+A padded cell takes two more sites (108 nm) in its row. The padding is densest
+in the filter compare and the arbiter, and the starting utilization of 48%
+leaves room for it.
+
+The conformance report on the routed database shows that no block shape lies in
+a reserved track, that all trunk wire is on M6 and M7, and that each listed
+cell is padded.
+
+9. Timing budgets
+=================
+
+9.1 Corners
+-----------
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold
+at the slow and the fast (FF) corners. The clock uncertainty is 33 ps for setup
+and 8 ps for hold. The SRAM views are typical only. Their arcs carry a 10%
+derate, and all figures that rest on them are estimates. The budgets apply in
+mode ``func``, against the mean clock arrival at the registers.
+
+9.2 Ports
+---------
+
+The port budgets are listed below. The time left for the block is the period
+less the external delay and the setup uncertainty.
+
++--------------------------------+----------+--------------------+-----------+
+| Ports                          | Delay    | Left in the block  | Clock     |
++================================+==========+====================+===========+
+| ``miss_valid``, ``miss_pc``,   | 445 ps   | 633 ps             | ``clk``   |
+| ``fill*_ready`` (in)           |          |                    |           |
++--------------------------------+----------+--------------------+-----------+
+| ``miss_ready``,                | 445 ps   | 633 ps             | ``clk``   |
+| ``fill*_valid``,               |          |                    |           |
+| ``fill*_data`` (out)           |          |                    |           |
++--------------------------------+----------+--------------------+-----------+
+| ``cmt*_valid``, ``cmt*_data``  | 610 ps   | 468 ps             | ``clk``   |
+| (in)                           |          |                    |           |
++--------------------------------+----------+--------------------+-----------+
+| ``cmt*_ready`` (out)           | 610 ps   | 468 ps             | ``clk``   |
++--------------------------------+----------+--------------------+-----------+
+| ``apb_*`` (in and out)         | 4.5 ns   | 5.467 ns           | ``pclk``  |
++--------------------------------+----------+--------------------+-----------+
+
+The BTB and commit ports are registered at the edge, because 633 ps leaves
+about 600 ps for the wire and one flop. The ready outputs are ``core_open`` AND
+NOT ``core_rst``, which is two flops and one gate.
+
+9.3 Long paths
+--------------
+
+The paths that cross the strip are listed below with the distance that each
+covers in one cycle. Distances are taken from the lengths of section 5.2 and
+the strip's centre line, and the paths through a macro are estimates.
+
++--------------------------------+--------------------------------+---------+
+| Path                           | Distance                       | Cycles  |
++================================+================================+=========+
+| Bank address, read arbiter to  | About 176 um (200 - 16.72 -    | 1       |
+| the far bank                   | 7.5 um)                        |         |
++--------------------------------+--------------------------------+---------+
+| Write data and address,        | About 176 um along the band,   | 1       |
+| recorder to the far bank       | plus its height                |         |
++--------------------------------+--------------------------------+---------+
+| Bank read through the field to | At most the field width, about | 1       |
+| its inner edge                 | 97 um                          |         |
++--------------------------------+--------------------------------+---------+
+| Inner edge of a field to the   | About 103 um                   | 1       |
+| engine windows                 |                                |         |
++--------------------------------+--------------------------------+---------+
+
+9.4 Cell mix
+------------
+
+SLVT cells are at most 28% of all cells, which is about 14,000 of 50,000. LVT
+cells are not restricted.
+
+10. Throughput and latency
+==========================
+
+The targets below are checked by the testbench, which prints each figure as a
+``FIGURE`` line. How each figure is measured at the ports is given in the
+interface specification, section 2.5.
+
++-----------------------+------------------------------+--------------+----------------------------+
+| Figure                | Limit name                   | Target       | Design                     |
++=======================+==============================+==============+============================+
+| ``commit_rate``       | ``bench_commit_rate``        | At least 2.0 | Two commits accepted per   |
+|                       |                              |              | open cycle                 |
++-----------------------+------------------------------+--------------+----------------------------+
+| ``fill_rate``         | ``bench_fill_rate``          | At least 2.0 | Two grants per cycle,      |
+|                       |                              |              | duplicates removed before  |
+|                       |                              |              | the grant                  |
++-----------------------+------------------------------+--------------+----------------------------+
+| ``first_fill_cycles`` | ``bench_first_fill_cycles``  | At most 10   | Nine edges (section 3.3)   |
++-----------------------+------------------------------+--------------+----------------------------+
+
+The sustained workload run reads BUSY_CYCLES to show that all engines were
+active while the rates were measured.
