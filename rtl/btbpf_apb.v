@@ -145,7 +145,7 @@ module btbpf_apb #(
     wire setup_phase  = apb_psel & ~apb_penable;
     wire late_access  = apb_psel & apb_penable & ~pready_q & ~read_pending;
     wire respond      = setup_phase | late_access;
-    wire complete     = apb_psel & apb_penable & pready_q;
+    wire complete     = apb_psel & apb_penable & pready_q & ~apb_rst;
     wire count_return = read_pending & count_req & count_ack_seen;
 
     always @(posedge pclk) begin
@@ -165,7 +165,10 @@ module btbpf_apb #(
         end
     end
 
-    assign apb_pready  = pready_q;
+    // The response flop still holds its last value in the first cycle of an
+    // APB reset, so the reset masks it to keep an access from completing at
+    // the edge that resets the slave.
+    assign apb_pready  = pready_q & ~apb_rst;
     assign apb_pslverr = pslverr_q;
     assign apb_prdata  = prdata_q;
 
