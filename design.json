@@ -51,9 +51,16 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",
