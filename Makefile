@@ -1,0 +1,183 @@
+# ============================================================
+# Makefile : btbpf build from RTL to placed layout
+# ============================================================
+
+BTBPF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_CACHE := /var/cache/btbpf-build
+BUILD       ?= $(BTBPF_ROOT)/build
+BTBPF_BUILD := $(BUILD)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+include $(BTBPF_ROOT)/tools/flow.mk
+include $(BTBPF_ROOT)/flow/config.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all ci synth synth-units rules floorplan place check early cts route final clean FORCE
+
+all: place check
+
+# ------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------
+
+RTL_FILES ?= $(sort $(wildcard $(BTBPF_ROOT)/rtl/*.v))
+SDC        = $(BTBPF_ROOT)/constraints/btbpf.sdc
+TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+VT_TAGS      = RVT LVT SLVT
+SLOW_CELLS   = $(foreach vt,$(VT_TAGS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+SRAM_LIBERTY = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x34.lib
+CELL_LEFS    = $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+SRAM_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+SLVT_LIMIT_PCT = 28
+
+# ------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on
+# content and never on dates. $(1) stamp, $(2) files, $(3) settings, $(4) stages to bring up
+# to date first.
+STAMPS := $(BUILD)/stamps
+define stamp
+$(STAMPS)/$(1).sum: $(4) FORCE | $(BUILD)/.link
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(BUILD)/.link:
+	@if [ ! -e $(BUILD) ]; then mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD); fi
+	@touch $@
+
+# ------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------
+
+RULES    = $(BUILD)/rules/btbpf_rules.tcl
+CORE_LLX = $(word 1,$(CORE_AREA))
+CORE_URX = $(word 3,$(CORE_AREA))
+
+$(eval $(call stamp,rules,$(BTBPF_ROOT)/flow/rules.tcl $(TECH_LEF) $(SLOW_CELLS),$(CORE_AREA)))
+
+$(RULES): $(STAMPS)/rules.sum
+	@mkdir -p $(@D)
+	tclsh $(BTBPF_ROOT)/flow/rules.tcl -lef $(TECH_LEF) -core_llx $(CORE_LLX) -core_urx $(CORE_URX) \
+	    -output $@ $(SLOW_CELLS) 2>&1 | tee $(BUILD)/rules/rules.log
+
+rules: $(RULES)
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/btbpf.v
+SYNTH_ENV     = SYNTH_THREADS=$(THREADS) SYNTH_TOP=btbpf SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(SDC) \
+                SYNTH_LIBERTY="$(SLOW_CELLS) $(SRAM_LIBERTY)" SYNTH_TECH_LEF=$(TECH_LEF) \
+                SYNTH_LEF="$(CELL_LEFS) $(SRAM_LEFS)" SYNTH_DONT_USE="$(BTBPF_DONT_USE)" \
+                SYNTH_FILES="$(RTL_FILES)"
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC) $(BTBPF_ROOT)/tools/synth.tcl $(BTBPF_ROOT)/tools/flow.mk,$(BTBPF_DONT_USE) $(SYNTH_EFFORT)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	cd $(SYNTH_DIR) && $(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	awk -f $(BTBPF_ROOT)/scripts/vt_mix.awk -v limit=$(SLVT_LIMIT_PCT) $@ | tee $(SYNTH_DIR)/vt_mix.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# The same synthesis with every module kept, for cell counts and area by unit.
+synth-units: $(STAMPS)/synth.sum
+	@mkdir -p $(BUILD)/synth_units
+	cd $(BUILD)/synth_units && $(SYNTH_ENV) SYNTH_DIR=$(BUILD)/synth_units SYNTH_KEEP_UNITS=1 $(SYNTH_RUN) \
+	    2>&1 | tee $(BUILD)/synth_units/synth.log
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+ORFS_WORK    = $(BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/base
+ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(BTBPF_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+               BTBPF_ROOT=$(BTBPF_ROOT) BTBPF_BUILD=$(BUILD) DONT_USE_CELLS='$(BTBPF_DONT_USE)' \
+               $(LAYOUT_VARS)
+
+FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk tracks.tcl floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
+PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,padding.tcl global_place_post.tcl check_place.tcl)
+CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl)
+ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl)
+
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(RULES) $(FLOORPLAN_SCRIPTS) $(wildcard $(SCAN_SWAP_TCL)),$(BTBPF_DONT_USE),$(SYNTH_NETLIST) $(RULES)))
+$(eval $(call stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(wildcard $(SCAN_STITCH_TCL)),$(BTBPF_DONT_USE),$(ORFS_RESULTS)/2_floorplan.odb))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_RUN) do-1_synth do-floorplan
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# Placement ends with a legal DEF, and fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or a supply pin left open.
+PLACED_DEF = $(BUILD)/place/btbpf.def
+
+$(PLACED_DEF): $(STAMPS)/place.sum
+	@mkdir -p $(@D)
+	$(ORFS_RUN) do-place
+	cd $(@D) && PLACED_ODB=$(ORFS_RESULTS)/3_place.odb PLACED_DEF=$@.tmp LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/check_place.tcl 2>&1 | tee $(@D)/check_place.log
+	mv $@.tmp $@
+
+place: $(PLACED_DEF)
+
+check: $(PLACED_DEF) $(RULES)
+	PLACED_DEF=$(PLACED_DEF) RULES_TCL=$(RULES) TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
+	    $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+
+SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf.toml
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci: place check early equiv
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# ------------------------------------------------------------
+# Clock tree, routing and final
+# ------------------------------------------------------------
+
+$(eval $(call stamp,cts,$(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS),$(BTBPF_DONT_USE),$(PLACED_DEF)))
+$(eval $(call stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS),$(BTBPF_DONT_USE),$(ORFS_RESULTS)/4_cts.odb))
+$(eval $(call stamp,final,$(ORFS_RESULTS)/5_route.odb $(BTBPF_ROOT)/flow/final_report_pre.tcl,$(BTBPF_DONT_USE),$(ORFS_RESULTS)/5_route.odb))
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS_RUN) do-cts
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS_RUN) do-route
+
+$(ORFS_RESULTS)/6_final.odb: $(STAMPS)/final.sum
+	$(ORFS_RUN) do-final do-gds
+
+cts:   $(ORFS_RESULTS)/4_cts.odb
+route: $(ORFS_RESULTS)/5_route.odb
+final: $(ORFS_RESULTS)/6_final.odb
+
+clean:
+	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place
+
+-include $(BTBPF_ROOT)/tools/sim.mk
+-include $(BTBPF_ROOT)/tools/verify.mk
