@@ -1,0 +1,24 @@
+# ============================================================
+# flow.mk : synthesis and layout tool commands
+# ============================================================
+
+THREADS      = 8
+
+SYNTH_EXE    = /usr/local/bin/gatesyn
+LAYOUT_EXE   = /usr/local/bin/laypnr
+VIEWER_EXE   = /usr/local/bin/openroad
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+SYNTH_EFFORT = medium
+SYNTH_RUN    = $(SYNTH_EXE) $(BTBPF_ROOT)/tools/synth.tcl
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+LAYOUT_VARS  = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+LAYOUT_RUN   = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
+VIEWER_RUN   = $(VIEWER_EXE) -exit -no_init -threads $(THREADS)
