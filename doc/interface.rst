@@ -1,3 +1,7 @@
+.. ============================================================
+.. interface.rst : ports, registers, counters and resets of btbpf
+.. ============================================================
+
 ====================================
 Daphne-BTBPF interface specification
 ====================================
@@ -116,8 +120,8 @@ fill lanes:
 * The senders may raise or drop ``cmt*_valid`` and ``miss_valid`` in any cycle.
   The block does not need a valid to be held until it is accepted.
 * Once ``fill0_valid`` or ``fill1_valid`` is high, it stays high with its data
-  unchanged until the transfer. The one exception is a core reset, during which
-  both are low (section 6).
+  unchanged until the transfer. The one exception is a core reset, which drops
+  both (section 6.1).
 * ``fill0_ready`` and ``fill1_ready`` may be low for any number of cycles. The
   two fill lanes are independent.
 
@@ -152,6 +156,7 @@ branch with bit 99 set is a trigger.
 ``miss_pc`` holds the byte address of the branch that missed in the BTB, and
 its bits 1:0 are ignored. While ENABLE is 1, each accepted miss is looked up
 once, and a hit starts a stream by the rules of the specification, section 2.3.
+How ENABLE acts on misses in flight is given in section 4.
 
 2.4 Fill word
 -------------
@@ -177,12 +182,16 @@ The region of a stream starts as the miss address bits 47:42 and is replaced by
 the region of each marker that the stream passes. The branch target is the fill
 address plus four times the sign-extended word offset, modulo 2\ :sup:`48`.
 
-The fills of one stream leave in history order, without its markers and
-duplicates. The two fills of one cycle come from two different engines, and the
-order between engines is round robin. No branch address (bits 47:2) is granted
-twice within 32 fills. When both fill lanes are ready in each cycle, fills
-transfer in grant order, with lane 0 before lane 1 in one cycle, so any 33
-consecutive fills carry 33 different addresses.
+The fills of one stream leave each lane in history order, without its markers
+and duplicates. The order of fills across engines and across the two lanes is
+free. Two fills of one address (bits 47:2) are at least 33 fills apart in
+transfer order, counting lane 0 before lane 1 in a cycle, whatever the ready
+pattern. Any 33 consecutive fills therefore carry 33 different addresses.
+
+A stream that ends by the head, overwrite or length rule still delivers the
+records it has requested, so its last fills can follow the end of the stream.
+The fills of a stream that ends by the start check or by replacement are
+discarded unless they have already entered a lane.
 
 2.5 Throughput and latency
 --------------------------
@@ -218,22 +227,24 @@ All engines are active when BUSY_CYCLES grows by ``NUM_ENGINES`` per cycle.
 
 The registers are reached through the APB4 slave at 12-bit byte addresses with
 32-bit data. An access completes in its access phase, in the cycle in which
-``apb_pready`` is high. The access rules are the following:
+``apb_pready`` is high. The response of an access is decided at the edge that
+ends its setup phase. The access rules are the following:
 
 * Writes, and reads of CTRL, MAX_LEN, STATUS and CONFIG, complete with no wait
-  state.
+  state. A register read returns the value held at the end of the setup phase,
+  and a write takes effect at the edge that completes it.
 * A counter read holds ``apb_pready`` low while the request crosses to the core
-  and the snapshot returns, and then completes. The number of wait states
-  depends on the phase of the two clocks.
-* ``apb_pstrb`` selects the byte lanes that a write changes, and ``apb_pprot``
-  is ignored.
+  and the snapshot returns, and then completes. With ``clk`` at 900 MHz this
+  takes four wait states.
+* ``apb_pstrb`` selects the byte lanes that a write changes, and a write with
+  ``apb_pstrb`` at 0 changes nothing. ``apb_pprot`` is ignored.
 * An access to any offset not in the map below, including one whose bits 1:0
   are not 0, completes with ``apb_pslverr`` high, reads 0 and changes nothing.
 * A write to a read-only register completes with ``apb_pslverr`` high and
   changes nothing.
-* A counter read while the APB side sees the core domain in reset
-  (STATUS.CORE_RESET is 1 at the access) completes at once with ``apb_pslverr``
-  high, reads 0 and sends no request to the core.
+* A counter read while the APB side sees the core domain in reset or sweeping
+  the index (STATUS.CORE_RESET is 1 at the end of the setup phase) completes at
+  once with ``apb_pslverr`` high, reads 0 and sends no request to the core.
 
 3.2 Register map
 ----------------
@@ -269,9 +280,12 @@ after a write to CTRL or MAX_LEN until that transfer has finished.
 +=========+=============+==================================================+
 | [0]     | CORE_OPEN   | The core ports are open.                         |
 +---------+-------------+--------------------------------------------------+
-| [1]     | CORE_RESET  | The core domain is in reset.                     |
+| [1]     | CORE_RESET  | The core domain is in reset or sweeping the      |
+|         |             | index (specification, section 4.3).              |
 +---------+-------------+--------------------------------------------------+
-| [2]     | CTRL_BUSY   | A control transfer is pending or in flight.      |
+| [2]     | CTRL_BUSY   | A control transfer is pending or in flight. It   |
+|         |             | stays 1 while CORE_RESET is 1, because control   |
+|         |             | is sent again after the sweep.                   |
 +---------+-------------+--------------------------------------------------+
 | [31:3]  |             | Read 0                                           |
 +---------+-------------+--------------------------------------------------+
@@ -292,15 +306,14 @@ cycle.
 |     |        |                  | because their word offset is outside |                     |
 |     |        |                  | the record range of the              |                     |
 |     |        |                  | specification, section 2.1 (far      |                     |
-|     |        |                  | targets)                             |                     |
+|     |        |                  | targets and marker codes)            |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 2   | 0x108  | TRIGGERS         | Triggers accepted on the commit      | 2                   |
-|     |        |                  | lanes                                |                     |
+| 2   | 0x108  | TRIGGERS         | Triggers appended to the history     | 2                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 3   | 0x10C  | UPDATES_DROPPED  | Index updates dropped because the    | 2                   |
 |     |        |                  | update queue was full                |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 4   | 0x110  | MISSES           | Misses accepted                      | 1                   |
+| 4   | 0x110  | MISSES           | Misses looked up                     | 1                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 5   | 0x114  | INDEX_HITS       | Lookups that hit                     | 1                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
@@ -317,27 +330,59 @@ cycle.
 |     |        |                  | check                                |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 10  | 0x128  | END_OVERWRITE    | Streams ended because the next entry | ``NUM_ENGINES``     |
-|     |        |                  | could be overwritten before its read |                     |
-|     |        |                  | completes                            |                     |
+|     |        |                  | lies 4,092 or more entries behind    |                     |
+|     |        |                  | the write pointer                    |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 11  | 0x12C  | END_MAX_LEN      | Streams ended at the maximum length  | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 12  | 0x130  | END_REPLACED     | Streams ended because their engine   | 1                   |
-|     |        |                  | was replaced                         |                     |
+| 12  | 0x130  | END_REPLACED     | Active streams ended because their   | 1                   |
+|     |        |                  | engine was replaced                  |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 13  | 0x134  | FILLS            | Fill transfers on both lanes         | 2                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 14  | 0x138  | DUPLICATES       | Window entries removed as duplicates | ``NUM_ENGINES`` + 2 |
-|     |        |                  | without a grant. Markers are not     |                     |
+| 14  | 0x138  | DUPLICATES       | Records dropped as duplicates as     | 3                   |
+|     |        |                  | they enter a window. Markers are not |                     |
 |     |        |                  | counted.                             |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 15  | 0x13C  | BUSY_CYCLES      | Active engines, summed over cycles   | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 
-The counters are in the ``clk`` domain and wrap at 2\ :sup:`32`. While ENABLE
-is 0, only BUSY_CYCLES and the five END counters count. A counter read returns
-the value of the counter at one ``clk`` edge between the setup phase of the
-access and its completion.
+The counters are in the ``clk`` domain and wrap at 2\ :sup:`32`. A counter read
+returns the value of the counter at one ``clk`` edge between the setup phase of
+the access and its completion.
+
+A counter changes a few ``clk`` edges after the port transfer that causes its
+event. The edge at which each counter of a port event changes is listed below,
+counted from the edge of the transfer. The other counters follow the engines by
+two or three edges.
+
++----------------------------------+------------+----------------------+
+| Counters                         | Transfer   | Counter changes at   |
++==================================+============+======================+
+| MISSES                           | Miss       | Edge 1               |
++----------------------------------+------------+----------------------+
+| RECORDS, FAR_DROPPED, TRIGGERS   | Commit     | Edge 2               |
++----------------------------------+------------+----------------------+
+| UPDATES_DROPPED                  | Commit     | Edge 3               |
++----------------------------------+------------+----------------------+
+| INDEX_HITS                       | Miss       | Edge 3               |
++----------------------------------+------------+----------------------+
+| STREAMS_STARTED, HITS_IN_STREAM  | Miss       | Edge 4               |
++----------------------------------+------------+----------------------+
+| FILLS                            | Fill       | Edge 2               |
++----------------------------------+------------+----------------------+
+
+ENABLE stops the counters of the intake, and the others go on whatever ENABLE
+is. The rules are the following:
+
+* RECORDS, FAR_DROPPED and TRIGGERS count a commit, and MISSES a miss, only
+  when the core sees ENABLE at 1 in the cycle after the transfer.
+* STREAMS_STARTED and HITS_IN_STREAM count a hit only when the core sees ENABLE
+  at 1 in the cycle in which its stream would start.
+* UPDATES_DROPPED and INDEX_HITS go on for the updates and lookups already in
+  flight.
+* The five END counters, FILLS, DUPLICATES and BUSY_CYCLES go on for the
+  streams that run.
 
 When the block is idle and ENABLE has been 1 since the last core reset, the
 counters obey the relations below, which a testbench can check:
@@ -351,18 +396,26 @@ counters obey the relations below, which a testbench can check:
 ==========
 
 The core side acts on its copy of CTRL and MAX_LEN, which the crossing updates
-after each write (specification, section 4.4). The clock cycle in which a new
-value takes effect is free. When STATUS.CTRL_BUSY reads 0, the core uses the
-values that CTRL and MAX_LEN read back. The effects of the two registers are
-the following:
+after each write (specification, section 4.4). When no transfer is in flight,
+the core takes the new values about one ``pclk`` cycle after the write
+completes, and STATUS.CTRL_BUSY falls about five ``pclk`` cycles after the
+transfer has started. Otherwise the clock cycle in which a new value takes
+effect is free. When STATUS.CTRL_BUSY reads 0, the core uses the values that
+CTRL and MAX_LEN read back. The effects of the two registers are the following:
 
 * With ENABLE at 1, the block records, looks up, updates and starts streams as
   the specification gives.
-* With ENABLE at 0, commits and misses are still accepted, but nothing is
-  appended, looked up or updated, and no stream starts. Streams already running
-  go on until they end, and index updates already queued may still be written.
-* An engine takes MAX_LEN when its stream starts, and a new value applies only
-  to streams started after the core has received it.
+* ENABLE gates the intake only. Commits and misses are still accepted while it
+  is 0. A commit or a miss for which the core sees ENABLE at 0 in the cycle
+  after its transfer is not appended, updated or looked up. A hit for which the
+  core sees ENABLE at 0 in the cycle in which its stream would start starts
+  nothing.
+* Updates already queued are still written, lookups in flight complete, and
+  running streams go on until they end and deliver their fills. Their events
+  are counted (section 3.3).
+* An engine takes MAX_LEN when its stream starts, for its length and for its
+  range. A new value applies only to streams started after the core has
+  received it.
 
 5. Requests that meet
 =====================
@@ -381,17 +434,20 @@ either outcome.
 | A taken branch on lane 1     | It is appended at the write pointer.           |
 | only                         |                                                |
 +------------------------------+------------------------------------------------+
-| Triggers on both lanes       | Both updates enter the queue, lane 0's first.  |
+| Triggers on both lanes       | Both updates enter the queue, the older first, |
+|                              | when two entries are free.                     |
 +------------------------------+------------------------------------------------+
-| Two updates of one set       | They take effect one after the other, in       |
-|                              | commit order. With equal tags the later        |
-|                              | pointer remains, in one way.                   |
+| Two updates of one set       | One update is in flight at a time, so they     |
+|                              | take effect one after the other, in commit     |
+|                              | order. With equal tags the later pointer       |
+|                              | remains, in one way.                           |
 +------------------------------+------------------------------------------------+
 | An update that finds the     | The update is dropped and counted in           |
 | queue full                   | UPDATES_DROPPED. Its entry is still appended   |
-|                              | and counted in TRIGGERS. When two updates meet |
-|                              | one free queue entry, lane 0's enters and lane |
-|                              | 1's is dropped.                                |
+|                              | and counted in TRIGGERS. An update leaving the |
+|                              | queue in the same cycle makes no room. When    |
+|                              | two updates meet one free queue entry, the     |
+|                              | older one enters and the other is dropped.     |
 +------------------------------+------------------------------------------------+
 | A lookup and an update of    | The lookup uses the macros first. It sees the  |
 | one set                      | update only if the update wrote its way before |
@@ -400,8 +456,9 @@ either outcome.
 |                              | free.                                          |
 +------------------------------+------------------------------------------------+
 | A miss on a branch whose     | The lookup finds the old or the new entry. The |
-| trigger update has not yet   | order is free.                                 |
-| reached the index            |                                                |
+| trigger update has not yet   | order is free. An update is written at the     |
+| reached the index            | fifth edge after its commit at the earliest    |
+|                              | (specification, section 3.2).                  |
 +------------------------------+------------------------------------------------+
 | A history write and a read   | The write takes place and the read waits for a |
 | of one bank in one cycle     | later cycle.                                   |
@@ -410,12 +467,14 @@ either outcome.
 | at the write pointer         | for new entries.                               |
 +------------------------------+------------------------------------------------+
 | A stream whose next entry    | The stream ends (END_OVERWRITE) without        |
-| could be overwritten before  | reading it. No fill carries an entry written   |
-| its read                     | after the stream passed its slot.              |
+| lies 4,092 or more entries   | reading it. No fill carries an entry written   |
+| behind the write pointer     | after the stream passed its slot.              |
 +------------------------------+------------------------------------------------+
-| Two engines holding one      | The address is filled once, and the other copy |
-| address                      | is removed without a fill and counted in       |
-|                              | DUPLICATES. Which engine fills it is free.     |
+| Two engines holding one      | The copy that enters a window later is dropped |
+| address                      | on entry and counted in DUPLICATES. Of two     |
+|                              | copies entering in one cycle, the one on the   |
+|                              | higher-numbered read channel is dropped. Which |
+|                              | engine fills the address is free.              |
 +------------------------------+------------------------------------------------+
 | A miss inside a running      | The miss is accepted and looked up. A hit      |
 | stream                       | whose pointer lies in an active engine's range |
@@ -423,20 +482,32 @@ either outcome.
 |                              | HITS_IN_STREAM.                                |
 +------------------------------+------------------------------------------------+
 | A hit while no engine is     | The engine that started longest ago is         |
-| free                         | replaced. Its stream is counted in             |
+| free                         | replaced, and its window and reads in flight   |
+|                              | are discarded. Its stream is counted in        |
 |                              | END_REPLACED unless it had already ended.      |
 +------------------------------+------------------------------------------------+
 | A hit while several engines  | Which engine starts is free.                   |
 | are free                     |                                                |
 +------------------------------+------------------------------------------------+
-| Two end causes in one cycle  | The stream is counted under one of them, and   |
-|                              | which one is free.                             |
+| Two end causes in one cycle  | The stream is counted under the first of them  |
+|                              | in the order start check, overwrite, head,     |
+|                              | maximum length, replacement.                   |
 +------------------------------+------------------------------------------------+
-| One fill lane held off       | The other lane goes on. The order of fills     |
-|                              | between the lanes is free.                     |
+| A start check that fails     | The stream stays counted under that cause. Its |
+| after the stream has ended   | window and reads in flight are discarded.      |
+| by the head, overwrite or    |                                                |
+| length rule                  |                                                |
++------------------------------+------------------------------------------------+
+| ENABLE falls while a lookup  | A hit that sees ENABLE at 0 at the start stage |
+| is in flight                 | is counted in INDEX_HITS only, and starts      |
+|                              | nothing.                                       |
++------------------------------+------------------------------------------------+
+| One fill lane held off       | The other lane goes on. Each lane keeps the    |
+|                              | order of its fills, and the order between the  |
+|                              | lanes is free.                                 |
 +------------------------------+------------------------------------------------+
 | A counter read during a core | As in section 3.1.                             |
-| reset                        |                                                |
+| reset or the index sweep     |                                                |
 +------------------------------+------------------------------------------------+
 | A counter read whose request | The access completes without error once the    |
 | is out when the core enters  | acknowledge arrives, which can be after the    |
@@ -446,8 +517,8 @@ either outcome.
 +------------------------------+------------------------------------------------+
 | Control written during a     | The write completes at once and reads back.    |
 | core reset                   | The core receives the values after it leaves   |
-|                              | reset, and its ports open only after they have |
-|                              | arrived.                                       |
+|                              | reset and finishes the sweep, and its ports    |
+|                              | open only after they have arrived.             |
 +------------------------------+------------------------------------------------+
 | Control written while a      | The write completes at once. One more transfer |
 | transfer is in flight        | follows, with the values held when it starts,  |
@@ -460,120 +531,137 @@ either outcome.
 | A counter read during a      | The two crossings are independent and may      |
 | control transfer             | complete in either order.                      |
 +------------------------------+------------------------------------------------+
+| An APB access in progress    | It is held off while the APB slave is in reset |
+| when an APB reset begins     | and completes with one wait state once the     |
+|                              | reset ends. A write completed in this way      |
+|                              | takes effect after the reset values have been  |
+|                              | loaded.                                        |
++------------------------------+------------------------------------------------+
 
 6. Resets
 =========
 
 Each clock domain has a reset of its own, and either can be asserted alone at
-any time, in mid-traffic as well. No port accepts a transfer while the logic
-behind it is in reset. The ready outputs of a domain are low in every cycle
-whose closing edge resets the logic of that domain.
+any time, in mid-traffic as well. At power-up both must be asserted together,
+with both clocks running (specification, section 4.3). The ready outputs of a
+domain are low in every cycle whose closing edge resets the logic of that
+domain.
 
 6.1 Reset timing
 ----------------
 
 The timing of a core reset is listed below in ``clk`` edges. ``rst_n`` passes
-two synchronizer flops before it becomes ``core_rst``. Edge *k* is the first
-edge at which the first flop samples ``rst_n`` low, and edge *m* the first at
-which it samples ``rst_n`` high again.
+two synchronizer flops before it becomes ``core_rst``. Edge 1 is the first edge
+at which ``rst_n`` is sampled low.
 
-+----------------+----------------------------------------------------------+
-| Edge           | Core side                                                |
-+================+==========================================================+
-| *k*            | The first synchronizer flop samples the reset.           |
-+----------------+----------------------------------------------------------+
-| *k* + 1        | ``core_rst`` rises. ``cmt*_ready``, ``miss_ready``,      |
-|                | ``fill0_valid`` and ``fill1_valid`` are low from this    |
-|                | edge on. A commit or miss accepted at this edge is the   |
-|                | last one, and the reset discards it. A fill that         |
-|                | transfers at this edge is delivered.                     |
-+----------------+----------------------------------------------------------+
-| *k* + 2        | First edge that resets the core logic.                   |
-+----------------+----------------------------------------------------------+
-| *m* + 1        | ``core_rst`` falls. This is the last edge that resets    |
-|                | the core logic.                                          |
-+----------------+----------------------------------------------------------+
-| After *m* + 1  | The index is swept for 256 cycles, and the ports stay    |
-|                | closed.                                                  |
-+----------------+----------------------------------------------------------+
-| Later          | ``core_open`` is set and the ready outputs rise, once    |
-|                | the ports open (section 6.2).                            |
-+----------------+----------------------------------------------------------+
++------------------+----------------------------------------------------------+
+| Edge             | Core side                                                |
++==================+==========================================================+
+| 1                | The first synchronizer flop samples the reset. A commit  |
+|                  | or miss accepted at this edge is discarded by the reset. |
++------------------+----------------------------------------------------------+
+| 2                | ``core_rst`` rises. A commit or miss accepted at this    |
+|                  | edge is the last one, and the reset discards it. A fill  |
+|                  | that transfers at this edge is delivered.                |
+|                  | ``cmt*_ready``, ``miss_ready``, ``fill0_valid`` and      |
+|                  | ``fill1_valid`` are low from this edge on.               |
++------------------+----------------------------------------------------------+
+| 3                | First edge that resets the core logic.                   |
++------------------+----------------------------------------------------------+
+| Second edge      | ``core_rst`` falls. This is the last edge that resets    |
+| after ``rst_n``  | the core logic.                                          |
+| rises            |                                                          |
++------------------+----------------------------------------------------------+
+| The next 256     | The index is swept, and the ports stay closed.           |
+| edges            |                                                          |
++------------------+----------------------------------------------------------+
+| About 282 edges  | ``core_open`` is set and the ready outputs rise, once a  |
+| after ``rst_n``  | fresh copy of control has arrived (section 6.2). The     |
+| rises            | figure depends on the phase of ``pclk`` and is a few     |
+|                  | cycles longer when a control transfer is in flight.      |
++------------------+----------------------------------------------------------+
 
 An APB reset has the same timing on ``pclk`` edges, with ``presetn``,
 ``apb_rst`` and ``apb_pready`` in place of ``rst_n``, ``core_rst`` and the
-ready outputs.
+ready outputs. ``apb_pready`` is masked by ``apb_rst``, so it is low from edge
+2 on. An access whose setup phase fell inside the APB reset completes with one
+wait state once the reset ends.
 
 6.2 Core reset alone
 --------------------
 
 The effects of a core reset alone are listed below.
 
-+------------------------+------------------------------------------------------+
-| Item                   | Effect                                               |
-+========================+======================================================+
-| Commit lanes and miss  | Closed from edge *k* + 1 until the ports open again. |
-| port                   | Commits and misses accepted earlier but not yet      |
-|                        | appended or looked up are lost.                      |
-+------------------------+------------------------------------------------------+
-| Fill lanes             | Valid is low while ``core_rst`` is high. Fills       |
-|                        | waiting in the skid buffers, windows and engines are |
-|                        | lost.                                                |
-+------------------------+------------------------------------------------------+
-| History                | Write pointer and previous region are 0. The         |
-|                        | contents are not cleared, and they are not read      |
-|                        | before they are written again.                       |
-+------------------------+------------------------------------------------------+
-| Index                  | All entries are invalid after the sweep. The update  |
-|                        | queue is empty and the pseudo-LRU state is cleared.  |
-+------------------------+------------------------------------------------------+
-| Engines and filter     | All engines are free and the filter is empty.        |
-+------------------------+------------------------------------------------------+
-| Counters               | All are 0.                                           |
-+------------------------+------------------------------------------------------+
-| Core copy of control   | ENABLE is 1 and MAX_LEN is 0x100 until a fresh copy  |
-|                        | arrives.                                             |
-+------------------------+------------------------------------------------------+
-| APB registers          | CTRL and MAX_LEN keep their values. STATUS shows     |
-|                        | CORE_RESET at 1 and CORE_OPEN at 0.                  |
-+------------------------+------------------------------------------------------+
-| APB accesses           | Complete as usual, except counter reads (section     |
-|                        | 3.1).                                                |
-+------------------------+------------------------------------------------------+
-| Control transfer in    | It is not retired. The APB side sends the current    |
-| flight                 | values again once it sees the core leave reset.      |
-+------------------------+------------------------------------------------------+
-| Opening of the ports   | When the sweep has finished and a fresh copy of      |
-|                        | control has arrived, or the APB domain is in reset   |
-|                        | as seen through a synchronizer. This is at least 256 |
-|                        | cycles after ``core_rst`` falls.                     |
-+------------------------+------------------------------------------------------+
++--------------------------+--------------------------------------------------------+
+| Item                     | Effect                                                 |
++==========================+========================================================+
+| Commit lanes and miss    | Closed from edge 2 until the ports open again. Commits |
+| port                     | and misses accepted at edges 1 and 2 are discarded,    |
+|                          | and so are earlier ones not yet appended or looked up. |
++--------------------------+--------------------------------------------------------+
+| Fill lanes               | Valid is low while ``core_rst`` is high. Fills waiting |
+|                          | in the lanes, windows and engines are lost.            |
++--------------------------+--------------------------------------------------------+
+| History                  | Write pointer and previous region are 0. The contents  |
+|                          | are not cleared, and they are not read before they are |
+|                          | written again.                                         |
++--------------------------+--------------------------------------------------------+
+| Index                    | All entries are invalid after the sweep. The update    |
+|                          | queue is empty and the pseudo-LRU state is cleared.    |
++--------------------------+--------------------------------------------------------+
+| Engines and filter       | All engines are free and the filter is empty.          |
++--------------------------+--------------------------------------------------------+
+| Counters                 | All are 0.                                             |
++--------------------------+--------------------------------------------------------+
+| Core copy of control     | ENABLE is 1 and MAX_LEN is 0x100 until a fresh copy    |
+|                          | arrives.                                               |
++--------------------------+--------------------------------------------------------+
+| APB registers            | CTRL and MAX_LEN keep their values. STATUS shows       |
+|                          | CORE_RESET at 1 until the sweep has finished, and      |
+|                          | CORE_OPEN at 0 until the ports open, each seen through |
+|                          | a synchronizer.                                        |
++--------------------------+--------------------------------------------------------+
+| APB accesses             | Complete as usual, except counter reads (section 3.1). |
++--------------------------+--------------------------------------------------------+
+| Control transfer in      | It is not retired. The APB side sends the current      |
+| flight                   | values again once it sees the core out of reset with   |
+|                          | the sweep finished.                                    |
++--------------------------+--------------------------------------------------------+
+| Opening of the ports     | When the sweep has finished and a fresh copy of        |
+|                          | control has arrived, about 282 cycles after ``rst_n``  |
+|                          | rises. When the APB domain is in reset, as seen        |
+|                          | through a synchronizer, the ports open at the edge     |
+|                          | after the sweep, about 260 cycles after ``rst_n``      |
+|                          | rises.                                                 |
++--------------------------+--------------------------------------------------------+
 
 6.3 APB reset alone
 -------------------
 
 The effects of an APB reset alone are listed below.
 
-+------------------------+------------------------------------------------------+
-| Item                   | Effect                                               |
-+========================+======================================================+
-| APB port               | ``apb_pready`` is low in every ``pclk`` cycle whose  |
-|                        | closing edge resets the APB logic. An access in      |
-|                        | progress is held off until the reset ends.           |
-+------------------------+------------------------------------------------------+
-| CTRL and MAX_LEN       | Reset values, 0x0000_0001 and 0x0000_0100.           |
-+------------------------+------------------------------------------------------+
-| Control transfer       | After the reset ends, the APB side sends the reset   |
-|                        | values to the core.                                  |
-+------------------------+------------------------------------------------------+
-| Counter read in flight | The APB side drops it, and the core side finishes    |
-|                        | its half of the handshake. A read still held by the  |
-|                        | master after the reset is served as a new read.      |
-+------------------------+------------------------------------------------------+
-| Core side              | Keeps running with its last copy of control until    |
-|                        | the reset values arrive. The ports stay open and the |
-|                        | counters keep counting.                              |
-+------------------------+------------------------------------------------------+
++--------------------------+--------------------------------------------------------+
+| Item                     | Effect                                                 |
++==========================+========================================================+
+| APB port                 | ``apb_pready`` is low in every ``pclk`` cycle whose    |
+|                          | closing edge resets the APB slave. An access in        |
+|                          | progress is held off and completes with one wait state |
+|                          | after the reset ends.                                  |
++--------------------------+--------------------------------------------------------+
+| CTRL and MAX_LEN         | Reset values, 0x0000_0001 and 0x0000_0100.             |
++--------------------------+--------------------------------------------------------+
+| Control transfer         | A transfer in flight is not retired and completes.     |
+|                          | After the reset ends, the APB side sends the reset     |
+|                          | values to the core.                                    |
++--------------------------+--------------------------------------------------------+
+| Counter read in flight   | The APB side drops it, and the core side finishes its  |
+|                          | half of the handshake. A read still held by the master |
+|                          | after the reset is served as a new read.               |
++--------------------------+--------------------------------------------------------+
+| Core side                | Keeps running with its last copy of control until the  |
+|                          | reset values arrive. The ports stay open and the       |
+|                          | counters keep counting.                                |
++--------------------------+--------------------------------------------------------+
 
 When the APB domain is still in reset as the sweep ends, the core ports open
 without a fresh copy. The core then runs with the defaults, which are also the
@@ -588,10 +676,10 @@ appended at slot 0 and its region is compared with 0. Counter reads complete
 with ``apb_pslverr`` high until STATUS.CORE_RESET reads 0, and then return the
 counts since the reset.
 
-After an APB reset, the first access whose access phase follows the last edge
-that resets the APB logic completes normally. A write to CTRL or MAX_LEN at
-that point finds the transfer of the reset values in flight and is sent after
-it.
+After an APB reset, the first access whose setup phase ends after the last edge
+that resets the APB logic completes normally, with no wait state for a
+register. A write to CTRL or MAX_LEN at that point finds the transfer of the
+reset values in flight and is sent after it.
 
 7. Scan
 =======

@@ -1,3 +1,7 @@
+.. ============================================================
+.. specification.rst : function, pipeline, floorplan and budgets of btbpf
+.. ============================================================
+
 ==========================
 Daphne-BTBPF specification
 ==========================
@@ -12,7 +16,7 @@ entries and indexes each trigger branch by its latest occurrence. When the BTB
 misses on a branch, the index is looked up, and a stream engine replays into
 the BTB the branches that followed the last occurrence of that branch, until
 the stream ends. With all engines active, the block records two commits and
-issues two fills per cycle.
+delivers two fills per cycle.
 
 The mechanism is that of Temporal Instruction Fetch Streaming (Ferdman et al.,
 MICRO 2008), sections 5.1 and 5.2, applied to committed taken branches instead
@@ -36,9 +40,10 @@ are kept in ``signoff/btbpf.limits.toml``.
 
 The recorder takes both commit lanes in each cycle while the ports are open,
 and lane 0 holds the older commit. Not-taken branches are ignored. Each taken
-branch is appended to the history at the write pointer. Up to two entries are
-appended in a cycle, lane 0's first. Addresses are byte addresses of 4-byte
-instructions, and bits 1:0 of addresses and targets are ignored.
+branch is appended to the history at the write pointer, up to two in a cycle
+with lane 0's first. While ENABLE is 0, nothing is appended (section 2.6).
+Addresses are byte addresses of 4-byte instructions, and bits 1:0 of addresses
+and targets are ignored.
 
 The region of a branch is its address bits 47:42. A taken branch is appended as
 a record when both of the following hold, and as a marker otherwise:
@@ -78,20 +83,22 @@ keeps the branch's address and class but no target. Its layout is given below.
 +-----------+----------------------------------------------+
 
 A branch becomes a marker either because its target is too far or because it
-enters a new region. In the first case the target is dropped and counted
-(FAR_DROPPED). A marker takes a slot and a read like a record, but it produces
-no fill (section 2.3).
+enters a new region. A branch whose word offset lies outside the record range,
+one of the 64 marker codes included, loses its target and is counted
+(FAR_DROPPED). A marker takes a history entry and a read like a record, but it
+produces no fill (section 2.3).
 
 The history holds 4,096 entries in 16 banks of 256 x 64 bits. The 12-bit entry
-pointer *e* selects bank *e*\ [3:0] and row *e*\ [11:4], Consecutive entries
+pointer *e* selects bank *e*\ [3:0] and row *e*\ [11:4]. Consecutive entries
 therefore lie in consecutive banks, and the two appends of one cycle always
-write two different banks. The write pointer counts modulo 4,096, and an entry
-is overwritten by the 4,096th append after it.
+write two banks of opposite parity. The write pointer counts modulo 4,096, and
+an entry is overwritten by the 4,096th append after it.
 
 A trigger is a taken branch whose BTB-miss flag is set. A not-taken branch is
 not a trigger, even with the flag set. A trigger is appended like any other
 taken branch and also sends an update to the index, which points to the entry
-after the trigger's slot, (slot + 1) mod 4,096.
+after the trigger's slot, (slot + 1) mod 4,096. The timing of the append and of
+the update is given in section 3.2.
 
 2.2 Index
 ---------
@@ -111,107 +118,187 @@ layout is given below.
 | [33]      | Valid                                        |
 +-----------+----------------------------------------------+
 
-An update reads the four ways of its set and then writes one of them: the way
-whose tag matches, else an invalid way, else the pseudo-LRU victim. The way is
-written valid, with the update's tag and pointer. Updates wait in a four-entry
-queue in arrival order, because lookups have priority on the macros. An update
-that finds the queue full is dropped and counted (UPDATES_DROPPED). At most one
-update of a set is in flight at a time, because two read-modify-writes of one
-set would both miss and write the same tag into two ways. Updates of one set
-therefore take effect in commit order.
+A lookup reads the four ways of the miss address's set, compares the tags and
+returns the pointer of the valid way whose tag matches. One miss can be looked
+up per cycle. A lookup takes the macros in the cycle after its miss is
+accepted, so the lookup path has a fixed latency (section 3.3).
+
+Updates wait in a four-entry queue in arrival order. An arriving update sees
+the queue occupancy at the start of the cycle, so an update that leaves the
+queue in the same cycle makes no room. When two updates arrive and one entry is
+free, the older one enters. An update that finds no room is dropped and counted
+(UPDATES_DROPPED).
+
+One update is in flight at a time. It reads the four ways of its set, compares
+the tags in the next cycle and then writes one way, so it holds the index for
+at least three macro cycles. The next update is read after that write. Updates
+of one set therefore take effect in commit order, and two updates cannot write
+one tag into two ways. An update writes the way whose tag matches, else the
+lowest-numbered invalid way, else the pseudo-LRU victim. The way is written
+valid, with the update's tag and pointer.
+
+The index macros serve one access per cycle, in the priority order below. A
+miss in each cycle therefore holds the updates back, and the queue then fills
+and drops new updates.
+
+#. The invalidate sweep after a core reset (section 4.3).
+#. A lookup.
+#. The write of the update in flight.
+#. The read of the oldest queued update.
 
 The pseudo-LRU state is three bits per set, held in flops as a binary tree over
 the four ways. A lookup hit and an update each make the way they touch the most
-recent one.
-
-A lookup reads the four ways of the miss address's set, compares the tags and
-returns the pointer of the valid way whose tag matches. One miss can be looked
-up per cycle.
+recent one, at their compare stage. A core reset clears the state, which makes
+way 0 the first victim of each set.
 
 2.3 Streams
 -----------
 
 A lookup hit starts a stream unless its pointer lies in the range of an active
-engine. The range of an engine is the MAX_LEN entries from its start pointer,
-with MAX_LEN as the engine took it when it started (4,096 for a value of 0). A
-hit pointer *h* lies in the range when (*h* - start pointer) mod 4,096 is less
-than that length. Such a hit starts nothing and is counted (HITS_IN_STREAM), so
-misses on the branches of a running stream do not copy it. Any other hit starts
-a free engine or, when none is free, replaces the engine that started longest
-ago.
+engine. The range of an engine is [start pointer, start pointer + MAX_LEN)
+modulo 4,096, with MAX_LEN as the engine took it at its start and 0 meaning
+4,096. A hit pointer *h* lies in the range when (*h* - start pointer) mod 4,096
+is less than that length. Such a hit starts nothing and is counted
+(HITS_IN_STREAM), so misses on the branches of a running stream do not copy it.
+
+Any other hit starts a stream in the cycle after the lookup result is
+registered. The stream takes a free engine, which is an engine that is not
+active, whose window is empty and that has no entry read in flight. Which free
+engine is taken is not specified. When no engine is free, the engine that
+started longest ago is taken, whether or not its stream has ended, and its
+window and reads in flight are discarded.
 
 An engine holds its start pointer, its next pointer, the region of its stream,
 its remaining length and a window of four entries. The region starts as the
-miss address bits 47:42. The first read fetches the entry at the pointer and,
-in the same cycle, the entry before it from the adjacent bank. The stream is
-kept only if that earlier entry holds the miss address, because a 12-bit
-pointer cannot tell a live entry from one written 4,096 entries later. Its bits
-39:0 must equal the miss address bits 41:2, and a marker's region must also
-equal the miss address bits 47:42. The engine then requests the next entry
-whenever a window slot is free, counting the reads in flight. Each request
-advances the pointer and lowers the remaining length by one.
+miss address bits 47:42.
 
-The entries of a stream leave the window in history order. A record becomes a
-fill whose address bits 47:42 are the region of the stream at that point. A
-marker sets the region for the entries after it and is removed without a fill.
+The lookup issues the first two reads of the stream in the cycle in which the
+stream starts. The check read fetches the entry before the pointer and the
+first read fetches the entry at the pointer. The two entries lie in
+neighbouring banks, which are on different read channels (section 3.4). The
+engine issues a read itself, before any other, in the following cases:
 
-An engine is active from its start until its stream ends. It is free when it is
-not active and its window is empty. A stream that ends by the start check or by
-replacement is discarded at once, with its reads in flight. A stream that ends
-for any other cause still delivers the entries it has requested.
+* The check read, when the bank of the entry before the pointer is written in
+  the start cycle. The first read is then left to the engine as well.
+* The first read, when its bank is written in the start cycle or when the
+  pointer equals the write pointer.
+
+The stream is kept only if the check entry holds the miss address, because a
+12-bit pointer cannot tell a live entry from one written 4,096 entries later.
+Bits 39:0 of the check entry must equal the miss address bits 41:2, and for a
+marker, bits 45:40 must also equal the miss address bits 47:42.
+
+The engine then requests the next entry whenever its window has room, counting
+the entries in flight. Each request of a record or a marker advances the
+pointer and lowers the remaining length by one. The check read counts against
+neither. The request logic sees a slot freed by an insertion grant one cycle
+late, and a slot held by an entry that is dropped on arrival two cycles late.
+
+Entries arrive in history order. A record is written into the window with the
+region of the stream at that point, which becomes its fill address bits 47:42.
+A marker sets the region for the entries after it and is dropped without
+entering the window. A record whose address is already held elsewhere is
+dropped as a duplicate (section 2.5). The window releases its entries in the
+order they were written.
+
+An engine is active from its start until its stream ends. A stream that ends by
+the start check or by replacement is discarded at once, with its window and its
+reads in flight. A stream that ends for any other cause still delivers the
+records it has requested.
 
 2.4 End of stream
 -----------------
 
 A stream ends for one of the five causes below. Each started stream is counted
-once, under the cause that ends it, and a stream does not wait at the write
-pointer for later entries.
+once, under the cause that ends it. When several causes apply in one cycle, the
+stream is counted under the first of them in the order of the table. The next
+pointer is the entry that the engine requests next.
 
 +-----------------+------------------------------------------------+----------------+
 | Cause           | Condition                                      | Counter        |
 +=================+================================================+================+
-| Head            | The next entry to request is at the write      | END_HEAD       |
-|                 | pointer, counting the appends presented in the |                |
-|                 | same cycle.                                    |                |
+| Start check     | The check entry does not hold the miss address | END_CHECK      |
+|                 | (section 2.3).                                 |                |
 +-----------------+------------------------------------------------+----------------+
-| Start check     | The entry before the start pointer does not    | END_CHECK      |
-|                 | hold the miss address.                         |                |
+| Overwrite       | (write pointer - next pointer) mod 4,096 is    | END_OVERWRITE  |
+|                 | 4,092 or more, so the next entry lies 4,092 or |                |
+|                 | more entries behind the write pointer.         |                |
 +-----------------+------------------------------------------------+----------------+
-| Overwrite       | The next entry could be overwritten before its | END_OVERWRITE  |
-|                 | read completes. This is checked when the entry |                |
-|                 | is requested and again at the read grant,      |                |
-|                 | against the commits already accepted.          |                |
+| Head            | The next pointer equals the write pointer.     | END_HEAD       |
 +-----------------+------------------------------------------------+----------------+
-| Maximum length  | The stream has requested MAX_LEN entries from  | END_MAX_LEN    |
-|                 | its start pointer. The start-check read does   |                |
-|                 | not count, and 0 means 4,096.                  |                |
+| Maximum length  | The stream has requested MAX_LEN entries,      | END_MAX_LEN    |
+|                 | records and markers, from its start pointer.   |                |
+|                 | The check read does not count, and 0 means     |                |
+|                 | 4,096.                                         |                |
 +-----------------+------------------------------------------------+----------------+
-| Replacement     | The engine is taken for a new stream before    | END_REPLACED   |
-|                 | its stream has ended.                          |                |
+| Replacement     | The engine is taken for a new stream while its | END_REPLACED   |
+|                 | stream is active.                              |                |
 +-----------------+------------------------------------------------+----------------+
+
+The head and overwrite conditions are evaluated in each cycle, on the pointer
+that follows the read granted in that cycle and on the write pointer of that
+cycle, and the stream ends in the next cycle. The write pointer counts the
+entries formed from accepted commits (edge 1 in section 3.2). The overwrite
+limit lies four entries below the wrap, because the engine sees the write
+pointer one cycle late and two entries can be appended in a cycle. The check
+therefore also covers a read that waits for its channel. A stream does not wait
+at the write pointer for later entries.
+
+A stream can end by the head, overwrite or length rule before its start check
+returns, which happens three cycles after the start. It stays counted under
+that cause, and a failing check still discards its window and reads in flight.
+A stale pointer that equals the write pointer, for example, ends by the head
+rule and gives no fill.
+
+The writer appends up to two entries per cycle while a miss is looked up and
+its stream starts. A trigger whose entry lies more than about 4,080 entries
+behind the write pointer when its miss is accepted can therefore end by the
+start check or by the overwrite rule, although its entry was intact at the
+miss. This end is conservative and accepted.
 
 2.5 Insertion arbiter and duplicate filter
 ------------------------------------------
 
 The insertion arbiter grants up to two window heads in each cycle, from two
-different engines, in round-robin order over the engines. A head is granted
-only to a lane whose skid buffer has room. Each fill lane ends in a two-entry
-skid buffer, and ``fill0_ready`` and ``fill1_ready`` reach only its flops.
+different engines, with the engine granted longest ago first. A head is granted
+only to a lane with room. Lane 0 takes the first head when it has room, and
+lane 1 takes the next head, or the first when lane 0 is full. Each lane keeps
+the order of its grants, so the fills of one stream leave each lane in history
+order. The order of fills across engines and across lanes is not specified.
+
+Each fill lane holds up to three fills in an issue register, which takes the
+grant, and a two-entry skid buffer, whose output register drives
+``fill*_data``. ``fill0_ready`` and ``fill1_ready`` reach only flops.
 
 The duplicate filter holds the branch addresses (bits 47:2) of the last 32
-fills granted, in first-in first-out order. Duplicates are found before the
-grant and do not cost a fill slot. A record is compared with the filter and
-with the entries of the other windows when it enters its window, and each
-window entry is compared with each fill as it is granted. A matching entry is
-marked, and a marked head is removed without a grant and counted (DUPLICATES).
-No branch address is therefore granted twice within 32 fills.
+fills transferred at the ports, lane 0's before lane 1's in a cycle. A record
+entering a window is compared with the following:
+
+* The filter.
+* The issue register and skid buffer of each lane, and the fill that each lane
+  transferred at the last edge.
+* The valid entries of all windows, including the window it enters.
+* The records entering windows on lower-numbered read channels in the same
+  cycle.
+
+A record that matches is dropped on entry and counted (DUPLICATES), which can
+rise by up to three in a cycle. Markers and check entries are not compared.
+Because no two entries held in the windows, lanes and filter share an address,
+no compare is needed at the grant, and a duplicate does not cost a fill slot.
+Two fills of one address are at least 33 fills apart in transfer order,
+whatever the ready pattern.
 
 2.6 Control and counters
 ------------------------
 
 The APB4 slave holds the control registers (CTRL and MAX_LEN) and reads sixteen
-32-bit event counters. The register map, the counter events and the effect of
-ENABLE and MAX_LEN are given in the interface specification, sections 3 and 4.
+32-bit event counters. ENABLE gates the intake only. The core samples it for a
+commit and for a miss in the cycle after the transfer, and for a hit in the
+cycle in which its stream would start. With ENABLE at 0, nothing is appended,
+looked up or started. Updates already queued, lookups in flight and running
+streams complete, and their events are counted. The register map, the counter
+events and the effect of MAX_LEN are given in the interface specification,
+sections 3 and 4.
 
 3. Units and pipeline
 =====================
@@ -219,34 +306,39 @@ ENABLE and MAX_LEN are given in the interface specification, sections 3 and 4.
 3.1 Units
 ---------
 
-The RTL units are listed below with their estimated cell counts. The engines
-and the insertion arbiter hold the two loops that set the clock (section 3.5).
+The RTL units are listed below with their estimated cell counts, which date
+from before the RTL and are replaced by the first synthesis. The engines and
+the insertion arbiter hold the two loops that set the clock (section 3.5).
 
 +--------------------------+----------------------------------------+-----------------+
 | Unit                     | Contents                               | Estimated cells |
 +==========================+========================================+=================+
 | ``btbpf_engine`` x       | Pointer, window, start check, end      | 1,500 each      |
-| ``NUM_ENGINES``          | detection, duplicate marks             |                 |
+| ``NUM_ENGINES``,         | detection, window compare, stream      |                 |
+| ``btbpf_engine_control`` | starts, engine choice, event sums      |                 |
 +--------------------------+----------------------------------------+-----------------+
-| ``btbpf_fill_arb``       | Read arbiter, insertion arbiter,       | 12,000          |
-|                          | duplicate filter, skid buffers         |                 |
+| ``btbpf_fill_arb``,      | Read arbiter, insertion arbiter,       | 12,000          |
+| ``btbpf_fill_lane``,     | duplicate filter, fill lanes, age      |                 |
+| ``btbpf_order``          | orders                                 |                 |
 +--------------------------+----------------------------------------+-----------------+
-| ``btbpf_index``          | Lookup, update queue, pseudo-LRU, four | 4,500           |
-|                          | way wrappers                           |                 |
+| ``btbpf_index``          | Lookup, update queue, pseudo-LRU,      | 4,500           |
+|                          | sweep, four way wrappers               |                 |
 +--------------------------+----------------------------------------+-----------------+
-| ``btbpf_history``        | Bank multiplexers, three read          | 5,500           |
-|                          | channels, sixteen bank wrappers        |                 |
+| ``btbpf_history``        | Write data registers, bank flops, two  | 5,500           |
+|                          | read fields, sixteen bank wrappers     |                 |
 +--------------------------+----------------------------------------+-----------------+
 | ``btbpf_recorder``       | Commit intake, packing, append,        | 2,500           |
 |                          | trigger updates                        |                 |
 +--------------------------+----------------------------------------+-----------------+
-| ``btbpf_apb``,           | Registers, crossings, counters         | 3,500           |
+| ``btbpf_apb``,           | Registers, resets, crossings, counters | 3,500           |
 | ``btbpf_counters``       |                                        |                 |
 +--------------------------+----------------------------------------+-----------------+
 
 SRAMs, clock gates and synchronizers are placed behind wrappers
 (``btbpf_sram_history``, ``btbpf_sram_index``, ``btbpf_clock_gate``,
-``btbpf_sync`` and ``btbpf_reset_sync``).
+``btbpf_sync`` and ``btbpf_reset_sync``). ``btbpf_order`` keeps a least
+recently served order of the engines and is used for the choice of the oldest
+engine, the read grants and the insertion grants.
 
 The placed cell count is estimated below for 8 engines. The SRAM inputs are
 counted without their clocks, which gives 74 on each history macro (enable,
@@ -279,20 +371,30 @@ commit.
 +========+================================================================+
 | 0      | Commit captured at the port register                           |
 +--------+----------------------------------------------------------------+
-| 1      | Record or marker formed, slot assigned, write request and      |
-|        | write pointer registered                                       |
+| 1      | Record or marker formed and slot assigned. Write request,      |
+|        | write pointer and index update registered                      |
 +--------+----------------------------------------------------------------+
-| 2      | Entry written into its bank                                    |
+| 2      | Write registered in the enable, write and row flops of its     |
+|        | bank and in the write data register of its bank parity. Update |
+|        | entered in the queue                                           |
++--------+----------------------------------------------------------------+
+| 3      | Entry written into the macro                                   |
 +--------+----------------------------------------------------------------+
 
-A trigger's update then enters the index queue. Each update takes at least one
-cycle to read the four ways of its set and one more to write the chosen way,
-and a lookup in the same cycle delays either step by a cycle.
+The write is registered again in per-bank flops at edge 2, because the read
+arbiter decides one cycle ahead of the macro access and registers its grants in
+the same flops. It can then see which banks are written and hold reads off them
+(section 3.4).
+
+With no other traffic, a trigger's update reads the index at edge 3, is
+compared in the next cycle and is written at edge 5. Each lookup that takes the
+macros in the cycle of the write delays it by one cycle. A lookup sees the
+update only if its read follows that write.
 
 3.3 Miss-to-fill latency
 ------------------------
 
-The miss path is budgeted below in clock edges after the edge that accepts the
+The miss path is given below in clock edges after the edge that accepts the
 miss, with no other traffic.
 
 +--------+----------------------------------------------------------------+
@@ -302,48 +404,71 @@ miss, with no other traffic.
 +--------+----------------------------------------------------------------+
 | 1      | Four index ways read                                           |
 +--------+----------------------------------------------------------------+
-| 2      | Tags compared, way selected, pointer registered                |
+| 2      | Tags compared, lookup result registered                        |
 +--------+----------------------------------------------------------------+
-| 3      | Engine started                                                 |
+| 3      | Engine started. Check and first reads granted into the enable, |
+|        | write and row flops of their banks                             |
 +--------+----------------------------------------------------------------+
-| 4      | Read granted, bank address captured by the macro               |
+| 4      | Macros read                                                    |
 +--------+----------------------------------------------------------------+
-| 5      | Entry registered at the inner edge of its field                |
+| 5      | Entries registered at the inner edge of each field             |
 +--------+----------------------------------------------------------------+
-| 6      | Entry written into the engine window                           |
+| 6      | Start check made and record written into the engine window     |
 +--------+----------------------------------------------------------------+
-| 7      | Insertion grant                                                |
+| 7      | Insertion grant, record in the lane issue register             |
 +--------+----------------------------------------------------------------+
-| 8      | Filter compare and fill register, ``fill*_valid`` high         |
+| 8      | Lane output register loaded, ``fill*_valid`` high              |
 +--------+----------------------------------------------------------------+
 | 9      | Fill accepted by the BTB                                       |
 +--------+----------------------------------------------------------------+
 
-The budget is nine edges, one less than the limit in section 10. Whether it
-holds at 1.111 ns depends on the SRAM paths, and it remains an estimate until
-placed timing.
+The miss-to-fill latency is nine edges, one less than the limit in section 10.
+Whether the path holds at 1.111 ns depends on the SRAM paths, and it remains an
+estimate until placed timing.
 
 3.4 History reads
 -----------------
 
-The history has three read channels. Each field reduces its eight banks to one
-entry per read channel, in the bank logic of its channels, and registers that
-entry at its inner edge. Three channels keep reads ahead of two fills per cycle
-around the two writes, because markers, duplicates and the start-check read
-also use reads. Each bank serves one access per cycle and a write wins. The
-read arbiter does not grant a read to a bank that is written in the same cycle,
-and that read waits.
+The history has three read channels, and each bank is tied to one of them.
+Banks 0 to 7 form the west field and banks 8 to 15 the east field. The banks of
+each channel are listed below. Neighbouring banks, 15 and 0 included, are on
+different channels, so the two start reads of a lookup do not collide.
 
-The read arbiter decides on each engine's next pointer one cycle ahead. A new
-stream's pointer is known at edge 2, which leaves the bank address a whole
-cycle to reach the far bank (section 9.3).
++----------+--------------------+--------------------+
+| Channel  | West field banks   | East field banks   |
++==========+====================+====================+
+| 0        | 0, 3, 6            | 9, 12              |
++----------+--------------------+--------------------+
+| 1        | 1, 4, 7            | 10, 13, 15         |
++----------+--------------------+--------------------+
+| 2        | 2, 5               | 8, 11, 14          |
++----------+--------------------+--------------------+
+
+Each bank has separate enable, write and row flops, which drive the macro
+directly. A write takes the bank in preference to a read. The read arbiter does
+not grant a read to a bank that is written in the same cycle, and that read
+waits. Each channel grants one read per cycle. The start reads of a lookup take
+their channels first, and the remaining channels go to the requesting engines,
+the engine granted longest ago first. Each field ORs the outputs of its banks
+per channel and registers the result at its inner edge. A read reaches its
+engine in the cycle after the third edge from its grant.
+
+Three channels keep reads ahead of two fills per cycle around the two writes,
+because markers, duplicates and check reads also take reads.
+
+Each engine computes its next request one cycle ahead, and the grant is
+registered in the bank flops, so the bank address has a whole cycle to reach
+the far bank (section 9.3). A new stream's pointer is registered at edge 2 and
+its start reads reach the macros at edge 4.
 
 3.5 Single-cycle loops
 ----------------------
 
 The engine's pointer advance and the insertion arbiter's grant each close in
 one cycle. Neither loop can be pipelined, because a stream must sustain two
-fills per cycle and reach its first fill within the budget of section 3.3.
+fills per cycle and reach its first fill within the budget of section 3.3. The
+duplicate compare is also made in one cycle, from the field registers to the
+window write, so that no later compare is needed.
 
 4. Clocks, resets and modes
 ===========================
@@ -377,10 +502,12 @@ domains, so no lockup latch is needed. In the RTL ``scan_in`` is not read and
 ``scan_out`` is 0.
 
 Clock gates are instances of one wrapper around the kit's integrated clock gate
-(ICGx1_ASAP7_75t_R), with its test enable on ``scan_en``. They gate at least
-the engine windows, the filter entries and the APB registers. The enable of
-each gate is its functional enable OR the synchronized reset of its domain,
-because a synchronous reset must also reach the gated registers.
+(ICGx1_ASAP7_75t_R), with its test enable on ``scan_en``. They gate the history
+write data, the engine start registers and window slots, the filter entries,
+the lane issue registers and the pseudo-LRU groups, and in the APB unit the
+control registers, the read data, the held control and the counter snapshot.
+The enable of each gate is its functional enable OR the synchronized reset of
+its domain, because a synchronous reset must also reach the gated registers.
 
 4.3 Resets
 ----------
@@ -400,8 +527,20 @@ contents from being read. The core ports stay closed until the sweep has
 finished and a fresh copy of control has arrived, to avoid running on a copy
 older than the reset.
 
+The APB side sees the core through one synchronized flop, which is set while
+the core is in reset or sweeping the index. STATUS.CORE_RESET shows that flop.
+A one-cycle core reset could otherwise be missed at ``pclk``, while the sweep
+after it spans many ``pclk`` edges. A counter read during the sweep therefore
+completes with an error, and the control copy is sent again only after the
+sweep.
+
 An APB reset alone resets the APB side only. The core side goes on with its
 last copy of control until the APB side sends the defaults after the reset.
+
+At power-up both resets must be asserted together, with both clocks running.
+The control request flop of the APB side is not cleared by the APB reset, so
+that the reset cannot retire a transfer, and it is only defined after the APB
+side has seen the core in reset once.
 
 The behaviour of each reset at the ports and registers, with its cycle timing
 and the exact condition for opening the ports, is given in the interface
@@ -413,21 +552,22 @@ specification, section 6.
 Control crosses from ``pclk`` to ``clk`` as held data (ENABLE and MAX_LEN)
 behind a four-phase handshake. The request and the acknowledge each pass a
 two-flop synchronizer. The APB side starts a transfer after each write to CTRL
-or MAX_LEN, after the APB reset ends, and whenever it sees the core leave
-reset. A write during a transfer sets a pending flag, and the transfer is
-repeated with the latest values once the handshake is idle.
+or MAX_LEN, after the APB reset ends, and whenever it sees the core leave reset
+and the sweep end. A write during a transfer sets a pending flag, and the
+transfer is repeated with the latest values once the handshake is idle.
 
 A four-phase handshake cannot be completed by a cleared flop, so a reset on
-either side never retires a transfer. The APB side holds the request until it
+either side does not retire a transfer. The APB side holds the request until it
 sees the acknowledge, or until it sees the core in reset, and in that case it
-sends again once the core has left reset. Each side sees the other side's reset
-through a synchronizer.
+sends again once the core has left reset and finished the sweep. Each side sees
+the other side's reset through a synchronizer.
 
 Counter reads cross back the same way. The APB side raises a request with the
 counter index held. The core side copies that counter into a 32-bit snapshot
 register and raises the acknowledge. The APB side samples the snapshot, which
 is held and therefore stable, lowers the request and completes the access. The
-core side lowers the acknowledge when it sees the request low.
+core side lowers the acknowledge when it sees the request low. At 900 MHz the
+round trip gives a counter read four wait states.
 
 All paths between the two clocks end at a synchronizer or carry data that the
 handshake holds stable. These paths are bounded to one core period and have no
@@ -662,7 +802,8 @@ less the external delay and the setup uncertainty.
 
 The BTB and commit ports are registered at the edge, because 633 ps leaves
 about 600 ps for the wire and one flop. The ready outputs are ``core_open`` AND
-NOT ``core_rst``, which is two flops and one gate.
+NOT ``core_rst``, which is two flops and one gate, and ``fill*_valid`` is the
+lane output flop AND NOT ``core_rst``.
 
 9.3 Long paths
 --------------
@@ -674,17 +815,18 @@ the strip's centre line, and the paths through a macro are estimates.
 +--------------------------------+--------------------------------+---------+
 | Path                           | Distance                       | Cycles  |
 +================================+================================+=========+
-| Bank address, read arbiter to  | About 176 um (200 - 16.72 -    | 1       |
-| the far bank                   | 7.5 um)                        |         |
+| Bank enable, write and row     | About 176 um (200 - 16.72 -    | 1       |
+| flops to the far bank          | 7.5 um)                        |         |
 +--------------------------------+--------------------------------+---------+
-| Write data and address,        | About 176 um along the band,   | 1       |
-| recorder to the far bank       | plus its height                |         |
+| Write data registers to the    | About 176 um along the band,   | 1       |
+| far bank                       | plus its height                |         |
 +--------------------------------+--------------------------------+---------+
 | Bank read through the field to | At most the field width, about | 1       |
 | its inner edge                 | 97 um                          |         |
 +--------------------------------+--------------------------------+---------+
 | Inner edge of a field to the   | About 103 um                   | 1       |
-| engine windows                 |                                |         |
+| engine windows, through the    |                                |         |
+| duplicate compare              |                                |         |
 +--------------------------------+--------------------------------+---------+
 
 9.4 Cell mix
@@ -707,8 +849,8 @@ interface specification, section 2.5.
 |                       |                              |              | open cycle                 |
 +-----------------------+------------------------------+--------------+----------------------------+
 | ``fill_rate``         | ``bench_fill_rate``          | At least 2.0 | Two grants per cycle,      |
-|                       |                              |              | duplicates removed before  |
-|                       |                              |              | the grant                  |
+|                       |                              |              | duplicates dropped before  |
+|                       |                              |              | they enter a window        |
 +-----------------------+------------------------------+--------------+----------------------------+
 | ``first_fill_cycles`` | ``bench_first_fill_cycles``  | At most 10   | Nine edges (section 3.3)   |
 +-----------------------+------------------------------+--------------+----------------------------+
