@@ -149,11 +149,13 @@ check: $(PLACED_DEF) $(RULES)
 
 SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf.toml
 
-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+SIGNOFF_JOBS ?= 8
 
-ci: place check early equiv
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
+
+ci: place check early equiv four-state
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------
 # Clock tree, routing and final
