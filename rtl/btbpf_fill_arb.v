@@ -112,7 +112,10 @@ module btbpf_fill_arb #(
             wire written = (hist_wr_valid[0] & (hist_wr_bank0 == bank))
                          | (hist_wr_valid[1] & (hist_wr_bank1 == bank));
 
-            assign read_candidate[e]             = engine_request[e] & ~written & ~start_reserved[channel];
+            // The bank table uses channels 0 to 2 only, so code 3 reads as free.
+            wire [3:0] reserved_hot = {1'b0, start_reserved};
+
+            assign read_candidate[e]             = engine_request[e] & ~written & ~reserved_hot[channel];
             assign engine_channel[e * 2 +: 2]    = channel;
             assign engine_bank_hot[e * 16 +: 16] = 16'd1 << bank;
         end
