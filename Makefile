@@ -17,7 +17,7 @@ include $(BTBPF_ROOT)/flow/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts route final clean FORCE
+.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff signoff clean FORCE
 
 all: place check
 
@@ -113,7 +113,7 @@ ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk tracks.tcl floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,padding.tcl global_place_post.tcl check_place.tcl)
 CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl)
-ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl)
+ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL)
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(RULES) $(FLOORPLAN_SCRIPTS) $(wildcard $(SCAN_SWAP_TCL)),$(BTBPF_DONT_USE),$(SYNTH_NETLIST) $(RULES)))
 $(eval $(call stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(wildcard $(SCAN_STITCH_TCL)),$(BTBPF_DONT_USE),$(ORFS_RESULTS)/2_floorplan.odb))
@@ -172,14 +172,115 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS_RUN) do-route
 
 $(ORFS_RESULTS)/6_final.odb: $(STAMPS)/final.sum
-	$(ORFS_RUN) do-final do-gds
+	$(ORFS_RUN) do-final
 
 cts:   $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
-final: $(ORFS_RESULTS)/6_final.odb
+
+# ------------------------------------------------------------
+# Final DEF and GDS
+# ------------------------------------------------------------
+
+FINAL_DIR = $(BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/btbpf.def
+FINAL_GDS = $(FINAL_DIR)/btbpf.gds
+FINAL_LYT = $(FINAL_DIR)/btbpf.lyt
+CELL_GDS  = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON   ?= python3
+
+$(FINAL_DEF): $(ORFS_RESULTS)/6_final.odb $(BTBPF_ROOT)/flow/final_def.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$< FINAL_DEF=$@.tmp $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/final_def.tcl 2>&1 | tee $(FINAL_DIR)/final_def.log
+	mv $@.tmp $@
+
+# The technology file finds its LEFs relative to the DEF, so it is made beside it, or the
+# GDS loses its vias with only a warning. The SRAM abstracts have no layout in the kit and
+# stay empty cells.
+$(FINAL_GDS): $(FINAL_DEF)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL_LYT) --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=btbpf -rd in_def=$< -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(FINAL_LYT) -rd out_file=$(FINAL_DIR)/btbpf.tmp.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/gds_merge.log
+	mv $(FINAL_DIR)/btbpf.tmp.gds $@
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES   = func shift
+HANDOFF_VIEWS   = btbpf.gds btbpf.lef btbpf.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),btbpf_$(corner).lib btbpf_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),btbpf_$(mode).sdc)
+
+# Kit corner of each view, and its cell libraries. The fast RVT SIMPLE cells come in two
+# releases, and the older one is taken, as in the flow.
+CORNER_TAG_slow    = SS
+CORNER_TAG_typical = TT
+CORNER_TAG_fast    = FF
+corner_cells = $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                 $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
+
+$(HANDOFF_DIR)/btbpf.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/btbpf.lef $(HANDOFF_DIR)/btbpf.v &: $(ORFS_RESULTS)/6_final.odb $(BTBPF_ROOT)/flow/handoff_layout.tcl
+	@mkdir -p $(@D)
+	cd $(@D) && FINAL_ODB=$< HANDOFF_LEF=$(HANDOFF_DIR)/btbpf.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/btbpf.v \
+	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/layout.log
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/btbpf_$(corner).spef) &: $(ORFS_RESULTS)/6_final.odb \
+    $(BTBPF_ROOT)/flow/handoff_spef.tcl
+	@mkdir -p $(@D)
+	cd $(@D) && FINAL_ODB=$< EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_spef.tcl 2>&1 | tee $(HANDOFF_DIR)/spef.log
+
+$(HANDOFF_DIR)/btbpf_%.sdc: $(HANDOFF_DIR)/btbpf_slow.spef $(SDC) $(BTBPF_ROOT)/flow/handoff_sdc.tcl
+	cd $(@D) && SIGNOFF_MODE=$* FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_SPEF=$< BTBPF_SDC=$(SDC) \
+	    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" HANDOFF_SDC=$@ \
+	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$*.log
+
+# A timing view is written with its corner alone loaded, or it takes another corner's
+# clock-to-output, and from constraints without the driving cell of the inputs, which would
+# otherwise be counted into every arc.
+$(HANDOFF_DIR)/btbpf_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_func.sdc $(BTBPF_ROOT)/flow/handoff_liberty.tcl
+	grep -v '^set_driving_cell' $(HANDOFF_DIR)/btbpf_func.sdc > $(HANDOFF_DIR)/model_$*.sdc
+	cd $(@D) && FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_SPEF=$< MODEL_SDC=$(HANDOFF_DIR)/model_$*.sdc \
+	    LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)" HANDOFF_LIBERTY=$@ \
+	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/liberty_$*.log
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+# ------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------
+
+# The project's own checks, run after the sign-off command. A missing target fails the run.
+# The scan and four-state benches read the final netlist.
+OWN_CHECKS = own-checks four-state scan-shift four-state-netlist
+FINAL_VERIFY = VERIFY_ODB=$(ORFS_RESULTS)/6_final.odb VERIFY_PLACED=$(FINAL_DEF) \
+               VERIFY_NETLIST=$(BUILD)/verify/btbpf_final.v
+
+# Every stage is rebuilt from the RTL, and both the sign-off command and the own checks run
+# even when the other fails.
+signoff:
+	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
+	    $(FINAL_DIR) $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory final handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(FINAL_VERIFY) || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place
+	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
+	    $(FINAL_DIR) $(HANDOFF_DIR)
 
 -include $(BTBPF_ROOT)/tools/sim.mk
 -include $(BTBPF_ROOT)/tools/verify.mk
+include $(BTBPF_ROOT)/scripts/own_checks.mk

@@ -113,8 +113,10 @@ export HOLD_SLACK_MARGIN      = 20
 # Routing
 # ------------------------------------------------------------
 
+# The clock range set at the floorplan lasts until global route, where the hook sets the
+# trunk layers of the rule script. It is the same range, so the placement estimates agree.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(BTBPF_ROOT)/flow/global_route_pre.tcl
 
