@@ -65,11 +65,11 @@ if {$far_west eq "" || $far_east eq ""} {
 # ------------------------------------------------------------
 
 set dbu [$block getDefUnits]
-set report [open $::env(REPORT) w]
+close [open $::env(REPORT) w]
 set failed 0
 
 proc report_group {label description arguments} {
-    global report failed
+    global failed
     set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$arguments]
     if {![llength $paths]} {
         puts "key_paths: FAIL, no path for $label"
@@ -81,9 +81,10 @@ proc report_group {label description arguments} {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
     puts [format "%-20s slack %8.1f ps  %s -> %s" $label $slack $start $end]
+    set report [open $::env(REPORT) a]
     puts $report "=== $label: $description"
     puts $report [format "slack %.1f ps" $slack]
-    flush $report
+    close $report
     report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} {*}$arguments >> $::env(REPORT)
 }
 
@@ -126,7 +127,6 @@ report_group "engine_pointer" "engine pointer advance, pointer to pointer" \
 report_group "insertion_grant" "insertion grant into the fill lanes" \
     [list -to $issues]
 
-close $report
 if {$failed} {
     exit 1
 }
