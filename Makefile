@@ -112,7 +112,7 @@ ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk tracks.tcl floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,padding.tcl global_place_post.tcl check_place.tcl)
-CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl)
+CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl)
 ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL)
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(RULES) $(FLOORPLAN_SCRIPTS) $(wildcard $(SCAN_SWAP_TCL)),$(BTBPF_DONT_USE),$(SYNTH_NETLIST) $(RULES)))

@@ -670,6 +670,11 @@ other layers. The SRAM clock pins hang on the register tree, and the skew
 within the ``clk`` domain, over register and SRAM clock pins, is at most 80 ps.
 The ``pclk`` tree follows the same layer rule.
 
+After the tree is built, each trunk buffer and clock gate is moved along its
+row until none of its trunk pins lies under an M5 strap or within one M5 pitch
+of the strap spacing. A via stack from M6 finds no M5 track over such a pin, and
+the router would then reach the pin on M2 or M4.
+
 7. Power grid
 =============
 

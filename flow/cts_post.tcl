@@ -11,5 +11,6 @@ estimate_parasitics -placement
 repair_timing_helper
 
 source $::env(BTBPF_ROOT)/flow/padding.tcl
+source $::env(BTBPF_ROOT)/flow/trunk_pin_clearance.tcl
 detailed_placement
 check_placement -verbose

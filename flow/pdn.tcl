@@ -39,8 +39,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.600     -spacing 1.600       -pitch
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Wider cut pitches keep the V6 and V8 arrays at the kit's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Wider cut pitches keep the V6 and V8 arrays at the kit's cut spacing. The M5 to M8 stacks
+# keep at most eight rows of cuts, because a taller array leaves an M6 pad over the kit's
+# largest M6 width of 0.64 um (a full 1.6 um M8 strap gave 1.536 um pads).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------
