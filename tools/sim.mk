@@ -15,7 +15,8 @@ SIM_FILES   = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_RUNS ?= test=workload test=latency test=random,seed=1 test=random,seed=2 \
             test=review test=resets test=backpressure test=apb
 
-# Runs every entry of SIM_RUNS with the command in $(1), logs into $(2)
+# Runs every entry of SIM_RUNS with the command in $(1), logs into $(2). Lines from the
+# simulator itself start with '- ' and may follow the bench's last line.
 define sim_each_run
 	@status=0; for run in $(SIM_RUNS); do \
 	  args=$$(echo "$$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
@@ -26,7 +27,7 @@ define sim_each_run
 	  last=$$(grep -E '^(BENCH|FIGURE)' $$log | tail -1); \
 	  printf '%-22s %6.2f s  %s\n' "$$run" "$$seconds" "$$last"; \
 	  grep -h '^FIGURE' $$log | sed 's/^/                       /'; \
-	  tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log || status=1; \
+	  grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log || status=1; \
 	done; exit $$status
 endef
 
@@ -34,8 +35,12 @@ endef
 # Verilator
 # ------------------------------------------------------------
 
+# The bench's main process becomes one C++ function of over 100,000 lines, which takes the
+# compiler about twenty minutes to optimize. Unoptimized it builds in two, and the runs
+# still take seconds.
 VERILATOR_FLAGS = --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps \
-                  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module btbpf_tb
+                  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module btbpf_tb \
+                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 $(SIM_BUILD)/verilator/btbpf_tb: $(SIM_FILES)
 	mkdir -p $(SIM_BUILD)/verilator
