@@ -715,6 +715,13 @@ Strap widths and pitches are set by the power grid script, and the static IR
 check measures the drop. As the block is one level, the whole limit applies to
 its grid from the M9 pins down.
 
+The straps are 0.216 um on M5 in pairs, 1.6 um on M8 every 20 um and 1.6 um on
+M9 every 40.96 um. Each via stack from an M5 strap to an M8 strap keeps at most
+eight rows of cuts, because a stack over the whole crossing leaves an M6 pad of
+1.536 um, wider than the kit's largest M6 width of 0.64 um. Eight rows leave
+0.600 um pads. The fewer cuts raise the measured drop by about half a point,
+which still leaves it under the limit.
+
 8. Manufacturability rules
 ==========================
 

@@ -4,3 +4,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 003,before 9c40774,final (r1: per-net trunk layers),+31.1,0,+16.0,24,0,20352,n/a,trunk wire off M6 and M7 46 um of 10335
 004,before 9c40774,final (r2: clock range M6 from the floorplan on),+26.2,0,+17.5,66,0,20412,50147,trunk wire off M6 and M7 46 um of 10952; IR drop 2.21%
 005,95c9d8f,final (r3),+31.3,0,+15.3,48,0,20331,50164,sign-off slack SS setup +47.4 ps and FF hold +12.9 ps; conformance rule 2 open on 462 pin-entry jogs
+006,95c9d8f,sign-off (whole run on 005),+47.4,0,+12.9,48,121,20179,50164,SIGNOFF FAIL: drc M6.W.2 121 grid pads; mutants 25 of 30 open
+007,1e499c1,sign-off (whole run on r4),+34.1,0,+15.5,30,0,20189,50295,SIGNOFF OPEN: mutants only (bench of 1e499c1); IR drop 2.72%; conformance rule 2 130 pieces
+008,6b7b093,sign-off (whole run on r4 with the sharper bench),+34.1,0,+15.5,30,0,20189,50295,SIGNOFF PASS; conformance rule 2 open at 130 pieces after a routing ECO left 125 to 159
