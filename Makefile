@@ -274,7 +274,7 @@ signoff:
 	$(MAKE) --no-print-directory final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(FINAL_VERIFY) || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_VERIFY) || status=1; \
 	exit $$status
 
 clean:

@@ -7,3 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 006,95c9d8f,sign-off (whole run on 005),+47.4,0,+12.9,48,121,20179,50164,SIGNOFF FAIL: drc M6.W.2 121 grid pads; mutants 25 of 30 open
 007,1e499c1,sign-off (whole run on r4),+34.1,0,+15.5,30,0,20189,50295,SIGNOFF OPEN: mutants only (bench of 1e499c1); IR drop 2.72%; conformance rule 2 130 pieces
 008,6b7b093,sign-off (whole run on r4 with the sharper bench),+34.1,0,+15.5,30,0,20189,50295,SIGNOFF PASS; conformance rule 2 open at 130 pieces after a routing ECO left 125 to 159
+009,9455c29,make signoff from an empty build,+34.1,0,+15.5,30,0,20189,50295,SIGNOFF PASS with record; own checks pass but conformance rule 2 (130 pieces)

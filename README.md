@@ -13,9 +13,10 @@ on ASAP7 at 900 MHz, with 16 history SRAMs, 4 index SRAMs, eight stream engines 
 
 ![Routed btbpf, run 007](doc/images/btbpf_routed.png)
 
-**The block is not signed off.** The sign-off command's whole run 008 gives SIGNOFF PASS,
-and every own check passes but one: the conformance report still fails its clock trunk
-rule on 130 short pin entries (see Status).
+**The block is not signed off.** `make signoff` rebuilds the block from an empty build
+folder and its sign-off run gives SIGNOFF PASS (runs 008 and 009), and every own check
+passes but one: the conformance report still fails its clock trunk rule on 130 short pin
+entries (see Status).
 
 ## Targets and results
 
@@ -29,8 +30,8 @@ typical-only SRAM views (slack through a macro, macro power and IR drop) are est
 | Miss to first fill | at most 10 cycles | 9 | sign-off bench, 008, 6b7b093 |
 | Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +34.1 ps | sign-off slack, 008, 6b7b093 |
 | Hold at FF (and SS) | slack at least 0 | +15.5 ps (FF), +37.2 ps (SS) | sign-off slack, 008, 6b7b093 |
-| Clock skew within clk | at most 80 ps | 48.6 ps (SS), 32.9 ps (FF) | own check, 007, 1e499c1 |
-| SLVT share | at most 28% | 3.0% | own check, 007, 1e499c1 |
+| Clock skew within clk | at most 80 ps | 48.6 ps (SS), 32.9 ps (FF) | own check, 009, 9455c29 |
+| SLVT share | at most 28% | 3.0% | own check, 009, 9455c29 |
 | Static IR drop per rail | at most 3% | 2.72% (19.0 mV, estimate) | sign-off ir, 008, 6b7b093 |
 | Placed standard cells | about 50,000 | 50,295 | sign-off placement, 008, 6b7b093 |
 | Starting utilization | 48% | 47.8% from the synthesized area | 001, 907e9a9 |
@@ -38,9 +39,11 @@ typical-only SRAM views (slack through a macro, macro power and IR drop) are est
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 008, 6b7b093 |
 | Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 008, 6b7b093 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off mutants, 008, 6b7b093 |
-| No shape in a reserved M7 group | none | 0 | conformance rule 1, 007, 1e499c1 |
-| Clock trunks on M6 and M7 | all trunk wire | 130 pin-entry pieces (3.4 um of 10,043 um) off | conformance rule 2, 007, 1e499c1 |
-| Padding of 4-input cells | every listed cell | 19,444 of 19,444 | conformance rule 3, 007, 1e499c1 |
+| No shape in a reserved M7 group | none | 0 | conformance rule 1, 009, 9455c29 |
+| Clock trunks on M6 and M7 | all trunk wire | 130 pin-entry pieces (3.4 um of 10,043 um) off | conformance rule 2, 009, 9455c29 |
+| Padding of 4-input cells | every listed cell | 19,444 of 19,444 | conformance rule 3, 009, 9455c29 |
+| Scan shift, every chain | all chains | 16 chains, 2,530 bits | own check, 009, 9455c29 |
+| No control output unknown after reset | none | none, RTL and final netlist | own check, 009, 9455c29 |
 
 The sign-off report's last line for run 008 reads:
 
