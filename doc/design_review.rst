@@ -55,10 +55,10 @@ Section numbers refer to the specification unless stated otherwise.
 |      |                                |          |                                | fills carry different          |
 |      |                                |          |                                | addresses.                     |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
-| R4   | The branches after a trigger   | Serious  | A hit whose pointer lies in an | ``+test=review``, which misses |
-|      | miss again before their fills  |          | active engine's range starts   | on the second to fifth         |
-|      | arrive, hit the index with     |          | nothing (section 2.3).         | branches of a running stream   |
-|      | pointers 102 to 105, and start |          |                                | and expects one stream in      |
+| R4   | The branches after a trigger   | Serious  | A hit on an entry that an      | ``+test=review``, which misses |
+|      | miss again before their fills  |          | active engine has requested    | on the second to fifth         |
+|      | arrive, hit the index with     |          | starts nothing (section 2.3,   | branches of a running stream   |
+|      | pointers 102 to 105, and start |          | R16).                          | and expects one stream in      |
 |      | four more engines on the same  |          |                                | STREAMS_STARTED, four in       |
 |      | stream.                        |          |                                | HITS_IN_STREAM and no extra    |
 |      |                                |          |                                | fills.                         |
@@ -126,6 +126,41 @@ Section numbers refer to the specification unless stated otherwise.
 |      | covers every clock from its    |          | rule (sections 5.4 and 6).     | both clocks.                   |
 |      | root.                          |          |                                |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R13  | ``rst_n`` is low for four      | Serious  | The APB side sees a flop that  | ``+test=resets``, which pulses |
+|      | ``clk`` cycles between two     |          | is set through the core reset  | ``rst_n`` for four cycles and  |
+|      | ``pclk`` edges. The APB side's |          | and the 256-cycle index sweep, | for one cycle between two      |
+|      | synchronizer never sees it,    |          | so it sees every core reset    | ``pclk`` edges with no APB     |
+|      | sends no fresh control, and    |          | and sends control again after  | write after it, and expects    |
+|      | the commit and miss ports stay |          | the sweep (section 4.3).       | the ports to open and the core |
+|      | closed.                        |          |                                | to run with the APB's values.  |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R14  | An engine is replaced while    | Serious  | Each read carries the number   | ``+test=review``, which        |
+|      | its last two reads are in the  |          | of its engine for three        | replaces an engine with reads  |
+|      | macros. Their records arrive   |          | stages, and a start or a       | in flight at seven phases of   |
+|      | after the new stream starts    |          | failed start check clears the  | its reads and expects only the |
+|      | and enter its window, end it   |          | engine's reads in flight       | new stream's entries, a        |
+|      | by the start check, or are     |          | (section 2.3).                 | passing start check and exact  |
+|      | filled with the new region.    |          |                                | counts.                        |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R15  | One branch sits at two entries | Serious  | A record entering a window is  | ``+test=review``, in which two |
+|      | in banks on different          |          | also compared with the records | engines read the two copies in |
+|      | channels. Two empty engines    |          | that enter on lower-numbered   | one cycle, and which expects   |
+|      | read both copies in one cycle, |          | channels in the same cycle     | one fill and one count in      |
+|      | neither is marked, and both    |          | (section 2.5).                 | DUPLICATES.                    |
+|      | are filled within 32 fills.    |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R16  | A miss hits 190 entries ahead  | Serious  | Only a hit on an entry that    | ``+test=review``, which misses |
+|      | of a running engine's next     |          | the engine has requested, or   | far ahead in a running stream  |
+|      | pointer but inside its range.  |          | requests next, starts nothing. | and expects the first fill     |
+|      | It starts nothing, and its     |          | A hit further ahead starts its | within 10 cycles, two streams, |
+|      | first fill comes about 190     |          | own stream, and the running    | the first ended by the length  |
+|      | cycles later, or never if the  |          | engine is cut at its pointer   | rule, and every entry of the   |
+|      | engine is replaced first.      |          | (section 2.3).                 | range filled once.             |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+R13 to R16 come from a second review of the plan, made in the same way. The
+RTL already met R13 to R15. R16 changed the specification, the RTL and the
+model.
 
 3. Not raised as a fault
 ========================

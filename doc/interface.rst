@@ -320,9 +320,10 @@ cycle.
 | 6   | 0x118  | STREAMS_STARTED  | Streams started, replacements        | 1                   |
 |     |        |                  | included                             |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 7   | 0x11C  | HITS_IN_STREAM   | Hits that started nothing because    | 1                   |
-|     |        |                  | their pointer lies in an active      |                     |
-|     |        |                  | engine's range                       |                     |
+| 7   | 0x11C  | HITS_IN_STREAM   | Hits that started nothing because an | 1                   |
+|     |        |                  | active engine had requested the      |                     |
+|     |        |                  | entry at their pointer or requests   |                     |
+|     |        |                  | it next                              |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 8   | 0x120  | END_HEAD         | Streams ended at the write pointer   | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
@@ -333,7 +334,10 @@ cycle.
 |     |        |                  | lies 4,092 or more entries behind    |                     |
 |     |        |                  | the write pointer                    |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 11  | 0x12C  | END_MAX_LEN      | Streams ended at the maximum length  | ``NUM_ENGINES``     |
+| 11  | 0x12C  | END_MAX_LEN      | Streams ended at the end of their    | ``NUM_ENGINES``     |
+|     |        |                  | range, after MAX_LEN entries or at   |                     |
+|     |        |                  | the start of a later stream that cut |                     |
+|     |        |                  | it                                   |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 12  | 0x130  | END_REPLACED     | Active streams ended because their   | 1                   |
 |     |        |                  | engine was replaced                  |                     |
@@ -476,10 +480,18 @@ either outcome.
 |                              | higher-numbered read channel is dropped. Which |
 |                              | engine fills the address is free.              |
 +------------------------------+------------------------------------------------+
-| A miss inside a running      | The miss is accepted and looked up. A hit      |
-| stream                       | whose pointer lies in an active engine's range |
-|                              | starts nothing and is counted in               |
-|                              | HITS_IN_STREAM.                                |
+| A miss inside a running      | The miss is accepted and looked up. A hit on   |
+| stream                       | an entry that an active engine has requested,  |
+|                              | or requests next, starts nothing and is        |
+|                              | counted in HITS_IN_STREAM.                     |
++------------------------------+------------------------------------------------+
+| A miss ahead in a running    | A hit further ahead in an active engine's      |
+| stream                       | range starts a stream at its pointer, and the  |
+|                              | running engine is cut there. The running       |
+|                              | engine fills the entries before the pointer,   |
+|                              | the new one the entries from it on, and no     |
+|                              | entry is requested by both. The cut stream     |
+|                              | ends in END_MAX_LEN.                           |
 +------------------------------+------------------------------------------------+
 | A hit while no engine is     | The engine that started longest ago is         |
 | free                         | replaced, and its window and reads in flight   |
@@ -662,6 +674,10 @@ The effects of an APB reset alone are listed below.
 |                          | reset values arrive. The ports stay open and the       |
 |                          | counters keep counting.                                |
 +--------------------------+--------------------------------------------------------+
+
+The sweep lasts 256 cycles, about 28 ``pclk`` cycles at the rated clocks, so the
+APB side sees every core reset that ``core_rst`` sees, even one of a single
+cycle, and sends control again after it.
 
 When the APB domain is still in reset as the sweep ends, the core ports open
 without a fresh copy. The core then runs with the defaults, which are also the

@@ -154,12 +154,27 @@ way 0 the first victim of each set.
 2.3 Streams
 -----------
 
-A lookup hit starts a stream unless its pointer lies in the range of an active
-engine. The range of an engine is [start pointer, start pointer + MAX_LEN)
-modulo 4,096, with MAX_LEN as the engine took it at its start and 0 meaning
-4,096. A hit pointer *h* lies in the range when (*h* - start pointer) mod 4,096
-is less than that length. Such a hit starts nothing and is counted
-(HITS_IN_STREAM), so misses on the branches of a running stream do not copy it.
+A lookup hit starts nothing when an active engine has already requested the
+entry at its pointer or requests it next. The range of an engine is
+[start pointer, start pointer + length) modulo 4,096. Its length is MAX_LEN as
+the engine took it at its start, with 0 meaning 4,096, unless a later stream has
+cut it (below). A hit pointer *h* lies in the range when
+(*h* - start pointer) mod 4,096 is less than the length. The engine covers the
+hit when that offset is also at most the number of records and markers that the
+engine requested before the cycle in which the hit would start its stream. A
+covered hit starts nothing and is counted (HITS_IN_STREAM), so misses on the
+branches of a running stream do not copy it.
+
+A hit that lies in the range of an active engine but ahead of its next pointer
+is not covered. It starts a stream of its own at *h*, because its first fill
+would otherwise wait for the running stream to replay every entry before *h*,
+or never come if that engine were replaced first. In the start cycle, each
+active engine whose range holds *h* ahead of its next pointer is cut at *h*.
+Its length becomes (*h* - start pointer) mod 4,096, so it requests no entry
+from *h* on. It still delivers the entries that it requested before *h* and
+ends under the length rule (END_MAX_LEN) once it has requested the entry before
+*h*. Its window and reads in flight are kept. An engine that is cut and
+replaced in the same cycle is replaced.
 
 Any other hit starts a stream in the cycle after the lookup result is
 registered. The stream takes a free engine, which is an engine that is not
@@ -226,10 +241,11 @@ pointer is the entry that the engine requests next.
 +-----------------+------------------------------------------------+----------------+
 | Head            | The next pointer equals the write pointer.     | END_HEAD       |
 +-----------------+------------------------------------------------+----------------+
-| Maximum length  | The stream has requested MAX_LEN entries,      | END_MAX_LEN    |
-|                 | records and markers, from its start pointer.   |                |
-|                 | The check read does not count, and 0 means     |                |
-|                 | 4,096.                                         |                |
+| Maximum length  | The stream has requested every entry of its    | END_MAX_LEN    |
+|                 | range, records and markers, which is MAX_LEN   |                |
+|                 | entries from its start pointer or fewer when a |                |
+|                 | later stream has cut it (section 2.3). The     |                |
+|                 | check read does not count, and 0 means 4,096.  |                |
 +-----------------+------------------------------------------------+----------------+
 | Replacement     | The engine is taken for a new stream while its | END_REPLACED   |
 |                 | stream is active.                              |                |
@@ -423,6 +439,8 @@ miss, with no other traffic.
 +--------+----------------------------------------------------------------+
 
 The miss-to-fill latency is nine edges, one less than the limit in section 10.
+A hit ahead of a running engine's next pointer takes the same path, because it
+starts an engine of its own (section 2.3).
 Whether the path holds at 1.111 ns depends on the SRAM paths, and it remains an
 estimate until placed timing.
 
@@ -469,6 +487,12 @@ one cycle. Neither loop can be pipelined, because a stream must sustain two
 fills per cycle and reach its first fill within the budget of section 3.3. The
 duplicate compare is also made in one cycle, from the field registers to the
 window write, so that no later compare is needed.
+
+The start decision compares the registered lookup pointer with the range and
+the requested count of every engine, and the same cycle loads the new engine
+and cuts the running ones. Each engine counts its requested entries in a
+register of its own, so no subtraction from the remaining length lies on this
+path.
 
 4. Clocks, resets and modes
 ===========================
