@@ -17,7 +17,7 @@ include $(BTBPF_ROOT)/flow/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff signoff clean FORCE
+.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff signoff engine-proof clean FORCE
 
 all: place check
 
@@ -144,6 +144,20 @@ check: $(PLACED_DEF) $(RULES)
 	    $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
 
 # ------------------------------------------------------------
+# Engine proof
+# ------------------------------------------------------------
+
+# Induction proof of an engine's range, remaining length and cut, with a cover run that
+# reaches a cut in the cycle of the last grant.
+ENGINE_PROOF = $(BUILD)/verify/engine_range
+
+engine-proof:
+	rm -rf $(ENGINE_PROOF)_prove $(ENGINE_PROOF)_cover
+	@mkdir -p $(dir $(ENGINE_PROOF))
+	cd $(BTBPF_ROOT)/verify && sby -f --prefix $(ENGINE_PROOF) engine_range.sby 2>&1 \
+	    | grep -E 'DONE|failed|reached|summary: engine'
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
@@ -262,7 +276,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 # The project's own checks, run after the sign-off command. A missing target fails the run.
 # The scan and four-state benches read the final netlist.
-OWN_CHECKS = own-checks four-state scan-shift four-state-netlist
+OWN_CHECKS = own-checks four-state scan-shift four-state-netlist engine-proof
 FINAL_VERIFY = VERIFY_ODB=$(ORFS_RESULTS)/6_final.odb VERIFY_PLACED=$(FINAL_DEF) \
                VERIFY_NETLIST=$(BUILD)/verify/btbpf_final.v
 

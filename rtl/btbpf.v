@@ -260,7 +260,9 @@ module btbpf #(
 
     wire [NUM_ENGINES-1:0] engine_active;
     wire [NUM_ENGINES-1:0] engine_free;
-    wire [NUM_ENGINES-1:0] engine_in_range;
+    wire [NUM_ENGINES-1:0] engine_covered;
+    wire [NUM_ENGINES-1:0] engine_ahead;
+    wire [NUM_ENGINES-1:0] cut_engine;
     wire [NUM_ENGINES-1:0] engine_end_head;
     wire [NUM_ENGINES-1:0] engine_end_check;
     wire [NUM_ENGINES-1:0] engine_end_overwrite;
@@ -283,7 +285,8 @@ module btbpf #(
         .start_first_grant     (start_first_grant),
         .engine_active         (engine_active),
         .engine_free           (engine_free),
-        .engine_in_range       (engine_in_range),
+        .engine_covered        (engine_covered),
+        .engine_ahead          (engine_ahead),
         .engine_end_head       (engine_end_head),
         .engine_end_check      (engine_end_check),
         .engine_end_overwrite  (engine_end_overwrite),
@@ -292,6 +295,7 @@ module btbpf #(
         .engine_duplicate_drop (engine_duplicate_drop),
         .start_valid           (start_valid),
         .start_engine          (start_engine),
+        .cut_engine            (cut_engine),
         .start_span            (start_span),
         .start_read_ptr        (start_read_ptr),
         .start_remaining       (start_remaining),
@@ -351,7 +355,9 @@ module btbpf #(
                 .start_at_head    (start_at_head),
                 .start_overwrite  (start_overwrite),
                 .lookup_ptr       (lookup_ptr),
-                .in_range         (engine_in_range[e]),
+                .covered          (engine_covered[e]),
+                .ahead            (engine_ahead[e]),
+                .cut              (cut_engine[e]),
                 .hist_head        (hist_head),
                 .request          (engine_request[e]),
                 .request_ptr      (engine_request_ptr[e * 12 +: 12]),

@@ -22,7 +22,9 @@ module btbpf_engine #(
     input          start_overwrite,
 
     input  [11:0]  lookup_ptr,
-    output         in_range,
+    output         covered,
+    output         ahead,
+    input          cut,
 
     input  [11:0]  hist_head,
     output         request,
@@ -62,6 +64,7 @@ module btbpf_engine #(
     reg        need_check_q;
     reg [11:0] ptr_q;
     reg [12:0] remaining_q;
+    reg [12:0] requested_q;
     reg        exhausted_q;
     reg [5:0]  region_q;
     reg [2:0]  occupancy_q;
@@ -151,6 +154,17 @@ module btbpf_engine #(
 
     wire [2:0] occupancy_next = occupancy_q + {2'b00, grant_record} - {2'b00, pop} - {2'b00, dropped_q};
 
+    // Cut by a later stream
+    // A later stream starts at the lookup pointer, ahead of the next pointer.
+    // When this cycle's grant takes the last entry before it, the request
+    // already computed for the next cycle is withdrawn. The pointer compare
+    // stands for a distance of one, since a record grant implies that the
+    // check read is done and the pointer is start plus requested entries.
+    wire [12:0] lookup_offset = {1'b0, lookup_ptr - range_start_q};
+    wire [12:0] cut_distance  = lookup_offset - requested_q;
+    wire        cut_last      = cut & grant_record & (lookup_ptr == ptr_q + 12'd1);
+    wire [12:0] cut_remaining = cut_distance - {12'd0, grant_record};
+
     // ------------------------------------------------------------
     // State registers
     // ------------------------------------------------------------
@@ -193,12 +207,12 @@ module btbpf_engine #(
         end else begin
             active_q     <= active_next;
             need_check_q <= need_check_q & ~read_grant;
-            exhausted_q  <= exhausted_next;
+            exhausted_q  <= exhausted_next | cut_last;
             occupancy_q  <= occupancy_next;
             dropped_q    <= dropped;
             at_head_q    <= at_head_next;
             overwrite_q  <= overwrite_next;
-            request_q    <= request_next;
+            request_q    <= request_next & ~cut_last;
             slot_valid_q <= (slot_valid_q | push_mask) & ~pop_mask;
             read_slot_q  <= read_slot_q + {1'b0, pop};
             write_slot_q <= write_slot_q + {1'b0, push};
@@ -209,9 +223,11 @@ module btbpf_engine #(
         if (start) begin
             ptr_q       <= start_read_ptr;
             remaining_q <= start_remaining;
+            requested_q <= {12'd0, start_in_flight};
         end else begin
             ptr_q       <= ptr_q + {11'd0, read_grant};
-            remaining_q <= remaining_q - {12'd0, grant_record};
+            remaining_q <= cut ? cut_remaining : remaining_q - {12'd0, grant_record};
+            requested_q <= requested_q + {12'd0, grant_record};
         end
 
         region_q <= region_next;
@@ -232,8 +248,19 @@ module btbpf_engine #(
     always @(posedge start_clk) begin
         pc_q          <= start_pc;
         range_start_q <= start_ptr;
-        range_span_q  <= start_span;
     end
+
+    wire span_clk;
+
+    btbpf_clock_gate u_span_gate (
+        .clk         (clk),
+        .enable      (start | cut | core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (span_clk)
+    );
+
+    always @(posedge span_clk)
+        range_span_q <= start ? start_span : lookup_offset;
 
     // ------------------------------------------------------------
     // Window
@@ -280,9 +307,10 @@ module btbpf_engine #(
     // ------------------------------------------------------------
     // Range of a running stream
     // ------------------------------------------------------------
-    wire [11:0] range_offset = lookup_ptr - range_start_q;
+    wire in_span = active_q & (lookup_offset < range_span_q);
 
-    assign in_range = active_q & ({1'b0, range_offset} < range_span_q);
+    assign covered = in_span & (lookup_offset <= requested_q);
+    assign ahead   = in_span & (lookup_offset > requested_q);
 
     // ------------------------------------------------------------
     // Outputs

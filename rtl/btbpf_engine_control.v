@@ -19,7 +19,8 @@ module btbpf_engine_control #(
 
     input  [NUM_ENGINES-1:0]              engine_active,
     input  [NUM_ENGINES-1:0]              engine_free,
-    input  [NUM_ENGINES-1:0]              engine_in_range,
+    input  [NUM_ENGINES-1:0]              engine_covered,
+    input  [NUM_ENGINES-1:0]              engine_ahead,
     input  [NUM_ENGINES-1:0]              engine_end_head,
     input  [NUM_ENGINES-1:0]              engine_end_check,
     input  [NUM_ENGINES-1:0]              engine_end_overwrite,
@@ -29,6 +30,7 @@ module btbpf_engine_control #(
 
     output                                start_valid,
     output [NUM_ENGINES-1:0]              start_engine,
+    output [NUM_ENGINES-1:0]              cut_engine,
     output [12:0]                         start_span,
     output [11:0]                         start_read_ptr,
     output [12:0]                         start_remaining,
@@ -112,10 +114,14 @@ module btbpf_engine_control #(
     wire [NUM_ENGINES-1:0] target     = |engine_free ? first_free : oldest;
 
     wire lookup_enabled = lookup_valid & ctrl_enable;
-    wire hit_in_stream  = lookup_enabled & |engine_in_range;
+    wire hit_in_stream  = lookup_enabled & |engine_covered;
 
-    assign start_valid  = lookup_enabled & ~|engine_in_range;
+    assign start_valid  = lookup_enabled & ~|engine_covered;
     assign start_engine = {NUM_ENGINES{start_valid}} & target;
+
+    // Engines whose range holds the new stream ahead of their next pointer
+    // stop short of it, so no entry is requested twice.
+    assign cut_engine = {NUM_ENGINES{start_valid}} & engine_ahead & ~target;
 
     // ------------------------------------------------------------
     // Events
