@@ -17,7 +17,7 @@ include $(BTBPF_ROOT)/flow/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff signoff engine-proof clean FORCE
+.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff picture signoff engine-proof clean FORCE
 
 all: place check
 
@@ -142,6 +142,18 @@ place: $(PLACED_DEF)
 check: $(PLACED_DEF) $(RULES)
 	PLACED_DEF=$(PLACED_DEF) RULES_TCL=$(RULES) TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
 	    $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
+
+# ------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------
+
+# The README's picture, about 0.5 um a pixel, without supply rails, M1 and M2.
+LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf_routed.png
+
+picture: $(FINAL_DEF)
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(FINAL_DEF) \
+	    LAYOUT_IMAGE=$(LAYOUT_IMAGE) IMAGE_RESOLUTION=0.49 QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/layout_image.tcl
 
 # ------------------------------------------------------------
 # Engine proof
