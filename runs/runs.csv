@@ -8,3 +8,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 007,1e499c1,sign-off (whole run on r4),+34.1,0,+15.5,30,0,20189,50295,SIGNOFF OPEN: mutants only (bench of 1e499c1); IR drop 2.72%; conformance rule 2 130 pieces
 008,6b7b093,sign-off (whole run on r4 with the sharper bench),+34.1,0,+15.5,30,0,20189,50295,SIGNOFF PASS; conformance rule 2 open at 130 pieces after a routing ECO left 125 to 159
 009,9455c29,make signoff from an empty build,+34.1,0,+15.5,30,0,20189,50295,SIGNOFF PASS with record; own checks pass but conformance rule 2 (130 pieces)
+010,c7e6794,sign-off (make signoff from an empty build),+27.9,0,+16.0,21,0,20354,51867,cut of a running stream by a hit ahead; SIGNOFF FAIL on record only (figures moved); conformance rule 2 131 pieces
+011,309877e,sign-off (whole run with --record on the flow rerun from CTS),+28.8,0,+16.0,27,0,20351,51669,trunk cells mirrored and wired pins kept apart; SIGNOFF PASS; conformance rule 2 76 pieces (1.11 um); mutants 29 of 30 and 19 of 20
