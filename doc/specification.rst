@@ -174,7 +174,9 @@ Its length becomes (*h* - start pointer) mod 4,096, so it requests no entry
 from *h* on. It still delivers the entries that it requested before *h* and
 ends under the length rule (END_MAX_LEN) once it has requested the entry before
 *h*. Its window and reads in flight are kept. An engine that is cut and
-replaced in the same cycle is replaced.
+replaced in the same cycle is replaced. A running engine is never granted the
+entry before *h* in the start cycle, because the new stream's check read holds
+that entry's channel (section 3.4), so it requests that entry after the cut.
 
 Any other hit starts a stream in the cycle after the lookup result is
 registered. The stream takes a free engine, which is an engine that is not
