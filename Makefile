@@ -8,6 +8,7 @@ BUILD       ?= $(BTBPF_ROOT)/build
 BTBPF_BUILD := $(BUILD)
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
