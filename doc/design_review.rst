@@ -16,8 +16,8 @@ were fixed in the plan, and the specification carries the fixes. A finding
 raised twice is listed once.
 
 Each finding is covered by a run of the testbench (``tb/btbpf_tb.sv``), named
-by its ``+test`` argument, by the four-state reset check, or by a record of the
-flow. The model checks all fills of all testbench runs against the history.
+by its ``+test`` argument, by the four-state reset check, by the engine proof, or
+by a record of the flow. The model checks all fills of all testbench runs against the history.
 
 2. Findings
 ===========
@@ -156,6 +156,9 @@ Section numbers refer to the specification unless stated otherwise.
 |      | first fill comes about 190     |          | own stream, and the running    | the first ended by the length  |
 |      | cycles later, or never if the  |          | engine is cut at its pointer   | rule, and every entry of the   |
 |      | engine is replaced first.      |          | (section 2.3).                 | range filled once.             |
+|      |                                |          |                                | ``make engine-proof`` proves   |
+|      |                                |          |                                | that a cut engine never        |
+|      |                                |          |                                | requests past the cut.         |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 R13 to R16 come from a second review of the plan, made in the same way. The

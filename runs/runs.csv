@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,c7e6794,sign-off (make signoff from an empty build),+27.9,0,+16.0,21,0,20354,51867,cut of a running stream by a hit ahead; SIGNOFF FAIL on record only (figures moved); conformance rule 2 131 pieces
 011,309877e,sign-off (whole run with --record on the flow rerun from CTS),+28.8,0,+16.0,27,0,20351,51669,trunk cells mirrored and wired pins kept apart; SIGNOFF PASS; conformance rule 2 76 pieces (1.11 um); mutants 29 of 30 and 19 of 20
 012,29ea28b,sign-off (whole run on the layout of 011 with the sharper bench),+28.8,0,+16.0,27,0,20351,51669,SIGNOFF PASS with record; mutants 29 of 30 (cut_last guard unreachable) and 20 of 20; conformance rule 2 76 pieces
+013,be82293,make signoff from an empty build,+28.8,0,+16.0,27,0,20351,51669,SIGNOFF PASS with record; figures equal to 011 and 012; own checks pass but conformance rule 2 (76 pieces)

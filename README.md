@@ -11,11 +11,12 @@ the BTB through two fill lanes when the miss recurs. The block is one flat level
 on ASAP7 at 900 MHz, with 16 history SRAMs, 4 index SRAMs, eight stream engines and about
 50,000 standard cells in a 4:1 strip between the BTB and the back end.
 
-![Routed btbpf, run 011 (make picture)](doc/images/btbpf_routed.png)
+![Routed btbpf, run 013 (make picture)](doc/images/btbpf_routed.png)
 
-**The block is not signed off.** Its sign-off run gives SIGNOFF PASS (run 012, on the
-layout of run 011), and every own check passes but one: the conformance report still
-fails its clock trunk rule on 76 short pin entries (see Status).
+**The block is not signed off.** `make signoff` rebuilds the block from an empty build
+folder and its sign-off run gives SIGNOFF PASS (run 013), and every own check passes but
+one: the conformance report still fails its clock trunk rule on 76 short pin entries (see
+Status).
 
 ## Targets and results
 
@@ -24,31 +25,29 @@ typical-only SRAM views (slack through a macro, macro power and IR drop) are est
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 012, 29ea28b |
-| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 012, 29ea28b |
-| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 012, 29ea28b |
-| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +28.8 ps | sign-off slack, 012, 29ea28b |
-| Hold at FF (and SS) | slack at least 0 | +16.0 ps (FF), +40.6 ps (SS) | sign-off slack, 012, 29ea28b |
-| Clock skew within clk | at most 80 ps | 62.4 ps (SS), 35.8 ps (FF) | own check, 011, 309877e |
-| SLVT share | at most 28% | 2.1% | own check, 011, 309877e |
-| Static IR drop per rail | at most 3% | 2.72% (19.0 mV, estimate) | sign-off ir, 012, 29ea28b |
-| Placed standard cells | about 50,000 | 51,669 | sign-off placement, 012, 29ea28b |
+| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 013, be82293 |
+| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 013, be82293 |
+| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 013, be82293 |
+| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +28.8 ps | sign-off slack, 013, be82293 |
+| Hold at FF (and SS) | slack at least 0 | +16.0 ps (FF), +40.6 ps (SS) | sign-off slack, 013, be82293 |
+| Clock skew within clk | at most 80 ps | 62.4 ps (SS), 35.8 ps (FF) | own check, 013, be82293 |
+| SLVT share | at most 28% | 2.1% | own check, 013, be82293 |
+| Static IR drop per rail | at most 3% | 2.72% (19.0 mV, estimate) | sign-off ir, 013, be82293 |
+| Placed standard cells | about 50,000 | 51,669 | sign-off placement, 013, be82293 |
 | Starting utilization | 48% | 47.8% from the synthesized area | 001, 907e9a9 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 012, 29ea28b |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 012, 29ea28b |
-| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 012, 29ea28b |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 012, 29ea28b |
-| No shape in a reserved M7 group | none | 0 | conformance rule 1, 011, 309877e |
-| Clock trunks on M6 and M7 | all trunk wire | 76 pin-entry pieces (1.11 um of 9,223 um) off | conformance rule 2, 011, 309877e |
-| Padding of 4-input cells | every listed cell | 19,605 of 19,605 | conformance rule 3, 011, 309877e |
-| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 011, 309877e |
-| No control output unknown after reset | none | none, RTL and final netlist | own check, 011, 309877e |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 013, be82293 |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 013, be82293 |
+| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 013, be82293 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 013, be82293 |
+| No shape in a reserved M7 group | none | 0 | conformance rule 1, 013, be82293 |
+| Clock trunks on M6 and M7 | all trunk wire | 76 pin-entry pieces (1.11 um of 9,223 um) off | conformance rule 2, 013, be82293 |
+| Padding of 4-input cells | every listed cell | 19,605 of 19,605 | conformance rule 3, 013, be82293 |
+| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 013, be82293 |
+| No control output unknown after reset | none | none, RTL and final netlist | own check, 013, be82293 |
 
-The sign-off report's last line for run 012 reads:
+The sign-off report's last line for run 013 reads:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Own checks name run 011, whose layout run 012 signed off with the sharper testbench.
 
 ## Status
 
@@ -66,11 +65,11 @@ Open:
   wired pins kept apart) took it from 487 um to 1.11 um. The rest are router choices at
   pins, listed in `runs/011_trunk_cells_mirrored.rst`. It stands in `signoff/pending`, and
   the hand-off views come from this routed database.
-- One mutant survives in run 012. It changes the guard of a cut in the cycle in which the
-  running engine is granted the entry before the cut (`cut_last` in engine 2). That case
-  can't occur in the block, because the new stream's check read holds the entry's channel
-  in that cycle, and a SAT query on the flattened block found no state in which the guard
-  is 1. The guard stays in the frozen RTL, and `make engine-proof` covers it with the grant
+- One mutant survives in runs 012 and 013. It changes the guard of a cut in the cycle in
+  which the running engine is granted the entry before the cut (`cut_last` in engine 2).
+  That case can't occur in the block, because the new stream's check read holds the
+  entry's channel in that cycle, and a SAT query on the flattened block found no state in
+  which the guard is 1. The guard stays in the frozen RTL, and `make engine-proof` covers it with the grant
   left free (`runs/012_sharper_victims_and_cut.rst`).
 
 **RTL freeze.** The RTL is frozen at commit aa9787d, the last commit that changed `rtl/`,
