@@ -103,7 +103,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BTBPF_ROOT)/flow/padding.tcl
 # ------------------------------------------------------------
 
 # The tree builder trades skew for slack unless bounded, and the core domain allows 80 ps.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
+# Tree buffers are those whose input pin spans the full cell height and reaches 80 nm into
+# the cell, so that its via stack finds an M5 and M6 track inside the pin. The short pins of
+# BUFx2 to BUFx5 and the thin ones of BUFx6f, BUFx12f and BUFx16f left trunk wire on M2 to M5.
+CTS_BUFFERS = BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50 -buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BTBPF_ROOT)/flow/padding.tcl
 export POST_CTS_TCL           = $(BTBPF_ROOT)/flow/cts_post.tcl

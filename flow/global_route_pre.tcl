@@ -16,6 +16,25 @@ set_routing_layers \
     -clock  [lindex $rules_clock_layers 0]-[lindex $rules_clock_layers end]
 
 # ------------------------------------------------------------
+# Trunk spacing rule
+# ------------------------------------------------------------
+
+# The tree builder gives its root nets double spacing on every layer, which pushes their
+# pin landings off the tracks over the pins and onto M2 to M5. The same nets keep double
+# spacing on the trunk layers only.
+set block [ord::get_db_block]
+set trunk_layers [lindex $rules_clock_layers 0]:[lindex $rules_clock_layers end]
+create_ndr -name TRUNK_SPACING -width {*1} -spacing [list M1:M5 *1 $trunk_layers *2 M8:M9 *1]
+set spaced_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    assign_ndr -ndr TRUNK_SPACING -net [$net getName]
+    lappend spaced_nets [$net getName]
+}
+puts "trunk spacing: [llength $spaced_nets] nets double-spaced on $trunk_layers only"
+
+# ------------------------------------------------------------
 # Trunk nets by name
 # ------------------------------------------------------------
 
