@@ -294,13 +294,15 @@ FINAL_VERIFY = VERIFY_ODB=$(ORFS_RESULTS)/6_final.odb VERIFY_PLACED=$(FINAL_DEF)
                VERIFY_NETLIST=$(BUILD)/verify/btbpf_final.v
 
 # Every stage is rebuilt from the RTL, and both the sign-off command and the own checks run
-# even when the other fails.
+# even when the other fails. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
 	    $(FINAL_DIR) $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_VERIFY) || status=1; \
 	exit $$status
 
