@@ -281,7 +281,60 @@ $(HANDOFF_DIR)/btbpf_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_fun
 	    LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)" HANDOFF_LIBERTY=$@ \
 	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/liberty_$*.log
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+# Integration timing on the hand-off parasitics, one mode and corner a session. The func
+# session also gives the clock insertion latency.
+HANDOFF_TIMING_CORNERS = slow fast
+HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_TIMING_CORNERS),btbpf_clock_latency_$(corner).rpt btbpf_views_$(corner).rpt \
+                    $(foreach mode,$(HANDOFF_MODES),btbpf_timing_$(mode)_$(corner).rpt btbpf_ports_$(mode)_$(corner).rpt))
+HANDOFF_CORNER_ENV = CORNER=$* FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_SPEF=$(HANDOFF_DIR)/btbpf_$*.spef BTBPF_SDC=$(SDC) \
+                     LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)"
+TIMING_RUN  = $(HANDOFF_CORNER_ENV) $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_timing.tcl
+COMPARE_RUN = $(HANDOFF_CORNER_ENV) SIGNOFF_MODE=func HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_$*.lib \
+              FLAT_TIMES=$(HANDOFF_DIR)/views_flat_$*.txt $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_compare.tcl
+
+$(HANDOFF_DIR)/btbpf_timing_func_%.rpt $(HANDOFF_DIR)/btbpf_ports_func_%.rpt $(HANDOFF_DIR)/btbpf_clock_latency_%.rpt: \
+    $(HANDOFF_DIR)/btbpf_%.spef $(SDC) $(BTBPF_ROOT)/flow/handoff_timing.tcl
+	cd $(@D) && SIGNOFF_MODE=func TIMING_REPORT=$(@D)/btbpf_timing_func_$*.rpt PORTS_REPORT=$(@D)/btbpf_ports_func_$*.rpt \
+	    LATENCY_REPORT=$(@D)/btbpf_clock_latency_$*.rpt $(TIMING_RUN) 2>&1 | tee $(@D)/timing_func_$*.log
+
+$(HANDOFF_DIR)/btbpf_timing_shift_%.rpt $(HANDOFF_DIR)/btbpf_ports_shift_%.rpt: \
+    $(HANDOFF_DIR)/btbpf_%.spef $(SDC) $(BTBPF_ROOT)/flow/handoff_timing.tcl
+	cd $(@D) && SIGNOFF_MODE=shift TIMING_REPORT=$(@D)/btbpf_timing_shift_$*.rpt PORTS_REPORT=$(@D)/btbpf_ports_shift_$*.rpt \
+	    $(TIMING_RUN) 2>&1 | tee $(@D)/timing_shift_$*.log
+
+# The Liberty view against the flat database on a few ports of each interface. The flat
+# session leaves its times for the view session, which writes the report.
+$(HANDOFF_DIR)/btbpf_views_%.rpt: $(HANDOFF_DIR)/btbpf_%.lib $(HANDOFF_DIR)/btbpf_%.spef $(SDC) \
+    $(BTBPF_ROOT)/flow/handoff_compare.tcl
+	cd $(@D) && VIEW=flat $(COMPARE_RUN) 2>&1 | tee $(@D)/views_flat_$*.log
+	cd $(@D) && VIEW=liberty COMPARE_REPORT=$@ $(COMPARE_RUN) 2>&1 | tee $(@D)/views_liberty_$*.log
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
+	$(MAKE) --no-print-directory check-abstract
+
+# ------------------------------------------------------------
+# Abstract check
+# ------------------------------------------------------------
+
+# The check reads what the hand-off left and never rebuilds it, so a missing abstract fails.
+.PHONY: check-abstract check-abstract-bad
+CHECK_ABSTRACT = tclsh $(BTBPF_ROOT)/scripts/check_abstract.tcl -rules $(RULES)
+
+check-abstract:
+	$(CHECK_ABSTRACT) -lef $(HANDOFF_DIR)/btbpf.lef 2>&1 | tee $(HANDOFF_DIR)/check_abstract.log
+
+# Each abstract below is the hand-off abstract with one fault, and the check must fail on it.
+check-abstract-bad:
+	@mkdir -p $(BAD_DIR)
+	tclsh $(BTBPF_ROOT)/tests/cases/abstract_bad.tcl -lef $(HANDOFF_DIR)/btbpf.lef -rules $(RULES) -output $(BAD_DIR) \
+	    > $(BAD_DIR)/make_abstract_bad.log 2>&1
+	$(call expect_failure,abstract_absent,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/absent.lef,cannot read)
+	$(call expect_failure,abstract_unparsed,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_unparsed.lef,not understood: POLYGON)
+	$(call expect_failure,abstract_reserved_obs,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_reserved_obs.lef,^fault: OBS on M7 .* reserved group 1 )
+	$(call expect_failure,abstract_reserved_pin,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_reserved_pin.lef,^fault: pin VDD on M7 .* reserved group 2 )
+	$(call expect_failure,abstract_port_edge,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_port_edge.lef,^fault: port miss_valid .* not on the north edge)
+	$(call expect_failure,abstract_port_layer,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_port_layer.lef,^fault: port cmt0_valid on M4 .* the plan gives M5)
+	$(call expect_failure,abstract_no_supply,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_no_supply.lef,^fault: no supply pin VDD)
 
 # ------------------------------------------------------------
 # Full sign-off
