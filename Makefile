@@ -148,13 +148,14 @@ check: $(PLACED_DEF) $(RULES)
 # Layout picture
 # ------------------------------------------------------------
 
-# The README's picture, about 0.5 um a pixel, without supply rails, M1 and M2.
+# The README's picture, 1,600 pixels wide. The viewer's display and highlight commands work
+# only with its GUI, which runs offscreen here.
 LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf_routed.png
 
-picture: $(FINAL_DEF)
-	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(FINAL_DEF) \
-	    LAYOUT_IMAGE=$(LAYOUT_IMAGE) IMAGE_RESOLUTION=0.49 QT_QPA_PLATFORM=offscreen \
-	    $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/layout_image.tcl
+picture: $(FINAL_DEF) $(RULES)
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(FINAL_DEF) RULES_TCL=$(RULES) \
+	    LAYOUT_IMAGE=$(LAYOUT_IMAGE) IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER_RUN) -gui $(BTBPF_ROOT)/scripts/layout_image.tcl
 
 # ------------------------------------------------------------
 # Engine proof
