@@ -12,3 +12,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,309877e,sign-off (whole run with --record on the flow rerun from CTS),+28.8,0,+16.0,27,0,20351,51669,trunk cells mirrored and wired pins kept apart; SIGNOFF PASS; conformance rule 2 76 pieces (1.11 um); mutants 29 of 30 and 19 of 20
 012,29ea28b,sign-off (whole run on the layout of 011 with the sharper bench),+28.8,0,+16.0,27,0,20351,51669,SIGNOFF PASS with record; mutants 29 of 30 (cut_last guard unreachable) and 20 of 20; conformance rule 2 76 pieces
 013,be82293,make signoff from an empty build,+28.8,0,+16.0,27,0,20351,51669,SIGNOFF PASS with record; figures equal to 011 and 012; own checks pass but conformance rule 2 (76 pieces)
+014,eedb468,hand-off views and integration reports on the layout of 013,+28.8,0,+16.0,27,0,20351,51669,abstract check passes; every port within budget; Liberty views within 4.1 ps of flat timing
+015,8accde6,final (fifth trunk attempt; variants from CTS and global route),+74.9,0,+15.8,27,0,20369,51668,tall-pin tree buffers and root spacing on M6 and M7 only; conformance rule 2 53 pieces (0.587 um) from 76; sign-off slack run only
+016,8f8cffa,make signoff from an empty build with --record,+74.9,0,+15.8,27,0,20369,51668,SIGNOFF PASS (record written); own checks pass but conformance rule 2 (53 pieces)
