@@ -1,0 +1,687 @@
+.. ============================================================
+.. integration.rst : placement, supply, clocks and test of btbpf
+.. ============================================================
+
+==============================
+Daphne-BTBPF integration notes
+==============================
+
+1. Block
+========
+
+``btbpf`` is a hard block of one flat level. The chip holds one instance in
+each core, 96 in all. Each instance lies between the core's BTB to the north
+and the core's back end to the south, and the core's own nets between these two
+neighbours pass over it on reserved M7 track groups. The block is supplied
+through M9 straps, which are tied to the chip grid. Its function, ports and
+registers are given in the specification and the interface specification.
+
+The figures in these notes were measured on the layout of run 013 and on the
+hand-off views written from it, unless a table names another source. Sign-off
+figures come from the sign-off command on that layout in run 013, and run 014
+holds the integration reports of ``make handoff`` on the same layout. The
+hand-off views in ``build/handoff`` are listed below.
++---------------+--------------------------------+----------------------------------------+
+| View          | Files                          | Contents                               |
++===============+================================+========================================+
+| GDS           | ``btbpf.gds``                  | Layout. The SRAM macros are empty      |
+|               |                                | cells, because the kit has no layout   |
+|               |                                | for them.                              |
++---------------+--------------------------------+----------------------------------------+
+| Abstract      | ``btbpf.lef``                  | Outline, pins and obstructions, with   |
+|               |                                | the reserved M7 groups left open       |
++---------------+--------------------------------+----------------------------------------+
+| Netlist       | ``btbpf.v``                    | Final netlist without fill, decap and  |
+|               |                                | tap cells                              |
++---------------+--------------------------------+----------------------------------------+
+| Timing models | ``btbpf_slow.lib``,            | Liberty views of mode ``func`` at SS,  |
+|               | ``btbpf_typical.lib``,         | TT and FF                              |
+|               | ``btbpf_fast.lib``             |                                        |
++---------------+--------------------------------+----------------------------------------+
+| Parasitics    | ``btbpf_slow.spef``,           | Parasitics of the final layout. The    |
+|               | ``btbpf_typical.spef``,        | kit has one set of extraction rules,   |
+|               | ``btbpf_fast.spef``            | so the three files are equal.          |
++---------------+--------------------------------+----------------------------------------+
+| Constraints   | ``btbpf_func.sdc``,            | Constraints of each mode on the built  |
+|               | ``btbpf_shift.sdc``            | clock tree                             |
++---------------+--------------------------------+----------------------------------------+
+| Reports       | ``btbpf_timing_*``,            | Slack, port budgets, clock latency and |
+|               | ``btbpf_ports_*``,             | the Liberty views against flat timing, |
+|               | ``btbpf_clock_latency_*``,     | at SS and FF                           |
+|               | ``btbpf_views_*``              |                                        |
++---------------+--------------------------------+----------------------------------------+
+
+2. Placement and abutment
+=========================
+
+2.1 Outline
+-----------
+
+The outline and the core area are given below. Coordinates are in um from the
+lower left corner of the block in orientation R0.
++--------------------------+----------------------------------------------------------+
+| Item                     | Value                                                    |
++==========================+==========================================================+
+| Outline                  | 397.278 x 102.600 um (40,760.7 um2)                      |
++--------------------------+----------------------------------------------------------+
+| Core area                | (2.160, 2.160) to (395.118, 100.440), 392.958 x 98.280   |
+|                          | um (38,619.9 um2)                                        |
++--------------------------+----------------------------------------------------------+
+| Margin outside the core  | 2.160 um on each side                                    |
++--------------------------+----------------------------------------------------------+
+| SRAM macros              | 16 history macros of 16.72 x 42 um and 4 index macros of |
+|                          | 8.93 x 42 um, in columns of two from the south core edge |
+|                          | up to y = 86.352 um                                      |
++--------------------------+----------------------------------------------------------+
+| Orientation              | R0, with the north edge toward the BTB                   |
++--------------------------+----------------------------------------------------------+
+
+The views describe the block in orientation R0, and only that orientation was
+analysed. A mirrored instance would move the clock, reset, APB and scan pins to
+the east edge, or exchange the BTB and back-end edges.
+
+2.2 Edges
+---------
+
+Each edge faces the neighbour listed below.
++--------+------------------------+--------------------------------+-------+---------+
+| Edge   | Neighbour              | Ports                          | Pins  | Layers  |
++========+========================+================================+=======+=========+
+| North  | BTB of the core        | ``miss_*``, ``fill0_*``,       | 198   | M5      |
+|        |                        | ``fill1_*``                    |       |         |
++--------+------------------------+--------------------------------+-------+---------+
+| South  | Back end of the core   | ``cmt0_*``, ``cmt1_*``         | 204   | M5      |
++--------+------------------------+--------------------------------+-------+---------+
+| West   | Chip clock, reset, APB | ``clk``, ``pclk``, ``rst_n``,  | 125   | M4, M6  |
+|        | and test distribution  | ``presetn``, ``apb_*``,        |       |         |
+|        |                        | ``scan_*``                     |       |         |
++--------+------------------------+--------------------------------+-------+---------+
+| East   | None                   | None                           | 0     |         |
++--------+------------------------+--------------------------------+-------+---------+
+
+2.3 Pins
+--------
+
+The pins are grouped below by interface, with the span of their centres along
+the edge, as measured on the hand-off abstract of the layout of run 013. The M5
+pins are 0.024 um wide and reach 0.084 um into the block. The M4 pins are 0.024
+um high and reach 0.084 um in, and the M6 pins are 0.032 um high and reach
+0.069 um in (0.070 um for the clocks). Every pin centre lies on a track of the
+block (section 2.4).
++---------------+----------------------------+------+-------+--------+--------------------+
+| Interface     | Ports                      | Pins | Edge  | Layer  | Span of the pin    |
+|               |                            |      |       |        | centres            |
++===============+============================+======+=======+========+====================+
+| Miss port     | ``miss_valid``,            | 50   | North | M5     | x 151.788 to       |
+|               | ``miss_ready``,            |      |       |        | 278.988            |
+|               | ``miss_pc``                |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Fill lane 0   | ``fill0_valid``,           | 74   | North | M5     | x 152.172 to       |
+|               | ``fill0_ready``,           |      |       |        | 237.420            |
+|               | ``fill0_data``             |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Fill lane 1   | ``fill1_valid``,           | 74   | North | M5     | x 152.364 to       |
+|               | ``fill1_ready``,           |      |       |        | 243.180            |
+|               | ``fill1_data``             |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Commit lane 0 | ``cmt0_valid``,            | 102  | South | M5     | x 151.788 to       |
+|               | ``cmt0_ready``,            |      |       |        | 279.180            |
+|               | ``cmt0_data``              |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Commit lane 1 | ``cmt1_valid``,            | 102  | South | M5     | x 154.764 to       |
+|               | ``cmt1_ready``,            |      |       |        | 279.564            |
+|               | ``cmt1_data``              |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Scan inputs   | ``scan_in[15:0]``          | 16   | West  | M4, M6 | y 0.780 to 1.680   |
++---------------+----------------------------+------+-------+--------+--------------------+
+| APB           | ``apb_*`` but the bits     | 64   | West  | M4, M6 | y 1.740 to 9.036   |
+|               | below                      |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Resets        | ``rst_n`` (M6),            | 2    | West  | M4, M6 | y 10.384 and       |
+|               | ``presetn`` (M4)           |      |       |        | 10.476             |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Scan enable   | ``scan_en``                | 1    | West  | M6     | y 44.688           |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Clocks        | ``pclk``, ``clk``          | 2    | West  | M6     | y 49.232 and       |
+|               |                            |      |       |        | 51.280             |
++---------------+----------------------------+------+-------+--------+--------------------+
+| Scan outputs  | ``scan_out[15:0]``         | 16   | West  | M4, M6 | y 64.236 to 78.348 |
++---------------+----------------------------+------+-------+--------+--------------------+
+| APB, unread   | ``apb_pwdata[30:12]``,     | 24   | West  | M4, M6 | y 100.112 to       |
+| bits          | ``apb_pstrb[3:2]``,        |      |       |        | 101.772            |
+|               | ``apb_pprot``              |      |       |        |                    |
++---------------+----------------------------+------+-------+--------+--------------------+
+
+Of the west pins, only the 24 unread APB bits lie in the band north of the
+macros. The others face the westmost SRAM column (x 2.160 to 18.880 um), which
+blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
+column above M4. The block's routing was clean in run 013 with these pins.
+
+2.4 Track grid
+--------------
+
+The block's tracks on the pin layers and on M7 are listed below, as offsets
+from the block's origin. They are the kit's default track offsets.
++---------+-------------+----------------------------+--------------------------------+
+| Layer   | Direction   | Tracks at                  | Carries                        |
++=========+=============+============================+================================+
+| M4      | Horizontal  | y = 0.012 + 0.048 k um     | West pins                      |
++---------+-------------+----------------------------+--------------------------------+
+| M5      | Vertical    | x = 0.012 + 0.048 k um     | North and south pins           |
++---------+-------------+----------------------------+--------------------------------+
+| M6      | Horizontal  | y = 0.016 + 0.064 k um     | West pins, clock pins          |
++---------+-------------+----------------------------+--------------------------------+
+| M7      | Vertical    | x = 0.016 + 0.064 k um     | Block wires, reserved groups   |
++---------+-------------+----------------------------+--------------------------------+
+
+The pins and groups stay on the chip's tracks when the chip uses the same
+offsets from its own origin and the instance origin lies on a multiple of 0.192
+um in x and in y, which is a multiple of both the 0.048 um and the 0.064 um
+pitch.
+
+2.5 Keep-outs
+-------------
+
+The abstract obstructs the layers as listed below. The chip must place no cell
+inside the outline, and it routes over the block only where a layer is free.
++------------+------------------------------------------------------------------+
+| Layer      | Inside the outline                                               |
++============+==================================================================+
+| M1 to M6   | Obstructed over the core and over the pin escapes in the margin. |
+|            | No chip route crosses the block.                                 |
++------------+------------------------------------------------------------------+
+| M7         | Free only in the 48 reserved groups (section 3). The block's own |
+|            | M7 wires keep at least 0.080 um from every group edge.           |
++------------+------------------------------------------------------------------+
+| M8         | Obstructed over the five strap pairs of the block (y 5.36 to     |
+|            | 10.16 um and every 20 um above it, up to 85.36 to 90.16 um),     |
+|            | free between them                                                |
++------------+------------------------------------------------------------------+
+| M9         | Obstructed over the ten strap pairs of the block, each 4.8 um    |
+|            | wide (section 4.1), free between them                            |
++------------+------------------------------------------------------------------+
+
+The block has no metal east of x = 395.208 um, so the east margin of 2.070 um
+is free on every layer.
+
+3. Reserved M7 groups
+=====================
+
+A quarter of the M7 tracks across the block are kept free for the core's own
+nets between the BTB and the back end, which cross the block from north to
+south. The groups are generated at build time from the kit's M7 pitch and the
+core width. Their positions are given below, as measured on the hand-off
+abstract of the layout of run 013, in which no M7 obstruction or pin lies in a
+group.
++------------------------+------------------------------------------------------+
+| Item                   | Value                                                |
++========================+======================================================+
+| Layer and direction    | M7, vertical                                         |
++------------------------+------------------------------------------------------+
+| Tracks in a group      | 32, at a pitch of 0.064 um                           |
++------------------------+------------------------------------------------------+
+| Group width            | 2.016 um                                             |
++------------------------+------------------------------------------------------+
+| Group pitch            | 8.192 um (128 tracks)                                |
++------------------------+------------------------------------------------------+
+| Groups                 | 48                                                   |
++------------------------+------------------------------------------------------+
+| First group            | x 5.264 to 7.280 um                                  |
++------------------------+------------------------------------------------------+
+| Group n, from 0 to 47  | x 5.264 + 8.192 n to 7.280 + 8.192 n um              |
++------------------------+------------------------------------------------------+
+| Last group             | x 390.288 to 392.304 um                              |
++------------------------+------------------------------------------------------+
+| Extent                 | The whole height of the outline, y 0 to 102.600 um   |
++------------------------+------------------------------------------------------+
+| Reserved tracks        | 1,536, or 25% of the M7 tracks across the core       |
++------------------------+------------------------------------------------------+
+
+The groups were generated on M7 tracks at x = 0.032 + 0.064 k um, the default
+offset of the technology LEF, while the block's own M7 tracks and wires lie at
+x = 0.016 + 0.064 k um (section 2.4). A group therefore holds 32 tracks of the
+first grid, or 31 whole tracks of the second and one on its west edge. Chip
+wires in a group must stay inside its edges.
+
+The block's supply straps on M8 and M9 run over the groups. The core's nets can
+change layer above the block only where M8 and M9 are free, or beyond the
+outline.
+
+4. Power
+========
+
+4.1 Supply pins and grid
+------------------------
+
+The grid of the block is listed below, as measured in the DEF of the layout of
+run 013. The M9 straps are the supply pins of the block, and the chip grid ties
+to them along their length.
++---------+------------------------+----------+----------+-----------------------------------+
+| Layer   | Straps                 | Width    | Pitch    | Positions                         |
++=========+========================+==========+==========+===================================+
+| M9      | 10 VDD and 10 VSS,     | 1.600 um | 40.960   | VSS at x 3.360 + 40.960 k to      |
+|         | vertical, y 2.151 to   |          | um       | 4.960 + 40.960 k um, VDD at x     |
+|         | 100.449 um             |          |          | 6.560 + 40.960 k to 8.160 +       |
+|         |                        |          |          | 40.960 k um, k from 0 to 9. The   |
+|         |                        |          |          | last pair ends at x 376.800 um.   |
++---------+------------------------+----------+----------+-----------------------------------+
+| M8      | 5 VDD and 5 VSS,       | 1.600 um | 20.000   | Centres of VSS at y 6.160 + 20 k  |
+|         | horizontal             |          | um       | um and of VDD at y 9.360 + 20 k   |
+|         |                        |          |          | um, k from 0 to 4                 |
++---------+------------------------+----------+----------+-----------------------------------+
+| M5      | VSS and VDD pairs,     | 0.216 um | 8.192 um | Midway between the reserved       |
+|         | vertical               |          |          | groups, VSS centres at x 10.076 + |
+|         |                        |          |          | 8.192 k um and VDD 0.432 um east  |
+|         |                        |          |          | of them                           |
++---------+------------------------+----------+----------+-----------------------------------+
+| M1, M2  | Followpin rails        | 0.018 um | Row      | Along the rows                    |
++---------+------------------------+----------+----------+-----------------------------------+
+
+No M9 strap lies over the east end of the core (x 376.800 to 395.118 um, the
+last SRAM column), which is fed over M8. No supply via is placed on M7 inside a
+reserved group.
+
+4.2 Block power
+---------------
+
+The block's power is given below for the sustained workload of the testbench
+(8,627.5 ns) at the typical corner (TT, 0.70 V, 25 C), as the sign-off command
+measures it. The chip figures are those of one block times 96.
++------------------------------------+------------+------------+------------------+
+| Item                               | Block      | Chip, 96   | Source           |
+|                                    |            | blocks     |                  |
++====================================+============+============+==================+
+| Standard cells (clock tree 3.00,   | 11.54 mW   | 1.11 W     | run 013 sign-off |
+| sequential 4.65, combinational     |            |            |                  |
+| 3.89 mW)                           |            |            |                  |
++------------------------------------+------------+------------+------------------+
+| SRAM macros, from their Liberty    | 51.43 mW   | 4.94 W     | run 013 sign-off |
+| views                              |            |            |                  |
++------------------------------------+------------+------------+------------------+
+| SRAM allowance of the              | 46.00 mW   | 4.42 W     | run 013 sign-off |
+| specification (16 x 2.5 + 4 x 1.5  |            |            |                  |
+| mW)                                |            |            |                  |
++------------------------------------+------------+------------+------------------+
+| Total                              | 108.97 mW  | 10.46 W    | run 013 sign-off |
++------------------------------------+------------+------------+------------------+
+| Supply current at 0.70 V           | 155.7 mA   | 14.9 A     | derived          |
++------------------------------------+------------+------------+------------------+
+
+The sign-off command adds the allowance of the specification to each macro on
+top of the power that its Liberty view gives. All SRAM figures are estimates,
+because the SRAM views are typical only. The power at SS with the workload was
+not measured.
+
+4.3 Static drop
+---------------
+
+The specification allows a static drop of 3% of the supply on each rail, shared
+by the block and the chip grid, whose drops add. The drop that the block takes
+is given below, from the sign-off analysis with an ideal supply at the ten M9
+pin shapes of each rail, at the typical supply of 0.70 V and the power of
+section 4.2. It is an estimate, because the SRAM views are typical only.
++-------+---------+---------+-------------+--------------------------+------------+
+| Rail  | Block   | Of 0.70 | Left for    | Worst point              | Source     |
+|       | drop    | V       | the chip    |                          |            |
+|       |         |         | grid        |                          |            |
++=======+=========+=========+=============+==========================+============+
+| VDD   | 19.0 mV | 2.72%   | 2.0 mV      | Index macro              | run 013    |
+|       |         |         | (0.28%)     | ``u_index.gen_way[0]``,  | sign-off   |
+|       |         |         |             | (105.905, 23.328)        |            |
++-------+---------+---------+-------------+--------------------------+------------+
+| VSS   | 18.2 mV | 2.59%   | 2.8 mV      | Same macro, (105.905,    | run 013    |
+|       |         |         | (0.41%)     | 22.944)                  | sign-off   |
++-------+---------+---------+-------------+--------------------------+------------+
+
+The chip grid must therefore keep its own drop to the block's M9 pins under 2.0
+mV on VDD and 2.8 mV on VSS at 0.70 V. The specification states the limit at SS
+as 18.9 mV (3% of 0.63 V), and on that basis the block's drop alone uses all of
+it. The drop was not analysed at SS, and the chip grid's share was not
+analysed.
+
+5. Clocks and timing
+====================
+
+5.1 Clock pins
+--------------
+
+The two clock pins are listed below. The clocks are asynchronous to each other.
+The pin capacitance is that of the slow and fast Liberty views.
++----------+----------------------+--------------------+------------------+--------------+
+| Pin      | Layer and position   | Period             | Sinks            | Capacitance, |
+|          |                      |                    |                  | SS and FF    |
++==========+======================+====================+==================+==============+
+| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,488 flops and  | 6.27 fF,     |
+|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 7.11 fF      |
+|          |                      | ``shift``          | pins             |              |
++----------+----------------------+--------------------+------------------+--------------+
+| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 11.76 fF,    |
+|          | 49.216 to 49.248 um  | modes              |                  | 12.47 fF     |
++----------+----------------------+--------------------+------------------+--------------+
+
+Both trees are built inside the block and include 103 clock gates, whose test
+enable is ``scan_en``. The trunks from each pin to the last buffer level are
+routed on M6 and M7, but for the short pieces of section 8.3.
+
+5.2 Insertion delay and skew
+----------------------------
+
+The insertion delay from each clock pin to its sinks is given below in ps,
+without derates, from the integration reports of run 014 on the hand-off
+parasitics. It is the latency that the chip clock tree must balance against.
++----------+----------------------+---------------------+---------------------+----------+
+| Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
++==========+======================+=====================+=====================+==========+
+| ``clk``  | All 8,508 flop and   | 268.2, 301.2, 333.0 | 149.5, 170.6, 189.3 | run 014  |
+|          | SRAM clock pins      |                     |                     |          |
++----------+----------------------+---------------------+---------------------+----------+
+| ``clk``  | The 20 SRAM clock    | 278.2, 299.8, 320.9 | 156.8, 170.4, 182.7 | run 014  |
+|          | pins                 |                     |                     |          |
++----------+----------------------+---------------------+---------------------+----------+
+| ``pclk`` | 78 flops             | 109.1, 117.9, 126.6 | 57.6, 63.0, 68.8    | run 014  |
++----------+----------------------+---------------------+---------------------+----------+
+
+The skew and the clock reference of the port budgets are given below.
++--------------------------------+----------+----------+---------+-------------------+
+| Item                           | SS       | FF       | Limit   | Source            |
++================================+==========+==========+=========+===================+
+| Skew within ``clk``, over flop | 62.4 ps  | 35.8 ps  | 80 ps   | run 013 own check |
+| and SRAM clock pins            |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+| Mean register arrival of       | 301.8 ps | 171.0 ps |         | run 014           |
+| ``clk``, with the 5% derates   |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+| Mean register arrival of       | 118.2 ps | 63.1 ps  |         | run 014           |
+| ``pclk``, with the 5% derates  |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+| Largest offset of a ``clk``    | 18.1 ps  | 14.7 ps  | 55.6 ps | run 013 sign-off  |
+| port register from the mean,   |          |          |         |                   |
+| against the sign-off bar       |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+
+The port budgets count from the mean register arrival. The chip clock tree must
+therefore bring ``clk`` to the facing registers of the BTB and the back end
+301.8 ps (SS) or 171.0 ps (FF) after it reaches the block's ``clk`` pin. Any
+difference comes off the external delay of section 5.3.
+
+5.3 Port budgets
+----------------
+
+The port budgets of the specification are listed below with their use in the
+block, from the port reports of run 014 in mode ``func``. The budget left in
+the block is the period less the external delay and the setup uncertainty of 33
+ps. Every input is driven by a BUFx4_ASAP7_75t_R of the neighbour, every output
+sees 4 fF beyond its own wire, and the minimum external delay is 0.
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
+|                |           | delay    | the block | used, SS | setup, SS | hold, FF |
++================+===========+==========+===========+==========+===========+==========+
+| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 459.5 ps | +173.5 ps | +20.3 ps |
+| (50)           |           |          |           |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 485.4 ps | +147.6 ps | +20.5 ps |
+| (148)          |           |          |           |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 390.9 ps | +77.1 ps  | +18.9 ps |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 571.7 ps | +4,895.3  | +19.3 ps |
+|                |           |          | ps        |          | ps        |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 491.2 ps | +397.8 ps | +17.7 ps |
+| (33)           | ``pclk``  |          |           |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 410.2 ps | +700.8 ps | None     |
+| ``presetn``    | ``pclk``  |          | ps        |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+
+The ready and valid outputs use the most of their budgets, because each leaves
+a reset synchronizer or ``core_open`` through one gate. In mode ``shift`` the
+scan ports carry 2 ns of external delay and every other port keeps its
+functional budget. The resets enter only their two-flop synchronizers and are
+bounded to one core period without a hold check.
+
+5.4 Block slack
+---------------
+
+The block's worst slack is given below.
++----------------------------------------------+------------------------+--------------------+
+| Check                                        | Slack                  | Source             |
++==============================================+========================+====================+
+| Setup, SS, mode ``func``                     | +28.8 ps               | run 013 sign-off   |
++----------------------------------------------+------------------------+--------------------+
+| Hold, FF                                     | +16.0 ps               | run 013 sign-off   |
++----------------------------------------------+------------------------+--------------------+
+| Hold, SS                                     | +40.6 ps               | run 013 sign-off   |
++----------------------------------------------+------------------------+--------------------+
+| Setup, SS, on the hand-off parasitics        | +14.7 ps               | run 014            |
++----------------------------------------------+------------------------+--------------------+
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,538.1 ps, +4,895.3  | run 014            |
+| ``pclk``                                     | ps                     |                    |
++----------------------------------------------+------------------------+--------------------+
+| Hold, FF, mode ``shift``, ``clk`` and        | +17.3 ps, +19.3 ps     | run 014            |
+| ``pclk``                                     |                        |                    |
++----------------------------------------------+------------------------+--------------------+
+
+The hand-off parasitics come from the layout tool's extraction, which gives net
+capacitances 2 to 4% above those of the sign-off extraction on the worst path,
+so the hand-off reports are the more pessimistic side (run 014).
+
+5.5 Views
+---------
+
+The hand-off views carry the timing of the block as listed below.
++--------------------+----------------------------------------------------------+
+| View               | Carries                                                  |
++====================+==========================================================+
+| Liberty, SS, TT    | Setup and hold arcs of the inputs, which hold the 5%     |
+| and FF             | derates, and clock-to-output arcs of the outputs, which  |
+|                    | do not. Minimum and maximum clock tree path arcs on      |
+|                    | ``clk`` and ``pclk``. Minimum period and pulse width of  |
+|                    | both clocks. Written from mode ``func`` alone.           |
++--------------------+----------------------------------------------------------+
+| SDC, ``func`` and  | Clocks, uncertainty, derates, drivers and loads, the     |
+| ``shift``          | port budgets against a reference register at the mean    |
+|                    | clock arrival, the case analysis of ``scan_en``, and the |
+|                    | bounds of the crossings and resets                       |
++--------------------+----------------------------------------------------------+
+| SPEF               | Parasitics of every net of the final layout              |
++--------------------+----------------------------------------------------------+
+
+Some figures of the Liberty views are given below, as read from the views of
+the layout of run 013 at an input slew of 20 ps.
++----------------------------------------------+--------------------+--------------------+
+| Figure                                       | SS view            | FF view            |
++==============================================+====================+====================+
+| ``clk`` clock tree path, minimum and maximum | 255.1 ps, 316.1 ps | 146.2 ps, 184.6 ps |
++----------------------------------------------+--------------------+--------------------+
+| ``pclk`` clock tree path, minimum and        | 82.2 ps, 97.6 ps   | 50.5 ps, 60.9 ps   |
+| maximum                                      |                    |                    |
++----------------------------------------------+--------------------+--------------------+
+| ``clk`` minimum period                       | 1,096.3 ps         | 632.2 ps           |
++----------------------------------------------+--------------------+--------------------+
+
+Timed through the Liberty views, 14 ports of the four interfaces agree with the
+flat routed database within 1.6 ps on ``clk`` and 4.1 ps on ``pclk`` at SS and
+FF (run 014).
+
+6. Resets and power-up
+======================
+
+6.1 Each reset alone
+--------------------
+
+Each clock domain has an active-low reset input of its own, which passes a
+two-flop synchronizer and then resets the logic of its domain synchronously.
+Either reset can be asserted alone at any time. Its effects are summarized
+below, and the interface specification, section 6, gives them edge by edge.
++-------------+--------------------------+--------------------------+------------------+
+| Reset       | Ports                    | Logic                    | Ports open again |
++=============+==========================+==========================+==================+
+| ``rst_n``   | ``cmt*_ready``,          | Core side reset. Fills   | About 282        |
+| alone       | ``miss_ready``,          | in flight are lost, the  | ``clk`` cycles   |
+|             | ``fill0_valid`` and      | counters are 0 and the   | after ``rst_n``  |
+|             | ``fill1_valid`` are low  | core copy of control     | rises, once the  |
+|             | from the second ``clk``  | takes its defaults.      | sweep is over    |
+|             | edge at which ``rst_n``  | After the reset, the     | and a fresh copy |
+|             | is low. Commits and      | index is swept for 256   | of control has   |
+|             | misses accepted at the   | cycles. The APB          | arrived, or      |
+|             | first two edges are      | registers keep their     | about 260 cycles |
+|             | discarded.               | values.                  | while the APB    |
+|             |                          |                          | side is in reset |
++-------------+--------------------------+--------------------------+------------------+
+| ``presetn`` | ``apb_pready`` is low    | APB slave reset, CTRL is | The core ports   |
+| alone       | from the second ``pclk`` | 0x0000_0001 and MAX_LEN  | stay open.       |
+|             | edge at which            | 0x0000_0100. The core    |                  |
+|             | ``presetn`` is low. An   | side runs on with its    |                  |
+|             | access in progress       | last copy of control     |                  |
+|             | completes with one wait  | until the defaults       |                  |
+|             | state after the reset.   | arrive.                  |                  |
++-------------+--------------------------+--------------------------+------------------+
+
+A core reset of one ``clk`` cycle is seen by the APB side, because the sweep
+after it spans about 28 ``pclk`` cycles. The testbench applies core resets of
+one, four and 200 cycles and APB resets of five to nine ``pclk`` cycles, with
+one reset of each domain in mid-traffic.
+
+6.2 Power-up
+------------
+
+At power-up both resets must be asserted together while both clocks run. The
+control request flop of the APB side is not cleared by ``presetn``, so that an
+APB reset cannot retire a transfer in flight, and it is defined only once the
+APB side has seen the core in reset. The specification sets no minimum width. A
+reset takes effect once the first flop of its synchronizer samples it low at a
+rising edge of its own clock. The power-up sequences that were simulated are
+listed below.
++--------------------+------------------+------------------+------------------+------------+
+| Sequence           | Resets low       | Release          | Result           | Source     |
++====================+==================+==================+==================+============+
+| Four-state run     | 100 ns, 10       | Both together    | No control       | run 013    |
+| from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check  |
+| state, RTL and     | ``clk`` cycles   |                  | after reset      |            |
+| final netlist      |                  |                  |                  |            |
++--------------------+------------------+------------------+------------------+------------+
+| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 013    |
+|                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
+|                    |                  | two ``pclk``     | back             | bench      |
+|                    |                  | cycles later     |                  |            |
++--------------------+------------------+------------------+------------------+------------+
+
+The resets may be released in either order. When the APB side is still in reset
+as the sweep ends, the core ports open with the defaults, which are also the
+values that the APB side sends when its reset ends.
+
+6.3 First access after a reset
+------------------------------
+
+After a core reset, the first commit or miss is accepted in the first cycle in
+which the ready outputs are high. The first entry is appended at slot 0 and its
+region is compared with 0. Counter reads complete with ``apb_pslverr`` high
+until STATUS.CORE_RESET reads 0, and then return the counts since the reset.
+
+After an APB reset, the first access whose setup phase ends after the last
+resetting edge completes normally, with no wait state for a register. A write
+to CTRL or MAX_LEN at that point finds the transfer of the reset values in
+flight and is sent after it.
+
+7. Scan
+=======
+
+The block has 16 scan chains, stitched by location after placement. They shift
+from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is 1, with both clocks
+at up to 100 MHz. Every clock gate passes its clock while ``scan_en`` is 1,
+because ``scan_en`` is also its test enable, so every flop shifts. No chain
+mixes the two clock domains, so the chains need no lockup latch. The first
+stage of each synchronizer is chained straight into its own second stage. In
+functional use ``scan_en`` must be 0, which mode ``func`` holds by case
+analysis.
+
+The scan flops have only an inverting output, so a chain of odd length gives
+the inverse of its input at ``scan_out``. The chains are listed below, from the
+chain report of the layout of run 013.
++-------+----------+-------+----------+---------------+---------------+
+| Chain | Clock    | Flops | Output   | ``scan_in``   | ``scan_out``  |
+|       |          |       |          | pin           | pin           |
++=======+==========+=======+==========+===============+===============+
+| 0     | ``clk``  | 566   | Same     | M6, y 1.680   | M4, y 64.236  |
++-------+----------+-------+----------+---------------+---------------+
+| 1     | ``clk``  | 566   | Same     | M6, y 1.296   | M4, y 78.348  |
++-------+----------+-------+----------+---------------+---------------+
+| 2     | ``clk``  | 566   | Same     | M4, y 1.260   | M4, y 69.804  |
++-------+----------+-------+----------+---------------+---------------+
+| 3     | ``clk``  | 566   | Same     | M6, y 1.168   | M4, y 74.796  |
++-------+----------+-------+----------+---------------+---------------+
+| 4     | ``clk``  | 566   | Same     | M4, y 1.164   | M4, y 66.348  |
++-------+----------+-------+----------+---------------+---------------+
+| 5     | ``clk``  | 566   | Same     | M4, y 1.068   | M6, y 69.008  |
++-------+----------+-------+----------+---------------+---------------+
+| 6     | ``clk``  | 566   | Same     | M6, y 1.040   | M4, y 68.172  |
++-------+----------+-------+----------+---------------+---------------+
+| 7     | ``clk``  | 565   | Inverted | M4, y 0.972   | M4, y 70.668  |
++-------+----------+-------+----------+---------------+---------------+
+| 8     | ``clk``  | 566   | Same     | M4, y 0.876   | M4, y 71.436  |
++-------+----------+-------+----------+---------------+---------------+
+| 9     | ``clk``  | 566   | Same     | M4, y 0.780   | M6, y 72.208  |
++-------+----------+-------+----------+---------------+---------------+
+| 10    | ``clk``  | 566   | Same     | M4, y 1.644   | M4, y 73.932  |
++-------+----------+-------+----------+---------------+---------------+
+| 11    | ``clk``  | 566   | Same     | M6, y 1.552   | M4, y 73.068  |
++-------+----------+-------+----------+---------------+---------------+
+| 12    | ``clk``  | 566   | Same     | M4, y 1.548   | M4, y 65.388  |
++-------+----------+-------+----------+---------------+---------------+
+| 13    | ``clk``  | 566   | Same     | M4, y 1.452   | M4, y 67.308  |
++-------+----------+-------+----------+---------------+---------------+
+| 14    | ``clk``  | 565   | Inverted | M6, y 1.424   | M4, y 76.812  |
++-------+----------+-------+----------+---------------+---------------+
+| 15    | ``pclk`` | 78    | Same     | M4, y 1.356   | M4, y 75.756  |
++-------+----------+-------+----------+---------------+---------------+
+
+The ``clk`` chains cut the core domain into 15 slices along the strip, and the
+``pclk`` chain holds the APB side. The chains hold 8,566 flops in all. The scan
+shift simulation of the final netlist of run 013 passed on all 16 chains, with
+2,538 bits compared at the outputs. It runs without cell delays, so the shift
+timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
+
+8. Estimates and open items
+===========================
+
+8.1 Typical-only SRAM views
+---------------------------
+
+The kit's SRAM views are typical only, so the following figures are estimates:
+
+* Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
+  slow or fast view. The worst hold path at FF is one of them, and ends at the
+  write enable of a history macro.
+* The macro power, and with it the block power and the static drop.
+
+The GDS holds the SRAM macros as empty cells, so DRC and LVS cover nothing
+inside them, and the chip must merge their layout.
+
+8.2 Not run or not checked
+--------------------------
+
+* Power at SS with the workload, and the static drop at SS.
+* Dynamic drop and electromigration.
+* The chip grid's drop to the block's M9 pins, and whether the chip's ties
+  reach the pins under the abstract's M9 obstructions.
+* A mirrored orientation.
+* Timing of the typical corner in the integration reports, and a Liberty view
+  of mode ``shift``.
+* Test patterns and fault coverage.
+
+8.3 Open items
+--------------
+
+* Conformance rule 2 fails on the layout of run 013, with 76 pieces of clock
+  trunk wire (1.11 um of 9,223 um) on M2 to M5 just outside a buffer or
+  clock-gate pin. The flow of run 015 lowers this to 53 pieces (0.587 um) on a
+  later layout, which these notes do not describe yet.
+* One mutant survives in the sign-off mutant run. It changes the guard of a cut
+  in the cycle in which the running engine is granted the entry before the cut,
+  in engine 2. A SAT query on the flattened block found no state in which that
+  guard is 1, and the engine proof covers it with the grant left free.
+* The static drop leaves the chip grid 2.0 mV on VDD at 0.70 V, and nothing at
+  the SS supply (section 4.3).
+* The reserved groups lie on the technology file's M7 grid and the block's
+  wires on the kit's default M7 tracks, 0.016 um apart (section 3).
