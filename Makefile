@@ -18,7 +18,7 @@ include $(BTBPF_ROOT)/flow/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff picture signoff engine-proof clean FORCE
+.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff picture signoff power-ss engine-proof clean FORCE
 
 all: place check
 
@@ -359,6 +359,10 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_VERIFY) || status=1; \
 	exit $$status
+
+# Power and static drop of the workload at the slow corner, for chip integration.
+power-ss:
+	signoff run $(BTBPF_ROOT)/signoff/btbpf_ss.toml --only power,ir --out $(BUILD)/signoff_ss -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
