@@ -16,11 +16,15 @@ neighbours pass over it on reserved M7 track groups. The block is supplied
 through M9 straps, which are tied to the chip grid. Its function, ports and
 registers are given in the specification and the interface specification.
 
-The figures in these notes were measured on the layout of run 013 and on the
-hand-off views written from it, unless a table names another source. Sign-off
-figures come from the sign-off command on that layout in run 013, and run 014
-holds the integration reports of ``make handoff`` on the same layout. The
-hand-off views in ``build/handoff`` are listed below.
+These notes describe the final layout, which ``make signoff`` built in run 016
+at commit 8f8cffa. The sign-off command gave SIGNOFF PASS on it, and every own
+check passed but the conformance rule on clock trunks (section 8.3). The
+release is built from the same layout. Sign-off figures and own checks come
+from run 016. Run 017 holds the integration reports and abstract check of
+``make handoff`` on that layout, the outline, pins, groups and straps as
+measured on its abstract and DEF, and the power and static drop at SS. Each
+table names its run. The hand-off views in ``build/handoff`` are listed below.
+
 +---------------+--------------------------------+----------------------------------------+
 | View          | Files                          | Contents                               |
 +===============+================================+========================================+
@@ -57,8 +61,10 @@ hand-off views in ``build/handoff`` are listed below.
 2.1 Outline
 -----------
 
-The outline and the core area are given below. Coordinates are in um from the
-lower left corner of the block in orientation R0.
+The outline and the core area are given below, as measured on the final DEF
+and abstract in run 017. Coordinates are in um from the lower left corner of
+the block in orientation R0.
+
 +--------------------------+----------------------------------------------------------+
 | Item                     | Value                                                    |
 +==========================+==========================================================+
@@ -83,7 +89,9 @@ the east edge, or exchange the BTB and back-end edges.
 2.2 Edges
 ---------
 
-Each edge faces the neighbour listed below.
+Each edge faces the neighbour listed below. The pin counts are those of the
+abstract check of run 017.
+
 +--------+------------------------+--------------------------------+-------+---------+
 | Edge   | Neighbour              | Ports                          | Pins  | Layers  |
 +========+========================+================================+=======+=========+
@@ -103,11 +111,12 @@ Each edge faces the neighbour listed below.
 --------
 
 The pins are grouped below by interface, with the span of their centres along
-the edge, as measured on the hand-off abstract of the layout of run 013. The M5
-pins are 0.024 um wide and reach 0.084 um into the block. The M4 pins are 0.024
-um high and reach 0.084 um in, and the M6 pins are 0.032 um high and reach
-0.069 um in (0.070 um for the clocks). Every pin centre lies on a track of the
-block (section 2.4).
+the edge, as measured on the hand-off abstract in run 017. The M5 pins are
+0.024 um wide and reach 0.084 um into the block. The M4 pins are 0.024 um high
+and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
+(0.070 um for the clocks). Every pin centre lies on a track of the block
+(section 2.4).
+
 +---------------+----------------------------+------+-------+--------+--------------------+
 | Interface     | Ports                      | Pins | Edge  | Layer  | Span of the pin    |
 |               |                            |      |       |        | centres            |
@@ -155,13 +164,16 @@ block (section 2.4).
 Of the west pins, only the 24 unread APB bits lie in the band north of the
 macros. The others face the westmost SRAM column (x 2.160 to 18.880 um), which
 blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
-column above M4. The block's routing was clean in run 013 with these pins.
+column above M4. The block's routing has no router violation, DRC marker or
+LVS fault with these pins (run 016).
 
 2.4 Track grid
 --------------
 
 The block's tracks on the pin layers and on M7 are listed below, as offsets
-from the block's origin. They are the kit's default track offsets.
+from the block's origin in the final DEF (run 017). They are the kit's default
+track offsets.
+
 +---------+-------------+----------------------------+--------------------------------+
 | Layer   | Direction   | Tracks at                  | Carries                        |
 +=========+=============+============================+================================+
@@ -171,7 +183,9 @@ from the block's origin. They are the kit's default track offsets.
 +---------+-------------+----------------------------+--------------------------------+
 | M6      | Horizontal  | y = 0.016 + 0.064 k um     | West pins, clock pins          |
 +---------+-------------+----------------------------+--------------------------------+
-| M7      | Vertical    | x = 0.016 + 0.064 k um     | Block wires, reserved groups   |
+| M7      | Vertical    | x = 0.016 + 0.064 k um     | Block wires. The reserved      |
+|         |             |                            | groups lie on another grid     |
+|         |             |                            | (section 3).                   |
 +---------+-------------+----------------------------+--------------------------------+
 
 The pins and groups stay on the chip's tracks when the chip uses the same
@@ -182,16 +196,21 @@ pitch.
 2.5 Keep-outs
 -------------
 
-The abstract obstructs the layers as listed below. The chip must place no cell
-inside the outline, and it routes over the block only where a layer is free.
+The abstract of run 017 obstructs the layers as listed below, with the share
+of the core area that its obstructions cover.
+
 +------------+------------------------------------------------------------------+
 | Layer      | Inside the outline                                               |
 +============+==================================================================+
-| M1 to M6   | Obstructed over the core and over the pin escapes in the margin. |
-|            | No chip route crosses the block.                                 |
+| M1, M2     | Obstructed over the whole core                                   |
 +------------+------------------------------------------------------------------+
-| M7         | Free only in the 48 reserved groups (section 3). The block's own |
-|            | M7 wires keep at least 0.080 um from every group edge.           |
+| M3 to M6   | Obstructed over the block's own shapes, merged, and over the pin |
+|            | escapes in the margin. They cover 72.7% (M3), 80.9% (M4), 46.5%  |
+|            | (M5) and 72.0% (M6) of the core.                                 |
++------------+------------------------------------------------------------------+
+| M7         | Obstructed over the block's own shapes (20.8% of the core),      |
+|            | which keep at least 0.080 um from every group edge. The 48       |
+|            | reserved groups are free (section 3).                            |
 +------------+------------------------------------------------------------------+
 | M8         | Obstructed over the five strap pairs of the block (y 5.36 to     |
 |            | 10.16 um and every 20 um above it, up to 85.36 to 90.16 um),     |
@@ -200,6 +219,13 @@ inside the outline, and it routes over the block only where a layer is free.
 | M9         | Obstructed over the ten strap pairs of the block, each 4.8 um    |
 |            | wide (section 4.1), free between them                            |
 +------------+------------------------------------------------------------------+
+
+The chip must place no cell inside the outline. The block was extracted and
+timed with no chip wire over it, so the chip may route over it only in the
+reserved groups and where M8 and M9 are free. The abstract does not enforce
+this on M3 to M7, where it leaves gaps between the block's shapes, and the
+chip's router must therefore be kept off those layers over the outline outside
+the groups.
 
 The block has no metal east of x = 395.208 um, so the east margin of 2.070 um
 is free on every layer.
@@ -211,8 +237,10 @@ A quarter of the M7 tracks across the block are kept free for the core's own
 nets between the BTB and the back end, which cross the block from north to
 south. The groups are generated at build time from the kit's M7 pitch and the
 core width. Their positions are given below, as measured on the hand-off
-abstract of the layout of run 013, in which no M7 obstruction or pin lies in a
-group.
+abstract and the final DEF in run 017. No M7 obstruction or pin of the abstract
+lies in a group, and the conformance report of run 016 finds no shape of the
+block in one.
+
 +------------------------+------------------------------------------------------+
 | Item                   | Value                                                |
 +========================+======================================================+
@@ -237,11 +265,14 @@ group.
 | Reserved tracks        | 1,536, or 25% of the M7 tracks across the core       |
 +------------------------+------------------------------------------------------+
 
-The groups were generated on M7 tracks at x = 0.032 + 0.064 k um, the default
-offset of the technology LEF, while the block's own M7 tracks and wires lie at
-x = 0.016 + 0.064 k um (section 2.4). A group therefore holds 32 tracks of the
-first grid, or 31 whole tracks of the second and one on its west edge. Chip
-wires in a group must stay inside its edges.
+The groups were generated on the M7 grid of the technology LEF, whose default
+offset is half the pitch (x = 0.032 + 0.064 k um). Each group spans the metal
+of 32 tracks of that grid, so the first group holds tracks 82 to 113 (centres
+5.280 to 7.264 um). The final DEF holds the block's M7 tracks at x = 0.016 +
+0.064 k um (section 2.4), and all 7,461 M7 wire segments of the block lie on
+them, at least 0.080 um outside every group. On the block's grid a group holds
+31 whole tracks (centres 5.328 to 7.248 um in the first group), and a 32nd
+track lies on its west edge. Chip wires in a group must stay inside its edges.
 
 The block's supply straps on M8 and M9 run over the groups. The core's nets can
 change layer above the block only where M8 and M9 are free, or beyond the
@@ -253,9 +284,10 @@ outline.
 4.1 Supply pins and grid
 ------------------------
 
-The grid of the block is listed below, as measured in the DEF of the layout of
-run 013. The M9 straps are the supply pins of the block, and the chip grid ties
-to them along their length.
+The grid of the block is listed below, as measured in the final DEF in run
+017. The M9 straps are the supply pins of the block, and the chip grid ties to
+them along their length.
+
 +---------+------------------------+----------+----------+-----------------------------------+
 | Layer   | Straps                 | Width    | Pitch    | Positions                         |
 +=========+========================+==========+==========+===================================+
@@ -285,59 +317,77 @@ reserved group.
 ---------------
 
 The block's power is given below for the sustained workload of the testbench
-(8,627.5 ns) at the typical corner (TT, 0.70 V, 25 C), as the sign-off command
-measures it. The chip figures are those of one block times 96.
-+------------------------------------+------------+------------+------------------+
-| Item                               | Block      | Chip, 96   | Source           |
-|                                    |            | blocks     |                  |
-+====================================+============+============+==================+
-| Standard cells (clock tree 3.00,   | 11.54 mW   | 1.11 W     | run 013 sign-off |
-| sequential 4.65, combinational     |            |            |                  |
-| 3.89 mW)                           |            |            |                  |
-+------------------------------------+------------+------------+------------------+
-| SRAM macros, from their Liberty    | 51.43 mW   | 4.94 W     | run 013 sign-off |
-| views                              |            |            |                  |
-+------------------------------------+------------+------------+------------------+
-| SRAM allowance of the              | 46.00 mW   | 4.42 W     | run 013 sign-off |
-| specification (16 x 2.5 + 4 x 1.5  |            |            |                  |
-| mW)                                |            |            |                  |
-+------------------------------------+------------+------------+------------------+
-| Total                              | 108.97 mW  | 10.46 W    | run 013 sign-off |
-+------------------------------------+------------+------------+------------------+
-| Supply current at 0.70 V           | 155.7 mA   | 14.9 A     | derived          |
-+------------------------------------+------------+------------+------------------+
+(8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from run 017 and at the
+typical corner (TT, 0.70 V, 25 C) from the sign-off command in run 016. The SS
+figures come from a sign-off run of the power and drop checks alone with the
+power corner set to SS, which ``make power-ss`` repeats. One block serves each
+core, and the chip figures are those of one block times 96.
+
++-------------------------------+------------+------------+------------+------------+
+| Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
+|                               | core       | of 96      | core       | of 96      |
++===============================+============+============+============+============+
+| Clock tree cells              | 2.41 mW    | 0.23 W     | 3.00 mW    | 0.29 W     |
++-------------------------------+------------+------------+------------+------------+
+| Sequential cells              | 3.71 mW    | 0.36 W     | 4.64 mW    | 0.45 W     |
++-------------------------------+------------+------------+------------+------------+
+| Combinational cells           | 3.51 mW    | 0.34 W     | 3.97 mW    | 0.38 W     |
++-------------------------------+------------+------------+------------+------------+
+| SRAM macros, from their       | 51.43 mW   | 4.94 W     | 51.43 mW   | 4.94 W     |
+| Liberty views                 |            |            |            |            |
++-------------------------------+------------+------------+------------+------------+
+| SRAM allowance of the         | 46.00 mW   | 4.42 W     | 46.00 mW   | 4.42 W     |
+| specification (16 x 2.5 + 4 x |            |            |            |            |
+| 1.5 mW)                       |            |            |            |            |
++-------------------------------+------------+------------+------------+------------+
+| Total                         | 107.05 mW  | 10.28 W    | 109.04 mW  | 10.47 W    |
++-------------------------------+------------+------------+------------+------------+
+| Supply current, derived       | 169.9 mA   | 16.3 A     | 155.8 mA   | 15.0 A     |
+|                               | at 0.63 V  |            | at 0.70 V  |            |
++-------------------------------+------------+------------+------------+------------+
 
 The sign-off command adds the allowance of the specification to each macro on
-top of the power that its Liberty view gives. All SRAM figures are estimates,
-because the SRAM views are typical only. The power at SS with the workload was
-not measured.
+top of the power that its Liberty view gives. The kit's SRAM views are typical
+only, so the SRAM figures are the same at both corners, and they and the totals
+are estimates. The standard cells draw 9.62 mW at SS against 11.61 mW at TT,
+but the supply current is higher at SS because the supply is lower. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 4.3 Static drop
 ---------------
 
-The specification allows a static drop of 3% of the supply on each rail, shared
-by the block and the chip grid, whose drops add. The drop that the block takes
-is given below, from the sign-off analysis with an ideal supply at the ten M9
-pin shapes of each rail, at the typical supply of 0.70 V and the power of
-section 4.2. It is an estimate, because the SRAM views are typical only.
-+-------+---------+---------+-------------+--------------------------+------------+
-| Rail  | Block   | Of 0.70 | Left for    | Worst point              | Source     |
-|       | drop    | V       | the chip    |                          |            |
-|       |         |         | grid        |                          |            |
-+=======+=========+=========+=============+==========================+============+
-| VDD   | 19.0 mV | 2.72%   | 2.0 mV      | Index macro              | run 013    |
-|       |         |         | (0.28%)     | ``u_index.gen_way[0]``,  | sign-off   |
-|       |         |         |             | (105.905, 23.328)        |            |
-+-------+---------+---------+-------------+--------------------------+------------+
-| VSS   | 18.2 mV | 2.59%   | 2.8 mV      | Same macro, (105.905,    | run 013    |
-|       |         |         | (0.41%)     | 22.944)                  | sign-off   |
-+-------+---------+---------+-------------+--------------------------+------------+
+The specification allows a static drop of 3% of the supply on each rail,
+shared by the block and the chip grid, whose drops add. The drop that the block
+takes is given below, from the sign-off analysis with an ideal supply at the
+ten M9 pin shapes of each rail and the power of section 4.2 at each corner. The
+check gives the drop of both rails as a share of the corner's VDD supply, 0.63
+V at SS and 0.70 V at TT.
 
-The chip grid must therefore keep its own drop to the block's M9 pins under 2.0
-mV on VDD and 2.8 mV on VSS at 0.70 V. The specification states the limit at SS
-as 18.9 mV (3% of 0.63 V), and on that basis the block's drop alone uses all of
-it. The drop was not analysed at SS, and the chip grid's share was not
-analysed.
++------------+-------+---------+-----------+---------+-------------------+----------+
+| Corner     | Rail  | Block   | Share of  | Limit,  | Left for the chip | Source   |
+|            |       | drop    | the       | 3%      | grid              |          |
+|            |       |         | supply    |         |                   |          |
++============+=======+=========+===========+=========+===================+==========+
+| SS, 0.63 V | VDD   | 21.1 mV | 3.35%     | 18.9 mV | None, the block   | run 017  |
+|            |       |         |           |         | is 2.2 mV over    |          |
++------------+-------+---------+-----------+---------+-------------------+----------+
+| SS, 0.63 V | VSS   | 20.1 mV | 3.20%     | 18.9 mV | None, the block   | run 017  |
+|            |       |         |           |         | is 1.2 mV over    |          |
++------------+-------+---------+-----------+---------+-------------------+----------+
+| TT, 0.70 V | VDD   | 19.0 mV | 2.72%     | 21.0 mV | 2.0 mV (0.28%)    | run 016  |
++------------+-------+---------+-----------+---------+-------------------+----------+
+| TT, 0.70 V | VSS   | 18.2 mV | 2.60%     | 21.0 mV | 2.8 mV (0.40%)    | run 016  |
++------------+-------+---------+-----------+---------+-------------------+----------+
+
+The worst point of both rails lies at both corners on the index macro
+``u_index.gen_way[0]``, at (105.905, 23.328) on VDD and (105.905, 22.944) on
+VSS. The sign-off command analyses the drop at TT, where it passes. At SS, the
+specification's corner, the block's own drop exceeds the limit of 18.9 mV on
+both rails, and the drop check of run 017 fails. At TT the chip grid must keep
+its own drop to the block's M9 pins under 2.0 mV on VDD and 2.8 mV on VSS. All
+drop figures are estimates, because the SRAM views are typical only, and the
+chip grid's share was not analysed.
 
 5. Clocks and timing
 ====================
@@ -346,130 +396,151 @@ analysed.
 --------------
 
 The two clock pins are listed below. The clocks are asynchronous to each other.
-The pin capacitance is that of the slow and fast Liberty views.
+The pin capacitance is that of the slow and fast Liberty views of run 017.
+
 +----------+----------------------+--------------------+------------------+--------------+
 | Pin      | Layer and position   | Period             | Sinks            | Capacitance, |
 |          |                      |                    |                  | SS and FF    |
 +==========+======================+====================+==================+==============+
-| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,488 flops and  | 6.27 fF,     |
-|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 7.11 fF      |
+| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,488 flops and  | 4.18 fF,     |
+|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 4.60 fF      |
 |          |                      | ``shift``          | pins             |              |
 +----------+----------------------+--------------------+------------------+--------------+
-| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 11.76 fF,    |
-|          | 49.216 to 49.248 um  | modes              |                  | 12.47 fF     |
+| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 8.17 fF,     |
+|          | 49.216 to 49.248 um  | modes              |                  | 8.59 fF      |
 +----------+----------------------+--------------------+------------------+--------------+
 
-Both trees are built inside the block and include 103 clock gates, whose test
-enable is ``scan_en``. The trunks from each pin to the last buffer level are
-routed on M6 and M7, but for the short pieces of section 8.3.
+Both trees are built inside the block from BUFx4f, BUFx8, BUFx10, BUFx12 and
+BUFx24 cells, and include 103 clock gates, whose test enable is ``scan_en``
+(hand-off netlist, run 017). The trunks from each pin to the last buffer level
+are routed on M6 and M7, but for the short pieces of section 8.3.
 
 5.2 Insertion delay and skew
 ----------------------------
 
 The insertion delay from each clock pin to its sinks is given below in ps,
-without derates, from the integration reports of run 014 on the hand-off
+without derates, from the integration reports of run 017 on the hand-off
 parasitics. It is the latency that the chip clock tree must balance against.
+
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,508 flop and   | 268.2, 301.2, 333.0 | 149.5, 170.6, 189.3 | run 014  |
+| ``clk``  | All 8,508 flop and   | 268.9, 300.4, 328.1 | 156.1, 175.0, 195.4 | run 017  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 278.2, 299.8, 320.9 | 156.8, 170.4, 182.7 | run 014  |
+| ``clk``  | The 20 SRAM clock    | 285.5, 304.5, 317.9 | 161.7, 176.3, 195.4 | run 017  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 109.1, 117.9, 126.6 | 57.6, 63.0, 68.8    | run 014  |
+| ``pclk`` | 78 flops             | 117.6, 124.7, 130.2 | 63.5, 67.9, 74.6    | run 017  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
+
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 62.4 ps  | 35.8 ps  | 80 ps   | run 013 own check |
+| Skew within ``clk``, over flop | 56.5 ps  | 39.6 ps  | 80 ps   | run 016 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 301.8 ps | 171.0 ps |         | run 014           |
+| Mean register arrival of       | 300.9 ps | 175.3 ps |         | run 017           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 118.2 ps | 63.1 ps  |         | run 014           |
+| Mean register arrival of       | 124.9 ps | 68.0 ps  |         | run 017           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 18.1 ps  | 14.7 ps  | 55.6 ps | run 013 sign-off  |
+| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 016 sign-off  |
 | port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The port budgets count from the mean register arrival. The chip clock tree must
 therefore bring ``clk`` to the facing registers of the BTB and the back end
-301.8 ps (SS) or 171.0 ps (FF) after it reaches the block's ``clk`` pin. Any
-difference comes off the external delay of section 5.3.
+300.9 ps (SS) or 175.3 ps (FF) after it reaches the block's ``clk`` pin. Any
+difference comes off the external delay of section 5.3. The sign-off command
+finds a mean of 302.5 ps (SS) and 177.2 ps (FF) on its own extraction (run
+016).
 
 5.3 Port budgets
 ----------------
 
 The port budgets of the specification are listed below with their use in the
-block, from the port reports of run 014 in mode ``func``. The budget left in
+block, from the port reports of run 017 in mode ``func``. The budget left in
 the block is the period less the external delay and the setup uncertainty of 33
 ps. Every input is driven by a BUFx4_ASAP7_75t_R of the neighbour, every output
 sees 4 fF beyond its own wire, and the minimum external delay is 0.
+
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 459.5 ps | +173.5 ps | +20.3 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 423.2 ps | +209.8 ps | +20.2 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 485.4 ps | +147.6 ps | +20.5 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 472.9 ps | +160.1 ps | +28.8 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 390.9 ps | +77.1 ps  | +18.9 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 341.4 ps | +126.6 ps | +21.9 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 571.7 ps | +4,895.3  | +19.3 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 572.4 ps | +4,894.6  | +18.6 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 491.2 ps | +397.8 ps | +17.7 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 516.0 ps | +373.0 ps | +23.0 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 410.2 ps | +700.8 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 409.0 ps | +702.0 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
-The ready and valid outputs use the most of their budgets, because each leaves
-a reset synchronizer or ``core_open`` through one gate. In mode ``shift`` the
-scan ports carry 2 ns of external delay and every other port keeps its
-functional budget. The resets enter only their two-flop synchronizers and are
-bounded to one core period without a hold check.
+The ready outputs of the miss port and the commit lanes use the most of their
+budgets (``miss_ready``, ``cmt1_ready``), because each leaves ``core_open``
+through one gate. On the fill lanes the ready inputs use the most
+(``fill1_ready``, into the lane's output data register). The worst scan port
+is ``scan_in[13]``, which is bounded at 889 ps from ``pclk`` rather than timed
+against the 856 ps of ``clk``. In mode ``shift`` the scan ports carry 2 ns of
+external delay and every other port keeps its functional external delay. The
+resets enter only their two-flop synchronizers and are bounded to one core
+period without a hold check. Forty ports have no path in mode ``func``. They
+are the constant and unread ports, and ``scan_en``, which the mode holds at 0.
 
 5.4 Block slack
 ---------------
 
 The block's worst slack is given below.
+
 +----------------------------------------------+------------------------+--------------------+
 | Check                                        | Slack                  | Source             |
 +==============================================+========================+====================+
-| Setup, SS, mode ``func``                     | +28.8 ps               | run 013 sign-off   |
+| Setup, SS, mode ``func``                     | +74.9 ps               | run 016 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF                                     | +16.0 ps               | run 013 sign-off   |
+| Hold, FF                                     | +15.8 ps               | run 016 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, SS                                     | +40.6 ps               | run 013 sign-off   |
+| Hold, SS                                     | +28.7 ps               | run 016 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Setup, SS, on the hand-off parasitics        | +14.7 ps               | run 014            |
+| Setup, SS, on the hand-off parasitics        | +58.7 ps               | run 017            |
 +----------------------------------------------+------------------------+--------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,538.1 ps, +4,895.3  | run 014            |
+| Hold, FF, on the hand-off parasitics         | +16.7 ps               | run 017            |
++----------------------------------------------+------------------------+--------------------+
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,546.3 ps, +4,894.6  | run 017            |
 | ``pclk``                                     | ps                     |                    |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +17.3 ps, +19.3 ps     | run 014            |
+| Hold, FF, mode ``shift``, ``clk`` and        | +16.7 ps, +18.6 ps     | run 017            |
 | ``pclk``                                     |                        |                    |
 +----------------------------------------------+------------------------+--------------------+
 
-The hand-off parasitics come from the layout tool's extraction, which gives net
-capacitances 2 to 4% above those of the sign-off extraction on the worst path,
-so the hand-off reports are the more pessimistic side (run 014).
+The worst setup path at SS is the same in both (``u_index.lookup_ptr[0]`` to
+``gen_engine[3].u_engine.remaining_q[11]``), and the hand-off reports give it
+16.2 ps less slack. The hand-off parasitics come from the layout tool's
+extraction, whose net capacitances on the worst path of run 014 were 2 to 4%
+above those of the sign-off extraction. How much of the 16.2 ps comes from the
+extraction and how much from the two timers was not measured on the final
+layout. For setup the hand-off reports are the more pessimistic side, and for
+hold at FF the sign-off figure is the lower one.
 
 5.5 Views
 ---------
 
 The hand-off views carry the timing of the block as listed below.
+
 +--------------------+----------------------------------------------------------+
 | View               | Carries                                                  |
 +====================+==========================================================+
@@ -488,21 +559,22 @@ The hand-off views carry the timing of the block as listed below.
 +--------------------+----------------------------------------------------------+
 
 Some figures of the Liberty views are given below, as read from the views of
-the layout of run 013 at an input slew of 20 ps.
+run 017 for a rising clock edge at an input slew of 20 ps.
+
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
 +==============================================+====================+====================+
-| ``clk`` clock tree path, minimum and maximum | 255.1 ps, 316.1 ps | 146.2 ps, 184.6 ps |
+| ``clk`` clock tree path, minimum and maximum | 260.7 ps, 318.0 ps | 155.3 ps, 193.9 ps |
 +----------------------------------------------+--------------------+--------------------+
-| ``pclk`` clock tree path, minimum and        | 82.2 ps, 97.6 ps   | 50.5 ps, 60.9 ps   |
+| ``pclk`` clock tree path, minimum and        | 98.0 ps, 109.1 ps  | 58.7 ps, 69.3 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 1,096.3 ps         | 632.2 ps           |
+| ``clk`` minimum period                       | 1,052.3 ps         | 621.3 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 Timed through the Liberty views, 14 ports of the four interfaces agree with the
-flat routed database within 1.6 ps on ``clk`` and 4.1 ps on ``pclk`` at SS and
-FF (run 014).
+flat routed database within 1.1 ps on ``clk`` and 2.4 ps on ``pclk`` at SS and
+FF (run 017).
 
 6. Resets and power-up
 ======================
@@ -514,6 +586,7 @@ Each clock domain has an active-low reset input of its own, which passes a
 two-flop synchronizer and then resets the logic of its domain synchronously.
 Either reset can be asserted alone at any time. Its effects are summarized
 below, and the interface specification, section 6, gives them edge by edge.
+
 +-------------+--------------------------+--------------------------+------------------+
 | Reset       | Ports                    | Logic                    | Ports open again |
 +=============+==========================+==========================+==================+
@@ -553,15 +626,16 @@ APB side has seen the core in reset. The specification sets no minimum width. A
 reset takes effect once the first flop of its synchronizer samples it low at a
 rising edge of its own clock. The power-up sequences that were simulated are
 listed below.
+
 +--------------------+------------------+------------------+------------------+------------+
 | Sequence           | Resets low       | Release          | Result           | Source     |
 +====================+==================+==================+==================+============+
-| Four-state run     | 100 ns, 10       | Both together    | No control       | run 013    |
+| Four-state run     | 100 ns, 10       | Both together    | No control       | run 016    |
 | from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check  |
 | state, RTL and     | ``clk`` cycles   |                  | after reset      |            |
 | final netlist      |                  |                  |                  |            |
 +--------------------+------------------+------------------+------------------+------------+
-| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 013    |
+| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 016    |
 |                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
 |                    |                  | two ``pclk``     | back             | bench      |
 |                    |                  | cycles later     |                  |            |
@@ -598,7 +672,8 @@ analysis.
 
 The scan flops have only an inverting output, so a chain of odd length gives
 the inverse of its input at ``scan_out``. The chains are listed below, from the
-chain report of the layout of run 013.
+chain report of the final layout and the pins of its abstract (run 017).
+
 +-------+----------+-------+----------+---------------+---------------+
 | Chain | Clock    | Flops | Output   | ``scan_in``   | ``scan_out``  |
 |       |          |       |          | pin           | pin           |
@@ -638,7 +713,7 @@ chain report of the layout of run 013.
 
 The ``clk`` chains cut the core domain into 15 slices along the strip, and the
 ``pclk`` chain holds the APB side. The chains hold 8,566 flops in all. The scan
-shift simulation of the final netlist of run 013 passed on all 16 chains, with
+shift simulation of the final netlist of run 016 passed on all 16 chains, with
 2,538 bits compared at the outputs. It runs without cell delays, so the shift
 timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
@@ -651,9 +726,11 @@ timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 The kit's SRAM views are typical only, so the following figures are estimates:
 
 * Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
-  slow or fast view. The worst hold path at FF is one of them, and ends at the
-  write enable of a history macro.
-* The macro power, and with it the block power and the static drop.
+  slow or fast view. The worst hold path into a macro at FF ends at the address
+  of a history macro with +16.1 ps, 0.3 ps above the block's worst hold (run
+  016 sign-off).
+* The macro power, and with it the block power and the static drop at both
+  corners.
 
 The GDS holds the SRAM macros as empty cells, so DRC and LVS cover nothing
 inside them, and the chip must merge their layout.
@@ -661,27 +738,44 @@ inside them, and the chip must merge their layout.
 8.2 Not run or not checked
 --------------------------
 
-* Power at SS with the workload, and the static drop at SS.
 * Dynamic drop and electromigration.
 * The chip grid's drop to the block's M9 pins, and whether the chip's ties
   reach the pins under the abstract's M9 obstructions.
+* Chip wires in the gaps that the abstract leaves on M3 to M7 outside the
+  reserved groups.
 * A mirrored orientation.
 * Timing of the typical corner in the integration reports, and a Liberty view
   of mode ``shift``.
+* The split between extraction and timer in the difference of the hand-off and
+  sign-off slack on the final layout.
+* Glitch power.
 * Test patterns and fault coverage.
 
 8.3 Open items
 --------------
 
-* Conformance rule 2 fails on the layout of run 013, with 76 pieces of clock
-  trunk wire (1.11 um of 9,223 um) on M2 to M5 just outside a buffer or
-  clock-gate pin. The flow of run 015 lowers this to 53 pieces (0.587 um) on a
-  later layout, which these notes do not describe yet.
-* One mutant survives in the sign-off mutant run. It changes the guard of a cut
-  in the cycle in which the running engine is granted the entry before the cut,
-  in engine 2. A SAT query on the flattened block found no state in which that
-  guard is 1, and the engine proof covers it with the grant left free.
-* The static drop leaves the chip grid 2.0 mV on VDD at 0.70 V, and nothing at
-  the SS supply (section 4.3).
-* The reserved groups lie on the technology file's M7 grid and the block's
-  wires on the kit's default M7 tracks, 0.016 um apart (section 3).
+* Conformance rule 2 fails on the final layout, with 53 pieces of clock trunk
+  wire (0.587 um of 9,523 um) of 24 trunk nets on M2 to M5, just outside the
+  pin-access region of a buffer or clock-gate pin (run 016). The trunk wire
+  off M6 and M7 was 487 um in run 002, and five attempts since brought it to
+  this figure. Most pieces are M6 landings one track beyond a pin whose tracks
+  are taken (19) and via stacks on the M5 track beside a pin whose own track
+  carries a signal net (28). The rest are pads of the double-spaced root nets
+  (5) and one pad past the end of a pin (run 015). Runs 011 and 015 traced
+  these pieces to choices that the router makes at a pin, which no setting
+  tried in either run controls.
+* One mutant has survived every sign-off mutant run from run 012 to run 016.
+  It changes the guard of a cut in the cycle in which the running engine is
+  granted the entry before the cut, in engine 2. A SAT query on the flattened
+  block found no state in which that guard is 1, and the engine proof covers
+  it with the grant left free.
+* The static drop at SS exceeds the specification's limit of 18.9 mV on both
+  rails, with 21.1 mV on VDD and 20.1 mV on VSS (run 017). At TT it leaves the
+  chip grid 2.0 mV on VDD and 2.8 mV on VSS at 0.70 V (run 016). The sign-off
+  command checks the drop at TT only (section 4.3).
+* The reserved groups lie on the technology LEF's M7 grid (x = 0.032 + 0.064 k
+  um), while the block's M7 tracks and wires lie on the kit's default grid (x =
+  0.016 + 0.064 k um), 0.016 um apart (section 3). The block's own track
+  script would lay M7 on the groups' grid, but the kit's settings, which are
+  read after the block's, name the kit's script, and the floorplan step of run
+  016 sourced that one.
