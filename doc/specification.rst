@@ -721,8 +721,10 @@ M8 and M9 carry only power.
 +----------+----------------------------------------------------------------+
 
 No power via is placed on M7 inside a reserved group. The static drop is at
-most 3% of the supply on each rail. Its budget is derived below, with the macro
-power assumed by the specification.
+most 3% of the supply on each rail. Its budget is derived below at the slow
+corner, where the same power draws the most current, with the macro power
+assumed by the specification. The sign-off command judges the drop at the
+typical corner (3% of 0.70 V, 21.0 mV), and ``make power-ss`` repeats it at SS.
 
 +------------------+----------------------+------------+
 | Item             | Derivation           | Value      |
@@ -742,7 +744,9 @@ check measures the drop. As the block is one level, the whole limit applies to
 its grid from the M9 pins down.
 
 The straps are 0.216 um on M5 in pairs, 1.6 um on M8 every 20 um and 1.6 um on
-M9 every 40.96 um. Each via stack from an M5 strap to an M8 strap keeps at most
+M9 every 20.48 um. At twice that M9 pitch the drop at SS reached 21.1 mV at the
+index macros, which lie up to 20 um from an M9 strap, so the M8 straps carried
+their current too far. Each via stack from an M5 strap to an M8 strap keeps at most
 eight rows of cuts, because a stack over the whole crossing leaves an M6 pad of
 1.536 um, wider than the kit's largest M6 width of 0.64 um. Eight rows leave
 0.600 um pads. The fewer cuts raise the measured drop by about half a point,

@@ -35,7 +35,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $period -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width 1.600     -spacing 1.600       -pitch 20.000  -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600     -spacing 1.600       -pitch 40.960  -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600     -spacing 1.600       -pitch 20.480  -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
