@@ -111,7 +111,7 @@ ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                BTBPF_ROOT=$(BTBPF_ROOT) BTBPF_BUILD=$(BUILD) DONT_USE_CELLS='$(BTBPF_DONT_USE)' \
                $(LAYOUT_VARS)
 
-FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk tracks.tcl floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,padding.tcl global_place_post.tcl check_place.tcl)
 CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl)
 ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL)

@@ -798,6 +798,11 @@ strip from the BTB to the back end.
 | Groups               | 400 um / 8.192 um                        | About 49   |
 +----------------------+------------------------------------------+------------+
 
+The groups are counted on the tech LEF's M7 grid (offset 32 nm), while the
+router lays the block's own M7 wires on the platform's tracks, 16 nm off that
+grid. The block's M7 wires keep at least 80 nm from each group edge, so all 32
+tracks of every group are free on the LEF grid.
+
 A padded cell takes two more sites (108 nm) in its row. The padding is densest
 in the filter compare and the arbiter, and the starting utilization of 48%
 leaves room for it.

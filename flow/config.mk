@@ -69,7 +69,6 @@ export MACRO_ROWS_HALO_X = 0.540
 export MACRO_ROWS_HALO_Y = 0.540
 
 export RULES_TCL           = $(BTBPF_BUILD)/rules/btbpf_rules.tcl
-export MAKE_TRACKS         = $(BTBPF_ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(BTBPF_ROOT)/flow/floorplan_post.tcl
 export IO_CONSTRAINTS      = $(BTBPF_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BTBPF_ROOT)/flow/macros.tcl
