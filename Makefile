@@ -257,9 +257,9 @@ $(HANDOFF_DIR)/btbpf.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/btbpf.lef $(HANDOFF_DIR)/btbpf.v &: $(ORFS_RESULTS)/6_final.odb $(BTBPF_ROOT)/flow/handoff_layout.tcl
+$(HANDOFF_DIR)/btbpf.lef $(HANDOFF_DIR)/btbpf.v &: $(ORFS_RESULTS)/6_final.odb $(RULES) $(BTBPF_ROOT)/flow/handoff_layout.tcl
 	@mkdir -p $(@D)
-	cd $(@D) && FINAL_ODB=$< HANDOFF_LEF=$(HANDOFF_DIR)/btbpf.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/btbpf.v \
+	cd $(@D) && FINAL_ODB=$< RULES_TCL=$(RULES) HANDOFF_LEF=$(HANDOFF_DIR)/btbpf.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/btbpf.v \
 	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/layout.log
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/btbpf_$(corner).spef) &: $(ORFS_RESULTS)/6_final.odb \
