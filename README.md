@@ -11,12 +11,13 @@ the BTB through two fill lanes when the miss recurs. The block is one flat level
 on ASAP7 at 900 MHz, with 16 history SRAMs, 4 index SRAMs, eight stream engines and about
 50,000 standard cells in a 4:1 strip between the BTB and the back end.
 
-![Routed btbpf, run 013 (make picture)](doc/images/btbpf_routed.png)
+![Routed btbpf, run 017 (make picture)](doc/images/btbpf_routed.png)
 
 **The block is not signed off.** `make signoff` rebuilds the block from an empty build
-folder and its sign-off run gives SIGNOFF PASS (run 013), and every own check passes but
-one: the conformance report still fails its clock trunk rule on 76 short pin entries (see
-Status).
+folder and its sign-off run gives SIGNOFF PASS (run 017), and every own check passes but
+one: the conformance report still fails its clock trunk rule on 53 short pin entries (see
+Status). The instance, its pins, power and clocks are described for chip integration in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -25,27 +26,28 @@ typical-only SRAM views (slack through a macro, macro power and IR drop) are est
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 013, be82293 |
-| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 013, be82293 |
-| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 013, be82293 |
-| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +28.8 ps | sign-off slack, 013, be82293 |
-| Hold at FF (and SS) | slack at least 0 | +16.0 ps (FF), +40.6 ps (SS) | sign-off slack, 013, be82293 |
-| Clock skew within clk | at most 80 ps | 62.4 ps (SS), 35.8 ps (FF) | own check, 013, be82293 |
-| SLVT share | at most 28% | 2.1% | own check, 013, be82293 |
-| Static IR drop per rail | at most 3% | 2.72% (19.0 mV, estimate) | sign-off ir, 013, be82293 |
-| Placed standard cells | about 50,000 | 51,669 | sign-off placement, 013, be82293 |
+| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 017, 3ab420e |
+| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 017, 3ab420e |
+| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 017, 3ab420e |
+| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +75.1 ps | sign-off slack, 017, 3ab420e |
+| Hold at FF (and SS) | slack at least 0 | +15.8 ps (FF), +29.8 ps (SS) | sign-off slack, 017, 3ab420e |
+| Clock skew within clk | at most 80 ps | 56.4 ps (SS), 39.6 ps (FF) | own check, 017, 3ab420e |
+| SLVT share | at most 28% | 6.1% | own check, 017, 3ab420e |
+| Static IR drop per rail | at most 3% | 1.62% at TT (11.3 mV), 2.00% at SS (12.6 mV), estimates | sign-off ir and make power-ss, 017, 3ab420e |
+| Placed standard cells | about 50,000 | 51,668 | sign-off placement, 017, 3ab420e |
+| Die area (frozen outline) | at most 40,761 um2 | 40,760.7 um2 | sign-off goals, 017, 3ab420e |
 | Starting utilization | 48% | 47.8% from the synthesized area | 001, 907e9a9 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 013, be82293 |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 013, be82293 |
-| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 013, be82293 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 013, be82293 |
-| No shape in a reserved M7 group | none | 0 | conformance rule 1, 013, be82293 |
-| Clock trunks on M6 and M7 | all trunk wire | 76 pin-entry pieces (1.11 um of 9,223 um) off | conformance rule 2, 013, be82293 |
-| Padding of 4-input cells | every listed cell | 19,605 of 19,605 | conformance rule 3, 013, be82293 |
-| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 013, be82293 |
-| No control output unknown after reset | none | none, RTL and final netlist | own check, 013, be82293 |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 017, 3ab420e |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 017, 3ab420e |
+| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 017, 3ab420e |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 017, 3ab420e |
+| No shape in a reserved M7 group | none | 0 | conformance rule 1, 017, 3ab420e |
+| Clock trunks on M6 and M7 | all trunk wire | 53 pin-entry pieces (0.587 um of 9,523 um) off | conformance rule 2, 017, 3ab420e |
+| Padding of 4-input cells | every listed cell | 19,598 of 19,598 | conformance rule 3, 017, 3ab420e |
+| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 017, 3ab420e |
+| No control output unknown after reset | none | none, RTL and final netlist | own check, 017, 3ab420e |
 
-The sign-off report's last line for run 013 reads:
+The sign-off report's last line for run 017 reads:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -54,23 +56,30 @@ The sign-off report's last line for run 013 reads:
 Closed: specification and interface documents, RTL at eight engines, reference model and
 testbench (eight runs), an induction proof of the engine's range and cut, constraints of
 the func and shift modes, the rule script, synthesis, scan insertion (16 chains),
-floorplan, power grid, placement, clock trees, routing, GDS, the hand-off views and the
-whole sign-off run.
+floorplan, power grid, placement, clock trees, routing, GDS, the hand-off views with
+their integration timing reports and abstract check, the integration notes, the outline
+goal and the whole sign-off run.
 
 Open:
 
-- Conformance rule 2: 76 pieces of trunk wire (1.11 um of 9,223 um) lie on M2 to M5 just
-  outside a buffer or clock-gate pin's access region. Four attempts (a per-net layer hold,
-  moving trunk cells clear of the M5 straps, a routing ECO, and mirroring trunk cells with
-  wired pins kept apart) took it from 487 um to 1.11 um. The rest are router choices at
-  pins, listed in `runs/011_trunk_cells_mirrored.rst`. It stands in `signoff/pending`, and
-  the hand-off views come from this routed database.
-- One mutant survives in runs 012 and 013. It changes the guard of a cut in the cycle in
+- Conformance rule 2: 53 pieces of trunk wire (0.587 um of 9,523 um) lie on M2 to M5 just
+  outside a buffer or clock-gate pin's access region, so the block is not signed off under
+  this rule. Five attempts (a per-net layer hold, moving trunk cells clear of the M5
+  straps, a routing ECO, mirroring trunk cells with wired pins kept apart, and tree buffers
+  with full-height input pins with the root nets' double spacing kept to M6 and M7) took
+  it from 487 um to 0.587 um. The rest are M6 landings one track beyond a pin and via
+  stacks on the M5 track beside a pin, both router choices at the pin, listed by cause in
+  `runs/015_trunk_fifth_attempt.rst`. It stands in `signoff/pending`, and the hand-off
+  views come from this routed database.
+- One mutant survives in runs 012 to 017. It changes the guard of a cut in the cycle in
   which the running engine is granted the entry before the cut (`cut_last` in engine 2).
   That case can't occur in the block, because the new stream's check read holds the
   entry's channel in that cycle, and a SAT query on the flattened block found no state in
-  which the guard is 1. The guard stays in the frozen RTL, and `make engine-proof` covers it with the grant
-  left free (`runs/012_sharper_victims_and_cut.rst`).
+  which the guard is 1. The guard stays in the frozen RTL, and `make engine-proof` covers
+  it with the grant left free (`runs/012_sharper_victims_and_cut.rst`).
+- The block's own static drop, 2.00% at SS and 1.62% at TT (estimates), leaves the chip
+  grid about 1% of the 3% per rail at SS. The chip grid's drop was not analysed (section 4
+  of the integration notes).
 
 **RTL freeze.** The RTL is frozen at commit aa9787d, the last commit that changed `rtl/`,
 which added the cut of a running stream by a hit ahead of it (review finding R16). From
@@ -111,10 +120,13 @@ It runs synthesis and placement with their checks, the equivalence check of the 
 netlist, the four-state run, the early sign-off run on the placed DEF and the sign-off
 command's lock, design, bench, coverage and mutant checks. `make final` builds the GDS,
 `make handoff` the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist,
-SDC for each mode) in `build/handoff/`, and `make signoff` rebuilds everything from the
-RTL and runs the sign-off command and the own checks, which include `make engine-proof`
-(the engine's range and cut, by induction). `make picture` redraws the layout picture
-above from the final DEF. `build/` should be a link to a folder outside the work tree.
+SDC for each mode) and the integration timing reports in `build/handoff/`, and checks the
+abstract (`make check-abstract-bad` shows that check failing on bad abstracts). `make
+signoff` rebuilds everything from the RTL and runs the sign-off command and the own
+checks, which include `make engine-proof` (the engine's range and cut, by induction);
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make picture` redraws the layout
+picture above from the final DEF. `build/` should be a link to a folder outside the work
+tree.
 
 The project needs the sign-off command `signoff` on the path, OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, OpenROAD, KLayout, Verilator, SymbiYosys with Yices
@@ -131,8 +143,8 @@ and the tools listed in
 | `flow/` | flow settings, rule generation and layout hooks |
 | `scan/`, `verify/` | scan insertion, the scan and four-state benches and the engine proof |
 | `scripts/` | own checks on the placed and routed design |
-| `tests/cases/` | bad layouts that the own checks must reject |
+| `tests/cases/` | bad layouts and abstracts that the own checks must reject |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
