@@ -124,7 +124,8 @@ SDC for each mode) and the integration timing reports in `build/handoff/`, and c
 abstract (`make check-abstract-bad` shows that check failing on bad abstracts). `make
 signoff` rebuilds everything from the RTL and runs the sign-off command and the own
 checks, which include `make engine-proof` (the engine's range and cut, by induction);
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make picture` redraws the layout
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make power-ss` repeats the
+sign-off command's power and static drop checks at the slow corner. `make picture` redraws the layout
 picture above from the final DEF. `build/` should be a link to a folder outside the work
 tree.
 
