@@ -16,14 +16,14 @@ neighbours pass over it on reserved M7 track groups. The block is supplied
 through M9 straps, which are tied to the chip grid. Its function, ports and
 registers are given in the specification and the interface specification.
 
-These notes describe the final layout, which ``make signoff`` built in run 016
-at commit 8f8cffa. The sign-off command gave SIGNOFF PASS on it, and every own
-check passed but the conformance rule on clock trunks (section 8.3). The
-release is built from the same layout. Sign-off figures and own checks come
-from run 016. Run 017 holds the integration reports and abstract check of
-``make handoff`` on that layout, the outline, pins, groups and straps as
-measured on its abstract and DEF, and the power and static drop at SS. Each
-table names its run. The hand-off views in ``build/handoff`` are listed below.
+These notes describe the final layout, which ``make signoff`` built from an
+empty build folder in run 017 at commit 3ab420e. The sign-off command gave
+SIGNOFF PASS on it with 29 checks passed, and every own check passed but the
+conformance rule on clock trunks (section 8.3). ``make power-ss`` then repeated
+the power and static drop analysis at SS in the same build. Every figure below
+comes from run 017, from its sign-off report, own checks, hand-off views and
+reports, final DEF and slow-corner power run, unless an earlier run is named.
+The hand-off views in ``build/handoff`` are listed below.
 
 +---------------+--------------------------------+----------------------------------------+
 | View          | Files                          | Contents                               |
@@ -32,8 +32,9 @@ table names its run. The hand-off views in ``build/handoff`` are listed below.
 |               |                                | cells, because the kit has no layout   |
 |               |                                | for them.                              |
 +---------------+--------------------------------+----------------------------------------+
-| Abstract      | ``btbpf.lef``                  | Outline, pins and obstructions, with   |
-|               |                                | the reserved M7 groups left open       |
+| Abstract      | ``btbpf.lef``                  | Outline, pins and obstructions. The    |
+|               |                                | core area is closed on M1 to M7 but    |
+|               |                                | for the reserved M7 groups.            |
 +---------------+--------------------------------+----------------------------------------+
 | Netlist       | ``btbpf.v``                    | Final netlist without fill, decap and  |
 |               |                                | tap cells                              |
@@ -164,8 +165,8 @@ and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
 Of the west pins, only the 24 unread APB bits lie in the band north of the
 macros. The others face the westmost SRAM column (x 2.160 to 18.880 um), which
 blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
-column above M4. The block's routing has no router violation, DRC marker or
-LVS fault with these pins (run 016).
+column above M4. The sign-off of run 017 found no router violation, open or
+short on the block's nets, these pins included.
 
 2.4 Track grid
 --------------
@@ -196,36 +197,33 @@ pitch.
 2.5 Keep-outs
 -------------
 
-The abstract of run 017 obstructs the layers as listed below, with the share
-of the core area that its obstructions cover.
+The abstract of run 017 obstructs the layers as listed below.
 
 +------------+------------------------------------------------------------------+
 | Layer      | Inside the outline                                               |
 +============+==================================================================+
-| M1, M2     | Obstructed over the whole core                                   |
+| M1 to M6   | Obstructed over the whole core area, and over the block's own    |
+|            | shapes and pin escapes in the margins                            |
 +------------+------------------------------------------------------------------+
-| M3 to M6   | Obstructed over the block's own shapes, merged, and over the pin |
-|            | escapes in the margin. They cover 72.7% (M3), 80.9% (M4), 46.5%  |
-|            | (M5) and 72.0% (M6) of the core.                                 |
-+------------+------------------------------------------------------------------+
-| M7         | Obstructed over the block's own shapes (20.8% of the core),      |
-|            | which keep at least 0.080 um from every group edge. The 48       |
-|            | reserved groups are free (section 3).                            |
+| M7         | Obstructed over the whole core area but the 48 reserved groups   |
+|            | (75.4% of the core), and over the block's own shapes in the      |
+|            | margins. No obstruction lies in a group (section 3).             |
 +------------+------------------------------------------------------------------+
 | M8         | Obstructed over the five strap pairs of the block (y 5.36 to     |
 |            | 10.16 um and every 20 um above it, up to 85.36 to 90.16 um),     |
 |            | free between them                                                |
 +------------+------------------------------------------------------------------+
-| M9         | Obstructed over the ten strap pairs of the block, each 4.8 um    |
-|            | wide (section 4.1), free between them                            |
+| M9         | Obstructed over the 19 strap pairs of the block, each 4.8 um     |
+|            | wide, and over the last VSS strap (x 392.48 to 394.08 um), free  |
+|            | between them (section 4.1)                                       |
 +------------+------------------------------------------------------------------+
 
 The chip must place no cell inside the outline. The block was extracted and
 timed with no chip wire over it, so the chip may route over it only in the
-reserved groups and where M8 and M9 are free. The abstract does not enforce
-this on M3 to M7, where it leaves gaps between the block's shapes, and the
-chip's router must therefore be kept off those layers over the outline outside
-the groups.
+reserved groups and where M8 and M9 are free. The abstract enforces this over
+the core area, and the chip's router needs no blockage of its own there. In the
+2.160 um margins the abstract obstructs only the block's own shapes, which
+leaves the chip's router room to reach the pins.
 
 The block has no metal east of x = 395.208 um, so the east margin of 2.070 um
 is free on every layer.
@@ -238,7 +236,7 @@ nets between the BTB and the back end, which cross the block from north to
 south. The groups are generated at build time from the kit's M7 pitch and the
 core width. Their positions are given below, as measured on the hand-off
 abstract and the final DEF in run 017. No M7 obstruction or pin of the abstract
-lies in a group, and the conformance report of run 016 finds no shape of the
+lies in a group, and the conformance report of run 017 finds no shape of the
 block in one.
 
 +------------------------+------------------------------------------------------+
@@ -268,11 +266,12 @@ block in one.
 The groups were generated on the M7 grid of the technology LEF, whose default
 offset is half the pitch (x = 0.032 + 0.064 k um). Each group spans the metal
 of 32 tracks of that grid, so the first group holds tracks 82 to 113 (centres
-5.280 to 7.264 um). The final DEF holds the block's M7 tracks at x = 0.016 +
-0.064 k um (section 2.4), and all 7,461 M7 wire segments of the block lie on
-them, at least 0.080 um outside every group. On the block's grid a group holds
-31 whole tracks (centres 5.328 to 7.248 um in the first group), and a 32nd
-track lies on its west edge. Chip wires in a group must stay inside its edges.
+5.280 to 7.264 um). The block's own M7 tracks are the kit's default tracks at
+x = 0.016 + 0.064 k um (section 2.4), 0.016 um off that grid. All 7,461 M7
+wire segments of the block in the final DEF lie on them, at least 0.080 um
+outside every group. On the block's grid a group holds 31 whole tracks
+(centres 5.328 to 7.248 um in the first group), and a 32nd track lies on its
+west edge. Chip wires in a group must stay inside its edges.
 
 The block's supply straps on M8 and M9 run over the groups. The core's nets can
 change layer above the block only where M8 and M9 are free, or beyond the
@@ -291,11 +290,13 @@ them along their length.
 +---------+------------------------+----------+----------+-----------------------------------+
 | Layer   | Straps                 | Width    | Pitch    | Positions                         |
 +=========+========================+==========+==========+===================================+
-| M9      | 10 VDD and 10 VSS,     | 1.600 um | 40.960   | VSS at x 3.360 + 40.960 k to      |
-|         | vertical, y 2.151 to   |          | um       | 4.960 + 40.960 k um, VDD at x     |
-|         | 100.449 um             |          |          | 6.560 + 40.960 k to 8.160 +       |
-|         |                        |          |          | 40.960 k um, k from 0 to 9. The   |
-|         |                        |          |          | last pair ends at x 376.800 um.   |
+| M9      | 19 VDD and 20 VSS,     | 1.600 um | 20.480   | VSS at x 3.360 + 20.480 k to      |
+|         | vertical, y 2.151 to   |          | um       | 4.960 + 20.480 k um, k from 0 to  |
+|         | 100.449 um             |          |          | 19, and VDD at x 6.560 + 20.480 k |
+|         |                        |          |          | to 8.160 + 20.480 k um, k from 0  |
+|         |                        |          |          | to 18. The last VDD strap ends at |
+|         |                        |          |          | x 376.800 um and the last VSS     |
+|         |                        |          |          | strap at x 394.080 um.            |
 +---------+------------------------+----------+----------+-----------------------------------+
 | M8      | 5 VDD and 5 VSS,       | 1.600 um | 20.000   | Centres of VSS at y 6.160 + 20 k  |
 |         | horizontal             |          | um       | um and of VDD at y 9.360 + 20 k   |
@@ -309,19 +310,20 @@ them along their length.
 | M1, M2  | Followpin rails        | 0.018 um | Row      | Along the rows                    |
 +---------+------------------------+----------+----------+-----------------------------------+
 
-No M9 strap lies over the east end of the core (x 376.800 to 395.118 um, the
-last SRAM column), which is fed over M8. No supply via is placed on M7 inside a
-reserved group.
+Every M9 strap meets each M8 strap of its net through an M8 to M9 via array
+(95 on VDD and 100 on VSS). No VDD strap lies over the last SRAM column (x 378.398 to
+395.118 um), which is fed with VDD over M8. No supply via is placed on M7
+inside a reserved group.
 
 4.2 Block power
 ---------------
 
 The block's power is given below for the sustained workload of the testbench
-(8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from run 017 and at the
-typical corner (TT, 0.70 V, 25 C) from the sign-off command in run 016. The SS
-figures come from a sign-off run of the power and drop checks alone with the
-power corner set to SS, which ``make power-ss`` repeats. One block serves each
-core, and the chip figures are those of one block times 96.
+(8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from ``make power-ss`` and
+at the typical corner (TT, 0.70 V, 25 C) from the sign-off command, both in run
+017. ``make power-ss`` repeats the sign-off command's power and drop checks
+with the power corner set to SS. One block serves each core, and the chip
+figures are those of one block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
@@ -360,34 +362,33 @@ out.
 The specification allows a static drop of 3% of the supply on each rail,
 shared by the block and the chip grid, whose drops add. The drop that the block
 takes is given below, from the sign-off analysis with an ideal supply at the
-ten M9 pin shapes of each rail and the power of section 4.2 at each corner. The
-check gives the drop of both rails as a share of the corner's VDD supply, 0.63
-V at SS and 0.70 V at TT.
+M9 pin shapes (19 on VDD and 20 on VSS) and the power of section 4.2 at each
+corner. The check gives the drop of both rails as a share of the corner's VDD
+supply, 0.63 V at SS and 0.70 V at TT.
 
 +------------+-------+---------+-----------+---------+-------------------+----------+
 | Corner     | Rail  | Block   | Share of  | Limit,  | Left for the chip | Source   |
 |            |       | drop    | the       | 3%      | grid              |          |
 |            |       |         | supply    |         |                   |          |
 +============+=======+=========+===========+=========+===================+==========+
-| SS, 0.63 V | VDD   | 21.1 mV | 3.35%     | 18.9 mV | None, the block   | run 017  |
-|            |       |         |           |         | is 2.2 mV over    |          |
+| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 017  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| SS, 0.63 V | VSS   | 20.1 mV | 3.20%     | 18.9 mV | None, the block   | run 017  |
-|            |       |         |           |         | is 1.2 mV over    |          |
+| SS, 0.63 V | VSS   | 12.5 mV | 1.98%     | 18.9 mV | 6.4 mV (1.02%)    | run 017  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VDD   | 19.0 mV | 2.72%     | 21.0 mV | 2.0 mV (0.28%)    | run 016  |
+| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 017  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VSS   | 18.2 mV | 2.60%     | 21.0 mV | 2.8 mV (0.40%)    | run 016  |
+| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 017  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
 
 The worst point of both rails lies at both corners on the index macro
-``u_index.gen_way[0]``, at (105.905, 23.328) on VDD and (105.905, 22.944) on
-VSS. The sign-off command analyses the drop at TT, where it passes. At SS, the
-specification's corner, the block's own drop exceeds the limit of 18.9 mV on
-both rails, and the drop check of run 017 fails. At TT the chip grid must keep
-its own drop to the block's M9 pins under 2.0 mV on VDD and 2.8 mV on VSS. All
-drop figures are estimates, because the SRAM views are typical only, and the
-chip grid's share was not analysed.
+``u_index.gen_way[2]``, at (131.035, 23.328) on VDD and (131.035, 22.944) on
+VSS. The sign-off command checks the drop at TT, and ``make power-ss`` at SS,
+the specification's corner. Both pass on both rails. The chip grid must keep
+its own drop to the block's M9 pins under 6.3 mV on VDD and 6.4 mV on VSS at
+SS. The earlier grid, with the M9 straps at twice this pitch, dropped 21.1 mV
+(3.35%) on VDD at SS on the layout of run 016, and the pitch was halved for
+that reason. All drop figures are estimates, because the SRAM views are
+typical only, and the chip grid's share was not analysed.
 
 5. Clocks and timing
 ====================
@@ -425,13 +426,13 @@ parasitics. It is the latency that the chip clock tree must balance against.
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,508 flop and   | 268.9, 300.4, 328.1 | 156.1, 175.0, 195.4 | run 017  |
+| ``clk``  | All 8,508 flop and   | 269.0, 300.6, 328.3 | 156.1, 175.1, 195.5 | run 017  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 285.5, 304.5, 317.9 | 161.7, 176.3, 195.4 | run 017  |
+| ``clk``  | The 20 SRAM clock    | 285.5, 304.7, 318.1 | 161.8, 176.4, 195.5 | run 017  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 117.6, 124.7, 130.2 | 63.5, 67.9, 74.6    | run 017  |
+| ``pclk`` | 78 flops             | 117.7, 124.7, 130.2 | 63.5, 67.9, 74.6    | run 017  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
@@ -439,26 +440,25 @@ The skew and the clock reference of the port budgets are given below.
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 56.5 ps  | 39.6 ps  | 80 ps   | run 016 own check |
+| Skew within ``clk``, over flop | 56.4 ps  | 39.6 ps  | 80 ps   | run 017 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 300.9 ps | 175.3 ps |         | run 017           |
+| Mean register arrival of       | 301.0 ps | 175.4 ps |         | run 017           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 | Mean register arrival of       | 124.9 ps | 68.0 ps  |         | run 017           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 016 sign-off  |
+| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 017 sign-off  |
 | port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The port budgets count from the mean register arrival. The chip clock tree must
 therefore bring ``clk`` to the facing registers of the BTB and the back end
-300.9 ps (SS) or 175.3 ps (FF) after it reaches the block's ``clk`` pin. Any
+301.0 ps (SS) or 175.4 ps (FF) after it reaches the block's ``clk`` pin. Any
 difference comes off the external delay of section 5.3. The sign-off command
-finds a mean of 302.5 ps (SS) and 177.2 ps (FF) on its own extraction (run
-016).
+finds a mean of 302.2 ps (SS) and 177.1 ps (FF) on its own extraction.
 
 5.3 Port budgets
 ----------------
@@ -473,21 +473,21 @@ sees 4 fF beyond its own wire, and the minimum external delay is 0.
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 423.2 ps | +209.8 ps | +20.2 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 424.3 ps | +208.7 ps | +18.2 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 472.9 ps | +160.1 ps | +28.8 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 473.6 ps | +159.4 ps | +26.8 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 341.4 ps | +126.6 ps | +21.9 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 342.5 ps | +125.5 ps | +19.9 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 572.4 ps | +4,894.6  | +18.6 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 570.9 ps | +4,896.1  | +18.6 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 516.0 ps | +373.0 ps | +23.0 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 514.5 ps | +374.5 ps | +23.0 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 409.0 ps | +702.0 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 409.8 ps | +701.2 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
@@ -510,28 +510,28 @@ The block's worst slack is given below.
 +----------------------------------------------+------------------------+--------------------+
 | Check                                        | Slack                  | Source             |
 +==============================================+========================+====================+
-| Setup, SS, mode ``func``                     | +74.9 ps               | run 016 sign-off   |
+| Setup, SS, mode ``func``                     | +75.1 ps               | run 017 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF                                     | +15.8 ps               | run 016 sign-off   |
+| Hold, FF                                     | +15.8 ps               | run 017 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, SS                                     | +28.7 ps               | run 016 sign-off   |
+| Hold, SS                                     | +29.8 ps               | run 017 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Setup, SS, on the hand-off parasitics        | +58.7 ps               | run 017            |
+| Setup, SS, on the hand-off parasitics        | +58.6 ps               | run 017 hand-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF, on the hand-off parasitics         | +16.7 ps               | run 017            |
+| Hold, FF, on the hand-off parasitics         | +16.7 ps               | run 017 hand-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,546.3 ps, +4,894.6  | run 017            |
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,545.7 ps, +4,896.1  | run 017 hand-off   |
 | ``pclk``                                     | ps                     |                    |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +16.7 ps, +18.6 ps     | run 017            |
+| Hold, FF, mode ``shift``, ``clk`` and        | +16.7 ps, +18.6 ps     | run 017 hand-off   |
 | ``pclk``                                     |                        |                    |
 +----------------------------------------------+------------------------+--------------------+
 
 The worst setup path at SS is the same in both (``u_index.lookup_ptr[0]`` to
 ``gen_engine[3].u_engine.remaining_q[11]``), and the hand-off reports give it
-16.2 ps less slack. The hand-off parasitics come from the layout tool's
+16.5 ps less slack. The hand-off parasitics come from the layout tool's
 extraction, whose net capacitances on the worst path of run 014 were 2 to 4%
-above those of the sign-off extraction. How much of the 16.2 ps comes from the
+above those of the sign-off extraction. How much of the 16.5 ps comes from the
 extraction and how much from the two timers was not measured on the final
 layout. For setup the hand-off reports are the more pessimistic side, and for
 hold at FF the sign-off figure is the lower one.
@@ -564,12 +564,12 @@ run 017 for a rising clock edge at an input slew of 20 ps.
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
 +==============================================+====================+====================+
-| ``clk`` clock tree path, minimum and maximum | 260.7 ps, 318.0 ps | 155.3 ps, 193.9 ps |
+| ``clk`` clock tree path, minimum and maximum | 260.8 ps, 318.2 ps | 155.4 ps, 194.0 ps |
 +----------------------------------------------+--------------------+--------------------+
-| ``pclk`` clock tree path, minimum and        | 98.0 ps, 109.1 ps  | 58.7 ps, 69.3 ps   |
+| ``pclk`` clock tree path, minimum and        | 98.0 ps, 109.1 ps  | 58.8 ps, 69.3 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 1,052.3 ps         | 621.3 ps           |
+| ``clk`` minimum period                       | 1,052.4 ps         | 621.3 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 Timed through the Liberty views, 14 ports of the four interfaces agree with the
@@ -630,12 +630,12 @@ listed below.
 +--------------------+------------------+------------------+------------------+------------+
 | Sequence           | Resets low       | Release          | Result           | Source     |
 +====================+==================+==================+==================+============+
-| Four-state run     | 100 ns, 10       | Both together    | No control       | run 016    |
+| Four-state run     | 100 ns, 10       | Both together    | No control       | run 017    |
 | from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check  |
 | state, RTL and     | ``clk`` cycles   |                  | after reset      |            |
 | final netlist      |                  |                  |                  |            |
 +--------------------+------------------+------------------+------------------+------------+
-| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 016    |
+| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 017    |
 |                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
 |                    |                  | two ``pclk``     | back             | bench      |
 |                    |                  | cycles later     |                  |            |
@@ -713,7 +713,7 @@ chain report of the final layout and the pins of its abstract (run 017).
 
 The ``clk`` chains cut the core domain into 15 slices along the strip, and the
 ``pclk`` chain holds the APB side. The chains hold 8,566 flops in all. The scan
-shift simulation of the final netlist of run 016 passed on all 16 chains, with
+shift simulation of the final netlist of run 017 passed on all 16 chains, with
 2,538 bits compared at the outputs. It runs without cell delays, so the shift
 timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
@@ -727,8 +727,8 @@ The kit's SRAM views are typical only, so the following figures are estimates:
 
 * Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
   slow or fast view. The worst hold path into a macro at FF ends at the address
-  of a history macro with +16.1 ps, 0.3 ps above the block's worst hold (run
-  016 sign-off).
+  of a history macro with +16.1 ps, against +15.8 ps for the block's worst hold
+  (run 017 sign-off).
 * The macro power, and with it the block power and the static drop at both
   corners.
 
@@ -741,14 +741,14 @@ inside them, and the chip must merge their layout.
 * Dynamic drop and electromigration.
 * The chip grid's drop to the block's M9 pins, and whether the chip's ties
   reach the pins under the abstract's M9 obstructions.
-* Chip wires in the gaps that the abstract leaves on M3 to M7 outside the
-  reserved groups.
 * A mirrored orientation.
 * Timing of the typical corner in the integration reports, and a Liberty view
   of mode ``shift``.
 * The split between extraction and timer in the difference of the hand-off and
   sign-off slack on the final layout.
 * Glitch power.
+* DRC outside the 88 of 440 windows of the die that the sign-off command
+  sampled in run 017.
 * Test patterns and fault coverage.
 
 8.3 Open items
@@ -756,7 +756,7 @@ inside them, and the chip must merge their layout.
 
 * Conformance rule 2 fails on the final layout, with 53 pieces of clock trunk
   wire (0.587 um of 9,523 um) of 24 trunk nets on M2 to M5, just outside the
-  pin-access region of a buffer or clock-gate pin (run 016). The trunk wire
+  pin-access region of a buffer or clock-gate pin (run 017). The trunk wire
   off M6 and M7 was 487 um in run 002, and five attempts since brought it to
   this figure. Most pieces are M6 landings one track beyond a pin whose tracks
   are taken (19) and via stacks on the M5 track beside a pin whose own track
@@ -764,18 +764,8 @@ inside them, and the chip must merge their layout.
   (5) and one pad past the end of a pin (run 015). Runs 011 and 015 traced
   these pieces to choices that the router makes at a pin, which no setting
   tried in either run controls.
-* One mutant has survived every sign-off mutant run from run 012 to run 016.
+* One mutant has survived every sign-off mutant run from run 012 to run 017.
   It changes the guard of a cut in the cycle in which the running engine is
   granted the entry before the cut, in engine 2. A SAT query on the flattened
   block found no state in which that guard is 1, and the engine proof covers
   it with the grant left free.
-* The static drop at SS exceeds the specification's limit of 18.9 mV on both
-  rails, with 21.1 mV on VDD and 20.1 mV on VSS (run 017). At TT it leaves the
-  chip grid 2.0 mV on VDD and 2.8 mV on VSS at 0.70 V (run 016). The sign-off
-  command checks the drop at TT only (section 4.3).
-* The reserved groups lie on the technology LEF's M7 grid (x = 0.032 + 0.064 k
-  um), while the block's M7 tracks and wires lie on the kit's default grid (x =
-  0.016 + 0.064 k um), 0.016 um apart (section 3). The block's own track
-  script would lay M7 on the groups' grid, but the kit's settings, which are
-  read after the block's, name the kit's script, and the floorplan step of run
-  016 sourced that one.
