@@ -16,3 +16,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,8accde6,final (fifth trunk attempt; variants from CTS and global route),+74.9,0,+15.8,27,0,20369,51668,tall-pin tree buffers and root spacing on M6 and M7 only; conformance rule 2 53 pieces (0.587 um) from 76; sign-off slack run only
 016,8f8cffa,make signoff from an empty build with --record,+74.9,0,+15.8,27,0,20369,51668,SIGNOFF PASS (record written); own checks pass but conformance rule 2 (53 pieces)
 017,3ab420e,make signoff from an empty build and make power-ss,+75.1,0,+15.8,27,0,20369,51668,M9 straps at 20.48 um: drop 1.62% at TT and 2.00% at SS (was 2.72% and 3.35%); closed abstract; SIGNOFF PASS with record; own checks pass but conformance rule 2 (53 pieces)
+018,74cc36c,make signoff from an empty build and make power-ss (release 1.0),+75.1,0,+15.8,27,0,20369,51668,SIGNOFF PASS with record; figures and DEF equal to 017; own checks pass but conformance rule 2 (53 pieces); tagged v1.0

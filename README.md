@@ -14,9 +14,9 @@ on ASAP7 at 900 MHz, with 16 history SRAMs, 4 index SRAMs, eight stream engines 
 ![Routed btbpf, run 017 (make picture)](doc/images/btbpf_routed.png)
 
 **The block is not signed off.** `make signoff` rebuilds the block from an empty build
-folder and its sign-off run gives SIGNOFF PASS (run 017), and every own check passes but
-one: the conformance report still fails its clock trunk rule on 53 short pin entries (see
-Status). The instance, its pins, power and clocks are described for chip integration in
+folder and its sign-off run gives SIGNOFF PASS (run 018, release 1.0), and every own
+check passes but one: the conformance report still fails its clock trunk rule on 53 short
+pin entries (see Status). The instance, its pins, power and clocks are described for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
@@ -26,28 +26,28 @@ typical-only SRAM views (slack through a macro, macro power and IR drop) are est
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 017, 3ab420e |
-| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 017, 3ab420e |
-| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 017, 3ab420e |
-| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +75.1 ps | sign-off slack, 017, 3ab420e |
-| Hold at FF (and SS) | slack at least 0 | +15.8 ps (FF), +29.8 ps (SS) | sign-off slack, 017, 3ab420e |
-| Clock skew within clk | at most 80 ps | 56.4 ps (SS), 39.6 ps (FF) | own check, 017, 3ab420e |
-| SLVT share | at most 28% | 6.1% | own check, 017, 3ab420e |
-| Static IR drop per rail | at most 3% | 1.62% at TT (11.3 mV), 2.00% at SS (12.6 mV), estimates | sign-off ir and make power-ss, 017, 3ab420e |
-| Placed standard cells | about 50,000 | 51,668 | sign-off placement, 017, 3ab420e |
-| Die area (frozen outline) | at most 40,761 um2 | 40,760.7 um2 | sign-off goals, 017, 3ab420e |
+| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 018, 74cc36c |
+| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 018, 74cc36c |
+| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 018, 74cc36c |
+| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +75.1 ps | sign-off slack, 018, 74cc36c |
+| Hold at FF (and SS) | slack at least 0 | +15.8 ps (FF), +29.8 ps (SS) | sign-off slack, 018, 74cc36c |
+| Clock skew within clk | at most 80 ps | 56.4 ps (SS), 39.6 ps (FF) | own check, 018, 74cc36c |
+| SLVT share | at most 28% | 6.1% | own check, 018, 74cc36c |
+| Static IR drop per rail | at most 3% | 1.62% at TT (11.3 mV), 2.00% at SS (12.6 mV), estimates | sign-off ir and make power-ss, 018, 74cc36c |
+| Placed standard cells | about 50,000 | 51,668 | sign-off placement, 018, 74cc36c |
+| Die area (frozen outline) | at most 40,761 um2 | 40,760.7 um2 | sign-off goals, 018, 74cc36c |
 | Starting utilization | 48% | 47.8% from the synthesized area | 001, 907e9a9 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 017, 3ab420e |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 017, 3ab420e |
-| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 017, 3ab420e |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 017, 3ab420e |
-| No shape in a reserved M7 group | none | 0 | conformance rule 1, 017, 3ab420e |
-| Clock trunks on M6 and M7 | all trunk wire | 53 pin-entry pieces (0.587 um of 9,523 um) off | conformance rule 2, 017, 3ab420e |
-| Padding of 4-input cells | every listed cell | 19,598 of 19,598 | conformance rule 3, 017, 3ab420e |
-| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 017, 3ab420e |
-| No control output unknown after reset | none | none, RTL and final netlist | own check, 017, 3ab420e |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 018, 74cc36c |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 018, 74cc36c |
+| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 018, 74cc36c |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 018, 74cc36c |
+| No shape in a reserved M7 group | none | 0 | conformance rule 1, 018, 74cc36c |
+| Clock trunks on M6 and M7 | all trunk wire | 53 pin-entry pieces (0.587 um of 9,523 um) off | conformance rule 2, 018, 74cc36c |
+| Padding of 4-input cells | every listed cell | 19,598 of 19,598 | conformance rule 3, 018, 74cc36c |
+| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 018, 74cc36c |
+| No control output unknown after reset | none | none, RTL and final netlist | own check, 018, 74cc36c |
 
-The sign-off report's last line for run 017 reads:
+The sign-off report's last line for run 018 reads:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -71,7 +71,7 @@ Open:
   stacks on the M5 track beside a pin, both router choices at the pin, listed by cause in
   `runs/015_trunk_fifth_attempt.rst`. It stands in `signoff/pending`, and the hand-off
   views come from this routed database.
-- One mutant survives in runs 012 to 017. It changes the guard of a cut in the cycle in
+- One mutant survives in runs 012 to 018. It changes the guard of a cut in the cycle in
   which the running engine is granted the entry before the cut (`cut_last` in engine 2).
   That case can't occur in the block, because the new stream's check read holds the
   entry's channel in that cycle, and a SAT query on the flattened block found no state in
@@ -109,6 +109,18 @@ Known weaknesses, as found by the testbench and by reading the RTL:
 - The testbench checks the counter crossing also with the core clock at 6 and 17 ns, which
   is slower than the specified 900 MHz. It does not check `scan_out` (the scan shift bench
   does) or the exact UPDATES_DROPPED count of a burst.
+
+## Releases
+
+Each release is a tagged commit at which `make signoff` ran from an empty build folder.
+The release is listed below with what was signed off and what stayed open.
+
+| Release | Commit | Run | Signed off | Open |
+|---|---|---|---|---|
+| 1.0 | 74cc36c, tag `v1.0` | 018, `make signoff` and `make power-ss` | SIGNOFF PASS, 29 checks with the record check; the outline goal; own checks but conformance rule 2; `make handoff` and its abstract check | conformance rule 2, 53 pieces (0.587 um of 9,523 um) in `signoff/pending`; one surviving mutant of 30 |
+
+The figures of the Targets table come from run 018 (`runs/018_release_1_0.rst`). The
+commits after the tag add only that record and this README's release entry.
 
 ## Use
 
