@@ -112,6 +112,60 @@ proc placed_via_boxes {via xl yl {only ""}} {
     return $placed
 }
 
+# Patches that meet the minimum area are RECT steps of a routed net in the DEF. The path
+# iterator leaves them out, so they are read from the file, as {layer xl yl xh yh} by net.
+proc def_patches {path} {
+    set patches {}
+    set channel [open $path]
+    set in_nets 0
+    set net ""
+    set layer ""
+    set x ""
+    set y ""
+    set after_via 0
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $line]]
+        for {set i 0} {$i < [llength $tokens]} {incr i} {
+            set token [lindex $tokens $i]
+            switch -- $token {
+                - {
+                    set net [lindex $tokens [incr i]]
+                }
+                ROUTED - FIXED - COVER - NEW {
+                    set layer [lindex $tokens [incr i]]
+                    set after_via 0
+                }
+                ( {
+                    set values [lrange $tokens [expr {$i + 1}] [expr {$i + 2}]]
+                    if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+                    if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+                    set i [lsearch -start $i -exact $tokens )]
+                }
+                RECT {
+                    lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] dxl dyl dxh dyh
+                    if {$after_via || ![string is integer -strict $dxl] || ![string is integer -strict $dyh] || $x eq ""} {
+                        close $channel
+                        error "conformance: a RECT step of net $net in $path is not understood"
+                    }
+                    dict lappend patches $net [list $layer [expr {$x + $dxl}] [expr {$y + $dyl}] [expr {$x + $dxh}] [expr {$y + $dyh}]]
+                    set i [expr {$i + 6}]
+                }
+                default {
+                    if {[string match *VIA* $token]} { set after_via 1 }
+                }
+            }
+        }
+    }
+    close $channel
+    return $patches
+}
+set patches [def_patches $::env(ROUTED_DEF)]
+
 # Wire shapes of a net, special wiring included, as {kind layer xl yl xh yh length}. A via
 # gives one row per layer. With a layer named, only that layer's shapes are returned.
 proc net_shapes {net {only ""}} {
@@ -136,6 +190,14 @@ proc net_shapes {net {only ""}} {
                         [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape getLength]]
                 }
             }
+        }
+    }
+    global patches
+    if {[dict exists $patches [$net getName]]} {
+        foreach patch [dict get $patches [$net getName]] {
+            lassign $patch layer xl yl xh yh
+            if {$only ne "" && $layer ne $only} continue
+            lappend shapes [list patch $layer $xl $yl $xh $yh [expr {max($xh - $xl, $yh - $yl)}]]
         }
     }
     foreach swire [$net getSWires] {
@@ -258,7 +320,7 @@ set first [lindex $groups 0]
 set last  [lindex $groups end]
 report "rule 1, reserved $reserved track groups: [llength $groups] groups of $rules_group_tracks tracks from [um [lindex $first 0]] to [um [lindex $last 1]] um"
 figure "reserved obstructions found" $reservations
-foreach kind {{signal wire} {signal via} {supply wire} {supply via} pin obstruction fill cell} {
+foreach kind {{signal wire} {signal via} {signal patch} {supply wire} {supply via} pin obstruction fill cell} {
     set count [llength [lsearch -all -index 0 -exact $intrusions $kind]]
     figure "$kind shapes in groups" $count
 }

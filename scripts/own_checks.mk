@@ -83,6 +83,7 @@ own-checks-bad:
 	$(call expect_failure,missing_layout,ROUTED_DEF=$(BAD_DIR)/absent.def $(CONFORMANCE_RUN),cannot read)
 	$(call expect_failure,reserved_group,ROUTED_DEF=$(BAD_DIR)/reserved_group.def $(CONFORMANCE_RUN),^rule 1 FAIL)
 	$(call expect_failure,trunk_layer,ROUTED_DEF=$(BAD_DIR)/trunk_layer.def $(CONFORMANCE_RUN),violation: wire of trunk net .* on M4 .* 10.000 um)
+	$(call expect_failure,trunk_patch,ROUTED_DEF=$(BAD_DIR)/trunk_patch.def $(CONFORMANCE_RUN),violation: patch of trunk net .* on M4 .* 0.400 um)
 	$(call expect_failure,padding,ROUTED_DEF=$(BAD_DIR)/padding.def $(CONFORMANCE_RUN),^rule 3 FAIL)
 	$(call expect_failure,clock_skew,$(SKEW_BAD_ENV) $(SKEW_RUN),^clock_skew slow: FAIL)
 	$(call expect_failure,key_paths,ROUTED_DEF=$(FINAL_DEF) SPEF_FILE=$(BAD_DIR)/absent.spef REPORT=$(BAD_DIR)/key_paths.rpt $(KEY_PATHS_RUN),cannot read)

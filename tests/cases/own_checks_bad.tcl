@@ -138,3 +138,21 @@ $encoder end
 odb::dbNet_destroy $scratch
 write_def $::env(BAD_DIR)/trunk_layer.def
 puts "own_checks_bad: 10 um of M4 on [$root_output getName] from x [ord::dbu_to_microns [$box xMax]] um"
+
+# ------------------------------------------------------------
+# Clock trunk patch on M4
+# ------------------------------------------------------------
+
+# A patch is a RECT step of the wire, which the path iterator leaves out. It lies 2 um clear
+# of the root buffer, on top of the run above.
+set scratch [odb::dbNet_create $block own_checks_scratch]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $scratch]
+$encoder newPath [$tech findLayer M4] ROUTED
+$encoder addPoint [expr {[$box xMax] + [ord::microns_to_dbu 2]}] [expr {[$box yMin] + [ord::microns_to_dbu 0.5]}]
+$encoder addRect 0 -12 400 12
+$encoder end
+[$root_output getWire] append [$scratch getWire]
+odb::dbNet_destroy $scratch
+write_def $::env(BAD_DIR)/trunk_patch.def
+puts "own_checks_bad: a 0.4 um M4 patch on [$root_output getName]"
