@@ -18,7 +18,7 @@ include $(BTBPF_ROOT)/flow/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts route final handoff picture signoff power-ss engine-proof clean FORCE
+.PHONY: all ci synth synth-units rules floorplan place check early cts route final eco handoff picture signoff power-ss power-ss-eco engine-proof clean FORCE
 
 all: place check
 
@@ -148,12 +148,12 @@ check: $(PLACED_DEF) $(RULES)
 # Layout picture
 # ------------------------------------------------------------
 
-# The README's picture, 1,600 pixels wide. The viewer's display and highlight commands work
-# only with its GUI, which runs offscreen here.
+# The README's picture of the ECO's layout, 1,600 pixels wide. The viewer's display and
+# highlight commands work only with its GUI, which runs offscreen here.
 LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf_routed.png
 
-picture: $(FINAL_DEF) $(RULES)
-	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(FINAL_DEF) RULES_TCL=$(RULES) \
+picture: $(ECO_DEF) $(RULES)
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(ECO_DEF) RULES_TCL=$(RULES) \
 	    LAYOUT_IMAGE=$(LAYOUT_IMAGE) IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_RUN) -gui $(BTBPF_ROOT)/scripts/layout_image.tcl
 
@@ -212,7 +212,6 @@ route: $(ORFS_RESULTS)/5_route.odb
 FINAL_DIR = $(BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/btbpf.def
 FINAL_GDS = $(FINAL_DIR)/btbpf.gds
-FINAL_LYT = $(FINAL_DIR)/btbpf.lyt
 CELL_GDS  = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PYTHON   ?= python3
 
@@ -223,22 +222,67 @@ $(FINAL_DEF): $(ORFS_RESULTS)/6_final.odb $(BTBPF_ROOT)/flow/final_def.tcl
 
 # The technology file finds its LEFs relative to the DEF, so it is made beside it, or the
 # GDS loses its vias with only a warning. The SRAM abstracts have no layout in the kit and
-# stay empty cells.
-$(FINAL_GDS): $(FINAL_DEF)
+# stay empty cells. $(1) folder, $(2) DEF.
+define gds_merge
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FINAL_LYT) --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(FINAL_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=btbpf -rd in_def=$< -rd in_files="$(CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(FINAL_LYT) -rd out_file=$(FINAL_DIR)/btbpf.tmp.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FINAL_DIR)/gds_merge.log
-	mv $(FINAL_DIR)/btbpf.tmp.gds $@
+	    --output $(1)/btbpf.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=btbpf -rd in_def=$(2) -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(1)/btbpf.lyt -rd out_file=$(1)/btbpf.tmp.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds_merge.log
+	mv $(1)/btbpf.tmp.gds $(1)/btbpf.gds
+endef
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call gds_merge,$(FINAL_DIR),$<)
 
 final: $(FINAL_DEF) $(FINAL_GDS)
+
+# ------------------------------------------------------------
+# Trunk landing ECO
+# ------------------------------------------------------------
+
+# The ECO starts from the routed database of release 1.0 and writes a flow variant of its
+# own, whose final report and DEF follow as for the base layout.
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/eco
+ECO_DIR     = $(BUILD)/eco
+ECO_ODB     = $(ECO_RESULTS)/6_final.odb
+ECO_DEF     = $(ECO_DIR)/btbpf.def
+ECO_GDS     = $(ECO_DIR)/btbpf.gds
+ECO_ROUNDS  = 5
+ECO_SCRIPT  = $(BTBPF_ROOT)/eco/trunk_landing.tcl
+
+$(eval $(call stamp,eco,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES),$(ECO_ROUNDS),$(ORFS_RESULTS)/6_final.odb $(RULES)))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	cd $(ECO_DIR) && START_ODB=$(ORFS_RESULTS)/6_final.odb START_SDC=$(ORFS_RESULTS)/6_final.sdc RULES_TCL=$(RULES) \
+	    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
+	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$@.tmp ECO_REPORT=$(ECO_DIR)/trunk_landing.rpt \
+	    $(LAYOUT_RUN) $(ECO_SCRIPT) 2>&1 | tee $(ECO_DIR)/trunk_landing.log
+	for stage in 5_route 6_1_fill; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$stage.sdc; done
+	mv $@.tmp $@
+
+$(ECO_ODB): $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_RUN) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(ECO_DEF): $(ECO_ODB) $(BTBPF_ROOT)/flow/final_def.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$< FINAL_DEF=$@.tmp $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/final_def.tcl 2>&1 | tee $(ECO_DIR)/final_def.log
+	mv $@.tmp $@
+
+$(ECO_GDS): $(ECO_DEF)
+	$(call gds_merge,$(ECO_DIR),$<)
+
+eco: $(ECO_DEF) $(ECO_GDS)
 
 # ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
 
+# The views come from the ECO's database.
 HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_ODB     = $(ECO_ODB)
+HANDOFF_GDS     = $(ECO_GDS)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 HANDOFF_VIEWS   = btbpf.gds btbpf.lef btbpf.v \
@@ -253,23 +297,23 @@ CORNER_TAG_fast    = FF
 corner_cells = $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 
-$(HANDOFF_DIR)/btbpf.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/btbpf.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/btbpf.lef $(HANDOFF_DIR)/btbpf.v &: $(ORFS_RESULTS)/6_final.odb $(RULES) $(BTBPF_ROOT)/flow/handoff_layout.tcl
+$(HANDOFF_DIR)/btbpf.lef $(HANDOFF_DIR)/btbpf.v &: $(HANDOFF_ODB) $(RULES) $(BTBPF_ROOT)/flow/handoff_layout.tcl
 	@mkdir -p $(@D)
 	cd $(@D) && FINAL_ODB=$< RULES_TCL=$(RULES) HANDOFF_LEF=$(HANDOFF_DIR)/btbpf.lef HANDOFF_NETLIST=$(HANDOFF_DIR)/btbpf.v \
 	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_layout.tcl 2>&1 | tee $(HANDOFF_DIR)/layout.log
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/btbpf_$(corner).spef) &: $(ORFS_RESULTS)/6_final.odb \
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/btbpf_$(corner).spef) &: $(HANDOFF_ODB) \
     $(BTBPF_ROOT)/flow/handoff_spef.tcl
 	@mkdir -p $(@D)
 	cd $(@D) && FINAL_ODB=$< EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(HANDOFF_DIR) \
 	    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_spef.tcl 2>&1 | tee $(HANDOFF_DIR)/spef.log
 
 $(HANDOFF_DIR)/btbpf_%.sdc: $(HANDOFF_DIR)/btbpf_slow.spef $(SDC) $(BTBPF_ROOT)/flow/handoff_sdc.tcl
-	cd $(@D) && SIGNOFF_MODE=$* FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_SPEF=$< BTBPF_SDC=$(SDC) \
+	cd $(@D) && SIGNOFF_MODE=$* FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$< BTBPF_SDC=$(SDC) \
 	    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" HANDOFF_SDC=$@ \
 	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/sdc_$*.log
 
@@ -278,7 +322,7 @@ $(HANDOFF_DIR)/btbpf_%.sdc: $(HANDOFF_DIR)/btbpf_slow.spef $(SDC) $(BTBPF_ROOT)/
 # otherwise be counted into every arc.
 $(HANDOFF_DIR)/btbpf_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_func.sdc $(BTBPF_ROOT)/flow/handoff_liberty.tcl
 	grep -v '^set_driving_cell' $(HANDOFF_DIR)/btbpf_func.sdc > $(HANDOFF_DIR)/model_$*.sdc
-	cd $(@D) && FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_SPEF=$< MODEL_SDC=$(HANDOFF_DIR)/model_$*.sdc \
+	cd $(@D) && FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$< MODEL_SDC=$(HANDOFF_DIR)/model_$*.sdc \
 	    LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)" HANDOFF_LIBERTY=$@ \
 	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/liberty_$*.log
 
@@ -287,7 +331,7 @@ $(HANDOFF_DIR)/btbpf_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_fun
 HANDOFF_TIMING_CORNERS = slow fast
 HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_TIMING_CORNERS),btbpf_clock_latency_$(corner).rpt btbpf_views_$(corner).rpt \
                     $(foreach mode,$(HANDOFF_MODES),btbpf_timing_$(mode)_$(corner).rpt btbpf_ports_$(mode)_$(corner).rpt))
-HANDOFF_CORNER_ENV = CORNER=$* FINAL_ODB=$(ORFS_RESULTS)/6_final.odb FINAL_SPEF=$(HANDOFF_DIR)/btbpf_$*.spef BTBPF_SDC=$(SDC) \
+HANDOFF_CORNER_ENV = CORNER=$* FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$(HANDOFF_DIR)/btbpf_$*.spef BTBPF_SDC=$(SDC) \
                      LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)"
 TIMING_RUN  = $(HANDOFF_CORNER_ENV) $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_timing.tcl
 COMPARE_RUN = $(HANDOFF_CORNER_ENV) SIGNOFF_MODE=func HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_$*.lib \
@@ -341,32 +385,38 @@ check-abstract-bad:
 # Full sign-off
 # ------------------------------------------------------------
 
-# The project's own checks, run after the sign-off command. A missing target fails the run.
-# The scan and four-state benches read the final netlist.
+# The project's own checks, run after the sign-off command on the ECO's layout. A missing
+# target fails the run. The scan and four-state benches read the ECO's netlist.
 OWN_CHECKS = own-checks four-state scan-shift four-state-netlist engine-proof
-FINAL_VERIFY = VERIFY_ODB=$(ORFS_RESULTS)/6_final.odb VERIFY_PLACED=$(FINAL_DEF) \
-               VERIFY_NETLIST=$(BUILD)/verify/btbpf_final.v
+ECO_VERIFY = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO_DEF) \
+             VERIFY_NETLIST=$(BUILD)/verify/btbpf_eco.v
 
-# Every stage is rebuilt from the RTL, and both the sign-off command and the own checks run
-# even when the other fails. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# Every stage is rebuilt from the RTL, release 1.0 and then its ECO, and the sign-off
+# command runs on both while the own checks run on the ECO, each even when another fails.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
 
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory final handoff
+	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory final eco handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_VERIFY) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(ECO_VERIFY) || status=1; \
 	exit $$status
 
 # Power and static drop of the workload at the slow corner, for chip integration.
 power-ss:
 	signoff run $(BTBPF_ROOT)/signoff/btbpf_ss.toml --only power,ir --out $(BUILD)/signoff_ss -j $(SIGNOFF_JOBS)
 
+power-ss-eco:
+	signoff run $(BTBPF_ROOT)/signoff/btbpf_eco_ss.toml --only power,ir --out $(BUILD)/signoff_eco_ss -j $(SIGNOFF_JOBS)
+
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(HANDOFF_DIR)
+	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR)
 
 -include $(BTBPF_ROOT)/tools/sim.mk
 -include $(BTBPF_ROOT)/tools/verify.mk

@@ -9,6 +9,7 @@
 # check instead of starting the flow.
 OWN_CHECKS_DIR  = $(BUILD)/own_checks
 FINAL_DEF      ?= $(BUILD)/final/btbpf.def
+CHECKED_DEF    ?= $(FINAL_DEF)
 RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 LAYOUT_ENV      = TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)"
 
@@ -27,19 +28,19 @@ KEY_PATHS_RUN   = $(LAYOUT_ENV) SDC=$(SDC) LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBER
 
 conformance:
 	@mkdir -p $(OWN_CHECKS_DIR)
-	ROUTED_DEF=$(FINAL_DEF) REPORT_FILE=$(OWN_CHECKS_DIR)/conformance.rpt $(CONFORMANCE_RUN) 2>&1 \
+	ROUTED_DEF=$(CHECKED_DEF) REPORT_FILE=$(OWN_CHECKS_DIR)/conformance.rpt $(CONFORMANCE_RUN) 2>&1 \
 	    | tee $(OWN_CHECKS_DIR)/conformance.log
 
 clock-skew: clock-skew-slow clock-skew-fast
 
 clock-skew-slow:
 	@mkdir -p $(OWN_CHECKS_DIR)
-	ROUTED_DEF=$(FINAL_DEF) CORNER=slow LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_slow.spef \
+	ROUTED_DEF=$(CHECKED_DEF) CORNER=slow LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_slow.spef \
 	    $(SKEW_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/clock_skew_slow.log
 
 clock-skew-fast:
 	@mkdir -p $(OWN_CHECKS_DIR)
-	ROUTED_DEF=$(FINAL_DEF) CORNER=fast LIB_FILES="$(FAST_CELLS) $(SRAM_LIBERTY)" SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_fast.spef \
+	ROUTED_DEF=$(CHECKED_DEF) CORNER=fast LIB_FILES="$(FAST_CELLS) $(SRAM_LIBERTY)" SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_fast.spef \
 	    $(SKEW_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/clock_skew_fast.log
 
 design-figures: design-figures-placed design-figures-final
@@ -50,12 +51,12 @@ design-figures-placed:
 
 design-figures-final:
 	@mkdir -p $(OWN_CHECKS_DIR)
-	STAGE=final LAYOUT_DEF=$(FINAL_DEF) $(FIGURES_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/design_figures_final.log
+	STAGE=final LAYOUT_DEF=$(CHECKED_DEF) $(FIGURES_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/design_figures_final.log
 
 # Slack of the far-bank reads, the bank decisions, the engine pointer and the insertion
 # grant, on the slow corner's parasitics that the skew check extracted.
 key-paths: clock-skew-slow
-	ROUTED_DEF=$(FINAL_DEF) SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_slow.spef REPORT=$(OWN_CHECKS_DIR)/key_paths.rpt \
+	ROUTED_DEF=$(CHECKED_DEF) SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_slow.spef REPORT=$(OWN_CHECKS_DIR)/key_paths.rpt \
 	    $(KEY_PATHS_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/key_paths.log
 
 own-checks: conformance clock-skew design-figures key-paths
