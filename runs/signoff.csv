@@ -7,11 +7,27 @@ btbpf,core_area_um2,38619.9
 btbpf,die_area_um2,40760.7
 btbpf,excepted_endpoints,472
 btbpf,exceptions,8
-btbpf,hold_slack_ns,0.015816
+btbpf,hold_slack_ns,0.015829
 btbpf,max_delays_ns,11.111
 btbpf,period_ns,1.111
-btbpf,power_mw,109.044
-btbpf,setup_slack_ns,0.074904
+btbpf,power_mw,109.042
+btbpf,setup_slack_ns,0.075055
 btbpf,synth_cells,42475
 btbpf,timed_endpoints,37578
 btbpf,wire_length_um,538130
+btbpf_eco,bench_commit_rate,2
+btbpf_eco,bench_fill_rate,2
+btbpf_eco,bench_first_fill_cycles,9
+btbpf_eco,cell_area_um2,7633.15
+btbpf_eco,core_area_um2,38619.9
+btbpf_eco,die_area_um2,40760.7
+btbpf_eco,excepted_endpoints,472
+btbpf_eco,exceptions,8
+btbpf_eco,hold_slack_ns,0.015434
+btbpf_eco,max_delays_ns,11.111
+btbpf_eco,period_ns,1.111
+btbpf_eco,power_mw,109.042
+btbpf_eco,setup_slack_ns,0.075036
+btbpf_eco,synth_cells,42475
+btbpf_eco,timed_endpoints,37578
+btbpf_eco,wire_length_um,538149
