@@ -16,14 +16,19 @@ neighbours pass over it on reserved M7 track groups. The block is supplied
 through M9 straps, which are tied to the chip grid. Its function, ports and
 registers are given in the specification and the interface specification.
 
-These notes describe the final layout, which ``make signoff`` built from an
-empty build folder in run 017 at commit 3ab420e. The sign-off command gave
-SIGNOFF PASS on it with 29 checks passed, and every own check passed but the
-conformance rule on clock trunks (section 8.3). ``make power-ss`` then repeated
-the power and static drop analysis at SS in the same build. Every figure below
-comes from run 017, from its sign-off report, own checks, hand-off views and
-reports, final DEF and slow-corner power run, unless an earlier run is named.
-The hand-off views in ``build/handoff`` are listed below.
+These notes describe release 1.1, which is the layout of release 1.0 after a
+metal-only ECO that redrew the clock trunk landings at 205 buffer and
+clock-gate pins. ``make signoff`` built both from an empty build folder in run
+021 at commit 8aacff0. The sign-off command gave SIGNOFF PASS on release 1.0
+(29 checks) and on the ECO (30 checks, the frozen check among them), and every
+own check passed on the ECO's layout. ``make power-ss-eco`` then repeated the
+power and static drop analysis at SS in the same build. The hand-off views come
+from the ECO's database (``build/orfs/results/asap7/btbpf/eco/6_final.odb``)
+and its DEF and GDS in ``build/eco``. The ECO moved no cell and changed no pin,
+so the outline, pins, tracks, keep-outs and grid are those of release 1.0.
+Every figure below comes from run 021, from its sign-off reports, own checks,
+hand-off views and reports, DEF and slow-corner power run, unless an earlier run
+is named. The hand-off views in ``build/handoff`` are listed below.
 
 +---------------+--------------------------------+----------------------------------------+
 | View          | Files                          | Contents                               |
@@ -62,8 +67,8 @@ The hand-off views in ``build/handoff`` are listed below.
 2.1 Outline
 -----------
 
-The outline and the core area are given below, as measured on the final DEF
-and abstract in run 017. Coordinates are in um from the lower left corner of
+The outline and the core area are given below, as measured on the ECO's DEF
+and abstract in run 021. Coordinates are in um from the lower left corner of
 the block in orientation R0.
 
 +--------------------------+----------------------------------------------------------+
@@ -91,7 +96,7 @@ the east edge, or exchange the BTB and back-end edges.
 ---------
 
 Each edge faces the neighbour listed below. The pin counts are those of the
-abstract check of run 017.
+abstract check of run 021.
 
 +--------+------------------------+--------------------------------+-------+---------+
 | Edge   | Neighbour              | Ports                          | Pins  | Layers  |
@@ -112,7 +117,7 @@ abstract check of run 017.
 --------
 
 The pins are grouped below by interface, with the span of their centres along
-the edge, as measured on the hand-off abstract in run 017. The M5 pins are
+the edge, as measured on the hand-off abstract in run 021. The M5 pins are
 0.024 um wide and reach 0.084 um into the block. The M4 pins are 0.024 um high
 and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
 (0.070 um for the clocks). Every pin centre lies on a track of the block
@@ -165,14 +170,14 @@ and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
 Of the west pins, only the 24 unread APB bits lie in the band north of the
 macros. The others face the westmost SRAM column (x 2.160 to 18.880 um), which
 blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
-column above M4. The sign-off of run 017 found no router violation, open or
+column above M4. The sign-off of run 021 found no router violation, open or
 short on the block's nets, these pins included.
 
 2.4 Track grid
 --------------
 
 The block's tracks on the pin layers and on M7 are listed below, as offsets
-from the block's origin in the final DEF (run 017). They are the kit's default
+from the block's origin in the ECO's DEF (run 021). They are the kit's default
 track offsets.
 
 +---------+-------------+----------------------------+--------------------------------+
@@ -197,7 +202,7 @@ pitch.
 2.5 Keep-outs
 -------------
 
-The abstract of run 017 obstructs the layers as listed below.
+The abstract of run 021 obstructs the layers as listed below.
 
 +------------+------------------------------------------------------------------+
 | Layer      | Inside the outline                                               |
@@ -235,8 +240,8 @@ A quarter of the M7 tracks across the block are kept free for the core's own
 nets between the BTB and the back end, which cross the block from north to
 south. The groups are generated at build time from the kit's M7 pitch and the
 core width. Their positions are given below, as measured on the hand-off
-abstract and the final DEF in run 017. No M7 obstruction or pin of the abstract
-lies in a group, and the conformance report of run 017 finds no shape of the
+abstract and the ECO's DEF in run 021. No M7 obstruction or pin of the abstract
+lies in a group, and the conformance report of run 021 finds no shape of the
 block in one.
 
 +------------------------+------------------------------------------------------+
@@ -283,8 +288,8 @@ outline.
 4.1 Supply pins and grid
 ------------------------
 
-The grid of the block is listed below, as measured in the final DEF in run
-017. The M9 straps are the supply pins of the block, and the chip grid ties to
+The grid of the block is listed below, as measured in the ECO's DEF in run
+021. The M9 straps are the supply pins of the block, and the chip grid ties to
 them along their length.
 
 +---------+------------------------+----------+----------+-----------------------------------+
@@ -319,10 +324,11 @@ inside a reserved group.
 ---------------
 
 The block's power is given below for the sustained workload of the testbench
-(8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from ``make power-ss`` and
-at the typical corner (TT, 0.70 V, 25 C) from the sign-off command, both in run
-017. ``make power-ss`` repeats the sign-off command's power and drop checks
-with the power corner set to SS. One block serves each core, and the chip
+(8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from ``make power-ss-eco``
+and at the typical corner (TT, 0.70 V, 25 C) from the sign-off command, both in
+run 021. ``make power-ss-eco`` repeats the sign-off command's power and drop
+checks on the ECO's layout with the power corner set to SS. The ECO changed
+none of these figures against release 1.0 at the precision given. One block serves each core, and the chip
 figures are those of one block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
@@ -371,18 +377,18 @@ supply, 0.63 V at SS and 0.70 V at TT.
 |            |       | drop    | the       | 3%      | grid              |          |
 |            |       |         | supply    |         |                   |          |
 +============+=======+=========+===========+=========+===================+==========+
-| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 017  |
+| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 021  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| SS, 0.63 V | VSS   | 12.5 mV | 1.98%     | 18.9 mV | 6.4 mV (1.02%)    | run 017  |
+| SS, 0.63 V | VSS   | 12.5 mV | 1.98%     | 18.9 mV | 6.4 mV (1.02%)    | run 021  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 017  |
+| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 021  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 017  |
+| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 021  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
 
 The worst point of both rails lies at both corners on the index macro
 ``u_index.gen_way[2]``, at (131.035, 23.328) on VDD and (131.035, 22.944) on
-VSS. The sign-off command checks the drop at TT, and ``make power-ss`` at SS,
+VSS. The sign-off command checks the drop at TT, and ``make power-ss-eco`` at SS,
 the specification's corner. Both pass on both rails. The chip grid must keep
 its own drop to the block's M9 pins under 6.3 mV on VDD and 6.4 mV on VSS at
 SS. The earlier grid, with the M9 straps at twice this pitch, dropped 21.1 mV
@@ -397,7 +403,7 @@ typical only, and the chip grid's share was not analysed.
 --------------
 
 The two clock pins are listed below. The clocks are asynchronous to each other.
-The pin capacitance is that of the slow and fast Liberty views of run 017.
+The pin capacitance is that of the slow and fast Liberty views of run 021.
 
 +----------+----------------------+--------------------+------------------+--------------+
 | Pin      | Layer and position   | Period             | Sinks            | Capacitance, |
@@ -413,26 +419,27 @@ The pin capacitance is that of the slow and fast Liberty views of run 017.
 
 Both trees are built inside the block from BUFx4f, BUFx8, BUFx10, BUFx12 and
 BUFx24 cells, and include 103 clock gates, whose test enable is ``scan_en``
-(hand-off netlist, run 017). The trunks from each pin to the last buffer level
-are routed on M6 and M7, but for the short pieces of section 8.3.
+(hand-off netlist, run 021). The trunks from each pin to the last buffer level
+are routed on M6 and M7, and each reaches a buffer or clock-gate pin through a
+via stack inside the pin's access region (conformance rule 2, run 021).
 
 5.2 Insertion delay and skew
 ----------------------------
 
 The insertion delay from each clock pin to its sinks is given below in ps,
-without derates, from the integration reports of run 017 on the hand-off
+without derates, from the integration reports of run 021 on the hand-off
 parasitics. It is the latency that the chip clock tree must balance against.
 
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,508 flop and   | 269.0, 300.6, 328.3 | 156.1, 175.1, 195.5 | run 017  |
+| ``clk``  | All 8,508 flop and   | 269.0, 300.6, 328.4 | 156.2, 175.2, 195.5 | run 021  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 285.5, 304.7, 318.1 | 161.8, 176.4, 195.5 | run 017  |
+| ``clk``  | The 20 SRAM clock    | 285.5, 304.7, 318.0 | 161.9, 176.4, 195.5 | run 021  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 117.7, 124.7, 130.2 | 63.5, 67.9, 74.6    | run 017  |
+| ``pclk`` | 78 flops             | 117.7, 124.8, 130.2 | 63.6, 67.9, 74.6    | run 021  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
@@ -440,31 +447,31 @@ The skew and the clock reference of the port budgets are given below.
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 56.4 ps  | 39.6 ps  | 80 ps   | run 017 own check |
+| Skew within ``clk``, over flop | 56.5 ps  | 39.5 ps  | 80 ps   | run 021 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 301.0 ps | 175.4 ps |         | run 017           |
+| Mean register arrival of       | 301.1 ps | 175.4 ps |         | run 021           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 124.9 ps | 68.0 ps  |         | run 017           |
+| Mean register arrival of       | 125.0 ps | 68.0 ps  |         | run 021           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 017 sign-off  |
+| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 021 sign-off  |
 | port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The port budgets count from the mean register arrival. The chip clock tree must
 therefore bring ``clk`` to the facing registers of the BTB and the back end
-301.0 ps (SS) or 175.4 ps (FF) after it reaches the block's ``clk`` pin. Any
+301.1 ps (SS) or 175.4 ps (FF) after it reaches the block's ``clk`` pin. Any
 difference comes off the external delay of section 5.3. The sign-off command
-finds a mean of 302.2 ps (SS) and 177.1 ps (FF) on its own extraction.
+finds a mean of 302.3 ps (SS) and 177.1 ps (FF) on its own extraction.
 
 5.3 Port budgets
 ----------------
 
 The port budgets of the specification are listed below with their use in the
-block, from the port reports of run 017 in mode ``func``. The budget left in
+block, from the port reports of run 021 in mode ``func``. The budget left in
 the block is the period less the external delay and the setup uncertainty of 33
 ps. Every input is driven by a BUFx4_ASAP7_75t_R of the neighbour, every output
 sees 4 fF beyond its own wire, and the minimum external delay is 0.
@@ -473,21 +480,21 @@ sees 4 fF beyond its own wire, and the minimum external delay is 0.
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 424.3 ps | +208.7 ps | +18.2 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 420.7 ps | +212.3 ps | +19.4 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 473.6 ps | +159.4 ps | +26.8 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 470.0 ps | +163.0 ps | +27.9 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 342.5 ps | +125.5 ps | +19.9 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 338.9 ps | +129.1 ps | +21.1 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 570.9 ps | +4,896.1  | +18.6 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 572.4 ps | +4,894.6  | +18.6 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 514.5 ps | +374.5 ps | +23.0 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 516.1 ps | +372.9 ps | +23.0 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 409.8 ps | +701.2 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 406.3 ps | +704.7 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
@@ -510,28 +517,28 @@ The block's worst slack is given below.
 +----------------------------------------------+------------------------+--------------------+
 | Check                                        | Slack                  | Source             |
 +==============================================+========================+====================+
-| Setup, SS, mode ``func``                     | +75.1 ps               | run 017 sign-off   |
+| Setup, SS, mode ``func``                     | +75.0 ps               | run 021 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF                                     | +15.8 ps               | run 017 sign-off   |
+| Hold, FF                                     | +15.4 ps               | run 021 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, SS                                     | +29.8 ps               | run 017 sign-off   |
+| Hold, SS                                     | +29.6 ps               | run 021 sign-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Setup, SS, on the hand-off parasitics        | +58.6 ps               | run 017 hand-off   |
+| Setup, SS, on the hand-off parasitics        | +58.6 ps               | run 021 hand-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF, on the hand-off parasitics         | +16.7 ps               | run 017 hand-off   |
+| Hold, FF, on the hand-off parasitics         | +16.7 ps               | run 021 hand-off   |
 +----------------------------------------------+------------------------+--------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,545.7 ps, +4,896.1  | run 017 hand-off   |
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,549.3 ps, +4,894.6  | run 021 hand-off   |
 | ``pclk``                                     | ps                     |                    |
 +----------------------------------------------+------------------------+--------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +16.7 ps, +18.6 ps     | run 017 hand-off   |
+| Hold, FF, mode ``shift``, ``clk`` and        | +16.7 ps, +18.6 ps     | run 021 hand-off   |
 | ``pclk``                                     |                        |                    |
 +----------------------------------------------+------------------------+--------------------+
 
 The worst setup path at SS is the same in both (``u_index.lookup_ptr[0]`` to
 ``gen_engine[3].u_engine.remaining_q[11]``), and the hand-off reports give it
-16.5 ps less slack. The hand-off parasitics come from the layout tool's
+16.4 ps less slack. The hand-off parasitics come from the layout tool's
 extraction, whose net capacitances on the worst path of run 014 were 2 to 4%
-above those of the sign-off extraction. How much of the 16.5 ps comes from the
+above those of the sign-off extraction. How much of the 16.4 ps comes from the
 extraction and how much from the two timers was not measured on the final
 layout. For setup the hand-off reports are the more pessimistic side, and for
 hold at FF the sign-off figure is the lower one.
@@ -559,7 +566,7 @@ The hand-off views carry the timing of the block as listed below.
 +--------------------+----------------------------------------------------------+
 
 Some figures of the Liberty views are given below, as read from the views of
-run 017 for a rising clock edge at an input slew of 20 ps.
+run 021 for a rising clock edge at an input slew of 20 ps.
 
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
@@ -569,12 +576,12 @@ run 017 for a rising clock edge at an input slew of 20 ps.
 | ``pclk`` clock tree path, minimum and        | 98.0 ps, 109.1 ps  | 58.8 ps, 69.3 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 1,052.4 ps         | 621.3 ps           |
+| ``clk`` minimum period                       | 1,052.5 ps         | 621.4 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 Timed through the Liberty views, 14 ports of the four interfaces agree with the
 flat routed database within 1.1 ps on ``clk`` and 2.4 ps on ``pclk`` at SS and
-FF (run 017).
+FF (run 021).
 
 6. Resets and power-up
 ======================
@@ -630,12 +637,12 @@ listed below.
 +--------------------+------------------+------------------+------------------+------------+
 | Sequence           | Resets low       | Release          | Result           | Source     |
 +====================+==================+==================+==================+============+
-| Four-state run     | 100 ns, 10       | Both together    | No control       | run 017    |
+| Four-state run     | 100 ns, 10       | Both together    | No control       | run 021    |
 | from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check  |
 | state, RTL and     | ``clk`` cycles   |                  | after reset      |            |
 | final netlist      |                  |                  |                  |            |
 +--------------------+------------------+------------------+------------------+------------+
-| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 017    |
+| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 021    |
 |                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
 |                    |                  | two ``pclk``     | back             | bench      |
 |                    |                  | cycles later     |                  |            |
@@ -672,7 +679,7 @@ analysis.
 
 The scan flops have only an inverting output, so a chain of odd length gives
 the inverse of its input at ``scan_out``. The chains are listed below, from the
-chain report of the final layout and the pins of its abstract (run 017).
+chain report of the layout and the pins of its abstract (run 021).
 
 +-------+----------+-------+----------+---------------+---------------+
 | Chain | Clock    | Flops | Output   | ``scan_in``   | ``scan_out``  |
@@ -713,7 +720,7 @@ chain report of the final layout and the pins of its abstract (run 017).
 
 The ``clk`` chains cut the core domain into 15 slices along the strip, and the
 ``pclk`` chain holds the APB side. The chains hold 8,566 flops in all. The scan
-shift simulation of the final netlist of run 017 passed on all 16 chains, with
+shift simulation of the ECO's netlist of run 021 passed on all 16 chains, with
 2,538 bits compared at the outputs. It runs without cell delays, so the shift
 timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
@@ -726,9 +733,9 @@ timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 The kit's SRAM views are typical only, so the following figures are estimates:
 
 * Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
-  slow or fast view. The worst hold path into a macro at FF ends at the address
-  of a history macro with +16.1 ps, against +15.8 ps for the block's worst hold
-  (run 017 sign-off).
+  slow or fast view. In the hand-off report at FF, the worst hold path into a
+  macro ends at the address of a history macro with +18.9 ps, against +16.7 ps
+  for the block's worst hold in the same report (run 021).
 * The macro power, and with it the block power and the static drop at both
   corners.
 
@@ -748,23 +755,15 @@ inside them, and the chip must merge their layout.
   sign-off slack on the final layout.
 * Glitch power.
 * DRC outside the 88 of 440 windows of the die that the sign-off command
-  sampled in run 017.
+  sampled in run 021.
 * Test patterns and fault coverage.
+* The router's own check of the five trunk nets that the ECO held fixed in its
+  last routing round. The sign-off routing, DRC and LVS checks cover them.
 
 8.3 Open items
 --------------
 
-* Conformance rule 2 fails on the final layout, with 53 pieces of clock trunk
-  wire (0.587 um of 9,523 um) of 24 trunk nets on M2 to M5, just outside the
-  pin-access region of a buffer or clock-gate pin (run 017). The trunk wire
-  off M6 and M7 was 487 um in run 002, and five attempts since brought it to
-  this figure. Most pieces are M6 landings one track beyond a pin whose tracks
-  are taken (19) and via stacks on the M5 track beside a pin whose own track
-  carries a signal net (28). The rest are pads of the double-spaced root nets
-  (5) and one pad past the end of a pin (run 015). Runs 011 and 015 traced
-  these pieces to choices that the router makes at a pin, which no setting
-  tried in either run controls.
-* One mutant has survived every sign-off mutant run from run 012 to run 017.
+* One mutant has survived every sign-off mutant run from run 012 to run 021.
   It changes the guard of a cut in the cycle in which the running engine is
   granted the entry before the cut, in engine 2. A SAT query on the flattened
   block found no state in which that guard is 1, and the engine proof covers

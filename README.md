@@ -11,75 +11,84 @@ the BTB through two fill lanes when the miss recurs. The block is one flat level
 on ASAP7 at 900 MHz, with 16 history SRAMs, 4 index SRAMs, eight stream engines and about
 50,000 standard cells in a 4:1 strip between the BTB and the back end.
 
-![Routed btbpf, run 017 (make picture)](doc/images/btbpf_routed.png)
+![Routed btbpf after the trunk landing ECO, run 021 (make picture)](doc/images/btbpf_routed.png)
 
-**The block is not signed off.** `make signoff` rebuilds the block from an empty build
-folder and its sign-off run gives SIGNOFF PASS (run 018, release 1.0), and every own
-check passes but one: the conformance report still fails its clock trunk rule on 53 short
-pin entries (see Status). The instance, its pins, power and clocks are described for chip integration in
-[doc/integration.rst](doc/integration.rst).
+**The block is signed off at release 1.1.** `make signoff` rebuilds release 1.0 and its
+trunk landing ECO from an empty build folder. Its sign-off runs give SIGNOFF PASS on both
+layouts, and every own check passes on the ECO's layout, which is the one handed off
+(run 021, commit 8aacff0). The instance, its pins, power and clocks are described for
+chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Each figure names the run that measured it (see `runs/`). Figures that rest on the
-typical-only SRAM views (slack through a macro, macro power and IR drop) are estimates.
+Each figure names the run that measured it (see `runs/`), on the ECO's layout unless the
+row says otherwise. Figures that rest on the typical-only SRAM views (slack through a
+macro, macro power and IR drop) are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 018, 74cc36c |
-| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 018, 74cc36c |
-| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 018, 74cc36c |
-| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +75.1 ps | sign-off slack, 018, 74cc36c |
-| Hold at FF (and SS) | slack at least 0 | +15.8 ps (FF), +29.8 ps (SS) | sign-off slack, 018, 74cc36c |
-| Clock skew within clk | at most 80 ps | 56.4 ps (SS), 39.6 ps (FF) | own check, 018, 74cc36c |
-| SLVT share | at most 28% | 6.1% | own check, 018, 74cc36c |
-| Static IR drop per rail | at most 3% | 1.62% at TT (11.3 mV), 2.00% at SS (12.6 mV), estimates | sign-off ir and make power-ss, 018, 74cc36c |
-| Placed standard cells | about 50,000 | 51,668 | sign-off placement, 018, 74cc36c |
-| Die area (frozen outline) | at most 40,761 um2 | 40,760.7 um2 | sign-off goals, 018, 74cc36c |
+| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 021, 8aacff0 |
+| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 021, 8aacff0 |
+| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 021, 8aacff0 |
+| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +75.0 ps | sign-off slack, 021, 8aacff0 |
+| Hold at FF (and SS) | slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | sign-off slack, 021, 8aacff0 |
+| Clock skew within clk | at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | own check, 021, 8aacff0 |
+| SLVT share | at most 28% | 6.1% | own check, 021, 8aacff0 |
+| Static IR drop per rail | at most 3% | 1.62% at TT (11.3 mV), 2.00% at SS (12.6 mV), estimates | sign-off ir and make power-ss-eco, 021, 8aacff0 |
+| Placed standard cells | about 50,000 | 51,668 | sign-off placement, 021, 8aacff0 |
+| Die area (frozen outline) | at most 40,761 um2 | 40,760.7 um2 | sign-off goals, 021, 8aacff0 |
 | Starting utilization | 48% | 47.8% from the synthesized area | 001, 907e9a9 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 018, 74cc36c |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 018, 74cc36c |
-| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 018, 74cc36c |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 018, 74cc36c |
-| No shape in a reserved M7 group | none | 0 | conformance rule 1, 018, 74cc36c |
-| Clock trunks on M6 and M7 | all trunk wire | 53 pin-entry pieces (0.587 um of 9,523 um) off | conformance rule 2, 018, 74cc36c |
-| Padding of 4-input cells | every listed cell | 19,598 of 19,598 | conformance rule 3, 018, 74cc36c |
-| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 018, 74cc36c |
-| No control output unknown after reset | none | none, RTL and final netlist | own check, 018, 74cc36c |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 021, 8aacff0 |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 021, 8aacff0 |
+| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 021, 8aacff0 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 021, 8aacff0 |
+| No shape in a reserved M7 group | none | 0 | conformance rule 1, 021, 8aacff0 |
+| Clock trunks on M6 and M7 | all trunk wire | all; 0 shapes off M6 and M7 on 166 trunk nets | conformance rule 2, 021, 8aacff0 |
+| Padding of 4-input cells | every listed cell | 19,598 of 19,598 | conformance rule 3, 021, 8aacff0 |
+| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 021, 8aacff0 |
+| No control output unknown after reset | none | none, RTL and final netlist | own check, 021, 8aacff0 |
+| ECO: no cell added, removed, resized or moved | none | 0, 0, 0, 0; 342 nets routed again | sign-off frozen, 021, 8aacff0 |
 
-The sign-off report's last line for run 018 reads:
+The sign-off reports' last lines for run 021 read:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btbpf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ## Status
 
 Closed: specification and interface documents, RTL at eight engines, reference model and
 testbench (eight runs), an induction proof of the engine's range and cut, constraints of
 the func and shift modes, the rule script, synthesis, scan insertion (16 chains),
-floorplan, power grid, placement, clock trees, routing, GDS, the hand-off views with
-their integration timing reports and abstract check, the integration notes, the outline
-goal and the whole sign-off run.
+floorplan, power grid, placement, clock trees, routing, GDS, the trunk landing ECO, the
+hand-off views with their integration timing reports and abstract check, the integration
+notes, the outline goal and the whole sign-off run of release 1.0 and of the ECO.
+
+The clock trunk rule (conformance rule 2) is met by a metal-only ECO on the routed
+database of release 1.0 (`eco/trunk_landing.tcl`, `make eco`). Counted with the router's
+minimum-area patches, which the report missed before run 019, release 1.0 had 256 shapes
+of trunk wire below M6 at 205 buffer and clock-gate pins. The ECO redraws each landing on
+the tracks over its pin, inside the pin's access region, and routes the moved nets again,
+with every cell kept in place. The frozen check finds 342 nets routed otherwise than in
+release 1.0 and no cell added, removed, resized or moved (`runs/019_trunk_landing_eco.rst`,
+`runs/021_release_1_1.rst`). The flow scripts
+of release 1.0 are unchanged, so `make final` still builds the 1.0 database.
 
 Open:
 
-- Conformance rule 2: 53 pieces of trunk wire (0.587 um of 9,523 um) lie on M2 to M5 just
-  outside a buffer or clock-gate pin's access region, so the block is not signed off under
-  this rule. Five attempts (a per-net layer hold, moving trunk cells clear of the M5
-  straps, a routing ECO, mirroring trunk cells with wired pins kept apart, and tree buffers
-  with full-height input pins with the root nets' double spacing kept to M6 and M7) took
-  it from 487 um to 0.587 um. The rest are M6 landings one track beyond a pin and via
-  stacks on the M5 track beside a pin, both router choices at the pin, listed by cause in
-  `runs/015_trunk_fifth_attempt.rst`. It stands in `signoff/pending`, and the hand-off
-  views come from this routed database.
-- One mutant survives in runs 012 to 018. It changes the guard of a cut in the cycle in
+- One mutant survives in runs 012 to 021. It changes the guard of a cut in the cycle in
   which the running engine is granted the entry before the cut (`cut_last` in engine 2).
   That case can't occur in the block, because the new stream's check read holds the
   entry's channel in that cycle, and a SAT query on the flattened block found no state in
   which the guard is 1. The guard stays in the frozen RTL, and `make engine-proof` covers
   it with the grant left free (`runs/012_sharper_victims_and_cut.rst`).
-- The block's own static drop, 2.00% at SS and 1.62% at TT (estimates), leaves the chip
-  grid about 1% of the 3% per rail at SS. The chip grid's drop was not analysed (section 4
-  of the integration notes).
+- The block's own static drop, 2.00% at SS and 1.62% at TT (estimates, run 021), leaves
+  the chip grid about 1% of the 3% per rail at SS. The chip grid's drop was not analysed
+  (section 4 of the integration notes).
+- The ECO's last round holds its five redrawn trunk nets fixed while the moved nets route,
+  because the router would otherwise route them anew. The router does not re-check those
+  landings, so their rules rest on the sign-off command's routing, DRC and LVS checks,
+  which pass. The ECO script also holds more procedures than the drawing at each pin
+  (wire decoding and rewriting, the rule's pin search and the track and conflict queries).
 
 **RTL freeze.** The RTL is frozen at commit aa9787d, the last commit that changed `rtl/`,
 which added the cut of a running stream by a hit ahead of it (review finding R16). From
@@ -112,15 +121,16 @@ Known weaknesses, as found by the testbench and by reading the RTL:
 
 ## Releases
 
-Each release is a tagged commit at which `make signoff` ran from an empty build folder.
-The release is listed below with what was signed off and what stayed open.
+Each release is a commit at which `make signoff` ran from an empty build folder, with the
+record check. The releases are listed below with what was signed off and what stayed open.
 
 | Release | Commit | Run | Signed off | Open |
 |---|---|---|---|---|
-| 1.0 | 74cc36c, tag `v1.0` | 018, `make signoff` and `make power-ss` | SIGNOFF PASS, 29 checks with the record check; the outline goal; own checks but conformance rule 2; `make handoff` and its abstract check | conformance rule 2, 53 pieces (0.587 um of 9,523 um) in `signoff/pending`; one surviving mutant of 30 |
+| 1.0 | 74cc36c | 018, `make signoff` and `make power-ss` | SIGNOFF PASS, 29 checks with the record check; the outline goal; own checks but conformance rule 2; `make handoff` and its abstract check | conformance rule 2, reported then as 53 pieces (0.587 um); counted with patches, 256 shapes (9.210 um) at 205 pins; one surviving mutant of 30 |
+| 1.1 | 8aacff0 | 021, `make signoff` and `make power-ss-eco` | SIGNOFF PASS on release 1.0 and on its trunk landing ECO (frozen and goals among the ECO's checks); every own check on the ECO's layout, conformance rules 1 to 3 included; `make handoff` from the ECO's database and its abstract check | one surviving mutant of 30 |
 
-The figures of the Targets table come from run 018 (`runs/018_release_1_0.rst`). The
-commits after the tag add only that record and this README's release entry.
+The figures of the Targets table come from run 021 (`runs/021_release_1_1.rst`). The
+commits after 8aacff0 add only that record, these documents and the layout picture.
 
 ## Use
 
@@ -130,15 +140,18 @@ The test command, which continuous integration runs, is:
 
 It runs synthesis and placement with their checks, the equivalence check of the placed
 netlist, the four-state run, the early sign-off run on the placed DEF and the sign-off
-command's lock, design, bench, coverage and mutant checks. `make final` builds the GDS,
-`make handoff` the hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist,
-SDC for each mode) and the integration timing reports in `build/handoff/`, and checks the
-abstract (`make check-abstract-bad` shows that check failing on bad abstracts). `make
-signoff` rebuilds everything from the RTL and runs the sign-off command and the own
-checks, which include `make engine-proof` (the engine's range and cut, by induction);
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make power-ss` repeats the
-sign-off command's power and static drop checks at the slow corner. `make picture` redraws the layout
-picture above from the final DEF. `build/` should be a link to a folder outside the work
+command's lock, design, bench, coverage and mutant checks. `make final` builds the GDS of
+release 1.0, and `make eco` its trunk landing ECO (`build/eco/`). `make handoff` writes
+the hand-off views of the ECO's layout (GDS, LEF, Liberty and SPEF for each corner,
+netlist, SDC for each mode) and the integration timing reports in `build/handoff/`, and
+checks the abstract (`make check-abstract-bad` shows that check failing on bad
+abstracts). `make signoff` rebuilds everything from the RTL, runs the sign-off command on
+release 1.0 (`signoff/btbpf.toml`) and on the ECO (`signoff/btbpf_eco.toml`), and runs the
+own checks on the ECO's layout, which include `make engine-proof` (the engine's range and
+cut, by induction); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make
+power-ss-eco` (`make power-ss` for release 1.0) repeats the sign-off command's power and
+static drop checks at the slow corner. `make picture` redraws the layout picture above
+from the ECO's DEF. `build/` should be a link to a folder outside the work
 tree.
 
 The project needs the sign-off command `signoff` on the path, OpenROAD-flow-scripts in
@@ -154,6 +167,7 @@ and the tools listed in
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | timing constraints of both modes |
 | `flow/` | flow settings, rule generation and layout hooks |
+| `eco/` | metal-only ECO of the clock trunk landings |
 | `scan/`, `verify/` | scan insertion, the scan and four-state benches and the engine proof |
 | `scripts/` | own checks on the placed and routed design |
 | `tests/cases/` | bad layouts and abstracts that the own checks must reject |
