@@ -701,6 +701,13 @@ row until none of its trunk pins lies under an M5 strap or within one M5 pitch
 of the strap spacing. A via stack from M6 finds no M5 track over such a pin, and
 the router would then reach the pin on M2 or M4.
 
+The router still leaves some landings, or their minimum-area patches, outside a
+pin's access region, which is the pin's box grown by one pitch of each layer
+below M6. A metal-only ECO on the routed database (``eco/trunk_landing.tcl``)
+redraws each such landing on the tracks over the pin, up to an M6 track inside
+that region, and joins it to the trunk along the old M6 track or through M7. It
+moves no cell, and the nets in the way are routed again.
+
 7. Power grid
 =============
 
@@ -808,7 +815,8 @@ in the filter compare and the arbiter, and the starting utilization of 48%
 leaves room for it.
 
 The conformance report on the routed database shows that no block shape lies in
-a reserved track, that all trunk wire is on M6 and M7, and that each listed
+a reserved track, that all trunk wire, minimum-area patches included, is on M6
+and M7 but the via stacks inside each pin's access region, and that each listed
 cell is padded.
 
 9. Timing budgets
