@@ -6,7 +6,7 @@ VERIFY_DIR     ?= $(BUILD)/verify
 VERIFY_PLACED  ?= $(PLACED_DEF)
 VERIFY_ODB     ?= $(ORFS_RESULTS)/3_3_place_gp.odb
 VERIFY_NETLIST ?= $(VERIFY_DIR)/btbpf_place.v
-SCAN_CHAINS    ?= $(ORFS_WORK)/reports/asap7/btbpf/base/scan_chains.txt
+SCAN_CHAINS    ?= $(ORFS_WORK)/reports/asap7/btbpf/$(VARIANT)/scan_chains.txt
 EQUIV_HINTS    ?= $(wildcard $(SYNTH_DIR)/stages)
 
 .PHONY: verify-netlist scan-shift four-state four-state-netlist equiv
