@@ -4,7 +4,32 @@
 
 BTBPF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_CACHE := /var/cache/btbpf-build
-BUILD       ?= $(BTBPF_ROOT)/build
+TOP_BUILD   := $(BTBPF_ROOT)/build
+BUILD       ?= $(TOP_BUILD)
+BUILD_900   := $(BUILD)
+BUILD_1G    := $(BUILD)/1g
+
+# ------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------
+
+# GRADE=1g builds the 1 GHz grade in a folder and flow variant of its own. The 900 MHz
+# grade is releases 1.0 and 1.1.
+GRADE ?= 900
+ifeq ($(GRADE),900)
+VARIANT       = base
+ECO_VARIANT   = eco
+DESIGN_CONFIG = $(BTBPF_ROOT)/flow/config.mk
+CLK_PERIOD_PS = 1111
+else ifeq ($(GRADE),1g)
+override BUILD := $(BUILD_1G)
+VARIANT       = 1g
+ECO_VARIANT   = 1g_eco
+DESIGN_CONFIG = $(BTBPF_ROOT)/flow/config_1g.mk
+CLK_PERIOD_PS = 1000
+else
+$(error GRADE must be 900 or 1g, not '$(GRADE)')
+endif
 BTBPF_BUILD := $(BUILD)
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -13,12 +38,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
 include $(BTBPF_ROOT)/tools/flow.mk
-include $(BTBPF_ROOT)/flow/config.mk
+include $(DESIGN_CONFIG)
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts route final eco handoff picture signoff power-ss power-ss-eco engine-proof clean FORCE
+.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco handoff picture signoff \
+        eco-checks power-ss power-ss-eco engine-proof clean FORCE
 
 all: place check
 
@@ -27,7 +53,6 @@ all: place check
 # ------------------------------------------------------------
 
 RTL_FILES ?= $(sort $(wildcard $(BTBPF_ROOT)/rtl/*.v))
-SDC        = $(BTBPF_ROOT)/constraints/btbpf.sdc
 TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 VT_TAGS      = RVT LVT SLVT
@@ -47,15 +72,34 @@ SLVT_LIMIT_PCT = 28
 # to date first.
 STAMPS := $(BUILD)/stamps
 define stamp
-$(STAMPS)/$(1).sum: $(4) FORCE | $(BUILD)/.link
+$(STAMPS)/$(1).sum: $(4) $(GENERATED_INPUTS) FORCE | $(BUILD)/.link
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 $(BUILD)/.link:
-	@if [ ! -e $(BUILD) ]; then mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD); fi
+	@if [ ! -e $(TOP_BUILD) ]; then mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(TOP_BUILD); fi
+	@mkdir -p $(BUILD)
 	@touch $@
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+# The 1 GHz grade reads its period ahead of the shared constraints, as one file in the flow.
+ifeq ($(GRADE),900)
+SDC = $(BTBPF_ROOT)/constraints/btbpf.sdc
+else
+SDC = $(BUILD)/constraints/btbpf.sdc
+GENERATED_INPUTS = $(SDC)
+
+$(SDC): $(BTBPF_ROOT)/constraints/btbpf_$(GRADE).sdc $(BTBPF_ROOT)/constraints/btbpf.sdc | $(BUILD)/.link
+	@mkdir -p $(@D)
+	cat $^ > $@.tmp
+	mv $@.tmp $@
+endif
+SYNTH_SDC_FILE ?= $(SDC)
 
 # ------------------------------------------------------------
 # Rules
@@ -80,12 +124,12 @@ rules: $(RULES)
 
 SYNTH_DIR     = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/btbpf.v
-SYNTH_ENV     = SYNTH_THREADS=$(THREADS) SYNTH_TOP=btbpf SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(SDC) \
+SYNTH_ENV     = SYNTH_THREADS=$(THREADS) SYNTH_TOP=btbpf SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(SYNTH_SDC_FILE) \
                 SYNTH_LIBERTY="$(SLOW_CELLS) $(SRAM_LIBERTY)" SYNTH_TECH_LEF=$(TECH_LEF) \
                 SYNTH_LEF="$(CELL_LEFS) $(SRAM_LEFS)" SYNTH_DONT_USE="$(BTBPF_DONT_USE)" \
                 SYNTH_FILES="$(RTL_FILES)"
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC) $(BTBPF_ROOT)/tools/synth.tcl $(BTBPF_ROOT)/tools/flow.mk,$(BTBPF_DONT_USE) $(SYNTH_EFFORT)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SDC_FILE) $(BTBPF_ROOT)/tools/synth.tcl $(BTBPF_ROOT)/tools/flow.mk,$(BTBPF_DONT_USE) $(SYNTH_EFFORT)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -105,16 +149,17 @@ synth-units: $(STAMPS)/synth.sum
 # ------------------------------------------------------------
 
 ORFS_WORK    = $(BUILD)/orfs
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/base
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/$(VARIANT)
 ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(BTBPF_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+               DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) \
                BTBPF_ROOT=$(BTBPF_ROOT) BTBPF_BUILD=$(BUILD) DONT_USE_CELLS='$(BTBPF_DONT_USE)' \
                $(LAYOUT_VARS)
 
-FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,padding.tcl global_place_post.tcl check_place.tcl)
-CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl)
-ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL)
+GRADE_CONFIG      = $(filter-out $(BTBPF_ROOT)/flow/config.mk,$(DESIGN_CONFIG))
+FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl) $(GRADE_CONFIG)
+PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_place_post.tcl check_place.tcl) $(GRADE_CONFIG)
+CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl) $(GRADE_CONFIG)
+ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL) $(GRADE_CONFIG)
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(RULES) $(FLOORPLAN_SCRIPTS) $(wildcard $(SCAN_SWAP_TCL)),$(BTBPF_DONT_USE),$(SYNTH_NETLIST) $(RULES)))
 $(eval $(call stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(wildcard $(SCAN_STITCH_TCL)),$(BTBPF_DONT_USE),$(ORFS_RESULTS)/2_floorplan.odb))
@@ -175,7 +220,11 @@ engine-proof:
 # Sign-off
 # ------------------------------------------------------------
 
+ifeq ($(GRADE),900)
 SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf.toml
+else
+SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf_$(GRADE).toml
+endif
 
 SIGNOFF_JOBS ?= 8
 
@@ -202,7 +251,12 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
 $(ORFS_RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS_RUN) do-final
 
+# Global route alone, to judge a layout before detailed routing
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	$(ORFS_RUN) do-5_1_grt
+
 cts:   $(ORFS_RESULTS)/4_cts.odb
+grt:   $(ORFS_RESULTS)/5_1_grt.odb
 route: $(ORFS_RESULTS)/5_route.odb
 
 # ------------------------------------------------------------
@@ -243,7 +297,7 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 
 # The ECO starts from the routed database of release 1.0 and writes a flow variant of its
 # own, whose final report and DEF follow as for the base layout.
-ECO_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/eco
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/$(ECO_VARIANT)
 ECO_DIR     = $(BUILD)/eco
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_DEF     = $(ECO_DIR)/btbpf.def
@@ -263,7 +317,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum
 	mv $@.tmp $@
 
 $(ECO_ODB): $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_RUN) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS_RUN) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
 
 $(ECO_DEF): $(ECO_ODB) $(BTBPF_ROOT)/flow/final_def.tcl
 	@mkdir -p $(@D)
@@ -354,19 +408,38 @@ $(HANDOFF_DIR)/btbpf_views_%.rpt: $(HANDOFF_DIR)/btbpf_%.lib $(HANDOFF_DIR)/btbp
 	cd $(@D) && VIEW=flat $(COMPARE_RUN) 2>&1 | tee $(@D)/views_flat_$*.log
 	cd $(@D) && VIEW=liberty COMPARE_REPORT=$@ $(COMPARE_RUN) 2>&1 | tee $(@D)/views_liberty_$*.log
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
-	$(MAKE) --no-print-directory check-abstract
+# Each grade's views pass the abstract check and meet the grade's period at SS. The 1 GHz
+# grade must fit the slot of the 900 MHz one, so their abstracts must be equal.
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
+	$(MAKE) --no-print-directory check-abstract check-min-period
+
+handoff: handoff-views
+ifeq ($(GRADE),900)
+	$(MAKE) --no-print-directory GRADE=1g handoff-views
+	$(MAKE) --no-print-directory compare-abstracts
+endif
 
 # ------------------------------------------------------------
 # Abstract check
 # ------------------------------------------------------------
 
 # The check reads what the hand-off left and never rebuilds it, so a missing abstract fails.
-.PHONY: check-abstract check-abstract-bad
-CHECK_ABSTRACT = tclsh $(BTBPF_ROOT)/scripts/check_abstract.tcl -rules $(RULES)
+.PHONY: handoff-views check-abstract check-abstract-bad check-min-period check-min-period-bad compare-abstracts \
+        check-compare-bad
+CHECK_ABSTRACT    = tclsh $(BTBPF_ROOT)/scripts/check_abstract.tcl -rules $(RULES)
+CHECK_MIN_PERIOD  = tclsh $(BTBPF_ROOT)/scripts/check_min_period.tcl -clock clk
+COMPARE_ABSTRACTS = tclsh $(BTBPF_ROOT)/scripts/compare_abstracts.tcl -reference $(HANDOFF_DIR)/btbpf.lef
+HANDOFF_DIR_1G    = $(BUILD_1G)/handoff
 
 check-abstract:
 	$(CHECK_ABSTRACT) -lef $(HANDOFF_DIR)/btbpf.lef 2>&1 | tee $(HANDOFF_DIR)/check_abstract.log
+
+check-min-period:
+	$(CHECK_MIN_PERIOD) -liberty $(HANDOFF_DIR)/btbpf_slow.lib -period_ps $(CLK_PERIOD_PS) 2>&1 \
+	    | tee $(HANDOFF_DIR)/check_min_period.log
+
+compare-abstracts:
+	$(COMPARE_ABSTRACTS) -candidate $(HANDOFF_DIR_1G)/btbpf.lef 2>&1 | tee $(HANDOFF_DIR)/compare_abstracts.log
 
 # Each abstract below is the hand-off abstract with one fault, and the check must fail on it.
 check-abstract-bad:
@@ -381,31 +454,72 @@ check-abstract-bad:
 	$(call expect_failure,abstract_port_layer,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_port_layer.lef,^fault: port cmt0_valid on M4 .* the plan gives M5)
 	$(call expect_failure,abstract_no_supply,$(CHECK_ABSTRACT) -lef $(BAD_DIR)/abstract_no_supply.lef,^fault: no supply pin VDD)
 
+# Copies of the abstract with one change each, which the comparison must find. In the
+# patterns, a dot stands for a comma or a parenthesis.
+check-compare-bad:
+	@mkdir -p $(BAD_DIR)
+	tclsh $(BTBPF_ROOT)/tests/cases/abstract_compare_bad.tcl -lef $(HANDOFF_DIR)/btbpf.lef -output $(BAD_DIR) \
+	    > $(BAD_DIR)/make_compare_bad.log 2>&1
+	$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_reordered.lef > $(BAD_DIR)/compare_reordered.log 2>&1
+	$(call expect_failure,compare_absent,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/absent.lef,cannot read)
+	$(call expect_failure,compare_unparsed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_unparsed.lef,not understood: POLYGON)
+	$(call expect_failure,compare_size,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_size.lef,^difference: SIZE 397.278 BY 102.600 in reference. 397.332 BY 102.600 in candidate)
+	$(call expect_failure,compare_pin_moved,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_moved.lef,^difference: pin miss_valid shape M5 .151.873 102.516. .151.897 102.600. only in candidate)
+	$(call expect_failure,compare_pin_removed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_removed.lef,^difference: pin cmt0_valid only in reference)
+	$(call expect_failure,compare_pin_renamed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_renamed.lef,^difference: pin apb_ready only in candidate)
+	$(call expect_failure,compare_pin_direction,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_direction.lef,^difference: pin apb_pready DIRECTION OUTPUT in reference. INPUT in candidate)
+	$(call expect_failure,compare_obs_changed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_changed.lef,^difference: obstruction M7 .125.952 0.181. .125.984 0.310. only in candidate)
+	$(call expect_failure,compare_obs_extra,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_extra.lef,^difference: obstruction M8 .10.000 10.000. .20.000 20.000. only in candidate)
+	$(call expect_failure,compare_obs_duplicate,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_duplicate.lef,^difference: obstruction M4 .* count 1 in reference. 2 in candidate)
+
+# The 900 MHz grade's slow view, which meets 1,111 ps, and damaged copies of it.
+check-min-period-bad:
+	@mkdir -p $(BAD_DIR)
+	tclsh $(BTBPF_ROOT)/tests/cases/min_period_bad.tcl -liberty $(HANDOFF_DIR)/btbpf_slow.lib -output $(BAD_DIR) \
+	    > $(BAD_DIR)/make_min_period_bad.log 2>&1
+	$(CHECK_MIN_PERIOD) -liberty $(HANDOFF_DIR)/btbpf_slow.lib -period_ps 1111 > $(BAD_DIR)/min_period_slow_1111.log 2>&1
+	$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_unit_ns.lib -period_ps 1111 > $(BAD_DIR)/min_period_unit_ns_1111.log 2>&1
+	$(call expect_failure,min_period_absent,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/absent.lib -period_ps 1111,cannot read)
+	$(call expect_failure,min_period_slow,$(CHECK_MIN_PERIOD) -liberty $(HANDOFF_DIR)/btbpf_slow.lib -period_ps 1000,^check_min_period: FAIL. minimum period of clk 1052.5 ps exceeds 1000.0 ps)
+	$(call expect_failure,min_period_unit_ns,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_unit_ns.lib -period_ps 1000,^check_min_period: FAIL. minimum period of clk 1052.5 ps exceeds 1000.0 ps)
+	$(call expect_failure,min_period_missing,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_missing.lib -period_ps 1111,^check_min_period: FAIL. pin clk of cell btbpf has no timing group of type minimum_period)
+	$(call expect_failure,min_period_no_unit,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_no_unit.lib -period_ps 1111,^check_min_period: FAIL. .* gives no time_unit)
+	$(call expect_failure,min_period_truncated,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_truncated.lib -period_ps 1111,^check_min_period: FAIL. .* ends inside the library / cell / pin / timing group)
+
 # ------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------
 
-# The project's own checks, run after the sign-off command on the ECO's layout. A missing
-# target fails the run. The scan and four-state benches read the ECO's netlist.
-OWN_CHECKS = own-checks four-state scan-shift four-state-netlist engine-proof
-ECO_VERIFY = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO_DEF) \
-             VERIFY_NETLIST=$(BUILD)/verify/btbpf_eco.v
+# The project's own checks, run after the sign-off command on each grade's ECO layout. A
+# missing target fails the run. The scan and four-state benches read the ECO's netlist.
+OWN_CHECKS    = own-checks four-state scan-shift four-state-netlist engine-proof
+OWN_CHECKS_1G = own-checks scan-shift four-state-netlist
+ECO_VERIFY    = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO_DEF) \
+                VERIFY_NETLIST=$(BUILD)/verify/btbpf_eco.v
 
-# Every stage is rebuilt from the RTL, release 1.0 and then its ECO, and the sign-off
-# command runs on both while the own checks run on the ECO, each even when another fails.
-# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1) and the 1 GHz
+# grade with its ECO. The sign-off command runs on all three and the own checks on both ECO
+# layouts, each even when another fails. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
+SIGNOFF_CONFIG_1G  = $(BTBPF_ROOT)/signoff/btbpf_1g.toml
 
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory final eco handoff
+	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G)
+	$(MAKE) --no-print-directory final eco
+	$(MAKE) --no-print-directory GRADE=1g final eco
+	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(ECO_VERIFY) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory eco-checks || status=1; \
+	$(MAKE) -k --no-print-directory GRADE=1g eco-checks || status=1; \
 	exit $$status
+
+eco-checks:
+	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS),$(OWN_CHECKS_1G)) $(ECO_VERIFY)
 
 # Power and static drop of the workload at the slow corner, for chip integration.
 power-ss:
@@ -416,7 +530,7 @@ power-ss-eco:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR)
+	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G)
 
 -include $(BTBPF_ROOT)/tools/sim.mk
 -include $(BTBPF_ROOT)/tools/verify.mk

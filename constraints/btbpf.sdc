@@ -16,7 +16,12 @@ if {$mode ni {flow func shift}} {
     error "btbpf.sdc: unknown mode '$mode'"
 }
 
-set clk_period  [dict get {flow 1111 func 1111 shift 10000} $mode]
+# The 1 GHz grade sets its core period ahead of this file.
+set core_period 1111
+if {[info exists ::btbpf_core_period]} {
+    set core_period $::btbpf_core_period
+}
+set clk_period  [dict get [list flow $core_period func $core_period shift 10000] $mode]
 set pclk_period 10000
 
 # ------------------------------------------------------------
@@ -110,10 +115,11 @@ set_output_delay {*}$apb_arrival -min 0    $apb_outputs
 # ------------------------------------------------------------
 
 # A chain lies in one clock domain, and which one is known only once it is stitched, so
-# the scan ports are timed against both clocks at a fifth of the core period.
+# the scan ports are timed against both clocks. Their budget is a fifth of the 900 MHz
+# period in func, kept by the 1 GHz grade, and a fifth of the shift period.
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set scan_budget  [expr {$clk_period / 5}]
+set scan_budget  [dict get {flow 222 func 222 shift 2000} $mode]
 set_input_delay  {*}$core_arrival -max $scan_budget $scan_inputs
 set_input_delay  {*}$core_arrival -min 0            $scan_inputs
 set_input_delay  {*}$apb_arrival  -max $scan_budget $scan_inputs -add_delay

@@ -1,8 +1,7 @@
 # ============================================================
-# btbpf_common.toml : sign-off settings shared by every layout
+# btbpf_common.toml : sign-off settings shared by both grades
 # ============================================================
 
-design   = "design.json"
 patience = 3
 
 # ------------------------------------------------------------
@@ -14,18 +13,6 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x34"
-
-# ------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/btbpf.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/btbpf.sdc"]
 
 # ------------------------------------------------------------
 # Scan

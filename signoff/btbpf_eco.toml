@@ -2,7 +2,7 @@
 # btbpf_eco.toml : sign-off of the trunk landing ECO
 # ============================================================
 
-include = ["signoff/btbpf.limits.toml", "signoff/btbpf_common.toml"]
+include = ["signoff/btbpf.limits.toml", "signoff/btbpf_common.toml", "signoff/btbpf_900.toml"]
 
 [files]
 synth = "build/synth/btbpf.v"
