@@ -191,7 +191,9 @@ pattern. Any 33 consecutive fills therefore carry 33 different addresses.
 A stream that ends by the head, overwrite or length rule still delivers the
 records it has requested, so its last fills can follow the end of the stream.
 The fills of a stream that ends by the start check or by replacement are
-discarded unless they have already entered a lane.
+discarded unless they have already entered a lane. A record that another engine
+dropped as a duplicate of one of these fills is not filled either, although
+DUPLICATES counts it (specification, section 2.5).
 
 2.5 Throughput and latency
 --------------------------
@@ -346,7 +348,10 @@ cycle.
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 14  | 0x138  | DUPLICATES       | Records dropped as duplicates as     | 3                   |
 |     |        |                  | they enter a window. Markers are not |                     |
-|     |        |                  | counted.                             |                     |
+|     |        |                  | counted. A counted record is not     |                     |
+|     |        |                  | filled if its copy is discarded      |                     |
+|     |        |                  | before it enters a lane (section     |                     |
+|     |        |                  | 2.4).                                |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 15  | 0x13C  | BUSY_CYCLES      | Active engines, summed over cycles   | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
@@ -478,7 +483,11 @@ either outcome.
 | address                      | on entry and counted in DUPLICATES. Of two     |
 |                              | copies entering in one cycle, the one on the   |
 |                              | higher-numbered read channel is dropped. Which |
-|                              | engine fills the address is free.              |
+|                              | engine fills the address is free. If the       |
+|                              | engine that holds the kept copy is taken for a |
+|                              | new stream before that copy enters a lane, the |
+|                              | address is not filled at all (specification,   |
+|                              | section 2.5).                                  |
 +------------------------------+------------------------------------------------+
 | A miss inside a running      | The miss is accepted and looked up. A hit on   |
 | stream                       | an entry that an active engine has requested,  |

@@ -306,6 +306,25 @@ no compare is needed at the grant, and a duplicate does not cost a fill slot.
 Two fills of one address are at least 33 fills apart in transfer order,
 whatever the ready pattern.
 
+The drop relies on the copy being filled. A copy held in a window, or entering
+on a lower channel, is discarded when its engine is taken for a new stream
+(section 2.3). A record dropped against it is then never filled, although
+DUPLICATES has counted it. The copy can be discarded in the cycle of the drop
+or at any later edge before it is granted. For example, engine 3 holds A while
+both lanes are held off, engine 5's copy of A is dropped at edge T1, and engine
+3 is taken for a new stream at T1 + 3. A is never filled. With both lanes
+ready, an engine with a head is granted within four cycles, and a record behind
+three others waits up to 16 cycles in its window. With both ``fill*_ready``
+inputs low it waits without bound. A loss at a later edge is therefore more
+likely than one in the cycle of the drop.
+
+A failing start check never discards a window that holds records, because the
+check returns with the first record of its stream or before it. It causes a
+loss only when that first record, which the check discards, enters on a lower
+channel in the same cycle as a copy that is dropped against it. Preventing the
+loss would need a flag per window slot or a compare at the grant. The RTL is
+frozen, and the loss stands as a known limitation.
+
 2.6 Control and counters
 ------------------------
 

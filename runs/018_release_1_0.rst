@@ -9,11 +9,12 @@ Run 018: release 1.0
 1. Run
 ======
 
-``make signoff`` ran at commit 74cc36c, the commit tagged ``v1.0``, in a clean
+``make signoff`` ran at commit 74cc36c, the release 1.0 commit, in a clean
 checkout with an empty build folder, on 8 threads, in 23 minutes, and ``make
-power-ss`` ran after it in the same build. The commits after run 017 changed
-only documents and the tools' README, so the layout is that of run 017, and
-its final DEF equals run 017's byte for byte. The sign-off command ended with::
+power-ss`` ran after it in the same build. No tag is held in the repository.
+The commits after run 017 changed only documents and the tools' README, so the
+layout is that of run 017, and its final DEF equals run 017's byte for byte.
+The sign-off command ended with::
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
     faults

@@ -16,7 +16,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,8accde6,final (fifth trunk attempt; variants from CTS and global route),+74.9,0,+15.8,27,0,20369,51668,tall-pin tree buffers and root spacing on M6 and M7 only; conformance rule 2 53 pieces (0.587 um) from 76; sign-off slack run only
 016,8f8cffa,make signoff from an empty build with --record,+74.9,0,+15.8,27,0,20369,51668,SIGNOFF PASS (record written); own checks pass but conformance rule 2 (53 pieces)
 017,3ab420e,make signoff from an empty build and make power-ss,+75.1,0,+15.8,27,0,20369,51668,M9 straps at 20.48 um: drop 1.62% at TT and 2.00% at SS (was 2.72% and 3.35%); closed abstract; SIGNOFF PASS with record; own checks pass but conformance rule 2 (53 pieces)
-018,74cc36c,make signoff from an empty build and make power-ss (release 1.0),+75.1,0,+15.8,27,0,20369,51668,SIGNOFF PASS with record; figures and DEF equal to 017; own checks pass but conformance rule 2 (53 pieces); tagged v1.0
+018,74cc36c,make signoff from an empty build and make power-ss (release 1.0),+75.1,0,+15.8,27,0,20369,51668,SIGNOFF PASS with record; figures and DEF equal to 017; own checks pass but conformance rule 2 (53 pieces); release 1.0 is commit 74cc36c and no tag is held in the repository
 019,9aa3f53,trunk landing ECO on the 1.0 database (make eco) and sign-off of frozen; routing; timing; drc; lvs,+75.0,0,+15.4,n/a,0,20369,51668,rule 2 counting patches: 256 shapes at 205 pins on 1.0 and 0 after five rounds; 590 nets with removed or drawn wire; no cell changed
 020,91edab1,make signoff from an empty build with --record,+75.0,0,+15.4,n/a,0,20369,51668,SIGNOFF PASS on btbpf (28) and btbpf_eco (29) with the record written; every own check passes on the ECO's layout; conformance rule 2 clean
 021,8aacff0,make signoff from an empty build and make power-ss-eco (release 1.1),+75.0,0,+15.4,n/a,0,20369,51668,SIGNOFF PASS on btbpf (29) and btbpf_eco (30) with the record check; every own check passes on the ECO's layout; layouts equal to 020

@@ -100,9 +100,14 @@ Known weaknesses, as found by the testbench and by reading the RTL:
 
 - A lookup hit in flight when `ENABLE` falls is counted in INDEX_HITS but starts nothing,
   so INDEX_HITS equals STREAMS_STARTED plus HITS_IN_STREAM only while `ENABLE` holds.
-- A record dropped as a duplicate of a copy that is discarded in the same cycle (its start
-  check fails or its engine is replaced) is never filled. The prefetch is lost and counted
-  in DUPLICATES.
+- A record dropped as a duplicate, and counted in DUPLICATES, is never filled if its copy
+  is discarded before that copy enters a lane. The copy is discarded when its engine is
+  taken for a new stream, which can happen in the cycle of the drop but happens more often
+  at a later edge while the copy waits in the window. A failed start check loses a record
+  only through the same-cycle compare with a lower read channel, because it never discards
+  a window that holds records (specification, section 2.5). A fix needs a flag per window
+  slot or a compare at the grant, and the RTL is frozen. No test covers a loss after the
+  drop, because the testbench is held unchanged while the 1 GHz grade is closed.
 - A stale index pointer that equals the write pointer ends as END_HEAD, not END_CHECK, so
   END_CHECK under-counts stale triggers. No stale entry is ever filled.
 - A trigger missed more than about 4,080 entries behind the write pointer may end by the
