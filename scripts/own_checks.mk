@@ -3,7 +3,7 @@
 # ============================================================
 
 .PHONY: conformance clock-skew clock-skew-slow clock-skew-fast design-figures \
-        design-figures-placed design-figures-final key-paths own-checks own-checks-bad
+        design-figures-placed design-figures-final key-paths key-paths-placed own-checks own-checks-bad
 
 # The checks read what the flow left and never rebuild it, so a missing layout fails the
 # check instead of starting the flow.
@@ -58,6 +58,13 @@ design-figures-final:
 key-paths: clock-skew-slow
 	ROUTED_DEF=$(CHECKED_DEF) SPEF_FILE=$(OWN_CHECKS_DIR)/btbpf_slow.spef REPORT=$(OWN_CHECKS_DIR)/key_paths.rpt \
 	    $(KEY_PATHS_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/key_paths.log
+
+# The same groups on the placed layout, with parasitics estimated from placement and ideal
+# clocks, to judge a change before routing.
+key-paths-placed:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	ROUTED_DEF=$(PLACED_DEF) SPEF_FILE=placement PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(OWN_CHECKS_DIR)/key_paths_placed.rpt \
+	    $(KEY_PATHS_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/key_paths_placed.log
 
 own-checks: conformance clock-skew design-figures key-paths
 
