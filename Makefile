@@ -156,7 +156,8 @@ ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                $(LAYOUT_VARS)
 
 GRADE_CONFIG      = $(filter-out $(BTBPF_ROOT)/flow/config.mk,$(DESIGN_CONFIG))
-FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl) $(GRADE_CONFIG)
+FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl) $(GRADE_CONFIG) \
+                    $(wildcard $(BTBPF_ROOT)/flow/pdn_$(GRADE).tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_place_post.tcl check_place.tcl) $(GRADE_CONFIG)
 CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl) $(GRADE_CONFIG)
 ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL) $(GRADE_CONFIG)
@@ -303,15 +304,16 @@ ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_DEF     = $(ECO_DIR)/btbpf.def
 ECO_GDS     = $(ECO_DIR)/btbpf.gds
 ECO_ROUNDS  = 5
+ECO_BRIDGES = $(if $(filter 900,$(GRADE)),0,1)
 ECO_SCRIPT  = $(BTBPF_ROOT)/eco/trunk_landing.tcl
 
-$(eval $(call stamp,eco,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES),$(ECO_ROUNDS),$(ORFS_RESULTS)/6_final.odb $(RULES)))
+$(eval $(call stamp,eco,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES),$(ECO_ROUNDS) $(ECO_BRIDGES),$(ORFS_RESULTS)/6_final.odb $(RULES)))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)
 	cd $(ECO_DIR) && START_ODB=$(ORFS_RESULTS)/6_final.odb START_SDC=$(ORFS_RESULTS)/6_final.sdc RULES_TCL=$(RULES) \
 	    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
-	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_ODB=$@.tmp ECO_REPORT=$(ECO_DIR)/trunk_landing.rpt \
+	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_BRIDGES=$(ECO_BRIDGES) ECO_ODB=$@.tmp ECO_REPORT=$(ECO_DIR)/trunk_landing.rpt \
 	    $(LAYOUT_RUN) $(ECO_SCRIPT) 2>&1 | tee $(ECO_DIR)/trunk_landing.log
 	for stage in 5_route 6_1_fill; do cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$stage.sdc; done
 	mv $@.tmp $@

@@ -540,8 +540,80 @@ proc m6_segments {paths} {
     return $segments
 }
 
+# Bridges from an M6 range low_o..high_o on y_o to one on y_t, as options {paths shapes
+# extension x7}: an M6 wire on one track, or V6 cuts on both tracks joined on an M7 track,
+# with the M6 wires extended to that track. vias holds the net's V6 points.
+proc bridges {low_o high_o y_o low_t high_t y_t limits vias} {
+    global up_via reserved_spans min_length m6 m7
+    lassign $limits lxl lyl lxh lyh
+    if {$y_o == $y_t} {
+        if {$high_o < $low_t} {
+            lassign [list $high_o $low_t] x1 x2
+        } elseif {$high_t < $low_o} {
+            lassign [list $high_t $low_o] x1 x2
+        } else {
+            return {}
+        }
+        if {$x1 < $lxl || $x2 > $lxh} { return {} }
+        set path [list M6 [list [list point $x1 $y_o] [list point $x2 $y_o]]]
+        return [list [list [list $path] [list [segment_shape M6 $x1 $y_o $x2 $y_o]] [expr {$x2 - $x1}] $x1]]
+    }
+    if {abs($y_o - $y_t) < 2 * [$m6 getPitch]} { return {} }
+
+    set via     [dict get $up_via M6]
+    set options {}
+    foreach x7 [tracks $m7 [expr {max($lxl, min($low_o, $low_t) - 640)}] [expr {min($lxh, max($high_o, $high_t) + 640)}]] {
+        set free 1
+        foreach span $reserved_spans {
+            if {$x7 + 80 > [lindex $span 0] && $x7 - 80 < [lindex $span 1]} { set free 0 }
+        }
+        foreach point $vias {
+            lassign $point x y
+            if {$y in [list $y_o $y_t] && $x != $x7 && abs($x - $x7) < 128} { set free 0 }
+        }
+        if {!$free} continue
+
+        set paths  {}
+        set shapes {}
+        set extension 0
+        foreach {low high y} [list $low_o $high_o $y_o $low_t $high_t $y_t] {
+            if {$x7 < $low} {
+                lassign [list $x7 $low] x1 x2
+            } elseif {$x7 > $high} {
+                lassign [list $high $x7] x1 x2
+            } else {
+                continue
+            }
+            lappend paths [list M6 [list [list point $x1 $y] [list point $x2 $y]]]
+            lappend shapes [segment_shape M6 $x1 $y $x2 $y]
+            incr extension [expr {$x2 - $x1}]
+        }
+        foreach y [list $y_o $y_t] {
+            if {[list $x7 $y] in $vias} continue
+            lappend paths [list M6 [list [list point $x7 $y] [list techvia $via]]]
+            lappend shapes {*}[via_shapes $via $x7 $y]
+        }
+        set y_low  [expr {min($y_o, $y_t)}]
+        set y_high [expr {max($y_o, $y_t)}]
+        set short  [expr {[dict get $min_length M7] - ($y_high - $y_low + [$m7 getWidth])}]
+        if {$short > 0} {
+            set grow [expr {($short + 1) / 2}]
+            incr y_low  -$grow
+            incr y_high $grow
+        }
+        lappend paths [list M7 [list [list point $x7 $y_low] [list point $x7 $y_high]]]
+        lappend shapes [segment_shape M7 $x7 $y_low $x7 $y_high]
+        lappend options [list $paths $shapes $extension $x7]
+    }
+    return $options
+}
+
 set trunk_names {}
 foreach net $trunk { dict set trunk_names [$net getName] 1 }
+
+# The 1 GHz grade also removes the stray wire of a pin beyond its landing box, and bridges
+# the M6 wires that the old landing joined. Release 1.1 was built without both.
+set bridging [expr {[info exists ::env(ECO_BRIDGES)] && $::env(ECO_BRIDGES)}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set rerouted_total {}
 set reach 3000
@@ -632,6 +704,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set rerouted     {}
     set drawn_nets   {}
     set drawn_shapes {}
+    set open_nets    {}
     dict for {iterm stray_shapes} $strays {
         set net  [$iterm getNet]
         set name [$net getName]
@@ -659,6 +732,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 if {[lindex $shape 0] ni $below_layers} continue
                 lappend low $shape
                 if {[overlaps $shape [lindex $shape 0] $oxl $oyl $oxh $oyh]} { set near 1 }
+                if {$bridging && $shape in $stray_shapes} { set near 1 }
             }
             set other_pin 0
             foreach obox $others_boxes {
@@ -867,11 +941,72 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set layer_rule [expr {$rule eq "NULL" ? "" : [$rule getLayerRule $layer]}]
             lappend kept [list $layer ROUTED $layer_rule $ops {}]
         }
-        dict set nearby $name $kept
         dict set rerouted $name 1
         dict set drawn_nets $name 1
         lappend drawn_shapes {*}$shapes
         report "  landed: $pin of $name on M5 [expr {$x_track / 1000.0}] M6 [expr {$y_track / 1000.0}] by [lindex $join_spec 0], [llength $hits] nets moved ($trunk_hits trunk)"
+
+        # Other M6 wires that the old landing joined are bridged to the landing's M6 wire.
+        if {$bridging} {
+            set x_end    [expr {[lindex $join_spec 0] eq "M7" ? [lindex $join_spec 1] : $x_track}]
+            set target   [list [expr {min($x_track, $x_end, [lindex $join_spec 1])}] [expr {max($x_track, $x_end, [lindex $join_spec 1])}]]
+            set vias     $trunk_vias
+            if {[lindex $join_spec 0] eq "M7"} { lappend vias [list [lindex $join_spec 1] $y_track] [list [lindex $join_spec 1] $y_old] }
+            set bridged  {}
+            foreach point [lsort -unique $old_points] {
+                lassign $point x_o y_o
+                if {$x_o == $x_old && $y_o == $y_old} continue
+                set range [list $x_o $x_o]
+                set apart 1
+                foreach segment $segments {
+                    lassign $segment s_index s_low s_high s_y
+                    if {$s_y != $y_o || $x_o < $s_low || $x_o > $s_high} continue
+                    if {$s_index == $index} { set apart 0 }
+                    set range [list $s_low $s_high]
+                }
+                if {!$apart || [dict exists $bridged $y_o,$range]} continue
+                if {$y_o == $y_track && [lindex $range 1] >= [lindex $target 0] && [lindex $range 0] <= [lindex $target 1]} continue
+                dict set bridged $y_o,$range 1
+
+                set best_bridge ""
+                foreach option [bridges {*}$range $y_o {*}$target $y_track [list $nxl $nyl $nxh $nyh] $vias] {
+                    lassign $option bridge_paths bridge_shapes extension x7
+                    if {[llength [conflicts $bridge_shapes $supply spacing]]} continue
+                    set bridge_hits [conflicts $bridge_shapes $local]
+                    set bridge_trunk 0
+                    foreach hit $bridge_hits {
+                        if {[dict exists $trunk_names [lindex $hit 0]]} { incr bridge_trunk }
+                    }
+                    set cost [expr {$bridge_trunk * 10000 + [llength $bridge_hits] * 10 + ($extension + abs($x7 - $x_o)) / 640.0}]
+                    if {$best_bridge eq "" || $cost < [lindex $best_bridge 0]} {
+                        set best_bridge [list $cost $bridge_paths $bridge_shapes $bridge_hits $x7]
+                    }
+                }
+                if {$best_bridge eq ""} {
+                    report "  not bridged: M6 wire at [expr {$x_o / 1000.0}] [expr {$y_o / 1000.0}] of $name"
+                    dict set open_nets $name 1
+                    continue
+                }
+                lassign $best_bridge cost bridge_paths bridge_shapes bridge_hits x7
+                foreach hit $bridge_hits {
+                    lassign $hit other_name other_index
+                    set other_paths [dict get $nearby $other_name]
+                    lset other_paths $other_index {}
+                    dict set nearby $other_name $other_paths
+                    dict set rerouted $other_name 1
+                }
+                foreach path $bridge_paths {
+                    lassign $path layer_name ops
+                    set layer [$tech findLayer $layer_name]
+                    set layer_rule [expr {$rule eq "NULL" ? "" : [$rule getLayerRule $layer]}]
+                    lappend kept [list $layer ROUTED $layer_rule $ops {}]
+                    if {[lindex $ops end 0] eq "techvia"} { lappend vias [lrange [lindex $ops 0] 1 2] }
+                }
+                lappend drawn_shapes {*}$bridge_shapes
+                report "  bridged: M6 wire at [expr {$x_o / 1000.0}] [expr {$y_o / 1000.0}] of $name to M6 [expr {$y_track / 1000.0}] at [expr {$x7 / 1000.0}], [llength $bridge_hits] nets moved"
+            }
+        }
+        dict set nearby $name $kept
     }
 
     # Wires written back, and the moved nets routed again
@@ -891,13 +1026,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # treats as fixed, because it routes a net anew where it would move its wires.
     set hold [expr {$round == $rounds}]
     if {$hold} {
-        foreach name [dict keys $drawn_nets] { [$block findNet $name] setSpecial }
+        foreach name [dict keys $drawn_nets] {
+            if {![dict exists $open_nets $name]} { [$block findNet $name] setSpecial }
+        }
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_REPORT).drc -verbose 1
     if {$hold} {
         foreach name [dict keys $drawn_nets] { [$block findNet $name] clearSpecial }
-        report "  trunk nets held during routing: [dict size $drawn_nets]"
+        report "  trunk nets held during routing: [expr {[dict size $drawn_nets] - [dict size $open_nets]}]"
     }
 }
 

@@ -17,3 +17,9 @@ export BTBPF_SDC = $(BTBPF_BUILD)/constraints/btbpf.sdc
 # ------------------------------------------------------------
 
 SYNTH_SDC_FILE = $(BTBPF_ROOT)/constraints/btbpf.sdc
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+export PDN_TCL = $(BTBPF_ROOT)/flow/pdn_1g.tcl

@@ -51,6 +51,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM supply pins are M4 bars across the macro, taken up by the core M5 straps above.
 # The grid keeps no halo, because one leaves the rails beside the macros without M5.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x34} -voltage_domains CORE \
-    -halo {0 0 0 0}
+if {![info exists sram_grid_cells]} {
+    set sram_grid_cells {fakeram_256x64 fakeram7_256x34}
+}
+define_pdn_grid -name sram -macro -cells $sram_grid_cells -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5}
