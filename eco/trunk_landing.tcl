@@ -254,6 +254,63 @@ proc stray_pins {} {
     return $pins
 }
 
+# Pins of a net that its wire does not join to its first pin. Shapes join where they touch
+# on one layer, or where a cut touches the metal below or above it.
+set layer_order [lmap layer [$tech getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    $layer getName
+}]
+
+proc pins_apart {net} {
+    global layer_order
+    set nodes {}
+    foreach path [wire_paths $net] {
+        foreach shape [lindex $path 4] { lappend nodes [list "" {*}$shape] }
+    }
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        foreach rect [pin_rects $iterm] { lappend nodes [list $pin {*}$rect] }
+    }
+    set count [llength $nodes]
+    for {set i 0} {$i < $count} {incr i} { set parent($i) $i }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $nodes $i] - layer xl yl xh yh
+        set level [lsearch -exact $layer_order $layer]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $nodes $j] - other oxl oyl oxh oyh
+            if {$oxl > $xh || $xl > $oxh || $oyl > $yh || $yl > $oyh} continue
+            if {$other ne $layer} {
+                if {abs([lsearch -exact $layer_order $other] - $level) != 1} continue
+                if {![string match V* $layer] && ![string match V* $other]} continue
+            }
+            set a $i
+            while {$parent($a) != $a} { set a $parent($a) }
+            set b $j
+            while {$parent($b) != $b} { set b $parent($b) }
+            set parent($a) $b
+        }
+    }
+    set roots {}
+    for {set i 0} {$i < $count} {incr i} {
+        set pin [lindex $nodes $i 0]
+        if {$pin eq ""} continue
+        set root $i
+        while {$parent($root) != $root} { set root $parent($root) }
+        dict lappend roots $pin $root
+    }
+    set pins [dict keys $roots]
+    set first [dict get $roots [lindex $pins 0]]
+    set apart {}
+    foreach pin [lrange $pins 1 end] {
+        set joined 0
+        foreach root [dict get $roots $pin] {
+            if {$root in $first} { set joined 1 }
+        }
+        if {!$joined} { lappend apart $pin }
+    }
+    return $apart
+}
+
 # ------------------------------------------------------------
 # Landing geometry
 # ------------------------------------------------------------
@@ -1027,6 +1084,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set hold [expr {$round == $rounds}]
     if {$hold} {
         foreach name [dict keys $drawn_nets] {
+            if {![dict exists $open_nets $name] && $bridging} {
+                set apart [pins_apart [$block findNet $name]]
+                if {[llength $apart]} {
+                    report "  not held: $name, whose drawn wire leaves [join $apart {, }] apart"
+                    dict set open_nets $name 1
+                }
+            }
             if {![dict exists $open_nets $name]} { [$block findNet $name] setSpecial }
         }
     }
