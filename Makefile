@@ -194,9 +194,9 @@ check: $(PLACED_DEF) $(RULES)
 # Layout picture
 # ------------------------------------------------------------
 
-# The README's picture of the ECO's layout, 1,600 pixels wide. The viewer's display and
-# highlight commands work only with its GUI, which runs offscreen here.
-LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf_routed.png
+# The README's picture of each grade's ECO layout, 1,600 pixels wide. The viewer's display
+# and highlight commands work only with its GUI, which runs offscreen here.
+LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf$(if $(filter 1g,$(GRADE)),_1g)_routed.png
 
 picture: $(ECO_DEF) $(RULES)
 	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(ECO_DEF) RULES_TCL=$(RULES) \
@@ -232,8 +232,12 @@ SIGNOFF_JOBS ?= 8
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
+# CI runs the 900 MHz flow to placement with its early sign-off and equivalence, and the
+# same for the 1 GHz grade, whose bench then runs at 1.0 ns.
 ci: place check early equiv four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory GRADE=1g place check early equiv
+	signoff run $(BTBPF_ROOT)/signoff/btbpf_1g.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------
 # Clock tree, routing and final
