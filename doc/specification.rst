@@ -931,3 +931,74 @@ interface specification, section 2.5.
 
 The sustained workload run reads BUSY_CYCLES to show that all engines were
 active while the rates were measured.
+
+11. The 1 GHz grade
+===================
+
+The block is built in two speed grades from the same RTL. The 1 GHz grade
+keeps the outline, the pins and their order, the reserved M7 groups and the M9
+supply pins of the 900 MHz grade, so the chip can place either grade in the
+same slot from one abstract. Its own constraints read the period from
+``constraints/btbpf_1g.sdc`` ahead of the shared file, and its layout is built
+in a flow variant of its own (``make GRADE=1g``).
+
+11.1 Budgets
+------------
+
+Only the core period changes. The uncertainty does not shrink with the period,
+and the port budgets are the neighbours' own delays, so the time left in the
+block falls by 111 ps on every ``clk`` port, as listed below.
+
++--------------------------------+----------+--------------------+--------------------+
+| Ports                          | Delay    | Left at 900 MHz    | Left at 1 GHz      |
++================================+==========+====================+====================+
+| ``miss_*``, ``fill*``          | 445 ps   | 633 ps             | 522 ps             |
++--------------------------------+----------+--------------------+--------------------+
+| ``cmt*``                       | 610 ps   | 468 ps             | 357 ps             |
++--------------------------------+----------+--------------------+--------------------+
+| ``scan_*`` in ``func``         | 222 ps   | 856 ps             | 745 ps             |
++--------------------------------+----------+--------------------+--------------------+
+| ``apb_*`` (``pclk``)           | 4.5 ns   | 5.467 ns           | 5.467 ns           |
++--------------------------------+----------+--------------------+--------------------+
+
+The scan ports keep the 222 ps of the 900 MHz grade, a fifth of its period.
+The hand-off views of the grade must also meet 1.000 ns at SS: ``make
+handoff`` fails when the slow view's minimum period of ``clk`` exceeds the
+grade's period.
+
+11.2 Static drop
+----------------
+
+The chip grid keeps the share of the 3% that the 900 MHz grade leaves it, about
+1% at SS, so the block may drop at most 2.0% of 0.63 V (12.6 mV) at SS on each
+rail. The SRAM power assumed for the drop scales with the clock.
+
++------------------+----------------------+------------+
+| Item             | Derivation           | Value      |
++==================+======================+============+
+| Limit per rail   | 2.0% of 0.63 V       | 12.6 mV    |
++------------------+----------------------+------------+
+| History macros   | 16 x 2.78 mW         | 44.5 mW    |
++------------------+----------------------+------------+
+| Index macros     | 4 x 1.67 mW          | 6.7 mW     |
++------------------+----------------------+------------+
+| Macro current    | 51.2 mW / 0.63 V     | 81 mA      |
++------------------+----------------------+------------+
+
+The grid of the grade differs below M9 in three ways. Each index way, which is
+8.93 um wide and crossed by one core M5 pair, gets three pairs 2.592 um apart
+in a macro grid of its own. The M8 straps are 2.0 um wide, the kit's largest
+width, and a VDD strap on M8 is added between each two pairs. The east column
+of history banks lies up to 19 um beyond the last VDD strap on M9, and its
+current runs along M8. With M8 as in the 900 MHz grade the drop on VDD at SS
+was 13.1 mV at ``u_history.gen_bank[14]``, and with the added straps 6.5 mV.
+
+11.3 Trunk landings
+-------------------
+
+The trunk landing ECO of section 6 runs on the routed database of the grade as
+well. There it also removes a pin's stray trunk wire beyond its landing box,
+and joins every other M6 wire of the old landing to the new one, along the M6
+track or through M7. In its last round it holds a redrawn trunk net as drawn
+only when the drawn wire joins all of the net's pins, and routes the net
+otherwise.

@@ -34,7 +34,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $period -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width 1.600     -spacing 1.600       -pitch 20.000  -offset 4.000
+if {![info exists m8_width]} {
+    set m8_width 1.600
+}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.600       -pitch 20.000  -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600     -spacing 1.600       -pitch 20.480  -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -54,5 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 if {![info exists sram_grid_cells]} {
     set sram_grid_cells {fakeram_256x64 fakeram7_256x34}
 }
-define_pdn_grid -name sram -macro -cells $sram_grid_cells -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid sram -layers {M4 M5}
+if {[llength $sram_grid_cells]} {
+    define_pdn_grid -name sram -macro -cells $sram_grid_cells -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_connect -grid sram -layers {M4 M5}
+}

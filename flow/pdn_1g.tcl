@@ -2,10 +2,13 @@
 # pdn_1g.tcl : power grid of the 1 GHz grade
 # ============================================================
 
-# The grid is that of the 900 MHz grade, with M5 straps added over the index ways. An
-# index way is 8.93 um wide, so the core straps cross it with one pair, and at the
-# 1 GHz power that pair put the worst static drop of the block over the index ways.
+# The grid is that of the 900 MHz grade with three changes. An index way is 8.93 um wide,
+# so the core straps cross it with one pair, and at the 1 GHz power that pair put the worst
+# static drop over the index ways. The history banks of the east column lie up to 19 um
+# beyond the last VDD strap on M9, and their supply runs along M8, so the M8 straps are as
+# wide as the kit allows and a VDD strap is added between each two pairs.
 set sram_grid_cells fakeram_256x64
+set m8_width        2.000
 source $::env(BTBPF_ROOT)/flow/pdn.tcl
 
 # ------------------------------------------------------------
@@ -49,3 +52,9 @@ foreach {orient values} $offsets {
 if {[dict size $offsets] != 2} {
     error "pdn_1g.tcl: expected index ways in two orientations, found [dict keys $offsets]"
 }
+
+# ------------------------------------------------------------
+# M8 supply
+# ------------------------------------------------------------
+
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch 20.000 -offset 14.000 -nets VDD
