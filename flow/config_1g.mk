@@ -22,4 +22,6 @@ SYNTH_SDC_FILE = $(BTBPF_ROOT)/constraints/btbpf.sdc
 # Floorplan
 # ------------------------------------------------------------
 
-export PDN_TCL = $(BTBPF_ROOT)/flow/pdn_1g.tcl
+# The pins stand where the 900 MHz grade placed them, so both grades share one abstract.
+export IO_CONSTRAINTS = $(BTBPF_ROOT)/flow/pins_1g.tcl
+export PDN_TCL        = $(BTBPF_ROOT)/flow/pdn_1g.tcl
