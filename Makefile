@@ -44,7 +44,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco handoff picture signoff \
-        eco-checks power-ss power-ss-eco engine-proof clean FORCE
+        eco-checks power-ss power-ss-eco power-tt-1g pin-placement engine-proof clean FORCE
 
 all: place check
 
@@ -157,7 +157,7 @@ ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 GRADE_CONFIG      = $(filter-out $(BTBPF_ROOT)/flow/config.mk,$(DESIGN_CONFIG))
 FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl) $(GRADE_CONFIG) \
-                    $(wildcard $(BTBPF_ROOT)/flow/pdn_$(GRADE).tcl)
+                    $(wildcard $(BTBPF_ROOT)/flow/pdn_$(GRADE).tcl $(BTBPF_ROOT)/flow/pins_$(GRADE).tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_place_post.tcl check_place.tcl) $(GRADE_CONFIG)
 CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl) $(GRADE_CONFIG)
 ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL) $(GRADE_CONFIG)
@@ -185,6 +185,11 @@ $(PLACED_DEF): $(STAMPS)/place.sum
 	mv $@.tmp $@
 
 place: $(PLACED_DEF)
+
+# The 1 GHz grade's pin placement, written from this grade's placed DEF and committed
+pin-placement: $(PLACED_DEF)
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" PLACED_DEF=$(PLACED_DEF) \
+	    PIN_PLACEMENT=$(BTBPF_ROOT)/flow/pins_1g.tcl $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/pin_placement.tcl
 
 check: $(PLACED_DEF) $(RULES)
 	PLACED_DEF=$(PLACED_DEF) RULES_TCL=$(RULES) TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
@@ -474,7 +479,7 @@ check-compare-bad:
 	$(call expect_failure,compare_pin_removed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_removed.lef,^difference: pin cmt0_valid only in reference)
 	$(call expect_failure,compare_pin_renamed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_renamed.lef,^difference: pin apb_ready only in candidate)
 	$(call expect_failure,compare_pin_direction,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_direction.lef,^difference: pin apb_pready DIRECTION OUTPUT in reference. INPUT in candidate)
-	$(call expect_failure,compare_obs_changed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_changed.lef,^difference: obstruction M7 .125.952 0.181. .125.984 0.310. only in candidate)
+	$(call expect_failure,compare_obs_changed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_changed.lef,^difference: obstruction M7 .0.000 0.000. .5.264 102.601. only in candidate)
 	$(call expect_failure,compare_obs_extra,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_extra.lef,^difference: obstruction M8 .10.000 10.000. .20.000 20.000. only in candidate)
 	$(call expect_failure,compare_obs_duplicate,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_duplicate.lef,^difference: obstruction M4 .* count 1 in reference. 2 in candidate)
 
@@ -533,6 +538,10 @@ power-ss:
 
 power-ss-eco:
 	signoff run $(BTBPF_ROOT)/signoff/btbpf_eco_ss.toml --only power,ir --out $(BUILD)/signoff_eco_ss -j $(SIGNOFF_JOBS)
+
+# The 1 GHz grade's sign-off measures power and drop at SS, and this run repeats them at TT.
+power-tt-1g:
+	signoff run $(BTBPF_ROOT)/signoff/btbpf_1g_tt.toml --only power,ir --out $(BUILD_1G)/signoff_tt -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
