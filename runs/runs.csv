@@ -20,3 +20,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 019,9aa3f53,trunk landing ECO on the 1.0 database (make eco) and sign-off of frozen; routing; timing; drc; lvs,+75.0,0,+15.4,n/a,0,20369,51668,rule 2 counting patches: 256 shapes at 205 pins on 1.0 and 0 after five rounds; 590 nets with removed or drawn wire; no cell changed
 020,91edab1,make signoff from an empty build with --record,+75.0,0,+15.4,n/a,0,20369,51668,SIGNOFF PASS on btbpf (28) and btbpf_eco (29) with the record written; every own check passes on the ECO's layout; conformance rule 2 clean
 021,8aacff0,make signoff from an empty build and make power-ss-eco (release 1.1),+75.0,0,+15.4,n/a,0,20369,51668,SIGNOFF PASS on btbpf (29) and btbpf_eco (30) with the record check; every own check passes on the ECO's layout; layouts equal to 020
+022,92b1499,1 GHz grade with the 1.1 settings: place to route and ECO (flow figures),+36.0,0,n/a,19,n/a,n/a,52022,placement -30.7 ps (flow); routed key paths all above +50 ps; SLVT 9.4%; ECO left 20 shapes at 3 pins and clock net _09786_ open; drop not measured
+023,7d63f4f,index way straps and ECO bridges; whole sign-off run of btbpf_1g,+37.0,0,+8.5,n/a,0,20404,n/a,SIGNOFF FAIL on ir (VDD 2.08% at gen_bank[14]) and record (no row yet); ECO and conformance rules 1 to 3 clean; minimum period of the slow view 972.6 ps
+024,aed1d0d,three grids for the east history banks (power and ir at SS only),n/a,n/a,n/a,n/a,n/a,n/a,n/a,VDD drop 12.8 mV (M5 over every SRAM); 12.0 mV (M8 2.0 um); 6.51 mV (M8 2.0 um and a VDD strap between pairs; kept)
+025,1345c42,pins of release 1.1 and a shared abstract; signoff run --record on btbpf_1g,+38.1,0,+10.9,n/a,0,20372,52062,SIGNOFF PASS btbpf_1g 28 (record written); abstracts equal; minimum period 975.6 ps; drop 6.51/9.86 mV at SS; conformance rule 2 fails on 5 shapes (0.496 um)

@@ -15,6 +15,22 @@ btbpf,setup_slack_ns,0.075055
 btbpf,synth_cells,42475
 btbpf,timed_endpoints,37578
 btbpf,wire_length_um,538130
+btbpf_1g,bench_commit_rate,2
+btbpf_1g,bench_fill_rate,2
+btbpf_1g,bench_first_fill_cycles,9
+btbpf_1g,cell_area_um2,7635.79
+btbpf_1g,core_area_um2,38619.9
+btbpf_1g,die_area_um2,40760.7
+btbpf_1g,excepted_endpoints,472
+btbpf_1g,exceptions,8
+btbpf_1g,hold_slack_ns,0.010875
+btbpf_1g,max_delays_ns,11
+btbpf_1g,period_ns,1
+btbpf_1g,power_mw,118.854
+btbpf_1g,setup_slack_ns,0.038099
+btbpf_1g,synth_cells,42475
+btbpf_1g,timed_endpoints,37578
+btbpf_1g,wire_length_um,540896
 btbpf_eco,bench_commit_rate,2
 btbpf_eco,bench_fill_rate,2
 btbpf_eco,bench_first_fill_cycles,9
