@@ -16,19 +16,26 @@ neighbours pass over it on reserved M7 track groups. The block is supplied
 through M9 straps, which are tied to the chip grid. Its function, ports and
 registers are given in the specification and the interface specification.
 
-These notes describe release 1.1, which is the layout of release 1.0 after a
-metal-only ECO that redrew the clock trunk landings at 205 buffer and
-clock-gate pins. ``make signoff`` built both from an empty build folder in run
-021 at commit 8aacff0. The sign-off command gave SIGNOFF PASS on release 1.0
-(29 checks) and on the ECO (30 checks, the frozen check among them), and every
-own check passed on the ECO's layout. ``make power-ss-eco`` then repeated the
-power and static drop analysis at SS in the same build. The hand-off views come
-from the ECO's database (``build/orfs/results/asap7/btbpf/eco/6_final.odb``)
-and its DEF and GDS in ``build/eco``. The ECO moved no cell and changed no pin,
-so the outline, pins, tracks, keep-outs and grid are those of release 1.0.
-Every figure below comes from run 021, from its sign-off reports, own checks,
-hand-off views and reports, DEF and slow-corner power run, unless an earlier run
-is named. The hand-off views in ``build/handoff`` are listed below.
+The block is built in two speed grades from the same RTL, release 1.1 with
+``clk`` at 1.111 ns (900 MHz) and a 1 GHz grade with ``clk`` at 1.000 ns. The
+1 GHz grade has the outline, pins, reserved M7 groups and M9 supply pins of
+release 1.1 and the same abstract, so the chip can place either grade in the
+same slot. Sections 2 to 7 describe release 1.1, and section 8 gives the
+figures in which the 1 GHz grade differs.
+
+Release 1.1 is the layout of release 1.0 after a metal-only ECO that redrew the
+clock trunk landings at 205 buffer and clock-gate pins. ``make signoff`` built
+both from an empty build folder in run 021 at commit 8aacff0. The sign-off
+command gave SIGNOFF PASS on release 1.0 (29 checks) and on the ECO (30 checks,
+the frozen check among them), and every own check passed on the ECO's layout.
+``make power-ss-eco`` then repeated the power and static drop analysis at SS in
+the same build. The hand-off views come from the ECO's database
+(``build/orfs/results/asap7/btbpf/eco/6_final.odb``) and its DEF and GDS in
+``build/eco``. The ECO moved no cell and changed no pin, so the outline, pins,
+tracks and grid are those of release 1.0. Every figure in sections 2 to 7 comes
+from run 021, from its sign-off reports, own checks, hand-off views and
+reports, DEF and slow-corner power run, unless another run is named. The
+hand-off views in ``build/handoff`` are listed below.
 
 +---------------+--------------------------------+----------------------------------------+
 | View          | Files                          | Contents                               |
@@ -38,8 +45,10 @@ is named. The hand-off views in ``build/handoff`` are listed below.
 |               |                                | for them.                              |
 +---------------+--------------------------------+----------------------------------------+
 | Abstract      | ``btbpf.lef``                  | Outline, pins and obstructions. The    |
-|               |                                | core area is closed on M1 to M7 but    |
-|               |                                | for the reserved M7 groups.            |
+|               |                                | outline is closed on M1 to M8 but for  |
+|               |                                | a window at each signal pin and the    |
+|               |                                | reserved M7 groups. Both grades share  |
+|               |                                | it.                                    |
 +---------------+--------------------------------+----------------------------------------+
 | Netlist       | ``btbpf.v``                    | Final netlist without fill, decap and  |
 |               |                                | tap cells                              |
@@ -202,21 +211,28 @@ pitch.
 2.5 Keep-outs
 -------------
 
-The abstract of run 021 obstructs the layers as listed below.
+The abstract is built from the die, the pins and the layout rules rather than
+from the layout's own shapes, so it does not change with a grade's layout. The
+abstract of run 025 obstructs the layers as listed below, with 607 shapes in
+all. ``make handoff`` compares the abstracts of the two grades and finds them
+equal.
 
 +------------+------------------------------------------------------------------+
 | Layer      | Inside the outline                                               |
 +============+==================================================================+
-| M1 to M6   | Obstructed over the whole core area, and over the block's own    |
-|            | shapes and pin escapes in the margins                            |
+| M1 to M3   | Obstructed over the whole outline                                |
 +------------+------------------------------------------------------------------+
-| M7         | Obstructed over the whole core area but the 48 reserved groups   |
-|            | (75.4% of the core), and over the block's own shapes in the      |
-|            | margins. No obstruction lies in a group (section 3).             |
+| M4 to M6   | Obstructed over the whole outline but a window at each signal    |
+|            | pin of the layer. The window spans the pin grown along its edge  |
+|            | by the layer's minimum spacing (0.024 um on M4 and M5, 0.032 um  |
+|            | on M6), and reaches in from the die edge as far as the deepest   |
+|            | pin on that edge (0.084 um on M4 and M5, 0.070 um on M6).        |
 +------------+------------------------------------------------------------------+
-| M8         | Obstructed over the five strap pairs of the block (y 5.36 to     |
-|            | 10.16 um and every 20 um above it, up to 85.36 to 90.16 um),     |
-|            | free between them                                                |
+| M7         | Obstructed over the whole outline but the 48 reserved groups,    |
+|            | which are open over the whole height, margins included. No       |
+|            | obstruction lies in a group (section 3).                         |
++------------+------------------------------------------------------------------+
+| M8         | Obstructed over the whole outline                                |
 +------------+------------------------------------------------------------------+
 | M9         | Obstructed over the 19 strap pairs of the block, each 4.8 um     |
 |            | wide, and over the last VSS strap (x 392.48 to 394.08 um), free  |
@@ -225,13 +241,13 @@ The abstract of run 021 obstructs the layers as listed below.
 
 The chip must place no cell inside the outline. The block was extracted and
 timed with no chip wire over it, so the chip may route over it only in the
-reserved groups and where M8 and M9 are free. The abstract enforces this over
-the core area, and the chip's router needs no blockage of its own there. In the
-2.160 um margins the abstract obstructs only the block's own shapes, which
-leaves the chip's router room to reach the pins.
-
-The block has no metal east of x = 395.208 um, so the east margin of 2.070 um
-is free on every layer.
+reserved groups and on M9 between the straps. The chip's router reaches each
+signal pin through its window from outside the outline. A window is no wider
+than the pin and one spacing on each side, because the block's router may use
+the neighbouring tracks at the edge. M8 is closed over the whole outline
+because it carries the block's grid, which differs between the grades
+(section 8.1). The margins are closed too, although the block has no metal
+east of x = 395.208 um.
 
 3. Reserved M7 groups
 =====================
@@ -278,9 +294,9 @@ outside every group. On the block's grid a group holds 31 whole tracks
 (centres 5.328 to 7.248 um in the first group), and a 32nd track lies on its
 west edge. Chip wires in a group must stay inside its edges.
 
-The block's supply straps on M8 and M9 run over the groups. The core's nets can
-change layer above the block only where M8 and M9 are free, or beyond the
-outline.
+The block's supply straps on M8 and M9 run over the groups, and the abstract
+closes M8 over the whole outline, so the core's nets in the groups change layer
+only beyond the outline.
 
 4. Power
 ========
@@ -724,10 +740,329 @@ shift simulation of the ECO's netlist of run 021 passed on all 16 chains, with
 2,538 bits compared at the outputs. It runs without cell delays, so the shift
 timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
-8. Estimates and open items
+8. The 1 GHz grade
+==================
+
+8.1 Grade
+---------
+
+The 1 GHz grade runs ``clk`` at 1.000 ns in mode ``func`` and keeps every other
+clock, uncertainty and port budget of release 1.1. It is synthesized to the same
+netlist as release 1.1 and then placed, routed and given a clock tree and grid
+of its own, and the trunk landing ECO runs on its layout as well. Its pins are
+placed where release 1.1 places them, so its abstract is equal to release
+1.1's (section 2.5). Its hand-off views are written to ``build/1g/handoff``.
+Every figure of this section comes from run 025, from the grade's sign-off
+command (SIGNOFF PASS, 28 checks), its own checks, hand-off views and reports,
+and the power and drop run at TT (``make power-tt-1g``). The grade's sign-off
+command measures power and drop at SS, the specification's corner.
+
+The grade differs from release 1.1 for the chip as listed below, with release
+1.1's figures from run 021 and the grade's from run 025.
+
++-----------------------------+-------------------------------+--------------------------------+
+| Item                        | Release 1.1                   | 1 GHz grade                    |
++=============================+===============================+================================+
+| ``clk`` period in ``func``  | 1.111 ns                      | 1.000 ns                       |
++-----------------------------+-------------------------------+--------------------------------+
+| Abstract                    | Outline, 529 pins with 566    | Equal, as compared by ``make   |
+|                             | shapes, 607 obstructions      | handoff``                      |
+|                             | (run 025)                     |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| Liberty, SPEF, netlist and  | From release 1.1's layout     | From the grade's own layout    |
+| GDS                         |                               |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| SDC                         | Period, and the bounds of the | 1,000 ps in both. The port     |
+|                             | crossings and resets, at      | delays refer to another        |
+|                             | 1,111 ps                      | register of the grade's tree.  |
++-----------------------------+-------------------------------+--------------------------------+
+| Power at SS, per core       | 107.05 mW, 169.9 mA           | 118.85 mW, 188.7 mA            |
++-----------------------------+-------------------------------+--------------------------------+
+| Static drop at SS, VDD and  | 12.6 mV, 12.5 mV              | 6.5 mV, 9.9 mV                 |
+| VSS                         |                               |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| Mean insertion delay of     | 300.6 ps, 175.2 ps            | 319.8 ps, 186.8 ps             |
+| ``clk``, SS and FF          |                               |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| Mean insertion delay of     | 124.8 ps, 67.9 ps             | 163.9 ps, 86.9 ps              |
+| ``pclk``, SS and FF         |                               |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| Least setup slack of a      | +129.1 ps on ``cmt*``, 338.9  | +72.1 ps on ``cmt*``, 284.9 of |
+| ``clk`` port group at SS    | of 468.0 ps used              | 357.0 ps used                  |
++-----------------------------+-------------------------------+--------------------------------+
+| Worst hold at FF, sign-off  | +15.4 ps, +16.7 ps            | +10.9 ps, +15.8 ps             |
+| and hand-off                |                               |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| Scan chains                 | Section 7                     | Same pins, clocks, lengths and |
+|                             |                               | inversions, other flops at the |
+|                             |                               | chain ends (section 8.7)       |
++-----------------------------+-------------------------------+--------------------------------+
+| Grid below M9               | M8 straps of 1.6 um, 5 VDD    | M8 straps of 2.0 um, 10 VDD    |
+|                             | and 5 VSS. One M5 pair over   | and 5 VSS. Three M5 pairs over |
+|                             | each index way.               | each index way.                |
++-----------------------------+-------------------------------+--------------------------------+
+| M9 straps and supply pins   | Section 4.1                   | Same                           |
++-----------------------------+-------------------------------+--------------------------------+
+| Clock trunks off M6 and M7  | None                          | 5 shapes (0.496 um) of one     |
+| (conformance rule 2)        |                               | trunk net on M5 (section 9.3)  |
++-----------------------------+-------------------------------+--------------------------------+
+
+The grade's M8 grid has a VDD strap added between each two pairs, with VDD
+centres at y 9.760 + 20 k and 16.160 + 20 k um and VSS centres at y 6.160 + 20 k
+um, k from 0 to 4 (DEF of run 025). The added straps feed the east column of
+history macros, which lies beyond the last VDD strap on M9. The SDC of mode
+``shift`` differs from release 1.1's only in the reference register of the port
+delays.
+
+8.2 Power
+---------
+
+The grade's power is given below for the sustained workload of the testbench
+at 1.000 ns (7,907.5 ns), at SS from the sign-off command and at TT from ``make
+power-tt-1g``, both in run 025. The SRAM allowance is scaled with the clock to
+2.78 mW for each history macro and 1.67 mW for each index macro. The chip
+figures are those of one block times 96.
+
++-------------------------------+------------+------------+------------+------------+
+| Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
+|                               | core       | of 96      | core       | of 96      |
++===============================+============+============+============+============+
+| Clock tree cells              | 2.71 mW    | 0.26 W     | 3.38 mW    | 0.32 W     |
++-------------------------------+------------+------------+------------+------------+
+| Sequential cells              | 4.10 mW    | 0.39 W     | 5.14 mW    | 0.49 W     |
++-------------------------------+------------+------------+------------+------------+
+| Combinational cells           | 4.00 mW    | 0.38 W     | 4.43 mW    | 0.43 W     |
++-------------------------------+------------+------------+------------+------------+
+| SRAM macros, from their       | 56.87 mW   | 5.46 W     | 56.87 mW   | 5.46 W     |
+| Liberty views                 |            |            |            |            |
++-------------------------------+------------+------------+------------+------------+
+| SRAM allowance (16 x 2.78 + 4 | 51.16 mW   | 4.91 W     | 51.16 mW   | 4.91 W     |
+| x 1.67 mW)                    |            |            |            |            |
++-------------------------------+------------+------------+------------+------------+
+| Total                         | 118.85 mW  | 11.41 W    | 120.98 mW  | 11.61 W    |
++-------------------------------+------------+------------+------------+------------+
+| Supply current, derived       | 188.7 mA   | 18.1 A     | 172.8 mA   | 16.6 A     |
+|                               | at 0.63 V  |            | at 0.70 V  |            |
++-------------------------------+------------+------------+------------+------------+
+
+The groups of standard cells are the sign-off command's own, and the SRAM
+figure from the Liberty views is the sum over the 20 macros in its table of
+instances. Against release 1.1 the block draws 11.80 mW more at SS, and the
+chip 1.13 W and 1.8 A more. As in section 4.2, the SRAM figures are the same at
+both corners, they and the totals are estimates, and glitch power is left out.
+
+8.3 Static drop
+---------------
+
+The grade may drop at most 2.0% of the supply on each rail inside the block, so
+that the chip grid keeps at least the 1% of the 3% that release 1.1 leaves it.
+The drop is given below from the sign-off analysis at SS and the run at TT,
+both in run 025, with an ideal supply at the M9 pin shapes and the power of
+section 8.2.
+
++------------+-------+---------+-----------+---------+---------+-------------------+----------+
+| Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip | Source   |
+|            |       | drop    | the       | limit,  | 3%      | grid              |          |
+|            |       |         | supply    | 2.0%    |         |                   |          |
++============+=======+=========+===========+=========+=========+===================+==========+
+| SS, 0.63 V | VDD   | 6.5 mV  | 1.03%     | 12.6 mV | 18.9 mV | 12.4 mV (1.97%)   | run 025  |
++------------+-------+---------+-----------+---------+---------+-------------------+----------+
+| SS, 0.63 V | VSS   | 9.9 mV  | 1.57%     | 12.6 mV | 18.9 mV | 9.0 mV (1.43%)    | run 025  |
++------------+-------+---------+-----------+---------+---------+-------------------+----------+
+| TT, 0.70 V | VDD   | 6.3 mV  | 0.90%     | 14.0 mV | 21.0 mV | 14.7 mV (2.10%)   | run 025  |
++------------+-------+---------+-----------+---------+---------+-------------------+----------+
+| TT, 0.70 V | VSS   | 8.9 mV  | 1.27%     | 14.0 mV | 21.0 mV | 12.1 mV (1.73%)   | run 025  |
++------------+-------+---------+-----------+---------+---------+-------------------+----------+
+
+The worst points are listed below.
+
++------------+-------+------------------------------------------------------+--------------------+
+| Corner     | Rail  | Instance                                             | Location (um)      |
++============+=======+======================================================+====================+
+| SS         | VDD   | ``u_history.gen_bank[14].u_sram.u_macro``            | (386.758, 23.328)  |
++------------+-------+------------------------------------------------------+--------------------+
+| SS         | VSS   | ``u_history.gen_bank[6].u_sram.u_macro``             | (93.080, 22.944)   |
++------------+-------+------------------------------------------------------+--------------------+
+| TT         | VDD   | ``u_counters.gen_counter[10].value[11]$_SDFF_PP0_``  | (111.699, 6.750)   |
++------------+-------+------------------------------------------------------+--------------------+
+| TT         | VSS   | ``u_history.gen_bank[6].u_sram.u_macro``             | (93.080, 22.944)   |
++------------+-------+------------------------------------------------------+--------------------+
+
+A chip grid that serves either grade in the same slot must meet the smaller of
+the two shares, which is release 1.1's (6.3 mV on VDD and 6.4 mV on VSS at SS,
+section 4.3). The drop figures are estimates for the reasons of section 4.3.
+
+8.4 Clock latency
+-----------------
+
+The insertion delay from each clock pin to its sinks is given below in ps,
+without derates, from the integration reports of run 025 on the hand-off
+parasitics.
+
++----------+----------------------+---------------------+---------------------+----------+
+| Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
++==========+======================+=====================+=====================+==========+
+| ``clk``  | All 8,508 flop and   | 291.3, 319.8, 348.5 | 171.7, 186.8, 206.9 | run 025  |
+|          | SRAM clock pins      |                     |                     |          |
++----------+----------------------+---------------------+---------------------+----------+
+| ``clk``  | The 20 SRAM clock    | 321.9, 333.3, 347.6 | 188.7, 196.7, 206.9 | run 025  |
+|          | pins                 |                     |                     |          |
++----------+----------------------+---------------------+---------------------+----------+
+| ``pclk`` | 78 flops             | 158.6, 163.9, 169.8 | 83.8, 86.9, 91.0    | run 025  |
++----------+----------------------+---------------------+---------------------+----------+
+
+The skew and the clock reference of the port budgets are given below.
+
++--------------------------------+----------+----------+---------+-------------------+
+| Item                           | SS       | FF       | Limit   | Source            |
++================================+==========+==========+=========+===================+
+| Skew within ``clk``, over flop | 56.3 ps  | 33.9 ps  | 80 ps   | run 025 own check |
+| and SRAM clock pins            |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+| Mean register arrival of       | 320.2 ps | 187.0 ps |         | run 025           |
+| ``clk``, with the 5% derates   |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+| Mean register arrival of       | 164.1 ps | 87.0 ps  |         | run 025           |
+| ``pclk``, with the 5% derates  |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+| Largest offset of a ``clk``    | 11.6 ps  | 13.0 ps  | 50 ps   | run 025 sign-off  |
+| port register from the mean,   |          |          |         |                   |
+| against the sign-off bar       |          |          |         |                   |
++--------------------------------+----------+----------+---------+-------------------+
+
+The chip clock tree must bring ``clk`` to the facing registers of the BTB and
+the back end 320.2 ps (SS) or 187.0 ps (FF) after it reaches the block's
+``clk`` pin, which is 19.1 ps (SS) and 11.6 ps (FF) later than for release 1.1.
+A chip that takes either grade in the same slot must balance its tree for the
+grade that is placed. The sign-off command finds a mean of 321.8 ps (SS) and
+188.8 ps (FF) on its own extraction.
+
+8.5 Timing
+----------
+
+The worst slack of each path group on the hand-off parasitics is given below
+in ps, from the integration reports of run 025. The group ``path delay`` holds
+the paths bounded by a maximum delay, which are the crossings, the resets and
+the scan inputs.
+
++--------------+---------+-------------+-------------+---------------+---------------+
+| Path group   | Check   | ``func``,   | ``func``,   | ``shift``,    | ``shift``,    |
+|              |         | SS          | FF          | SS            | FF            |
++==============+=========+=============+=============+===============+===============+
+| path delay   | Setup   | +140.8      | +469.7      | +7,420.4      | +7,691.7      |
++--------------+---------+-------------+-------------+---------------+---------------+
+| ``clk``      | Setup   | +24.5       | +198.8      | +7,523.0      | +7,732.1      |
++--------------+---------+-------------+-------------+---------------+---------------+
+| ``pclk``     | Setup   | +4,888.7    | +5,197.7    | +4,888.7      | +5,197.7      |
++--------------+---------+-------------+-------------+---------------+---------------+
+| ``clk``      | Hold    | +37.0       | +15.8       | +37.0         | +15.8         |
++--------------+---------+-------------+-------------+---------------+---------------+
+| ``pclk``     | Hold    | +56.8       | +20.0       | +56.8         | +20.0         |
++--------------+---------+-------------+-------------+---------------+---------------+
+
+The block's worst slack is given below.
+
++----------------------------------------------+------------------------+--------------------+
+| Check                                        | Slack                  | Source             |
++==============================================+========================+====================+
+| Setup, SS, mode ``func``                     | +38.1 ps               | run 025 sign-off   |
++----------------------------------------------+------------------------+--------------------+
+| Hold, FF                                     | +10.9 ps               | run 025 sign-off   |
++----------------------------------------------+------------------------+--------------------+
+| Hold, SS                                     | +36.6 ps               | run 025 sign-off   |
++----------------------------------------------+------------------------+--------------------+
+| Setup, SS, on the hand-off parasitics        | +24.5 ps               | run 025 hand-off   |
++----------------------------------------------+------------------------+--------------------+
+| Hold, FF, on the hand-off parasitics         | +15.8 ps               | run 025 hand-off   |
++----------------------------------------------+------------------------+--------------------+
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,523.0 ps, +4,888.7  | run 025 hand-off   |
+| ``pclk``                                     | ps                     |                    |
++----------------------------------------------+------------------------+--------------------+
+| Hold, FF, mode ``shift``, ``clk`` and        | +15.8 ps, +20.0 ps     | run 025 hand-off   |
+| ``pclk``                                     |                        |                    |
++----------------------------------------------+------------------------+--------------------+
+
+The sign-off report records the same setup and hold slack among its figures
+(0.038099 ns and 0.010875 ns). The worst setup path at SS is the same in both
+(``u_index.lookup_ptr[0]`` to ``gen_engine[6].u_engine.remaining_q[11]``), and
+the hand-off reports give it 13.6 ps less slack. The worst hold path at FF is
+also the same in both. It ends at ``wd_in[40]`` of the history macro
+``u_history.gen_bank[3]``, so its slack rests on the derated typical SRAM view
+(section 9.1). The worst hold path at FF between flops has +17.0 ps in the
+hand-off report.
+
+8.6 Port budgets
+----------------
+
+The port budgets are those of release 1.1, and the time left in the block falls
+with the period. Their use is given below, from the port reports of run 025 in
+mode ``func``.
+
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
+|                |           | delay    | the block | used, SS | setup, SS | hold, FF |
++================+===========+==========+===========+==========+===========+==========+
+| ``miss_*``     | ``clk``   | 445 ps   | 522.0 ps  | 367.8 ps | +154.2 ps | +18.3 ps |
+| (50)           |           |          |           |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``fill*``      | ``clk``   | 445 ps   | 522.0 ps  | 373.8 ps | +148.2 ps | +20.8 ps |
+| (148)          |           |          |           |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 357.0 ps  | 284.9 ps | +72.1 ps  | +22.7 ps |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 578.3 ps | +4,888.7  | +20.0 ps |
+|                |           |          | ps        |          | ps        |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``scan_*``     | ``clk``,  | 222 ps   | 745.0 ps  | 579.6 ps | +198.4 ps | +20.0 ps |
+| (33)           | ``pclk``  |          |           |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,000.0   | 436.0 ps | +564.0 ps | None     |
+| ``presetn``    | ``pclk``  |          | ps        |          |           |          |
++----------------+-----------+----------+-----------+----------+-----------+----------+
+
+The ready outputs of the miss port and the commit lanes again use the most of
+their budgets (``miss_ready``, ``cmt0_ready``), each from ``core_open``. On the
+fill lanes an output now uses the most (``fill0_data[14]``, from the lane's
+output data register). The worst scan port is ``scan_in[13]``, which is bounded
+at 778 ps rather than timed against the 745 ps of ``clk``.
+
+8.7 Views and scan
+------------------
+
+Some figures of the grade's Liberty views of run 025 are given below. As in
+section 5.5, they are the table points at an input slew of 20 ps for a rising
+clock edge.
+
++----------------------------------------------+--------------------+--------------------+
+| Figure                                       | SS view            | FF view            |
++==============================================+====================+====================+
+| ``clk`` clock tree path, minimum and maximum | 283.2 ps, 338.4 ps | 170.9 ps, 205.4 ps |
++----------------------------------------------+--------------------+--------------------+
+| ``pclk`` clock tree path, minimum and        | 135.1 ps, 145.7 ps | 77.7 ps, 84.7 ps   |
+| maximum                                      |                    |                    |
++----------------------------------------------+--------------------+--------------------+
+| ``clk`` minimum period                       | 975.6 ps           | 621.9 ps           |
++----------------------------------------------+--------------------+--------------------+
+
+``make handoff`` fails when the minimum period of ``clk`` in the slow view
+exceeds the grade's period, and it passed with 975.6 ps against 1,000 ps.
+Timed through the Liberty views, the 14 ports of section 5.5 agree with the
+flat routed database within 1.1 ps on ``clk`` and 2.7 ps on ``pclk`` at SS and
+FF (run 025).
+
+The scan chains have the same pins, clocks, lengths and inversions as in
+section 7. They are stitched by location after placement, so the flops along
+them follow the grade's placement. The chain reports of the two layouts name
+other first and last flops on every chain, and share only the last flop of
+chain 14 (``u_history.gen_bank[13].write_q``). The order within the chains was
+not compared further, and test patterns must be generated for each grade. The
+scan shift simulation of the grade's ECO netlist passed on all 16 chains, with
+2,538 bits compared (run 025).
+
+9. Estimates and open items
 ===========================
 
-8.1 Typical-only SRAM views
+9.1 Typical-only SRAM views
 ---------------------------
 
 The kit's SRAM views are typical only, so the following figures are estimates:
@@ -735,14 +1070,15 @@ The kit's SRAM views are typical only, so the following figures are estimates:
 * Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
   slow or fast view. In the hand-off report at FF, the worst hold path into a
   macro ends at the address of a history macro with +18.9 ps, against +16.7 ps
-  for the block's worst hold in the same report (run 021).
+  for the block's worst hold in the same report (run 021). On the 1 GHz grade
+  the block's worst hold path at FF itself ends at a macro (section 8.5).
 * The macro power, and with it the block power and the static drop at both
   corners.
 
 The GDS holds the SRAM macros as empty cells, so DRC and LVS cover nothing
 inside them, and the chip must merge their layout.
 
-8.2 Not run or not checked
+9.2 Not run or not checked
 --------------------------
 
 * Dynamic drop and electromigration.
@@ -752,15 +1088,15 @@ inside them, and the chip must merge their layout.
 * Timing of the typical corner in the integration reports, and a Liberty view
   of mode ``shift``.
 * The split between extraction and timer in the difference of the hand-off and
-  sign-off slack on the final layout.
+  sign-off slack on the final layout of either grade.
 * Glitch power.
 * DRC outside the 88 of 440 windows of the die that the sign-off command
-  sampled in run 021.
+  sampled in run 021, and in run 025 on the 1 GHz grade.
 * Test patterns and fault coverage.
 * The router's own check of the five trunk nets that the ECO held fixed in its
   last routing round. The sign-off routing, DRC and LVS checks cover them.
 
-8.3 Open items
+9.3 Open items
 --------------
 
 * One mutant has survived every sign-off mutant run from run 012 to run 021.
@@ -768,3 +1104,11 @@ inside them, and the chip must merge their layout.
   granted the entry before the cut, in engine 2. A SAT query on the flattened
   block found no state in which that guard is 1, and the engine proof covers
   it with the grant left free.
+* On the layout of the 1 GHz grade, conformance rule 2 finds 5 shapes (0.496
+  um of wire) of the trunk net ``clknet_3_4__f_clk`` on M5 beside the buffer
+  ``clkbuf_3_4__f_clk``, at x 203.856 to 203.880 um and y 73.716 to 74.220 um
+  (run 025). They form a jog between two M6 wires of the net, with two vias
+  and two patches. The trunk landing ECO routes the net in its last round,
+  because the wire that it draws leaves ``clkbuf_leaf_9_clk/A`` apart. Every
+  other trunk net of the grade lies on M6 and M7 outside the pin-access
+  stubs.

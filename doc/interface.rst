@@ -14,7 +14,9 @@ the core on its south side. The back end sends committed branches on two commit
 lanes, the BTB sends its misses on one miss port, and the block returns
 prefetched branches to the BTB on two fill lanes. An APB4 slave port reaches
 the control registers and the event counters. ``clk`` runs the core side at 900
-MHz and ``pclk`` runs the APB side at 100 MHz. The two clocks are asynchronous.
+MHz, or at 1 GHz in the 1 GHz grade, and ``pclk`` runs the APB side at 100 MHz.
+The two clocks are asynchronous. Both grades have the same ports, pins and
+function.
 The function behind the ports is given in the specification, section 2.
 
 1.1 Port list

@@ -10,8 +10,8 @@ Daphne-BTBPF specification
 =========
 
 Daphne-BTBPF is a branch target buffer stream prefetcher for one core of a
-server CPU, built on ASAP7 for a 900 MHz core clock and instanced once per
-core. It records the core's committed taken branches in a history of 4,096
+server CPU, built on ASAP7 for a 900 MHz core clock, with a 1 GHz grade of the
+same RTL (section 11), and instanced once per core. It records the core's committed taken branches in a history of 4,096
 entries and indexes each trigger branch by its latest occurrence. When the BTB
 misses on a branch, the index is looked up, and a stream engine replays into
 the BTB the branches that followed the last occurrence of that branch, until
@@ -30,7 +30,8 @@ cells and 20 SRAM macros fit one sign-off run. The number of stream engines is
 the parameter ``NUM_ENGINES``, which is 8 and may be set from 4 to 12 (section
 3.1). The ports, port words, registers and counters are given in the interface
 specification, which is part of this specification. The specification's limits
-are kept in ``signoff/btbpf.limits.toml``.
+are kept in ``signoff/btbpf.limits.toml``, and those of the 1 GHz grade in
+``signoff/btbpf_1g.limits.toml``.
 
 2. Function
 ===========
@@ -999,6 +1000,33 @@ was 13.1 mV at ``u_history.gen_bank[14]``, and with the added straps 6.5 mV.
 The trunk landing ECO of section 6 runs on the routed database of the grade as
 well. There it also removes a pin's stray trunk wire beyond its landing box,
 and joins every other M6 wire of the old landing to the new one, along the M6
-track or through M7. In its last round it holds a redrawn trunk net as drawn
-only when the drawn wire joins all of the net's pins, and routes the net
-otherwise.
+track or through M7. An M7 join may lie up to 1.28 um beyond the old M6 wire,
+which is then extended to it, and a trunk pin whose wire another landing
+removes is landed again in the same round. In its last round the ECO holds a
+redrawn trunk net as drawn only when the drawn wire joins all of the net's
+pins, and routes the net otherwise.
+
+11.4 Pins and abstract
+----------------------
+
+The pins of the grade are drawn where the 900 MHz grade placed them, from a
+list written from that grade's placed DEF (``flow/pins_1g.tcl``), so the pin
+placer of the grade places none. The abstract of both grades is built from the
+die, the pins and the rules alone, not from the layout, as listed below.
+
++----------+--------------------------------------------------------------+
+| Layer    | Obstruction                                                  |
++==========+==============================================================+
+| M1 to M6 | The die, except a window at each signal pin on the layer,    |
+|          | the pin grown along its edge by the layer's minimum spacing  |
+|          | and taken out to the die edge                                |
++----------+--------------------------------------------------------------+
+| M7       | The die, except the reserved groups                          |
++----------+--------------------------------------------------------------+
+| M8       | The die                                                      |
++----------+--------------------------------------------------------------+
+| M9       | The grid's straps, the same in both grades                   |
++----------+--------------------------------------------------------------+
+
+``make handoff`` compares the two grades' abstracts and fails on any difference
+in outline, pins, pin shapes or obstructions.
