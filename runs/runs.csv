@@ -24,3 +24,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,7d63f4f,index way straps and ECO bridges; whole sign-off run of btbpf_1g,+37.0,0,+8.5,n/a,0,20404,n/a,SIGNOFF FAIL on ir (VDD 2.08% at gen_bank[14]) and record (no row yet); ECO and conformance rules 1 to 3 clean; minimum period of the slow view 972.6 ps
 024,aed1d0d,three grids for the east history banks (power and ir at SS only),n/a,n/a,n/a,n/a,n/a,n/a,n/a,VDD drop 12.8 mV (M5 over every SRAM); 12.0 mV (M8 2.0 um); 6.51 mV (M8 2.0 um and a VDD strap between pairs; kept)
 025,1345c42,pins of release 1.1 and a shared abstract; signoff run --record on btbpf_1g,+38.1,0,+10.9,n/a,0,20372,52062,SIGNOFF PASS btbpf_1g 28 (record written); abstracts equal; minimum period 975.6 ps; drop 6.51/9.86 mV at SS; conformance rule 2 fails on 5 shapes (0.496 um)
+026,8140865,make signoff from an empty build (release 1.2),+38.1,0,+10.9,n/a,0,20372,52062,SIGNOFF PASS on btbpf (29) btbpf_eco (30) and btbpf_1g (29) with the record check; every own check passes on the 1.1 layout and on the 1 GHz layout all but conformance rule 2 (5 shapes); 900 MHz DEFs equal to 021 and 1 GHz DEF equal to 025; abstracts equal; figures are the 1 GHz grade's

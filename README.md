@@ -8,51 +8,63 @@ Daphne-BTBPF is a branch target buffer stream prefetcher for one server core. It
 the core's committed taken branches in a 4,096-entry history, indexes every branch that
 missed in the BTB by its latest occurrence, and replays the branches that followed it into
 the BTB through two fill lanes when the miss recurs. The block is one flat level, `btbpf`,
-on ASAP7 at 900 MHz, with 16 history SRAMs, 4 index SRAMs, eight stream engines and about
-50,000 standard cells in a 4:1 strip between the BTB and the back end.
+on ASAP7, with 16 history SRAMs, 4 index SRAMs, eight stream engines and about 50,000
+standard cells in a 4:1 strip between the BTB and the back end. It is built in two speed
+grades from the same RTL: 900 MHz (releases 1.0 and 1.1) and 1 GHz (release 1.2), which
+share the outline, the pins, the reserved M7 groups, the supply pins and one abstract.
 
-![Routed btbpf after the trunk landing ECO, run 021 (make picture)](doc/images/btbpf_routed.png)
+![Routed btbpf at 900 MHz after the trunk landing ECO, run 021 (make picture)](doc/images/btbpf_routed.png)
 
-**The block is signed off at release 1.1.** `make signoff` rebuilds release 1.0 and its
-trunk landing ECO from an empty build folder. Its sign-off runs give SIGNOFF PASS on both
-layouts, and every own check passes on the ECO's layout, which is the one handed off
-(run 021, commit 8aacff0). The instance, its pins, power and clocks are described for
-chip integration in [doc/integration.rst](doc/integration.rst).
+![Routed btbpf at 1 GHz after the trunk landing ECO, run 025 (make GRADE=1g picture)](doc/images/btbpf_1g_routed.png)
+
+**Release 1.2 is signed off by the sign-off command in both grades, and the 1 GHz grade
+leaves one own check open.** `make signoff` rebuilds release 1.0, its trunk landing ECO
+(release 1.1) and the 1 GHz grade from an empty build folder. In run 026 (commit 8140865)
+the sign-off command gave SIGNOFF PASS on all three layouts with the record check, and
+every own check passed on both ECO layouts except conformance rule 2 on the 1 GHz layout,
+which keeps 5 shapes (0.496 um) of one clock trunk net on M5. The 1 GHz grade is
+therefore not signed off under that rule (`signoff/pending`). The instance, its pins,
+power and clocks are described for chip integration in
+[doc/integration.rst](doc/integration.rst), section 8 for the 1 GHz grade.
 
 ## Targets and results
 
-Each figure names the run that measured it (see `runs/`), on the ECO's layout unless the
-row says otherwise. Figures that rest on the typical-only SRAM views (slack through a
-macro, macro power and IR drop) are estimates.
+Each figure names the run that measured it (see `runs/`), on each grade's ECO layout
+unless the row says otherwise. Run 026 is release 1.2's `make signoff`, which rebuilt
+release 1.1's layout byte for byte (run 021) and the 1 GHz layout of run 025. Figures that
+rest on the typical-only SRAM views (slack through a macro, macro power and IR drop) are
+estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | 900 MHz, release 1.1 | 1 GHz | Run |
 |---|---|---|---|
-| Commits recorded per cycle | 2.0 | 2.000 | sign-off bench, 021, 8aacff0 |
-| Fills issued per cycle | 2.0 | 2.000 | sign-off bench, 021, 8aacff0 |
-| Miss to first fill | at most 10 cycles | 9 | sign-off bench, 021, 8aacff0 |
-| Setup at 1.111 ns, SS 0.63 V 100 C, 5% OCV | slack at least 0 | +75.0 ps | sign-off slack, 021, 8aacff0 |
-| Hold at FF (and SS) | slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | sign-off slack, 021, 8aacff0 |
-| Clock skew within clk | at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | own check, 021, 8aacff0 |
-| SLVT share | at most 28% | 6.1% | own check, 021, 8aacff0 |
-| Static IR drop per rail | at most 3% | 1.62% at TT (11.3 mV), 2.00% at SS (12.6 mV), estimates | sign-off ir and make power-ss-eco, 021, 8aacff0 |
-| Placed standard cells | about 50,000 | 51,668 | sign-off placement, 021, 8aacff0 |
-| Die area (frozen outline) | at most 40,761 um2 | 40,760.7 um2 | sign-off goals, 021, 8aacff0 |
-| Starting utilization | 48% | 47.8% from the synthesized area | 001, 907e9a9 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, 021, 8aacff0 |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off, 021, 8aacff0 |
-| Line and branch coverage | at least 90% | 100%, 100% | sign-off coverage, 021, 8aacff0 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 021, 8aacff0 |
-| No shape in a reserved M7 group | none | 0 | conformance rule 1, 021, 8aacff0 |
-| Clock trunks on M6 and M7 | all trunk wire | all; 0 shapes off M6 and M7 on 166 trunk nets | conformance rule 2, 021, 8aacff0 |
-| Padding of 4-input cells | every listed cell | 19,598 of 19,598 | conformance rule 3, 021, 8aacff0 |
-| Scan shift, every chain | all chains | 16 chains, 2,538 bits | own check, 021, 8aacff0 |
-| No control output unknown after reset | none | none, RTL and final netlist | own check, 021, 8aacff0 |
-| ECO: no cell added, removed, resized or moved | none | 0, 0, 0, 0; 342 nets routed again | sign-off frozen, 021, 8aacff0 |
+| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | sign-off bench, 026 |
+| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | sign-off bench, 026 |
+| Miss to first fill, at most 10 cycles | 9 | 9 | sign-off bench, 026 |
+| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +75.0 ps at 1.111 ns | +38.1 ps at 1.000 ns | sign-off slack, 026 |
+| Hold at FF (and SS), slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | +10.9 ps (FF), +36.6 ps (SS) | sign-off slack, 026 |
+| Minimum period of the slow hand-off view, at most the period | 1,052.5 ps | 975.6 ps | make handoff, 026 |
+| Clock skew within clk, at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | 56.3 ps (SS), 33.9 ps (FF) | own check, 026 |
+| SLVT share, at most 28% | 6.1% | 8.3% | own check, 026 |
+| Static IR drop per rail at SS, at most 3% (900 MHz) or 2.0% (1 GHz) | 2.00% (12.6 mV), estimate | 1.03% VDD (6.51 mV), 1.57% VSS (9.86 mV), estimates | make power-ss-eco, 021; sign-off ir, 026 |
+| Placed standard cells, about 50,000 | 51,668 | 52,062 | own check, 026 |
+| Die area (frozen outline), at most 40,761 um2 | 40,760.7 um2 | 40,760.7 um2 | sign-off goals, 026 |
+| Signal layers, M1 to M7 | M2 to M7 used | M2 to M7 used | sign-off routing, 026 |
+| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs and routing, 026 |
+| Line and branch coverage, at least 90% | 100%, 100% | 100%, 100% | sign-off coverage, 026 |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 026 |
+| No shape in a reserved M7 group | 0 | 0 | conformance rule 1, 026 |
+| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 166 trunk nets | 5 shapes (0.496 um) off M6 and M7 on 1 of 182 trunk nets, open | conformance rule 2, 026 |
+| Padding of 4-input cells, every listed cell | 19,598 of 19,598 | 19,633 of 19,633 | conformance rule 3, 026 |
+| Scan shift, every chain | 16 chains, 2,538 bits | 16 chains, 2,538 bits | own check, 026 |
+| No control output unknown after reset | none, RTL and final netlist | none, final netlist | own check, 026 |
+| Abstract equal to the other grade's | | equal (529 pins, 566 pin shapes, 607 obstructions) | make handoff, 026 |
+| ECO of 1.1: no cell added, removed, resized or moved | 0, 0, 0, 0; 342 nets routed again | | sign-off frozen, 026 |
 
-The sign-off reports' last lines for run 021 read:
+The sign-off reports' last lines for run 026 read:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS btbpf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS btbpf_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ## Status
 
@@ -61,34 +73,61 @@ testbench (eight runs), an induction proof of the engine's range and cut, constr
 the func and shift modes, the rule script, synthesis, scan insertion (16 chains),
 floorplan, power grid, placement, clock trees, routing, GDS, the trunk landing ECO, the
 hand-off views with their integration timing reports and abstract check, the integration
-notes, the outline goal and the whole sign-off run of release 1.0 and of the ECO.
+notes, the outline goal, the whole sign-off run of release 1.0 and of its ECO, and the 1
+GHz grade with its own constraints, design file, grid, pin placement, ECO and sign-off
+configuration, with one abstract for both grades.
 
-The clock trunk rule (conformance rule 2) is met by a metal-only ECO on the routed
-database of release 1.0 (`eco/trunk_landing.tcl`, `make eco`). Counted with the router's
-minimum-area patches, which the report missed before run 019, release 1.0 had 256 shapes
-of trunk wire below M6 at 205 buffer and clock-gate pins. The ECO redraws each landing on
-the tracks over its pin, inside the pin's access region, and routes the moved nets again,
-with every cell kept in place. The frozen check finds 342 nets routed otherwise than in
-release 1.0 and no cell added, removed, resized or moved (`runs/019_trunk_landing_eco.rst`,
-`runs/021_release_1_1.rst`). The flow scripts
-of release 1.0 are unchanged, so `make final` still builds the 1.0 database.
+The clock trunk rule (conformance rule 2) is met at 900 MHz by a metal-only ECO on the
+routed database of release 1.0 (`eco/trunk_landing.tcl`, `make eco`). Counted with the
+router's minimum-area patches, release 1.0 had 256 shapes of trunk wire below M6 at 205
+buffer and clock-gate pins. The ECO redraws each landing on the tracks over its pin, inside
+the pin's access region, and routes the moved nets again, with every cell kept in place.
+The frozen check finds 342 nets routed otherwise than in release 1.0 and no cell added,
+removed, resized or moved (`runs/019_trunk_landing_eco.rst`, `runs/021_release_1_1.rst`).
+The flow scripts of release 1.0 are unchanged, so `make final` and `make eco` still build
+the DEFs of run 021 byte for byte.
+
+The 1 GHz grade (`make GRADE=1g`) met 1.000 ns with the flow's own repair and the settings
+of release 1.1 in its first run (runs 022 and 025): +38.1 ps of setup at SS in sign-off,
+975.6 ps as the slow hand-off view's minimum period, 8.3% SLVT, with the plan's gap of
+about 53 ps closed by the repair at the new target alone. Its grid differs below M9: three
+M5 pairs over each index way, M8 straps of 2.0 um, and a VDD strap on M8 between each two
+pairs, which took the drop on VDD at SS from 13.1 to 6.51 mV (runs 023 and 024). Its pins
+are those of release 1.1 (`flow/pins_1g.tcl`, written by `make pin-placement`), and `make
+handoff` finds the two grades' abstracts equal. Its ECO also bridges M6 wires that an old
+landing joined, and holds a redrawn net only when the drawn wire joins all its pins.
 
 Open:
 
-- One mutant survives in runs 012 to 021. It changes the guard of a cut in the cycle in
+- Conformance rule 2 fails on the 1 GHz layout with 5 shapes (0.496 um) of the trunk net
+  `clknet_3_4__f_clk`, an M5 jog beside `clkbuf_3_4__f_clk` (`signoff/pending`,
+  `runs/025_pins_of_release_1_1.rst`). The landing of that buffer's input can only join
+  across the output net's M6 wire, and the output's redrawn landing leaves a sink apart,
+  so the last ECO round routes the net and the router joins it through M5. Layouts of the
+  grade with their own pins ended at 0 shapes but cannot share the abstract. The 1 GHz
+  grade is therefore not signed off under rule 2.
+- Hold at FF on the 1 GHz grade is +10.9 ps in sign-off, against +15.4 ps at 900 MHz. Hold
+  in a flat chip run may be a few picoseconds worse than the block's own.
+- One mutant survives in runs 012 to 025. It changes the guard of a cut in the cycle in
   which the running engine is granted the entry before the cut (`cut_last` in engine 2).
   That case can't occur in the block, because the new stream's check read holds the
   entry's channel in that cycle, and a SAT query on the flattened block found no state in
   which the guard is 1. The guard stays in the frozen RTL, and `make engine-proof` covers
   it with the grant left free (`runs/012_sharper_victims_and_cut.rst`).
-- The block's own static drop, 2.00% at SS and 1.62% at TT (estimates, run 021), leaves
-  the chip grid about 1% of the 3% per rail at SS. The chip grid's drop was not analysed
-  (section 4 of the integration notes).
-- The ECO's last round holds its five redrawn trunk nets fixed while the moved nets route,
+- The block's own static drop at SS (2.00% at 900 MHz, run 021; 1.03% on VDD and 1.57% on
+  VSS at 1 GHz, run 025; estimates) leaves the chip grid at least 1% of the 3% per rail.
+  The chip grid's drop was not analysed (integration notes, sections 4.3 and 8.3).
+- The shared abstract closes M1 to M6 except a window at each signal pin, grown by the
+  layer's minimum spacing. Pin access from a chip-level route was not tried.
+- The 1 GHz power at TT comes from a power-only configuration
+  (`signoff/btbpf_1g_tt.toml`), because the grade's locked limits fix the power corner at
+  SS. It signs nothing off.
+- The ECO's last round holds its redrawn trunk nets fixed while the moved nets route,
   because the router would otherwise route them anew. The router does not re-check those
   landings, so their rules rest on the sign-off command's routing, DRC and LVS checks,
   which pass. The ECO script also holds more procedures than the drawing at each pin
-  (wire decoding and rewriting, the rule's pin search and the track and conflict queries).
+  (wire decoding and rewriting, the rule's pin search, the track and conflict queries,
+  bridges and the connectivity check of held nets).
 
 **RTL freeze.** The RTL is frozen at commit aa9787d, the last commit that changed `rtl/`,
 which added the cut of a running stream by a hit ahead of it (review finding R16). From
@@ -107,7 +146,13 @@ Known weaknesses, as found by the testbench and by reading the RTL:
   only through the same-cycle compare with a lower read channel, because it never discards
   a window that holds records (specification, section 2.5). A fix needs a flag per window
   slot or a compare at the grant, and the RTL is frozen. No test covers a loss after the
-  drop, because the testbench is held unchanged while the 1 GHz grade is closed.
+  drop, because the testbench is held unchanged while the 1 GHz grade is closed, and the
+  reference model accepts a skipped entry whose address is held in another window, so the
+  bench as it stands would not see such a loss.
+- An engine counts a duplicate drop (`duplicate_drop` in `btbpf_engine`) even in the cycle
+  in which the engine itself is started again, when the record would be discarded anyway,
+  so DUPLICATES can count such records. This was found by reading the RTL and is not
+  covered by a test.
 - A stale index pointer that equals the write pointer ends as END_HEAD, not END_CHECK, so
   END_CHECK under-counts stale triggers. No stale entry is ever filled.
 - A trigger missed more than about 4,080 entries behind the write pointer may end by the
@@ -121,7 +166,7 @@ Known weaknesses, as found by the testbench and by reading the RTL:
 - A stream cut by a later one is counted in END_MAX_LEN, which therefore also counts
   streams shorter than MAX_LEN.
 - The testbench checks the counter crossing also with the core clock at 6 and 17 ns, which
-  is slower than the specified 900 MHz. It does not check `scan_out` (the scan shift bench
+  is slower than either grade's core clock. It does not check `scan_out` (the scan shift bench
   does) or the exact UPDATES_DROPPED count of a burst.
 
 ## Releases
@@ -133,9 +178,11 @@ record check. The releases are listed below with what was signed off and what st
 |---|---|---|---|---|
 | 1.0 | 74cc36c | 018, `make signoff` and `make power-ss` | SIGNOFF PASS, 29 checks with the record check; the outline goal; own checks but conformance rule 2; `make handoff` and its abstract check | conformance rule 2, reported then as 53 pieces (0.587 um); counted with patches, 256 shapes (9.210 um) at 205 pins; one surviving mutant of 30 |
 | 1.1 | 8aacff0 | 021, `make signoff` and `make power-ss-eco` | SIGNOFF PASS on release 1.0 and on its trunk landing ECO (frozen and goals among the ECO's checks); every own check on the ECO's layout, conformance rules 1 to 3 included; `make handoff` from the ECO's database and its abstract check | one surviving mutant of 30 |
+| 1.2 | 8140865 | 026, `make signoff`; 025, `make power-tt-1g` | SIGNOFF PASS on release 1.0, on its ECO (release 1.1, unchanged) and on the 1 GHz grade, each with the record check; every own check on release 1.1's layout; on the 1 GHz layout every own check but conformance rule 2; `make handoff` for both grades with each abstract check, each grade's minimum period and the comparison of the abstracts, which are equal | conformance rule 2 on the 1 GHz layout, 5 shapes (0.496 um) on one trunk net; one surviving mutant of 30 on both grades |
 
-The figures of the Targets table come from run 021 (`runs/021_release_1_1.rst`). The
-commits after 8aacff0 add only that record, these documents and the layout picture.
+No tag is held in the repository. The figures of the Targets table come from run 026
+(`runs/026_release_1_2.rst`) unless the row names another run. The commits after 8140865
+add only that record and these documents.
 
 ## Use
 
@@ -143,21 +190,31 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs synthesis and placement with their checks, the equivalence check of the placed
-netlist, the four-state run, the early sign-off run on the placed DEF and the sign-off
-command's lock, design, bench, coverage and mutant checks. `make final` builds the GDS of
-release 1.0, and `make eco` its trunk landing ECO (`build/eco/`). `make handoff` writes
-the hand-off views of the ECO's layout (GDS, LEF, Liberty and SPEF for each corner,
-netlist, SDC for each mode) and the integration timing reports in `build/handoff/`, and
-checks the abstract (`make check-abstract-bad` shows that check failing on bad
-abstracts). `make signoff` rebuilds everything from the RTL, runs the sign-off command on
-release 1.0 (`signoff/btbpf.toml`) and on the ECO (`signoff/btbpf_eco.toml`), and runs the
-own checks on the ECO's layout, which include `make engine-proof` (the engine's range and
-cut, by induction); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make
-power-ss-eco` (`make power-ss` for release 1.0) repeats the sign-off command's power and
-static drop checks at the slow corner. `make picture` redraws the layout picture above
-from the ECO's DEF. `build/` should be a link to a folder outside the work
-tree.
+It runs, for the 900 MHz grade, synthesis and placement with their checks, the
+equivalence check of the placed netlist, the four-state run, the early sign-off run on the
+placed DEF and the sign-off command's lock, design, bench, coverage and mutant checks.
+For the 1 GHz grade it runs synthesis, placement, the early sign-off run and the
+equivalence check, and the sign-off command's lock, design and bench checks at 1.0 ns.
+Routing, the ECO and the sign-off of the layouts are left to `make signoff`, which took 70
+minutes on 8 threads in run 026. CI took 17 minutes in a clean clone.
+
+`make final` builds the GDS of release 1.0, and `make eco` its trunk landing ECO
+(`build/eco/`), which is release 1.1. `make GRADE=1g final eco` builds the 1 GHz grade and
+its ECO in `build/1g/`, with flow variant `1g`. `make handoff` writes the hand-off views
+of both grades from their ECO databases (GDS, LEF, Liberty and SPEF for each corner,
+netlist, SDC for each mode) with the integration timing reports, checks each abstract and
+each grade's minimum period at SS, and compares the two abstracts, which must be equal
+(`make check-abstract-bad`, `check-min-period-bad` and `check-compare-bad` show those
+checks failing on bad inputs). `make signoff` rebuilds everything from the RTL, runs the
+sign-off command on release 1.0 (`signoff/btbpf.toml`), on its ECO
+(`signoff/btbpf_eco.toml`) and on the 1 GHz grade (`signoff/btbpf_1g.toml`), and runs the
+own checks on both ECO layouts, which include `make engine-proof` (the engine's range and
+cut, by induction); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
+power-ss-eco` (`make power-ss` for release 1.0) repeats the 900 MHz sign-off's power and
+static drop checks at SS, and `make power-tt-1g` the 1 GHz grade's at TT. `make
+pin-placement` writes the 1 GHz grade's pin placement (`flow/pins_1g.tcl`) from the 900
+MHz placed DEF. `make picture` and `make GRADE=1g picture` redraw the layout pictures from
+the ECO DEFs. `build/` should be a link to a folder outside the work tree.
 
 The project needs the sign-off command `signoff` on the path, OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, OpenROAD, KLayout, Verilator, SymbiYosys with Yices
@@ -170,8 +227,8 @@ and the tools listed in
 |---|---|
 | `rtl/` | RTL, one module per file |
 | `model/`, `tb/` | reference model and top-level testbench |
-| `constraints/` | timing constraints of both modes |
-| `flow/` | flow settings, rule generation and layout hooks |
+| `constraints/` | timing constraints of both modes, and the 1 GHz period |
+| `flow/` | flow settings of both grades, rule generation and layout hooks |
 | `eco/` | metal-only ECO of the clock trunk landings |
 | `scan/`, `verify/` | scan insertion, the scan and four-state benches and the engine proof |
 | `scripts/` | own checks on the placed and routed design |
