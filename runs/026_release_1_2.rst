@@ -99,6 +99,11 @@ is unchanged. The 1 GHz drop at SS comes from the grade's own sign-off.
   021's, where ``make power-ss-eco`` measured it. The 1 GHz power at TT was not
   run again either (run 025, ``make power-tt-1g``).
 - One mutant of 30 survives on both grades (``cut_last`` of engine 2).
+- The means the plan set out for closing 1.000 ns (more SLVT cells on the loops,
+  placing the index and engines for the start path, useful skew and synthesis at
+  the new target) were not tried, because the flow's repair at 1.000 ns met the
+  period with the 1.1 settings in the first run. The netlist of the 1 GHz grade
+  is synthesized for 1.111 ns, like release 1.1's.
 - Pin access to the shared abstract from a chip-level route, dynamic drop, EM,
   a mirrored orientation and the chip grid were not analysed.
 - All figures through the SRAMs rest on typical-only views and are
