@@ -8,13 +8,15 @@ TOP_BUILD   := $(BTBPF_ROOT)/build
 BUILD       ?= $(TOP_BUILD)
 BUILD_900   := $(BUILD)
 BUILD_1G    := $(BUILD)/1g
+BUILD_COMPACT := $(BUILD)/compact
 
 # ------------------------------------------------------------
 # Speed grade
 # ------------------------------------------------------------
 
 # GRADE=1g builds the 1 GHz grade in a folder and flow variant of its own. The 900 MHz
-# grade is releases 1.0 and 1.1.
+# grade is releases 1.0 and 1.1. GRADE=compact builds the short-strip derivative of the
+# 900 MHz grade (release 1.3).
 GRADE ?= 900
 ifeq ($(GRADE),900)
 VARIANT       = base
@@ -27,8 +29,14 @@ VARIANT       = 1g
 ECO_VARIANT   = 1g_eco
 DESIGN_CONFIG = $(BTBPF_ROOT)/flow/config_1g.mk
 CLK_PERIOD_PS = 1000
+else ifeq ($(GRADE),compact)
+override BUILD := $(BUILD_COMPACT)
+VARIANT       = compact
+ECO_VARIANT   = compact_eco
+DESIGN_CONFIG = $(BTBPF_ROOT)/flow/config_compact.mk
+CLK_PERIOD_PS = 1111
 else
-$(error GRADE must be 900 or 1g, not '$(GRADE)')
+$(error GRADE must be 900, 1g or compact, not '$(GRADE)')
 endif
 BTBPF_BUILD := $(BUILD)
 
@@ -44,7 +52,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco handoff picture signoff \
-        eco-checks power-ss power-ss-eco power-tt-1g pin-placement engine-proof clean FORCE
+        eco-checks power-ss power-ss-eco power-tt-1g pin-placement pin-placement-compact engine-proof clean FORCE
 
 all: place check
 
@@ -88,7 +96,7 @@ $(BUILD)/.link:
 # ------------------------------------------------------------
 
 # The 1 GHz grade reads its period ahead of the shared constraints, as one file in the flow.
-ifeq ($(GRADE),900)
+ifneq ($(GRADE),1g)
 SDC = $(BTBPF_ROOT)/constraints/btbpf.sdc
 else
 SDC = $(BUILD)/constraints/btbpf.sdc
@@ -157,7 +165,8 @@ ORFS_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 GRADE_CONFIG      = $(filter-out $(BTBPF_ROOT)/flow/config.mk,$(DESIGN_CONFIG))
 FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl) $(GRADE_CONFIG) \
-                    $(wildcard $(BTBPF_ROOT)/flow/pdn_$(GRADE).tcl $(BTBPF_ROOT)/flow/pins_$(GRADE).tcl)
+                    $(wildcard $(BTBPF_ROOT)/flow/pdn_$(GRADE).tcl $(BTBPF_ROOT)/flow/pins_$(GRADE).tcl) \
+                    $(wildcard $(BTBPF_ROOT)/flow/macros_$(GRADE).tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_place_post.tcl check_place.tcl) $(GRADE_CONFIG)
 CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl) $(GRADE_CONFIG)
 ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL) $(GRADE_CONFIG)
@@ -191,6 +200,13 @@ pin-placement: $(PLACED_DEF)
 	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" PLACED_DEF=$(PLACED_DEF) \
 	    PIN_PLACEMENT=$(BTBPF_ROOT)/flow/pins_1g.tcl $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/pin_placement.tcl
 
+# The derivative's pin placement, written from the 900 MHz grade's placed DEF with the long
+# edges' pins moved into its middle, and committed
+pin-placement-compact:
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" PLACED_DEF=$(BUILD_900)/place/btbpf.def \
+	    PIN_SPAN="$(PIN_SPAN)" PIN_PLACEMENT=$(BTBPF_ROOT)/flow/pins_compact.tcl $(VIEWER_RUN) \
+	    $(BTBPF_ROOT)/scripts/pin_placement.tcl
+
 check: $(PLACED_DEF) $(RULES)
 	PLACED_DEF=$(PLACED_DEF) RULES_TCL=$(RULES) TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" \
 	    $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
@@ -201,7 +217,7 @@ check: $(PLACED_DEF) $(RULES)
 
 # The README's picture of each grade's ECO layout, 1,600 pixels wide. The viewer's display
 # and highlight commands work only with its GUI, which runs offscreen here.
-LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf$(if $(filter 1g,$(GRADE)),_1g)_routed.png
+LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf$(if $(filter-out 900,$(GRADE)),_$(GRADE))_routed.png
 
 picture: $(ECO_DEF) $(RULES)
 	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(ECO_DEF) RULES_TCL=$(RULES) \

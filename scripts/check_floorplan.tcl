@@ -27,6 +27,22 @@ proc expect {condition message} {
 }
 
 # ------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------
+
+# The flow settings of a derivative give its own targets. Without them the check holds the
+# 4:1 strip of releases 1.0 to 1.2.1.
+proc target {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+lassign [target FLOORPLAN_ASPECT {3.5 4.5}]        aspect_min aspect_max
+lassign [target FLOORPLAN_UTILIZATION {40.0 60.0}] utilization_min utilization_max
+set middle_min   [target FLOORPLAN_MIDDLE 150.0]
+set channel_mins [target FLOORPLAN_CHANNELS {15.0 15.0 15.0 15.0 15.0}]
+puts "targets: aspect $aspect_min to $aspect_max, utilization $utilization_min% to $utilization_max%, middle $middle_min um, channels $channel_mins um"
+
+# ------------------------------------------------------------
 # Outline and utilization
 # ------------------------------------------------------------
 
@@ -49,10 +65,12 @@ set aspect      [expr {[um [$core dx]] / [um [$core dy]]}]
 puts [format "core %.1f x %.1f um, aspect %.2f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     [um [$core dx]] [um [$core dy]] $aspect $cell_area $macro_area $utilization]
 
-expect {$aspect >= 3.5 && $aspect <= 4.5} "core aspect [format %.2f $aspect] is no 4:1 strip"
+expect {$aspect >= $aspect_min && $aspect <= $aspect_max} \
+    "core aspect [format %.2f $aspect] outside $aspect_min to $aspect_max"
 
 # The ceiling leaves room for the clock tree and the hold buffers
-expect {$utilization >= 40.0 && $utilization <= 60.0} "utilization [format %.1f $utilization]% outside 40% to 60%"
+expect {$utilization >= $utilization_min && $utilization <= $utilization_max} \
+    "utilization [format %.1f $utilization]% outside $utilization_min% to $utilization_max%"
 
 # Threshold flavour mix
 set flavours {}
@@ -126,7 +144,10 @@ for {set i 0} {$i + 1 < [llength $column_edges]} {incr i 2} {
     lappend pairs [list $west $east $channel]
     expect {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} \
         "pair at [um [[$west getBBox] xMin]] um does not face its pins ([$west getOrient], [$east getOrient])"
-    expect {$channel >= 15.0} "channel at [um [[$west getBBox] xMax]] um is [format %.2f $channel] um"
+    set channel_min [lindex $channel_mins [expr {$i / 2}]]
+    puts [format "channel %d at %.2f um: %.2f um wide" [expr {$i / 2}] [um [[$west getBBox] xMax]] $channel]
+    expect {$channel_min ne "" && $channel >= $channel_min} \
+        "channel at [um [[$west getBBox] xMax]] um is [format %.2f $channel] um, below $channel_min um"
     expect {[[$west getMaster] getName] eq [[$east getMaster] getName]} "pair at [um [[$west getBBox] xMin]] um mixes masters"
 }
 
@@ -140,7 +161,7 @@ expect {[[$last getBBox] xMax] == [$core xMax]} "east field is not flush with th
 set middle_low  [um [[[lindex $pairs 2 1] getBBox] xMax]]
 set middle_high [um [[[lindex $pairs 3 0] getBBox] xMin]]
 puts [format "middle %.1f um wide, from %.1f to %.1f um" [expr {$middle_high - $middle_low}] $middle_low $middle_high]
-expect {$middle_high - $middle_low >= 150.0} "middle is [format %.1f [expr {$middle_high - $middle_low}]] um wide"
+expect {$middle_high - $middle_low >= $middle_min} "middle is [format %.1f [expr {$middle_high - $middle_low}]] um wide, below $middle_min um"
 
 # No standard cell on a macro
 foreach inst [$block getInsts] {

@@ -3,7 +3,7 @@
 # ============================================================
 
 .PHONY: conformance clock-skew clock-skew-slow clock-skew-fast design-figures \
-        design-figures-placed design-figures-final key-paths key-paths-placed own-checks own-checks-bad
+        design-figures-placed design-figures-final key-paths key-paths-placed region-density own-checks own-checks-bad
 
 # The checks read what the flow left and never rebuild it, so a missing layout fails the
 # check instead of starting the flow.
@@ -21,6 +21,7 @@ CONFORMANCE_RUN = $(LAYOUT_ENV) RULES_TCL=$(RULES) $(VIEWER_RUN) $(BTBPF_ROOT)/s
 SKEW_RUN        = $(LAYOUT_ENV) SDC=$(SDC) RCX_RULES=$(RCX_RULES) $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/clock_skew.tcl
 FIGURES_RUN     = $(LAYOUT_ENV) $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/design_figures.tcl
 KEY_PATHS_RUN   = $(LAYOUT_ENV) SDC=$(SDC) LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/key_paths.tcl
+REGION_RUN      = $(LAYOUT_ENV) $(VIEWER_RUN) $(BTBPF_ROOT)/scripts/region_density.tcl
 
 # ------------------------------------------------------------
 # Checks
@@ -66,6 +67,13 @@ key-paths-placed:
 	ROUTED_DEF=$(PLACED_DEF) SPEF_FILE=placement PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(OWN_CHECKS_DIR)/key_paths_placed.rpt \
 	    $(KEY_PATHS_RUN) 2>&1 | tee $(OWN_CHECKS_DIR)/key_paths_placed.log
 
+# Cell density of the channels, the middle and the band on the placed layout, with the
+# global router's overflowing gcells counted by region, to judge a floorplan before routing.
+region-density:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	LAYOUT_DEF=$(PLACED_DEF) CONGESTION_REPORT=$(ORFS_WORK)/reports/asap7/btbpf/$(VARIANT)/congestion.rpt $(REGION_RUN) 2>&1 \
+	    | tee $(OWN_CHECKS_DIR)/region_density.log
+
 own-checks: conformance clock-skew design-figures key-paths
 
 # ------------------------------------------------------------
@@ -95,4 +103,5 @@ own-checks-bad:
 	$(call expect_failure,padding,ROUTED_DEF=$(BAD_DIR)/padding.def $(CONFORMANCE_RUN),^rule 3 FAIL)
 	$(call expect_failure,clock_skew,$(SKEW_BAD_ENV) $(SKEW_RUN),^clock_skew slow: FAIL)
 	$(call expect_failure,key_paths,ROUTED_DEF=$(FINAL_DEF) SPEF_FILE=$(BAD_DIR)/absent.spef REPORT=$(BAD_DIR)/key_paths.rpt $(KEY_PATHS_RUN),cannot read)
+	$(call expect_failure,region_density,LAYOUT_DEF=$(BAD_DIR)/absent.def $(REGION_RUN),cannot read)
 	$(call expect_failure,slvt_share,STAGE=final LAYOUT_DEF=$(BAD_DIR)/slvt_share.def $(FIGURES_RUN),SLVT share.*FAIL)
