@@ -550,3 +550,4 @@ clean:
 -include $(BTBPF_ROOT)/tools/sim.mk
 -include $(BTBPF_ROOT)/tools/verify.mk
 include $(BTBPF_ROOT)/scripts/own_checks.mk
+include $(BTBPF_ROOT)/scripts/pin_access.mk

@@ -1,0 +1,50 @@
+# ============================================================
+# pin_access.mk : chip-level routing trial of the abstract
+# ============================================================
+
+.PHONY: pin-access pin-access-bad
+
+# The trial reads an abstract and a rules file that the hand-off left, and never rebuilds
+# them. A derivative points both at its own.
+PIN_ACCESS_LEF     = $(HANDOFF_DIR)/btbpf.lef
+PIN_ACCESS_RULES   = $(RULES)
+PIN_ACCESS_DIR     = $(HANDOFF_DIR)/pin_access
+PIN_ACCESS_THREADS = 4
+
+# The margin in um around the block is about seven global routing cells of 0.57 um, so
+# every chip pin lies in cells of its own outside the outline and each wire to a block pin
+# stays a few microns long. The trial moves the block up to 1 um further in, to put its
+# pins and reserved tracks on the chip's tracks.
+PIN_ACCESS_MARGIN  = 4.0
+
+PIN_ACCESS_RUN = TECH_LEF=$(TECH_LEF) TRACKS_TCL=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+                 NET_LAYERS_TCL=$(NET_LAYERS_TCL) MARGIN=$(PIN_ACCESS_MARGIN) \
+                 $(LAYOUT_RUN) $(BTBPF_ROOT)/scripts/pin_access.tcl
+
+# $(1) folder, $(2) abstract
+pin_access_env = ABSTRACT_LEF=$(2) RULES_TCL=$(PIN_ACCESS_RULES) REPORT=$(1)/pin_access.rpt ROUTED_DEF=$(1)/chip.def
+
+pin-access pin-access-bad: THREADS = $(PIN_ACCESS_THREADS)
+
+pin-access:
+	@mkdir -p $(PIN_ACCESS_DIR)
+	cd $(PIN_ACCESS_DIR) && $(call pin_access_env,$(PIN_ACCESS_DIR),$(PIN_ACCESS_LEF)) $(PIN_ACCESS_RUN) 2>&1 \
+	    | tee $(PIN_ACCESS_DIR)/pin_access.log
+
+# Each abstract below is the trial's abstract with one fault, and the trial must fail on it.
+# The window case covers the pin named below with an obstruction.
+PIN_ACCESS_BAD     = $(BAD_DIR)/pin_access
+PIN_ACCESS_BAD_PIN = miss_valid
+
+pin-access-bad:
+	@mkdir -p $(PIN_ACCESS_BAD)/absent $(PIN_ACCESS_BAD)/unparsed $(PIN_ACCESS_BAD)/window $(PIN_ACCESS_BAD)/group
+	tclsh $(BTBPF_ROOT)/tests/cases/pin_access_bad.tcl -lef $(PIN_ACCESS_LEF) -rules $(PIN_ACCESS_RULES) \
+	    -pin $(PIN_ACCESS_BAD_PIN) -output $(PIN_ACCESS_BAD) > $(PIN_ACCESS_BAD)/make_pin_access_bad.log 2>&1
+	$(call expect_failure,pin_access_absent,cd $(PIN_ACCESS_BAD)/absent && \
+	    $(call pin_access_env,$(PIN_ACCESS_BAD)/absent,$(PIN_ACCESS_BAD)/absent.lef) $(PIN_ACCESS_RUN),cannot read)
+	$(call expect_failure,pin_access_unparsed,cd $(PIN_ACCESS_BAD)/unparsed && \
+	    $(call pin_access_env,$(PIN_ACCESS_BAD)/unparsed,$(PIN_ACCESS_BAD)/abstract_unparsed.lef) $(PIN_ACCESS_RUN),not read)
+	$(call expect_failure,pin_access_window,cd $(PIN_ACCESS_BAD)/window && \
+	    $(call pin_access_env,$(PIN_ACCESS_BAD)/window,$(PIN_ACCESS_BAD)/abstract_window.lef) $(PIN_ACCESS_RUN),^fault: net $(PIN_ACCESS_BAD_PIN) has wire over an obstruction of the block)
+	$(call expect_failure,pin_access_group,cd $(PIN_ACCESS_BAD)/group && \
+	    $(call pin_access_env,$(PIN_ACCESS_BAD)/group,$(PIN_ACCESS_BAD)/abstract_group.lef) $(PIN_ACCESS_RUN),^fault: crossing net .* of group 1 has wire over an obstruction of the block on M7)
