@@ -249,6 +249,53 @@ because it carries the block's grid, which differs between the grades
 (section 8.1). The margins are closed too, although the block has no metal
 east of x = 395.208 um.
 
+The chip-level routing trial (``make pin-access``) places the block in R0 in a
+die with a margin of 4 um and routes, on M1 to M7, a net from a chip pin
+beyond the outline to each of the 527 signal pins, and a net on each of the
+1,536 reserved M7 tracks from beyond the north edge to beyond the south edge.
+It passes when every net is routed with no router violation and no wire over
+an obstruction, and every crossing net stays on its own track. It shows
+whether the chip can reach and cross the block as the abstract draws it. It
+does not show the timing of the chip's wires, the chip's own congestion around
+the block or a mirrored instance. On release 1.2's abstract the trial fails.
+At commit 411f430 on 4 threads it routed all 2,063 nets in 4.1 s, but the
+router left 3,597 violations, 60 nets had wire over an obstruction, and 993 of
+the 1,536 crossing nets stayed on their own track.
+
+Two faults of the abstract cause this. The obstruction beside each window is
+wider than 0.025 um, so the router keeps the wide spacing of 0.072 um from it,
+and a chip wire on a pin lies only 0.024 um away. This gives 284 violations at
+the windows of 230 pins on M4, M5 and M6. The M7 obstruction also ends on the
+metal edge of the outer tracks of each group, which the router then cannot
+use, and the nets pushed off them jog in the margins and cause most of the
+other violations. Two edited copies of the abstract, which are not kept, were
+run through the same trial with the results below. The block's own M7 wires
+lie at least 0.080 um outside the groups, so a setback of 0.032 um still
+covers them.
+
++-----------------------------------------+-------------+------------------+---------+
+| Abstract                                | Router      | Crossing nets on | Verdict |
+|                                         | violations  | their own track  |         |
++=========================================+=============+==================+=========+
+| Release 1.2                             | 3,597       | 993 of 1,536     | FAIL    |
++-----------------------------------------+-------------+------------------+---------+
+| Obstructions given ``DESIGNRULEWIDTH``  | 2,263       | 1,148 of 1,536   | FAIL    |
+| of the layer's minimum width            |             |                  |         |
++-----------------------------------------+-------------+------------------+---------+
+| As above, and the M7 obstruction set    | 0           | 1,536 of 1,536   | PASS    |
+| back 0.032 um from each group           |             |                  |         |
++-----------------------------------------+-------------+------------------+---------+
+
+The trial places the block at x = 4.080 um, 0.048 um past a multiple of 0.192
+um, where the tracks of the groups fall on the kit's M7 tracks. At a multiple
+of 0.192 um, as section 2.4 gives, they lie 0.016 um off them, and with the
+second edited copy no crossing net stayed on its track. The crossing nets are
+held to M7, and the global route is made without capacity limits, because the
+global router's cells of 0.57 um count a full group one track short at its
+edges and send nets around the block. ``make pin-access-bad`` shows that the
+trial fails on a missing or cut abstract, on a pin covered by an obstruction
+and on a closed group. Neither target runs in CI.
+
 3. Reserved M7 groups
 =====================
 
