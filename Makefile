@@ -495,7 +495,8 @@ check-compare-bad:
 	$(call expect_failure,compare_pin_removed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_removed.lef,^difference: pin cmt0_valid only in reference)
 	$(call expect_failure,compare_pin_renamed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_renamed.lef,^difference: pin apb_ready only in candidate)
 	$(call expect_failure,compare_pin_direction,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_pin_direction.lef,^difference: pin apb_pready DIRECTION OUTPUT in reference. INPUT in candidate)
-	$(call expect_failure,compare_obs_changed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_changed.lef,^difference: obstruction M7 .0.000 0.000. .5.264 102.601. only in candidate)
+	$(call expect_failure,compare_obs_changed,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_changed.lef,^difference: obstruction M7 DESIGNRULEWIDTH 0.032 .0.000 0.000. .5.232 102.601. only in candidate)
+	$(call expect_failure,compare_obs_rule_width,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_rule_width.lef,^difference: obstruction M5 .0.000 0.084. .397.278 102.516. only in candidate)
 	$(call expect_failure,compare_obs_extra,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_extra.lef,^difference: obstruction M8 .10.000 10.000. .20.000 20.000. only in candidate)
 	$(call expect_failure,compare_obs_duplicate,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_duplicate.lef,^difference: obstruction M4 .* count 1 in reference. 2 in candidate)
 

@@ -71,11 +71,22 @@ proc cut {region holes axis} {
     return $boxes
 }
 
+# Spacing the router keeps between two wires of the layer's minimum width, over the given
+# parallel run, from the layer's spacing table
+proc clearance {layer run} {
+    set width   [$layer getWidth]
+    set spacing [$layer getSpacing]
+    if {[$layer hasV55SpacingRules]} {
+        set spacing [expr {max($spacing, [$layer findV55Spacing $width $run])}]
+    }
+    return $spacing
+}
+
 # Pin windows
-# A window is the pin grown along its edge by the layer's minimum spacing and taken out to
+# A window is the pin grown along its edge by the clearance of the layer and taken out to
 # that edge, so that the chip reaches each signal pin from outside the block only. The
-# growth stops at the spacing, because the block's router may run other nets on the
-# neighbouring tracks at the edge, and only that spacing next to a pin is sure to be free.
+# growth stops there, because the block's router may run other nets on the neighbouring
+# tracks at the edge, and only that spacing next to a pin is sure to be free.
 set pins   {}
 set depths {}
 foreach bterm [$block getBTerms] {
@@ -102,8 +113,8 @@ foreach bterm [$block getBTerms] {
 set windows {}
 foreach pin $pins {
     lassign $pin layer edge xl yl xh yh
-    set spacing [[$tech findLayer $layer] getSpacing]
     set depth   [dict get $depths $layer $edge]
+    set spacing [clearance [$tech findLayer $layer] $depth]
     switch -- $edge {
         west  { set window [list $die_xl [expr {$yl - $spacing}] [expr {$die_xl + $depth}] [expr {$yh + $spacing}]] }
         east  { set window [list [expr {$die_xh - $depth}] [expr {$yl - $spacing}] $die_xh [expr {$yh + $spacing}]] }
@@ -144,9 +155,14 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 
 # Obstructions on M7 and M8
-# The reserved groups stay open over the whole die height, margins included.
+# The reserved groups stay open over the whole die height, margins included. A group's
+# edge is the metal edge of its outer tracks, and the obstruction stands back from it by
+# the clearance of the layer, or the router cannot use those tracks.
+set reserved [$tech findLayer $rules_reserved_layer]
+set setback  [clearance $reserved [expr {$die_yh - $die_yl}]]
 set groups [lmap group $rules_reserved_groups {
-    list [ord::microns_to_dbu [lindex $group 2]] $die_yl [ord::microns_to_dbu [lindex $group 3]] $die_yh
+    list [expr {[ord::microns_to_dbu [lindex $group 2]] - $setback}] $die_yl \
+        [expr {[ord::microns_to_dbu [lindex $group 3]] + $setback}] $die_yh
 }]
 dict set obstructions $rules_reserved_layer [cut $die_box $groups x]
 
@@ -183,6 +199,11 @@ foreach line [lrange $lines $obs_start+1 $obs_end-1] {
     }
 }
 
+# The obstructions of a layer with openings are given the layer's minimum width as their
+# rule width. The router would otherwise take them for wide metal and keep the wide-metal
+# spacing of the layer's table from them, which no wire on a pin or on a group's outer
+# track can meet.
+set opened [lsort -unique [concat [dict keys $windows] $rules_reserved_layer]]
 set obs_lines [list "  OBS"]
 set counts    {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
@@ -197,7 +218,11 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         }
     }
     if {[llength $rects]} {
-        lappend obs_lines "    LAYER $layer ;" {*}$rects
+        set rule ""
+        if {$layer in $opened} {
+            set rule " DESIGNRULEWIDTH [microns [[$tech findLayer $layer] getWidth]]"
+        }
+        lappend obs_lines "    LAYER $layer$rule ;" {*}$rects
     }
     lappend counts "$layer [llength $rects]"
 }

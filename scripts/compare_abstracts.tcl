@@ -178,8 +178,17 @@ proc read_abstract {lef_file} {
             port - obs {
                 switch -- $key {
                     LAYER {
-                        if {[llength $words] != 3 || [lindex $words end] ne ";"} { unparsed $lef_file $number $line }
-                        set layer [lindex $words 1]
+                        # An obstruction's rule width is part of its layer, so that a change
+                        # of it shows as a different shape.
+                        if {$state eq "obs" && [llength $words] == 5 && [lindex $words 2] eq "DESIGNRULEWIDTH"
+                                && [lindex $words end] eq ";"} {
+                            set width [microns $lef_file $number $line $dbu [lindex $words 3]]
+                            set layer "[lindex $words 1] DESIGNRULEWIDTH [expr {$width / double($dbu)}]"
+                        } elseif {[llength $words] == 3 && [lindex $words end] eq ";"} {
+                            set layer [lindex $words 1]
+                        } else {
+                            unparsed $lef_file $number $line
+                        }
                     }
                     RECT {
                         if {$layer eq ""} { unparsed $lef_file $number $line }

@@ -93,19 +93,22 @@ set at [find_line $first {^\s+DIRECTION OUTPUT ;$}]
 write_case compare_pin_direction [lreplace $lines $at $at "    DIRECTION INPUT ;"]
 
 # ------------------------------------------------------------
-# Obstructions changed, added and doubled
+# Obstructions changed, added, doubled and without their rule width
 # ------------------------------------------------------------
 
-set at [find_line [find_line $obs_start {^\s+LAYER M7 ;$}] {^\s+RECT\s}]
+set at [find_line [find_line $obs_start {^\s+LAYER M7( DESIGNRULEWIDTH \S+)? ;$}] {^\s+RECT\s}]
 lassign [rect_words $at] xl yl xh yh
 write_case compare_obs_changed [lreplace $lines $at $at \
     [format "     RECT  %s %s %s %.3f ;" $xl $yl $xh [expr {$yh + 0.001}]]]
 
-set at [find_line $obs_start {^\s+LAYER M8 ;$}]
+set at [find_line $obs_start {^\s+LAYER M8( DESIGNRULEWIDTH \S+)? ;$}]
 write_case compare_obs_extra [linsert $lines $at+1 "     RECT  10 10 20 20 ;"]
 
-set at [find_line [find_line $obs_start {^\s+LAYER M4 ;$}] {^\s+RECT\s}]
+set at [find_line [find_line $obs_start {^\s+LAYER M4( DESIGNRULEWIDTH \S+)? ;$}] {^\s+RECT\s}]
 write_case compare_obs_duplicate [linsert $lines $at [lindex $lines $at]]
+
+set at [find_line $obs_start {^\s+LAYER M5 DESIGNRULEWIDTH \S+ ;$}]
+write_case compare_obs_rule_width [lreplace $lines $at $at "    LAYER M5 ;"]
 
 # ------------------------------------------------------------
 # Polygon in a port, which the check does not read
