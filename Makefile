@@ -452,7 +452,7 @@ endif
 
 # The check reads what the hand-off left and never rebuilds it, so a missing abstract fails.
 .PHONY: handoff-views check-abstract check-abstract-bad check-min-period check-min-period-bad compare-abstracts \
-        check-compare-bad
+        check-compare-bad check-openings check-openings-bad
 CHECK_ABSTRACT    = tclsh $(BTBPF_ROOT)/scripts/check_abstract.tcl -rules $(RULES)
 CHECK_MIN_PERIOD  = tclsh $(BTBPF_ROOT)/scripts/check_min_period.tcl -clock clk
 COMPARE_ABSTRACTS = tclsh $(BTBPF_ROOT)/scripts/compare_abstracts.tcl -reference $(HANDOFF_DIR)/btbpf.lef
@@ -499,6 +499,33 @@ check-compare-bad:
 	$(call expect_failure,compare_obs_rule_width,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_rule_width.lef,^difference: obstruction M5 .0.000 0.084. .397.278 102.516. only in candidate)
 	$(call expect_failure,compare_obs_extra,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_extra.lef,^difference: obstruction M8 .10.000 10.000. .20.000 20.000. only in candidate)
 	$(call expect_failure,compare_obs_duplicate,$(COMPARE_ABSTRACTS) -candidate $(BAD_DIR)/compare_obs_duplicate.lef,^difference: obstruction M4 .* count 1 in reference. 2 in candidate)
+
+# The abstract generation checks its openings against the routed database, and this
+# target repeats the check on any abstract and database.
+OPENINGS_LEF   = $(HANDOFF_DIR)/btbpf.lef
+OPENINGS_ODB   = $(HANDOFF_ODB)
+OPENINGS_RULES = $(RULES)
+CHECK_OPENINGS = FINAL_ODB=$(OPENINGS_ODB) RULES_TCL=$(OPENINGS_RULES) $(LAYOUT_RUN) $(BTBPF_ROOT)/scripts/check_openings.tcl
+
+check-openings check-openings-bad: THREADS = 4
+
+check-openings:
+	ABSTRACT_LEF=$(OPENINGS_LEF) $(CHECK_OPENINGS) 2>&1 | tee $(dir $(OPENINGS_LEF))check_openings.log
+
+# Each abstract below opens the block's own metal, and the check must fail on it. The
+# window case grows the window of the pin named below over the nearest wire of another net.
+OPENINGS_BAD     = $(BAD_DIR)/openings
+OPENINGS_BAD_PIN = apb_pwdata[31]
+
+check-openings-bad:
+	@mkdir -p $(OPENINGS_BAD)
+	FINAL_ODB=$(OPENINGS_ODB) RULES_TCL=$(OPENINGS_RULES) ABSTRACT_LEF=$(OPENINGS_LEF) PIN='$(OPENINGS_BAD_PIN)' \
+	    OUTPUT=$(OPENINGS_BAD) $(LAYOUT_RUN) $(BTBPF_ROOT)/tests/cases/openings_bad.tcl > $(OPENINGS_BAD)/make_openings_bad.log 2>&1
+	$(call expect_failure,openings_absent,ABSTRACT_LEF=$(OPENINGS_BAD)/absent.lef $(CHECK_OPENINGS),cannot read)
+	$(call expect_failure,openings_unparsed,ABSTRACT_LEF=$(OPENINGS_BAD)/openings_unparsed.lef $(CHECK_OPENINGS),not read)
+	$(call expect_failure,openings_window,ABSTRACT_LEF=$(OPENINGS_BAD)/openings_window.lef $(CHECK_OPENINGS),^fault: M4 wire of net .* lies in the window of pin apb_pwdata.31.)
+	$(call expect_failure,openings_group,ABSTRACT_LEF=$(OPENINGS_BAD)/openings_group.lef $(CHECK_OPENINGS),^fault: M7 wire of net .* lies in the opening of reserved group [0-9]* )
+	$(call expect_failure,openings_wide,ABSTRACT_LEF=$(OPENINGS_BAD)/openings_wide.lef $(CHECK_OPENINGS),^fault: M5 wire of net V.* 0.216 um wide. is 0.024 um from an opening. and its width needs 0.048 um)
 
 # The 900 MHz grade's slow view, which meets 1,111 ps, and damaged copies of it.
 check-min-period-bad:

@@ -202,7 +202,7 @@ foreach line [lrange $lines $obs_start+1 $obs_end-1] {
 # The obstructions of a layer with openings are given the layer's minimum width as their
 # rule width. The router would otherwise take them for wide metal and keep the wide-metal
 # spacing of the layer's table from them, which no wire on a pin or on a group's outer
-# track can meet.
+# track can meet. The check below holds the block's wide metal far enough from the openings.
 set opened [lsort -unique [concat [dict keys $windows] $rules_reserved_layer]]
 set obs_lines [list "  OBS"]
 set counts    {}
@@ -232,6 +232,10 @@ set channel [open $::env(HANDOFF_LEF) w]
 puts $channel [join [lreplace $lines $obs_start $obs_end {*}$obs_lines] \n]
 close $channel
 puts "abstract obstructions: [join $counts {, }]"
+
+# Openings against the routed layout
+set ::env(ABSTRACT_LEF) $::env(HANDOFF_LEF)
+source [file join [file dirname [info script]] .. scripts check_openings.tcl]
 
 # ------------------------------------------------------------
 # Netlist
