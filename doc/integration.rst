@@ -203,19 +203,23 @@ track offsets.
 |         |             |                            | (section 3).                   |
 +---------+-------------+----------------------------+--------------------------------+
 
-The pins and groups stay on the chip's tracks when the chip uses the same
-offsets from its own origin and the instance origin lies on a multiple of 0.192
-um in x and in y, which is a multiple of both the 0.048 um and the 0.064 um
-pitch.
+The chip must use the same track offsets from its own origin. The instance
+origin must then lie at y = 0.192 m um and x = 0.048 + 0.192 n um. The
+multiple of 0.192 um, which is a multiple of both the 0.048 um and the 0.064 um
+pitch, keeps the pins on the chip's tracks. The reserved groups lie on the M7
+grid of the technology LEF, 0.016 um off the kit's M7 tracks (section 3), and
+the further 0.048 um in x puts their tracks on the chip's M7 tracks while the
+M5 pins stay on track. At an x origin on a multiple of 0.192 um every group
+track lies 0.016 um off the chip's tracks.
 
 2.5 Keep-outs
 -------------
 
 The abstract is built from the die, the pins and the layout rules rather than
 from the layout's own shapes, so it does not change with a grade's layout. The
-abstract of run 025 obstructs the layers as listed below, with 607 shapes in
-all. ``make handoff`` compares the abstracts of the two grades and finds them
-equal.
+corrected abstract, written from release 1.2's databases of both grades,
+obstructs the layers as listed below, with 607 shapes in all. The abstracts of
+the two grades compare equal.
 
 +------------+------------------------------------------------------------------+
 | Layer      | Inside the outline                                               |
@@ -224,13 +228,17 @@ equal.
 +------------+------------------------------------------------------------------+
 | M4 to M6   | Obstructed over the whole outline but a window at each signal    |
 |            | pin of the layer. The window spans the pin grown along its edge  |
-|            | by the layer's minimum spacing (0.024 um on M4 and M5, 0.032 um  |
-|            | on M6), and reaches in from the die edge as far as the deepest   |
-|            | pin on that edge (0.084 um on M4 and M5, 0.070 um on M6).        |
+|            | by the spacing of two minimum-width wires in the layer's spacing |
+|            | table (0.024 um on M4 and M5, 0.032 um on M6), and reaches in    |
+|            | from the die edge as far as the deepest pin on that edge (0.084  |
+|            | um on M4 and M5, 0.070 um on M6). The obstructions carry the     |
+|            | layer's minimum width as ``DESIGNRULEWIDTH``.                    |
 +------------+------------------------------------------------------------------+
 | M7         | Obstructed over the whole outline but the 48 reserved groups,    |
-|            | which are open over the whole height, margins included. No       |
-|            | obstruction lies in a group (section 3).                         |
+|            | each widened by the M7 spacing of 0.032 um on both sides, which  |
+|            | are open over the whole height, margins included. The            |
+|            | obstructions carry ``DESIGNRULEWIDTH 0.032``. No obstruction     |
+|            | lies in a group (section 3).                                     |
 +------------+------------------------------------------------------------------+
 | M8         | Obstructed over the whole outline                                |
 +------------+------------------------------------------------------------------+
@@ -249,6 +257,42 @@ because it carries the block's grid, which differs between the grades
 (section 8.1). The margins are closed too, although the block has no metal
 east of x = 395.208 um.
 
+Without a rule width the router takes an obstruction beside a window or a
+group for wide metal and keeps 0.072 um from it, the spacing of the layer's
+table for wires wider than 0.025 um on M4 and M5 and 0.033 um on M6 and M7. A
+chip wire on a pin or on a group's outer track lies only one minimum spacing
+from the obstruction, so the obstructions of M4 to M7 carry the layer's
+minimum width as their rule width. The M7 obstruction stands back from each
+group by the same spacing, because a group's edge is the metal edge of its
+outer tracks.
+
+The abstract generation checks its openings against the routed database. Every
+metal shape of the block (wires, vias, pins, and the cells and macros near an
+opening) must lie under the obstructions of its layer, and a shape wider than
+the rule width must keep the extra spacing its width needs from every opening,
+including the chip's side of the die edge. Only a wire of a pin's own net may
+continue the pin in line into its window. The generation fails if a shape
+breaks this, with a line that names the shape and the opening. The results on
+release 1.2's databases are listed below, the same for both grades.
+
++---------+-----------------------------------------+---------------------------------+
+| Layer   | Nearest block metal that continues no   | Wires continuing a pin into its |
+|         | pin                                     | window                          |
++=========+=========================================+=================================+
+| M4, M5, | Abuts the windows (the neighbouring     | 40 shapes on M6, each 0.001 um  |
+| M6      | tracks at the edge)                     | into the window (pins 0.069 um  |
+|         |                                         | deep, windows 0.070 um)         |
++---------+-----------------------------------------+---------------------------------+
+| M7      | 0.048 um outside the openings (0.080 um | None                            |
+|         | from the groups)                        |                                 |
++---------+-----------------------------------------+---------------------------------+
+
+``make check-openings`` runs the same check on a given abstract and database.
+``make check-openings-bad`` shows it fail on a missing and a cut abstract, on a
+window grown over the neighbouring wire of ``apb_pwdata[31]``, on a group
+widened over the nearest block wire and on a slot opened one spacing beside a
+0.216 um wide M5 strap.
+
 The chip-level routing trial (``make pin-access``) places the block in R0 in a
 die with a margin of 4 um and routes, on M1 to M7, a net from a chip pin
 beyond the outline to each of the 527 signal pins, and a net on each of the
@@ -257,44 +301,43 @@ It passes when every net is routed with no router violation and no wire over
 an obstruction, and every crossing net stays on its own track. It shows
 whether the chip can reach and cross the block as the abstract draws it. It
 does not show the timing of the chip's wires, the chip's own congestion around
-the block or a mirrored instance. On release 1.2's abstract the trial fails.
-At commit 411f430 on 4 threads it routed all 2,063 nets in 4.1 s, but the
-router left 3,597 violations, 60 nets had wire over an obstruction, and 993 of
-the 1,536 crossing nets stayed on their own track.
+the block or a mirrored instance.
 
-Two faults of the abstract cause this. The obstruction beside each window is
-wider than 0.025 um, so the router keeps the wide spacing of 0.072 um from it,
-and a chip wire on a pin lies only 0.024 um away. This gives 284 violations at
-the windows of 230 pins on M4, M5 and M6. The M7 obstruction also ends on the
-metal edge of the outer tracks of each group, which the router then cannot
-use, and the nets pushed off them jog in the margins and cause most of the
-other violations. Two edited copies of the abstract, which are not kept, were
-run through the same trial with the results below. The block's own M7 wires
-lie at least 0.080 um outside the groups, so a setback of 0.032 um still
-covers them.
+The trial on release 1.2's databases with the corrected abstract passes. On 4
+threads it routed all 2,063 nets with no router violation and no wire over an
+obstruction, and all 1,536 crossing nets stayed on their own tracks. The global
+route took 0.3 s, the detailed route 0.5 s and the whole run 1.2 s. The 1 GHz
+grade's abstract gave the same result. Release 1.2's abstract as handed off,
+and a copy of it with the rule widths alone, fail the trial as listed below.
 
 +-----------------------------------------+-------------+------------------+---------+
 | Abstract                                | Router      | Crossing nets on | Verdict |
 |                                         | violations  | their own track  |         |
 +=========================================+=============+==================+=========+
-| Release 1.2                             | 3,597       | 993 of 1,536     | FAIL    |
+| Release 1.2 as handed off               | 3,597       | 993 of 1,536     | FAIL    |
 +-----------------------------------------+-------------+------------------+---------+
 | Obstructions given ``DESIGNRULEWIDTH``  | 2,263       | 1,148 of 1,536   | FAIL    |
 | of the layer's minimum width            |             |                  |         |
 +-----------------------------------------+-------------+------------------+---------+
-| As above, and the M7 obstruction set    | 0           | 1,536 of 1,536   | PASS    |
+| Corrected, with the M7 obstruction set  | 0           | 1,536 of 1,536   | PASS    |
 | back 0.032 um from each group           |             |                  |         |
 +-----------------------------------------+-------------+------------------+---------+
 
-The trial places the block at x = 4.080 um, 0.048 um past a multiple of 0.192
-um, where the tracks of the groups fall on the kit's M7 tracks. At a multiple
-of 0.192 um, as section 2.4 gives, they lie 0.016 um off them, and with the
-second edited copy no crossing net stayed on its track. The crossing nets are
-held to M7, and the global route is made without capacity limits, because the
-global router's cells of 0.57 um count a full group one track short at its
-edges and send nets around the block. ``make pin-access-bad`` shows that the
-trial fails on a missing or cut abstract, on a pin covered by an obstruction
-and on a closed group. Neither target runs in CI.
+With the abstract as handed off, the router kept the wide spacing from the
+obstructions beside the windows, which gave 284 metal spacing violations at
+the windows of 230 pins on M4, M5 and M6. It also could not use the outer
+tracks of the groups, where the M7 obstruction ended on their metal edge, and
+the nets pushed off them jogged in the margins and caused most of the other
+violations. The block's own M7 wires lie at least 0.080 um outside the groups,
+so the setback still covers them.
+
+The trial places the block at (4.080, 4.032) um, as section 2.4 requires. The
+crossing nets are held to M7, and the global route is made without capacity
+limits, because the global router's cells of 0.57 um count a full group one
+track short at its edges and send nets around the block. ``make
+pin-access-bad`` shows that the trial fails on a missing or cut abstract, on a
+pin covered by an obstruction and on a closed group. None of the trial and
+openings targets runs in CI.
 
 3. Reserved M7 groups
 =====================

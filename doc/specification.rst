@@ -1018,15 +1018,22 @@ die, the pins and the rules alone, not from the layout, as listed below.
 | Layer    | Obstruction                                                  |
 +==========+==============================================================+
 | M1 to M6 | The die, except a window at each signal pin on the layer,    |
-|          | the pin grown along its edge by the layer's minimum spacing  |
-|          | and taken out to the die edge                                |
+|          | the pin grown along its edge by the spacing of two           |
+|          | minimum-width wires in the layer's spacing table and taken   |
+|          | out to the die edge                                          |
 +----------+--------------------------------------------------------------+
-| M7       | The die, except the reserved groups                          |
+| M7       | The die, except the reserved groups, each widened by that    |
+|          | spacing of M7 on both sides                                  |
 +----------+--------------------------------------------------------------+
 | M8       | The die                                                      |
 +----------+--------------------------------------------------------------+
 | M9       | The grid's straps, the same in both grades                   |
 +----------+--------------------------------------------------------------+
 
-``make handoff`` compares the two grades' abstracts and fails on any difference
-in outline, pins, pin shapes or obstructions.
+On each layer with an opening the obstructions carry the layer's minimum width
+as ``DESIGNRULEWIDTH``, so that the chip's router keeps only the minimum
+spacing from them. The abstract generation fails if a metal shape of the routed
+block lies in an opening, or if a shape wider than the rule width is closer to
+one than its own spacing allows. ``make handoff`` compares the two grades'
+abstracts and fails on any difference in outline, pins, pin shapes or
+obstructions, rule widths included.

@@ -117,8 +117,12 @@ Open:
 - The block's own static drop at SS (2.00% at 900 MHz, run 021; 1.03% on VDD and 1.57% on
   VSS at 1 GHz, run 025; estimates) leaves the chip grid at least 1% of the 3% per rail.
   The chip grid's drop was not analysed (integration notes, sections 4.3 and 8.3).
-- The shared abstract closes M1 to M6 except a window at each signal pin, grown by the
-  layer's minimum spacing. Pin access from a chip-level route was not tried.
+- The shared abstract closes M1 to M6 except a window at each signal pin and M7 except
+  the reserved groups, each opening one minimum spacing wider than the pin or group, and
+  gives those obstructions the layer's minimum width as their rule width. The chip-level
+  routing trial (`make pin-access`) reaches every pin and reserved track of release 1.2's
+  abstract with no router violation. It covers neither the chip's timing nor its
+  congestion.
 - The 1 GHz power at TT comes from a power-only configuration
   (`signoff/btbpf_1g_tt.toml`), because the grade's locked limits fix the power corner at
   SS. It signs nothing off.
@@ -205,7 +209,9 @@ of both grades from their ECO databases (GDS, LEF, Liberty and SPEF for each cor
 netlist, SDC for each mode) with the integration timing reports, checks each abstract and
 each grade's minimum period at SS, and compares the two abstracts, which must be equal
 (`make check-abstract-bad`, `check-min-period-bad` and `check-compare-bad` show those
-checks failing on bad inputs). `make signoff` rebuilds everything from the RTL, runs the
+checks failing on bad inputs). The abstract generation also checks that no metal of the
+routed block lies in the abstract's openings (`make check-openings`, and
+`check-openings-bad` on bad inputs). `make signoff` rebuilds everything from the RTL, runs the
 sign-off command on release 1.0 (`signoff/btbpf.toml`), on its ECO
 (`signoff/btbpf_eco.toml`) and on the 1 GHz grade (`signoff/btbpf_1g.toml`), and runs the
 own checks on both ECO layouts, which include `make engine-proof` (the engine's range and
