@@ -1037,3 +1037,124 @@ block lies in an opening, or if a shape wider than the rule width is closer to
 one than its own spacing allows. ``make handoff`` compares the two grades'
 abstracts and fails on any difference in outline, pins, pin shapes or
 obstructions, rule widths included.
+
+12. The short-strip derivative
+==============================
+
+The derivative is the 900 MHz grade closed in a shorter strip, for a chip that
+gives each prefetcher a shorter slot. It keeps the RTL, the function, the
+clocks, modes, uncertainty, port budgets, layers, SLVT and skew limits and the
+three manufacturability rules of the 900 MHz grade. It keeps the height of the
+block and the edge of every port group. It departs on purpose from the 4:1
+outline and the 48% starting utilization of section 5, and it is a 900 MHz
+part only. The 1 GHz grade keeps the long slot. The derivative is built in a
+flow variant of its own (``make GRADE=compact``) and signed off as
+``btbpf_compact``.
+
+12.1 Outline
+------------
+
+The height stays, so that the BTB and the back end keep their distance. The
+length is set so that macros and cells fill 65% of the core, counted as in
+section 5.1, with the final cell area of release 1.1. The derivation is given
+below.
+
++------------------+------------------------------------------------+----------------------+
+| Item             | Derivation                                     | Value                |
++==================+================================================+======================+
+| Macros           | Section 5.1                                    | 12,736 um2           |
++------------------+------------------------------------------------+----------------------+
+| Standard cells   | Release 1.1, final                             | 7,634 um2            |
++------------------+------------------------------------------------+----------------------+
+| Core area        | (12,736 + 7,634) / 0.65                        | 31,338 um2           |
++------------------+------------------------------------------------+----------------------+
+| Core length      | 31,338 / 98.28, rounded down to 5,904 sites    | 318.816 um           |
++------------------+------------------------------------------------+----------------------+
+| Core             | 318.816 x 98.280 um, aspect 3.24               | 31,333 um2           |
++------------------+------------------------------------------------+----------------------+
+| Die              | Core and 2.16 um margins, 323.136 x 102.600 um | 33,154 um2           |
++------------------+------------------------------------------------+----------------------+
+
+The die is 18.7% smaller than the 40,761 um2 of the other releases, and must
+not exceed 33,200 um2. The reserved M7 groups of section 8 are generated along
+the new length: 39 groups from 5.264 to 318.576 um.
+
+12.2 Floorplan
+--------------
+
+In release 1.1 the channels of 16.2 um held 18 to 385 um2 of cells each, at a
+density of 0.01 to 0.28, so their width came from the 15 um rule and not from
+their logic. About 84% of the cells sat in the middle. Each channel of the
+derivative is sized from the cells that it held in release 1.1's placement, at
+a density of at most 0.55 over its rows (84.19 um tall, 0.54 um short of each
+macro), with a floor of 8.64 um (160 sites). The floor leaves rows of 7.56 um
+and a core M5 supply pair in each channel. The middle must hold about 6,400 um2
+of cells and 480 um2 of padding at release 1.1's placement density of 0.62,
+which takes (6,400 + 480) / (98.28 x 0.62) = 113 um. The channels and the
+middle are listed below from west to east.
+
++----------------------+---------------+-------------------------+------------+
+| Part                 | Cells in 1.1  | Derivation              | Width      |
++======================+===============+=========================+============+
+| West field, channel 0| 94 um2        | Floor                   | 8.64 um    |
++----------------------+---------------+-------------------------+------------+
+| West field, channel 1| 328 um2       | Floor, density 0.52     | 8.64 um    |
++----------------------+---------------+-------------------------+------------+
+| Index pair, channel 2| 385 um2       | 0.61 at the floor, so   | 10.80 um   |
+|                      |               | widened; density 0.47   |            |
++----------------------+---------------+-------------------------+------------+
+| Middle               | 6,117 um2     | Remainder               | 121.84 um  |
++----------------------+---------------+-------------------------+------------+
+| East field, channel 3| 81 um2        | Floor                   | 8.64 um    |
++----------------------+---------------+-------------------------+------------+
+| East field, channel 4| 18 um2        | Floor                   | 8.64 um    |
++----------------------+---------------+-------------------------+------------+
+
+The two history fields are 84.16 um each and the index pair 28.66 um. The pins
+of the far west bank stand at 18.88 um, 96 um from the middle's west end,
+against 117 um in release 1.1, so the far-bank read keeps one cycle. The placer may
+move logic from the middle into the channels and the band, and the region
+report (``make GRADE=compact region-density``) gives the density and the
+router's overflow of each region before detailed routing.
+
+The floorplan check holds the derivative to the targets below, and the other
+releases to those of section 5.
+
++----------------------+-----------------------+-----------------------+
+| Target               | Releases 1.0 to 1.2.1 | Derivative            |
++======================+=======================+=======================+
+| Core aspect          | 3.5 to 4.5            | 3.0 to 3.5            |
++----------------------+-----------------------+-----------------------+
+| Utilization, placed  | 40% to 60%            | 55% to 70%            |
++----------------------+-----------------------+-----------------------+
+| Middle               | At least 150 um       | At least 114 um       |
++----------------------+-----------------------+-----------------------+
+| Channels             | At least 15 um        | At least 8.6 um, and  |
+|                      |                       | 10.7 um for the index |
+|                      |                       | pair                  |
++----------------------+-----------------------+-----------------------+
+
+12.3 Pins
+---------
+
+Every port group keeps its edge and layer, and the west edge keeps release
+1.1's pins as they are. The BTB pins on the north edge and the commit pins on
+the south edge keep release 1.1's order. They are moved into the span from
+123.62 to 228.18 um, a history channel clear of the middle's ends, scaled from
+release 1.1's span and kept on M5 tracks at least two tracks apart
+(``flow/pins_compact.tcl``, written by ``make GRADE=compact
+pin-placement-compact``). The commit pins then lie over the recorder and the
+BTB pins over the engines, the filter and the fill lanes.
+
+12.4 Power grid
+---------------
+
+The block drop is held to 2.0% at SS on each rail (12.6 mV), as for the 1 GHz
+grade, so that the chip grid keeps 1% of the 3%. The SRAMs draw most of the
+current, and release 1.1's worst point is on an index way, so the drop is
+budgeted at the index ways. The grid is that of the 1 GHz grade (section 11.2)
+with the index straps found afresh. Each index way gets three M5 pairs of its
+own, at both ends and near the middle of the part of the way that keeps 1.1 um
+from the pins on either edge and 0.1 um from every reserved M7 group. The
+places are found by query from the ways' positions, so a later change of the
+floorplan moves them with the ways.

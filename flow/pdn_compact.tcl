@@ -13,12 +13,13 @@ source $::env(BTBPF_ROOT)/flow/pdn.tcl
 # Index ways
 # ------------------------------------------------------------
 
-# A pair keeps 1.1 um from the pins on either macro edge, and its via stack up to M8 keeps
-# 0.1 um from every reserved M7 group. Of the places left, the pairs take both ends and the
-# one nearest the middle between them.
+# A pair keeps 1.1 um from the pins on either macro edge, and 0.2 um from every reserved M7
+# group. The M7 pads of its via stacks reach 0.054 um past the strap and, as wide metal,
+# must keep 0.072 um from a chip wire on the group's outer track. Of the places left, the
+# pairs take both ends and the one nearest the middle between them.
 proc pair_places {left right pair_width spacing groups} {
     set pin_margin   1.100
-    set group_margin 0.100
+    set group_margin 0.200
     set step         0.048
     set places {}
     for {set x [expr {$left + $pin_margin}]} {$x + $pair_width <= $right - $pin_margin + 1e-6} {set x [expr {$x + $step}]} {
