@@ -1155,6 +1155,6 @@ current, and release 1.1's worst point is on an index way, so the drop is
 budgeted at the index ways. The grid is that of the 1 GHz grade (section 11.2)
 with the index straps found afresh. Each index way gets three M5 pairs of its
 own, at both ends and near the middle of the part of the way that keeps 1.1 um
-from the pins on either edge and 0.1 um from every reserved M7 group. The
+from the pins on either edge and 0.2 um from every reserved M7 group. The
 places are found by query from the ways' positions, so a later change of the
 floorplan moves them with the ways.
