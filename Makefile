@@ -43,7 +43,7 @@ include $(DESIGN_CONFIG)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco handoff picture signoff \
+.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco trunk-eco handoff picture signoff \
         eco-checks power-ss power-ss-eco power-tt-1g pin-placement engine-proof clean FORCE
 
 all: place check
@@ -339,6 +339,44 @@ $(ECO_GDS): $(ECO_DEF)
 	$(call gds_merge,$(ECO_DIR),$<)
 
 eco: $(ECO_DEF) $(ECO_GDS)
+
+# ------------------------------------------------------------
+# Trunk bridge ECO
+# ------------------------------------------------------------
+
+# Release 1.2.1 starts from the routed database of release 1.2's ECO of the 1 GHz grade and
+# writes a flow variant of its own, whose final report and DEF follow as for that ECO.
+TRUNK_VARIANT = $(VARIANT)_trunk
+TRUNK_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/$(TRUNK_VARIANT)
+TRUNK_DIR     = $(BUILD)/trunk_eco
+TRUNK_ODB     = $(TRUNK_RESULTS)/6_final.odb
+TRUNK_DEF     = $(TRUNK_DIR)/btbpf.def
+TRUNK_GDS     = $(TRUNK_DIR)/btbpf.gds
+TRUNK_SCRIPT  = $(BTBPF_ROOT)/eco/trunk_bridge.tcl
+
+$(eval $(call stamp,trunk_eco,$(ECO_ODB) $(ECO_RESULTS)/6_final.sdc $(TRUNK_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES),,$(ECO_ODB) $(RULES)))
+
+$(TRUNK_RESULTS)/6_1_fill.odb: $(STAMPS)/trunk_eco.sum
+	@mkdir -p $(TRUNK_RESULTS) $(TRUNK_DIR)
+	cd $(TRUNK_DIR) && START_ODB=$(ECO_ODB) START_SDC=$(ECO_RESULTS)/6_final.sdc RULES_TCL=$(RULES) \
+	    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
+	    ECO_ODB=$@.tmp ECO_REPORT=$(TRUNK_DIR)/trunk_bridge.rpt \
+	    $(LAYOUT_RUN) $(TRUNK_SCRIPT) 2>&1 | tee $(TRUNK_DIR)/trunk_bridge.log
+	for stage in 5_route 6_1_fill; do cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/$$stage.sdc; done
+	mv $@.tmp $@
+
+$(TRUNK_ODB): $(TRUNK_RESULTS)/6_1_fill.odb
+	$(ORFS_RUN) FLOW_VARIANT=$(TRUNK_VARIANT) do-6_final.sdc do-6_report
+
+$(TRUNK_DEF): $(TRUNK_ODB) $(BTBPF_ROOT)/flow/final_def.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$< FINAL_DEF=$@.tmp $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/final_def.tcl 2>&1 | tee $(TRUNK_DIR)/final_def.log
+	mv $@.tmp $@
+
+$(TRUNK_GDS): $(TRUNK_DEF)
+	$(call gds_merge,$(TRUNK_DIR),$<)
+
+trunk-eco: $(TRUNK_DEF) $(TRUNK_GDS)
 
 # ------------------------------------------------------------
 # Hand-off views
