@@ -1,0 +1,73 @@
+# ============================================================
+# btbpf_1g_eco.toml : sign-off of the 1 GHz trunk bridge ECO
+# ============================================================
+
+include = ["signoff/btbpf_1g.limits.toml", "signoff/btbpf_common.toml"]
+
+# The design file gives the core clock at 1.0 ns, as for release 1.2.
+design = "design_1g.json"
+
+[files]
+synth = "build/1g/synth/btbpf.v"
+def   = "build/1g/trunk_eco/btbpf.def"
+gds   = "build/1g/trunk_eco/btbpf.gds"
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/btbpf_1g.sdc", "constraints/btbpf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/btbpf_1g.sdc", "constraints/btbpf.sdc"]
+
+# ------------------------------------------------------------
+# Frozen start
+# ------------------------------------------------------------
+
+# Release 1.2.1 changes wires and vias only, on the routed layout of release 1.2.
+[frozen]
+start  = "build/1g/eco/btbpf.def"
+keep   = ["netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+reason = "metal-only ECO that bridges a cut clock trunk wire through M7 and routes the moved nets again"
+
+# ------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------
+
+# No cell is added, removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Nets routed again, recorded
+[[goal]]
+figure = "nets_rerouted"
+
+# Timing and drop held as in release 1.2
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
