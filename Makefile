@@ -382,10 +382,10 @@ trunk-eco: $(TRUNK_DEF) $(TRUNK_GDS)
 # Hand-off views
 # ------------------------------------------------------------
 
-# The views come from the ECO's database.
+# The views come from the ECO's database, which for the 1 GHz grade is release 1.2.1's.
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_ODB     = $(ECO_ODB)
-HANDOFF_GDS     = $(ECO_GDS)
+HANDOFF_ODB     = $(if $(filter 1g,$(GRADE)),$(TRUNK_ODB),$(ECO_ODB))
+HANDOFF_GDS     = $(if $(filter 1g,$(GRADE)),$(TRUNK_GDS),$(ECO_GDS))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 HANDOFF_VIEWS   = btbpf.gds btbpf.lef btbpf.v \
@@ -539,36 +539,43 @@ check-min-period-bad:
 # Full sign-off
 # ------------------------------------------------------------
 
-# The project's own checks, run after the sign-off command on each grade's ECO layout. A
-# missing target fails the run. The scan and four-state benches read the ECO's netlist.
+# The project's own checks, run after the sign-off command on each grade's last layout
+# (release 1.1 and release 1.2.1). A missing target fails the run. The scan and four-state
+# benches read that layout's netlist.
 OWN_CHECKS    = own-checks four-state scan-shift four-state-netlist engine-proof
 OWN_CHECKS_1G = own-checks scan-shift four-state-netlist
 ECO_VERIFY    = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO_DEF) \
                 VERIFY_NETLIST=$(BUILD)/verify/btbpf_eco.v
+TRUNK_VERIFY  = CHECKED_DEF=$(TRUNK_DEF) VERIFY_ODB=$(TRUNK_ODB) VERIFY_PLACED=$(TRUNK_DEF) \
+                VERIFY_NETLIST=$(BUILD)/verify/btbpf_trunk_eco.v
 
-# Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1) and the 1 GHz
-# grade with its ECO. The sign-off command runs on all three and the own checks on both ECO
-# layouts, each even when another fails. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1), and the 1 GHz
+# grade with its ECO (release 1.2) and the trunk bridge ECO on that (release 1.2.1). The
+# sign-off command runs on all four and the own checks on releases 1.1 and 1.2.1, each even
+# when another fails. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
-SIGNOFF_CONFIG_1G  = $(BTBPF_ROOT)/signoff/btbpf_1g.toml
+ECO_SIGNOFF_CONFIG    = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
+SIGNOFF_CONFIG_1G     = $(BTBPF_ROOT)/signoff/btbpf_1g.toml
+ECO_SIGNOFF_CONFIG_1G = $(BTBPF_ROOT)/signoff/btbpf_1g_eco.toml
 
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
 	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G)
 	$(MAKE) --no-print-directory final eco
 	$(MAKE) --no-print-directory GRADE=1g final eco
+	$(MAKE) --no-print-directory GRADE=1g trunk-eco
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	$(MAKE) -k --no-print-directory GRADE=1g eco-checks || status=1; \
 	exit $$status
 
 eco-checks:
-	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS),$(OWN_CHECKS_1G)) $(ECO_VERIFY)
+	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS) $(ECO_VERIFY),$(OWN_CHECKS_1G) $(TRUNK_VERIFY))
 
 # Power and static drop of the workload at the slow corner, for chip integration.
 power-ss:
