@@ -160,10 +160,22 @@ Section numbers refer to the specification unless stated otherwise.
 |      |                                |          |                                | that a cut engine never        |
 |      |                                |          |                                | requests past the cut.         |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R29  | On release 1.2's 1 GHz layout  | Minor    | Release 1.2.1 is an ECO on     | Run 027: conformance rule 2    |
+|      | the landing of                 |          | release 1.2's routed database  | passes on 182 trunk nets with  |
+|      | ``clkbuf_3_4__f_clk/A`` joins  |          | (``make GRADE=1g trunk-eco``)  | 0 shapes, and the frozen check |
+|      | its trunk through M7 on the    |          | with its own sign-off          | of ``btbpf_1g_eco.toml``       |
+|      | track of the output net's      |          | configuration and frozen       | passes with no cell added,     |
+|      | trunk, beside a reserved M7    |          | table. It removes the cutting  | removed, resized or moved.     |
+|      | group. The router takes the    |          | wire and the jog and bridges   |                                |
+|      | output net round it on M5, and |          | both nets on M6 and M7. No     |                                |
+|      | conformance rule 2 finds 5     |          | cell moves.                    |                                |
+|      | shapes (0.496 um).             |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 R13 to R16 come from a second review of the plan, made in the same way. The
 RTL already met R13 to R15. R16 changed the specification, the RTL and the
-model.
+model. R29 comes from the conformance report of release 1.2 (run 026), and
+changed the layout only.
 
 3. Not raised as a fault
 ========================

@@ -25,3 +25,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 024,aed1d0d,three grids for the east history banks (power and ir at SS only),n/a,n/a,n/a,n/a,n/a,n/a,n/a,VDD drop 12.8 mV (M5 over every SRAM); 12.0 mV (M8 2.0 um); 6.51 mV (M8 2.0 um and a VDD strap between pairs; kept)
 025,1345c42,pins of release 1.1 and a shared abstract; signoff run --record on btbpf_1g,+38.1,0,+10.9,n/a,0,20372,52062,SIGNOFF PASS btbpf_1g 28 (record written); abstracts equal; minimum period 975.6 ps; drop 6.51/9.86 mV at SS; conformance rule 2 fails on 5 shapes (0.496 um)
 026,8140865,make signoff from an empty build (release 1.2),+38.1,0,+10.9,n/a,0,20372,52062,SIGNOFF PASS on btbpf (29) btbpf_eco (30) and btbpf_1g (29) with the record check; every own check passes on the 1.1 layout and on the 1 GHz layout all but conformance rule 2 (5 shapes); 900 MHz DEFs equal to 021 and 1 GHz DEF equal to 025; abstracts equal; figures are the 1 GHz grade's
+027,41f1efb,trunk bridge ECO on the 1.2 database (make GRADE=1g trunk-eco) and sign-off of frozen; timing; layout; decks,+38.1,0,+10.9,n/a,0,20372,52062,release 1.2.1: rule 2 from 5 shapes (0.496 um) to 0 by an M7 bridge; no cell changed; 3 nets routed again; every own check and make handoff pass; DEFs of 1.1 and 1.2 unchanged
