@@ -751,7 +751,12 @@ clock, uncertainty and port budget of release 1.1. It is synthesized to the same
 netlist as release 1.1 and then placed, routed and given a clock tree and grid
 of its own, and the trunk landing ECO runs on its layout as well. Its pins are
 placed where release 1.1 places them, so its abstract is equal to release
-1.1's (section 2.5). Its hand-off views are written to ``build/1g/handoff``.
+1.1's (section 2.5). Release 1.2.1 is a metal-only ECO on the grade's routed
+database (``make GRADE=1g trunk-eco``, run 027). It removes the 5 shapes (0.496
+um) of the trunk net ``clknet_3_4__f_clk`` that conformance rule 2 found on M5
+in release 1.2, bridges the net through M7 and moves no cell. The hand-off
+views are written from its database to ``build/1g/handoff``, and its setup and
+hold slack, skew and minimum period equal run 025's within 0.1 ps.
 Every figure of this section comes from run 025, from the grade's sign-off
 command (SIGNOFF PASS, 28 checks), its own checks, hand-off views and reports,
 and the power and drop run at TT (``make power-tt-1g``). The grade's sign-off
@@ -1094,7 +1099,8 @@ inside them, and the chip must merge their layout.
   sampled in run 021, and in run 025 on the 1 GHz grade.
 * Test patterns and fault coverage.
 * The router's own check of the five trunk nets that the ECO held fixed in its
-  last routing round. The sign-off routing, DRC and LVS checks cover them.
+  last routing round, and of the 182 trunk nets that the ECO of release 1.2.1
+  held. The sign-off routing, DRC and LVS checks cover them.
 
 9.3 Open items
 --------------
@@ -1104,11 +1110,3 @@ inside them, and the chip must merge their layout.
   granted the entry before the cut, in engine 2. A SAT query on the flattened
   block found no state in which that guard is 1, and the engine proof covers
   it with the grant left free.
-* On the layout of the 1 GHz grade, conformance rule 2 finds 5 shapes (0.496
-  um of wire) of the trunk net ``clknet_3_4__f_clk`` on M5 beside the buffer
-  ``clkbuf_3_4__f_clk``, at x 203.856 to 203.880 um and y 73.716 to 74.220 um
-  (run 025). They form a jog between two M6 wires of the net, with two vias
-  and two patches. The trunk landing ECO routes the net in its last round,
-  because the wire that it draws leaves ``clkbuf_leaf_9_clk/A`` apart. Every
-  other trunk net of the grade lies on M6 and M7 outside the pin-access
-  stubs.

@@ -1006,6 +1006,13 @@ removes is landed again in the same round. In its last round the ECO holds a
 redrawn trunk net as drawn only when the drawn wire joins all of the net's
 pins, and routes the net otherwise.
 
+Release 1.2.1 adds a second metal-only ECO on the grade's routed database
+(``eco/trunk_bridge.tcl``). It finds trunk wire below M6 outside the pin boxes,
+and trunk cells whose input wire lies on a track between two pieces of their
+output wire within 1 um of the cell. It removes those wires, joins the parts of
+each net again on M6 and M7, first the net whose track was cut, and routes the
+moved nets while every trunk net is held fixed.
+
 11.4 Pins and abstract
 ----------------------
 
