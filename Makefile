@@ -478,10 +478,12 @@ $(HANDOFF_DIR)/btbpf_views_%.rpt: $(HANDOFF_DIR)/btbpf_%.lib $(HANDOFF_DIR)/btbp
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
 	$(MAKE) --no-print-directory check-abstract check-min-period
 
+# The chip-level routing trial runs on the shared abstract once both grades have written it.
 handoff: handoff-views
 ifeq ($(GRADE),900)
 	$(MAKE) --no-print-directory GRADE=1g handoff-views
 	$(MAKE) --no-print-directory compare-abstracts
+	$(MAKE) --no-print-directory pin-access
 endif
 
 # ------------------------------------------------------------
