@@ -168,7 +168,8 @@ FLOORPLAN_SCRIPTS = $(addprefix $(BTBPF_ROOT)/flow/,config.mk floorplan_post.tcl
                     $(wildcard $(BTBPF_ROOT)/flow/pdn_$(GRADE).tcl $(BTBPF_ROOT)/flow/pins_$(GRADE).tcl) \
                     $(wildcard $(BTBPF_ROOT)/flow/macros_$(GRADE).tcl)
 PLACE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_place_post.tcl check_place.tcl) $(GRADE_CONFIG)
-CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl) $(GRADE_CONFIG)
+CTS_SCRIPTS       = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl cts_post.tcl trunk_pin_clearance.tcl) $(GRADE_CONFIG) \
+                    $(wildcard $(BTBPF_ROOT)/flow/cts_post_$(GRADE).tcl $(BTBPF_ROOT)/flow/trunk_rows_$(GRADE).tcl)
 ROUTE_SCRIPTS     = $(addprefix $(BTBPF_ROOT)/flow/,config.mk padding.tcl global_route_pre.tcl) $(CLOCK_TRUNK_TCL) $(GRADE_CONFIG)
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC) $(RULES) $(FLOORPLAN_SCRIPTS) $(wildcard $(SCAN_SWAP_TCL)),$(BTBPF_DONT_USE),$(SYNTH_NETLIST) $(RULES)))
@@ -253,12 +254,14 @@ SIGNOFF_JOBS ?= 8
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
-# CI runs the 900 MHz flow to placement with its early sign-off and equivalence, and the
-# same for the 1 GHz grade, whose bench then runs at 1.0 ns.
+# CI runs the 900 MHz flow to placement with its early sign-off and equivalence, the same
+# for the 1 GHz grade, whose bench then runs at 1.0 ns, and the same for the derivative with
+# its own floorplan targets.
 ci: place check early equiv four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory GRADE=1g place check early equiv
 	signoff run $(BTBPF_ROOT)/signoff/btbpf_1g.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory GRADE=compact place check early equiv
 
 # ------------------------------------------------------------
 # Clock tree, routing and final
@@ -400,8 +403,8 @@ trunk-eco: $(TRUNK_DEF) $(TRUNK_GDS)
 
 # The views come from the ECO's database, which for the 1 GHz grade is release 1.2.1's.
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_ODB     = $(if $(filter 1g,$(GRADE)),$(TRUNK_ODB),$(ECO_ODB))
-HANDOFF_GDS     = $(if $(filter 1g,$(GRADE)),$(TRUNK_GDS),$(ECO_GDS))
+HANDOFF_ODB     = $(if $(filter 1g compact,$(GRADE)),$(TRUNK_ODB),$(ECO_ODB))
+HANDOFF_GDS     = $(if $(filter 1g compact,$(GRADE)),$(TRUNK_GDS),$(ECO_GDS))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 HANDOFF_VIEWS   = btbpf.gds btbpf.lef btbpf.v \
@@ -478,12 +481,15 @@ $(HANDOFF_DIR)/btbpf_views_%.rpt: $(HANDOFF_DIR)/btbpf_%.lib $(HANDOFF_DIR)/btbp
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
 	$(MAKE) --no-print-directory check-abstract check-min-period
 
-# The chip-level routing trial runs on the shared abstract once both grades have written it.
+# The chip-level routing trial runs on the shared abstract once both grades have written it,
+# and on the derivative's own abstract.
 handoff: handoff-views
 ifeq ($(GRADE),900)
 	$(MAKE) --no-print-directory GRADE=1g handoff-views
 	$(MAKE) --no-print-directory compare-abstracts
 	$(MAKE) --no-print-directory pin-access
+	$(MAKE) --no-print-directory GRADE=compact handoff-views
+	$(MAKE) --no-print-directory GRADE=compact pin-access
 endif
 
 # ------------------------------------------------------------
@@ -595,29 +601,34 @@ ECO_VERIFY    = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO
 TRUNK_VERIFY  = CHECKED_DEF=$(TRUNK_DEF) VERIFY_ODB=$(TRUNK_ODB) VERIFY_PLACED=$(TRUNK_DEF) \
                 VERIFY_NETLIST=$(BUILD)/verify/btbpf_trunk_eco.v
 
-# Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1), and the 1 GHz
-# grade with its ECO (release 1.2) and the trunk bridge ECO on that (release 1.2.1). The
-# sign-off command runs on all four and the own checks on releases 1.1 and 1.2.1, each even
-# when another fails. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1), the 1 GHz grade
+# with its ECO (release 1.2) and the trunk bridge ECO on that (release 1.2.1), and the
+# short-strip derivative with both ECOs (release 1.3). The sign-off command runs on all five
+# and the own checks on releases 1.1, 1.2.1 and 1.3, each even when another fails.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG    = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
 SIGNOFF_CONFIG_1G     = $(BTBPF_ROOT)/signoff/btbpf_1g.toml
 ECO_SIGNOFF_CONFIG_1G = $(BTBPF_ROOT)/signoff/btbpf_1g_eco.toml
+SIGNOFF_CONFIG_COMPACT = $(BTBPF_ROOT)/signoff/btbpf_compact.toml
 
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G)
+	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G) $(BUILD_COMPACT)
 	$(MAKE) --no-print-directory final eco
 	$(MAKE) --no-print-directory GRADE=1g final eco
 	$(MAKE) --no-print-directory GRADE=1g trunk-eco
+	$(MAKE) --no-print-directory GRADE=compact final eco trunk-eco
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	$(MAKE) -k --no-print-directory GRADE=1g eco-checks || status=1; \
+	$(MAKE) -k --no-print-directory GRADE=compact eco-checks check || status=1; \
 	exit $$status
 
 eco-checks:
@@ -636,7 +647,7 @@ power-tt-1g:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G)
+	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G) $(BUILD_COMPACT)
 
 -include $(BTBPF_ROOT)/tools/sim.mk
 -include $(BTBPF_ROOT)/tools/verify.mk

@@ -25,6 +25,12 @@ export MACRO_PLACEMENT_TCL = $(BTBPF_ROOT)/flow/macros_compact.tcl
 
 export PDN_TCL = $(BTBPF_ROOT)/flow/pdn_compact.tcl
 
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+export POST_CTS_TCL = $(BTBPF_ROOT)/flow/cts_post_compact.tcl
+
 # Floorplan targets of the derivative, held by the floorplan check
 export FLOORPLAN_ASPECT      = 3.0 3.5
 export FLOORPLAN_UTILIZATION = 55.0 70.0

@@ -9,8 +9,8 @@ design = "design_compact.json"
 
 [files]
 synth = "build/compact/synth/btbpf.v"
-def   = "build/compact/eco/btbpf.def"
-gds   = "build/compact/eco/btbpf.gds"
+def   = "build/compact/trunk_eco/btbpf.def"
+gds   = "build/compact/trunk_eco/btbpf.gds"
 
 # ------------------------------------------------------------
 # Modes
