@@ -160,22 +160,56 @@ Section numbers refer to the specification unless stated otherwise.
 |      |                                |          |                                | that a cut engine never        |
 |      |                                |          |                                | requests past the cut.         |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
-| R29  | On release 1.2's 1 GHz layout  | Minor    | Release 1.2.1 is an ECO on     | Run 027: conformance rule 2    |
-|      | the landing of                 |          | release 1.2's routed database  | passes on 182 trunk nets with  |
-|      | ``clkbuf_3_4__f_clk/A`` joins  |          | (``make GRADE=1g trunk-eco``)  | 0 shapes, and the frozen check |
-|      | its trunk through M7 on the    |          | with its own sign-off          | of ``btbpf_1g_eco.toml``       |
-|      | track of the output net's      |          | configuration and frozen       | passes with no cell added,     |
-|      | trunk, beside a reserved M7    |          | table. It removes the cutting  | removed, resized or moved.     |
-|      | group. The router takes the    |          | wire and the jog and bridges   |                                |
-|      | output net round it on M5, and |          | both nets on M6 and M7. No     |                                |
-|      | conformance rule 2 finds 5     |          | cell moves.                    |                                |
-|      | shapes (0.496 um).             |          |                                |                                |
-+------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 R13 to R16 come from a second review of the plan, made in the same way. The
 RTL already met R13 to R15. R16 changed the specification, the RTL and the
-model. R29 comes from the conformance report of release 1.2 (run 026), and
-changed the layout only.
+model.
+
+The review of releases 1.2.1 and 1.3 recomputed the budgets of the trunk fix
+on the 1 GHz grade and of the short-strip derivative from the released figures.
+Its findings are listed below, numbered as in that review. R27, R28 and R31
+changed the specification and the derivative's flow, R29 the 1 GHz grade's
+build, and R30 the integration notes.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R27  | The short strip's core (318.8  | Serious  | The derivative departs from    | The floorplan check on the     |
+|      | by 98.28 um, 3.24:1, 65%       |          | the 4:1 outline on purpose.    | derivative's placed DEF and on |
+|      | utilized, a middle of 122 um)  |          | Its aspect, utilization,       | release 1.1's, both passing    |
+|      | fails the floorplan check's    |          | middle and channel targets are | (run 028).                     |
+|      | 4:1 strip, 40% to 60%          |          | derived in section 12 and set  |                                |
+|      | utilization and 150 um middle. |          | in its flow settings, and the  |                                |
+|      |                                |          | check holds the other releases |                                |
+|      |                                |          | to theirs.                     |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R28  | At 65% the middle of an        | Serious  | The channels are sized from    | Run 028: density and router    |
+|      | unchanged floorplan is 86 um   |          | the bank logic that each held  | overflow by region at          |
+|      | wide and would hold its logic  |          | in release 1.1 (8.64 um, and   | placement and global route,    |
+|      | at 82% density, which will not |          | 10.8 um for the index pair),   | before detailed routing.       |
+|      | route.                         |          | which leaves a 121.8 um middle |                                |
+|      |                                |          | (section 12.2).                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R29  | A fix of the trunk rule in the | Serious  | Release 1.2.1 is an ECO on     | Run 027: rule 2 passes with 0  |
+|      | 1 GHz grade's own flow or ECO  |          | release 1.2's routed database  | shapes and frozen passes with  |
+|      | would build another DEF than   |          | (make GRADE=1g trunk-eco) with | no cell changed. Release       |
+|      | release 1.2's, so release 1.2  |          | its own sign-off               | 1.2.1's make signoff rebuilds  |
+|      | would no longer rebuild.       |          | configuration, the 1 GHz       | the DEFs of releases 1.1 and   |
+|      |                                |          | limits and a frozen table. No  | 1.2 byte for byte and then the |
+|      |                                |          | cell moves.                    | ECO.                           |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R30  | The 1 GHz abstract is 397.3 um | Serious  | The derivative is a 900 MHz    | The integration notes of the   |
+|      | long and does not fit a slot   |          | part for the shorter slot. The | derivative state it (section   |
+|      | of at most 323.6 um.           |          | 1 GHz grade keeps the long     | 9).                            |
+|      |                                |          | slot, and no short 1 GHz grade |                                |
+|      |                                |          | is planned.                    |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R31  | The drop is set at the macros, | Minor    | The derivative's index straps  | The sign-off drop check of     |
+|      | and the 1 GHz grid's index     |          | are placed from the new way    | btbpf_compact at SS, with its  |
+|      | straps sit at positions that   |          | positions by query, and the    | worst point (run 028 and the   |
+|      | the new floorplan moves.       |          | drop is budgeted at the index  | release run).                  |
+|      |                                |          | ways (section 12.4).           |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 3. Not raised as a fault
 ========================
