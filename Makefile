@@ -52,7 +52,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco trunk-eco handoff picture \
-        signoff eco-checks power-ss power-ss-eco power-tt-1g pin-placement pin-placement-compact engine-proof clean FORCE
+        signoff eco-checks power-ss power-ss-eco power-tt-1g power-tt-compact pin-placement pin-placement-compact engine-proof clean FORCE
 
 all: place check
 
@@ -644,6 +644,10 @@ power-ss-eco:
 # The 1 GHz grade's sign-off measures power and drop at SS, and this run repeats them at TT.
 power-tt-1g:
 	signoff run $(BTBPF_ROOT)/signoff/btbpf_1g_tt.toml --only power,ir --out $(BUILD_1G)/signoff_tt -j $(SIGNOFF_JOBS)
+
+# The same for the derivative, whose locked limits also fix the power corner at SS.
+power-tt-compact:
+	signoff run $(BTBPF_ROOT)/signoff/btbpf_compact_tt.toml --only power,ir --out $(BUILD_COMPACT)/signoff_tt -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
