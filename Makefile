@@ -216,12 +216,14 @@ check: $(PLACED_DEF) $(RULES)
 # Layout picture
 # ------------------------------------------------------------
 
-# The README's picture of each grade's ECO layout, 1,600 pixels wide. The viewer's display
+# The README's picture of each grade's last layout, 1,600 pixels wide. The viewer's display
 # and highlight commands work only with its GUI, which runs offscreen here.
 LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf$(if $(filter-out 900,$(GRADE)),_$(GRADE))_routed.png
 
-picture: $(ECO_DEF) $(RULES)
-	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(ECO_DEF) RULES_TCL=$(RULES) \
+PICTURE_DEF = $(if $(filter 900,$(GRADE)),$(ECO_DEF),$(TRUNK_DEF))
+
+picture: $(PICTURE_DEF) $(RULES)
+	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) RULES_TCL=$(RULES) \
 	    LAYOUT_IMAGE=$(LAYOUT_IMAGE) IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER_RUN) -gui $(BTBPF_ROOT)/scripts/layout_image.tcl
 
