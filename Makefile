@@ -375,13 +375,17 @@ TRUNK_DEF     = $(TRUNK_DIR)/btbpf.def
 TRUNK_GDS     = $(TRUNK_DIR)/btbpf.gds
 TRUNK_SCRIPT  = $(BTBPF_ROOT)/eco/trunk_bridge.tcl
 
-$(eval $(call stamp,trunk_eco,$(ECO_ODB) $(ECO_RESULTS)/6_final.sdc $(TRUNK_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES),,$(ECO_ODB) $(RULES)))
+# The derivative's bridge ECO also routes anew the trunk nets that the landing ECO's router
+# check faulted.
+TRUNK_FAULTS = $(if $(filter compact,$(GRADE)),$(ECO_DIR)/trunk_landing.rpt.drc)
+
+$(eval $(call stamp,trunk_eco,$(ECO_ODB) $(ECO_RESULTS)/6_final.sdc $(TRUNK_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES) $(TRUNK_FAULTS),,$(ECO_ODB) $(RULES)))
 
 $(TRUNK_RESULTS)/6_1_fill.odb: $(STAMPS)/trunk_eco.sum
 	@mkdir -p $(TRUNK_RESULTS) $(TRUNK_DIR)
 	cd $(TRUNK_DIR) && START_ODB=$(ECO_ODB) START_SDC=$(ECO_RESULTS)/6_final.sdc RULES_TCL=$(RULES) \
 	    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
-	    ECO_ODB=$@.tmp ECO_REPORT=$(TRUNK_DIR)/trunk_bridge.rpt \
+	    ECO_ODB=$@.tmp ECO_REPORT=$(TRUNK_DIR)/trunk_bridge.rpt TRUNK_FAULTS=$(TRUNK_FAULTS) \
 	    $(LAYOUT_RUN) $(TRUNK_SCRIPT) 2>&1 | tee $(TRUNK_DIR)/trunk_bridge.log
 	for stage in 5_route 6_1_fill; do cp $(ECO_RESULTS)/6_final.sdc $(TRUNK_RESULTS)/$$stage.sdc; done
 	mv $@.tmp $@

@@ -1024,8 +1024,29 @@ if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
 # moved nets route. The router would otherwise route anew each trunk net whose drawn
 # landing it does not take as its own, and some of those landed in release 1.2 only while
 # held. A mended net whose wire leaves pins apart is left to the router.
+# A trunk net that the start's router check faulted is routed anew rather than held, where
+# TRUNK_FAULTS names that check's report. Held, its drawn wire would keep the fault.
+set faulted {}
+if {[info exists ::env(TRUNK_FAULTS)] && $::env(TRUNK_FAULTS) ne ""} {
+    if {![file readable $::env(TRUNK_FAULTS)]} {
+        puts "trunk_bridge: FAIL, cannot read $::env(TRUNK_FAULTS)"
+        exit 1
+    }
+    set channel [open $::env(TRUNK_FAULTS)]
+    while {[gets $channel line] >= 0} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set faulted $name 1 }
+    }
+    close $channel
+    report "faults of the start: [dict size $faulted] nets"
+}
+
 set held {}
 foreach net $trunk {
+    if {[dict exists $faulted [$net getName]]} {
+        report "  not held: [$net getName], which the start's router check faults"
+        odb::dbWire_destroy [$net getWire]
+        continue
+    }
     if {[dict exists $mended [$net getName]] && ![dict exists $whole [$net getName]]} {
         report "  not held: [$net getName], whose wire leaves pins apart"
         continue
