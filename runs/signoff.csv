@@ -31,6 +31,22 @@ btbpf_1g,setup_slack_ns,0.038099
 btbpf_1g,synth_cells,42475
 btbpf_1g,timed_endpoints,37578
 btbpf_1g,wire_length_um,540896
+btbpf_1g_eco,bench_commit_rate,2
+btbpf_1g_eco,bench_fill_rate,2
+btbpf_1g_eco,bench_first_fill_cycles,9
+btbpf_1g_eco,cell_area_um2,7635.79
+btbpf_1g_eco,core_area_um2,38619.9
+btbpf_1g_eco,die_area_um2,40760.7
+btbpf_1g_eco,excepted_endpoints,472
+btbpf_1g_eco,exceptions,8
+btbpf_1g_eco,hold_slack_ns,0.010875
+btbpf_1g_eco,max_delays_ns,11
+btbpf_1g_eco,period_ns,1
+btbpf_1g_eco,power_mw,118.854
+btbpf_1g_eco,setup_slack_ns,0.038108
+btbpf_1g_eco,synth_cells,42475
+btbpf_1g_eco,timed_endpoints,37578
+btbpf_1g_eco,wire_length_um,540896
 btbpf_eco,bench_commit_rate,2
 btbpf_eco,bench_fill_rate,2
 btbpf_eco,bench_first_fill_cycles,9
