@@ -10,61 +10,68 @@ missed in the BTB by its latest occurrence, and replays the branches that follow
 the BTB through two fill lanes when the miss recurs. The block is one flat level, `btbpf`,
 on ASAP7, with 16 history SRAMs, 4 index SRAMs, eight stream engines and about 50,000
 standard cells in a 4:1 strip between the BTB and the back end. It is built in two speed
-grades from the same RTL: 900 MHz (releases 1.0 and 1.1) and 1 GHz (release 1.2), which
-share the outline, the pins, the reserved M7 groups, the supply pins and one abstract.
+grades from the same RTL: 900 MHz (releases 1.0 and 1.1) and 1 GHz (releases 1.2 and
+1.2.1), which share the outline, the pins, the reserved M7 groups, the supply pins and one
+abstract. A derivative of the 900 MHz grade in a shorter strip (`make GRADE=compact`,
+specification section 12) is being closed for release 1.3.
 
 ![Routed btbpf at 900 MHz after the trunk landing ECO, run 021 (make picture)](doc/images/btbpf_routed.png)
 
 ![Routed btbpf at 1 GHz after the trunk landing ECO, run 025 (make GRADE=1g picture)](doc/images/btbpf_1g_routed.png)
 
-**Release 1.2 is signed off by the sign-off command in both grades, and the 1 GHz grade
-leaves one own check open.** `make signoff` rebuilds release 1.0, its trunk landing ECO
-(release 1.1) and the 1 GHz grade from an empty build folder. In run 026 (commit 8140865)
-the sign-off command gave SIGNOFF PASS on all three layouts with the record check, and
-every own check passed on both ECO layouts except conformance rule 2 on the 1 GHz layout,
-which keeps 5 shapes (0.496 um) of one clock trunk net on M5. The 1 GHz grade is
-therefore not signed off under that rule (`signoff/pending`). The instance, its pins,
-power and clocks are described for chip integration in
+**Release 1.2.1 is signed off in both grades, with every own check passing.** `make
+signoff` rebuilds release 1.0, its trunk landing ECO (release 1.1), the 1 GHz grade
+(release 1.2) and the trunk bridge ECO on it (release 1.2.1) from an empty build folder.
+In run 031 (commit 36cf881) the sign-off command gave SIGNOFF PASS on all four layouts, run
+with `--record`, which left the earlier rows of `runs/signoff.csv` unchanged and added
+release 1.2.1's, and every own check passed on releases 1.1 and 1.2.1, conformance rule 2
+included. The instance, its pins, power and clocks are described for chip integration in
 [doc/integration.rst](doc/integration.rst), section 8 for the 1 GHz grade.
 
 ## Targets and results
 
-Each figure names the run that measured it (see `runs/`), on each grade's ECO layout
-unless the row says otherwise. Run 026 is release 1.2's `make signoff`, which rebuilt
-release 1.1's layout byte for byte (run 021) and the 1 GHz layout of run 025. Figures that
+Each figure names the run that measured it (see `runs/`), on release 1.1's layout and on
+release 1.2.1's unless the row says otherwise. Run 031 is release 1.2.1's `make signoff`,
+which rebuilt the layouts of releases 1.1 and 1.2 byte for byte (runs 021 and 026) and the
+ECO of run 027. Runs 026 and 031 give the same figures for every row that both measured. Figures that
 rest on the typical-only SRAM views (slack through a macro, macro power and IR drop) are
 estimates.
 
-| Target | 900 MHz, release 1.1 | 1 GHz | Run |
+| Target | 900 MHz, release 1.1 | 1 GHz, release 1.2.1 | Run |
 |---|---|---|---|
-| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | sign-off bench, 026 |
-| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | sign-off bench, 026 |
-| Miss to first fill, at most 10 cycles | 9 | 9 | sign-off bench, 026 |
-| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +75.0 ps at 1.111 ns | +38.1 ps at 1.000 ns | sign-off slack, 026 |
-| Hold at FF (and SS), slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | +10.9 ps (FF), +36.6 ps (SS) | sign-off slack, 026 |
-| Minimum period of the slow hand-off view, at most the period | 1,052.5 ps | 975.6 ps | make handoff, 026 |
-| Clock skew within clk, at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | 56.3 ps (SS), 33.9 ps (FF) | own check, 026 |
-| SLVT share, at most 28% | 6.1% | 8.3% | own check, 026 |
-| Static IR drop per rail at SS, at most 3% (900 MHz) or 2.0% (1 GHz) | 2.00% (12.6 mV), estimate | 1.03% VDD (6.51 mV), 1.57% VSS (9.86 mV), estimates | make power-ss-eco, 021; sign-off ir, 026 |
-| Placed standard cells, about 50,000 | 51,668 | 52,062 | own check, 026 |
-| Die area (frozen outline), at most 40,761 um2 | 40,760.7 um2 | 40,760.7 um2 | sign-off goals, 026 |
-| Signal layers, M1 to M7 | M2 to M7 used | M2 to M7 used | sign-off routing, 026 |
-| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs and routing, 026 |
-| Line and branch coverage, at least 90% | 100%, 100% | 100%, 100% | sign-off coverage, 026 |
-| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 026 |
-| No shape in a reserved M7 group | 0 | 0 | conformance rule 1, 026 |
-| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 166 trunk nets | 5 shapes (0.496 um) off M6 and M7 on 1 of 182 trunk nets, open | conformance rule 2, 026 |
-| Padding of 4-input cells, every listed cell | 19,598 of 19,598 | 19,633 of 19,633 | conformance rule 3, 026 |
-| Scan shift, every chain | 16 chains, 2,538 bits | 16 chains, 2,538 bits | own check, 026 |
-| No control output unknown after reset | none, RTL and final netlist | none, final netlist | own check, 026 |
-| Abstract equal to the other grade's | | equal (529 pins, 566 pin shapes, 607 obstructions) | make handoff, 026 |
-| ECO of 1.1: no cell added, removed, resized or moved | 0, 0, 0, 0; 342 nets routed again | | sign-off frozen, 026 |
+| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | sign-off bench, 031 |
+| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | sign-off bench, 031 |
+| Miss to first fill, at most 10 cycles | 9 | 9 | sign-off bench, 031 |
+| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +75.0 ps at 1.111 ns | +38.1 ps at 1.000 ns | sign-off slack, 031 |
+| Hold at FF (and SS), slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | +10.9 ps (FF), +36.6 ps (SS) | sign-off slack, 031 |
+| Minimum period of the slow hand-off view, at most the period | 1,052.5 ps | 975.5 ps | make handoff, 031 |
+| Clock skew within clk, at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | 56.3 ps (SS), 33.9 ps (FF) | own check, 031 |
+| SLVT share, at most 28% | 6.1% | 8.3% | own check, 031 |
+| Static IR drop per rail at SS, at most 3% (900 MHz) or 2.0% (1 GHz) | 2.00% (12.6 mV), estimate | 1.03% VDD (6.51 mV), 1.57% VSS (9.86 mV), estimates | make power-ss-eco, 021; sign-off ir, 031 |
+| Placed standard cells, about 50,000 | 51,668 | 52,062 | own check, 031 |
+| Die area (frozen outline), at most 40,761 um2 | 40,760.7 um2 | 40,760.7 um2 | sign-off goals, 031 |
+| Signal layers, M1 to M7 | M2 to M7 used | M2 to M7 used | sign-off routing, 031 |
+| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs and routing, 031 |
+| Line and branch coverage, at least 90% | 100%, 100% | 100%, 100% | sign-off coverage, 031 |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 031 |
+| No shape in a reserved M7 group | 0 | 0 | conformance rule 1, 031 |
+| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 166 trunk nets | 0 shapes off M6 and M7 on 182 trunk nets | conformance rule 2, 031 |
+| Padding of 4-input cells, every listed cell | 19,598 of 19,598 | 19,633 of 19,633 | conformance rule 3, 031 |
+| Scan shift, every chain | 16 chains, 2,538 bits | 16 chains, 2,538 bits | own check, 031 |
+| No control output unknown after reset | none, RTL and final netlist | none, final netlist | own check, 031 |
+| Abstract equal to the other grade's | | equal (529 pins, 566 pin shapes, 607 obstructions) | make handoff, 031 |
+| Chip-level routing to every pin and reserved M7 track, no violation | 2,063 nets routed, 0 violations, 1,536 of 1,536 crossing nets on their track (shared abstract) | same abstract | make pin-access, 031 |
+| ECO of 1.2.1: no cell added, removed, resized or moved | | 0, 0, 0, 0; 3 nets routed again | sign-off frozen, 031 |
+| ECO of 1.1: no cell added, removed, resized or moved | 0, 0, 0, 0; 342 nets routed again | | sign-off frozen, 031 |
 
-The sign-off reports' last lines for run 026 read:
+The sign-off reports' last lines for run 031 read:
 
-    SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS btbpf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS btbpf_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btbpf_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run 026 gave the first three with the record check passing (29, 30 and 29 checks).
 
 ## Status
 
@@ -97,15 +104,25 @@ are those of release 1.1 (`flow/pins_1g.tcl`, written by `make pin-placement`), 
 handoff` finds the two grades' abstracts equal. Its ECO also bridges M6 wires that an old
 landing joined, and holds a redrawn net only when the drawn wire joins all its pins.
 
+Release 1.2 left 5 shapes (0.496 um) of one trunk net on M5 beside a tree buffer, whose
+input landing joined its trunk through M7 on the track of the output net's trunk.
+Release 1.2.1 is a metal-only ECO on release 1.2's routed database (`eco/trunk_bridge.tcl`,
+`make GRADE=1g trunk-eco`, run 027) with its own sign-off configuration
+(`signoff/btbpf_1g_eco.toml`) and a frozen table against release 1.2. It finds the stray
+trunk wire and the buffers whose input wire cuts their output wire's track by query,
+removes those wires, bridges both nets on M6 and M7 and routes the moved nets with every
+trunk net held. No cell moves, and 3 nets are routed again. The 1 GHz hand-off views come
+from its database.
+
+A chip-level routing trial of the shared abstract (`make pin-access`, run 029) found
+release 1.2's abstract faulty: the router kept wide-metal spacing from the obstructions
+beside the pin windows and could not use the outer tracks of the reserved groups (3,597
+violations). The abstract's obstructions now carry the layer's minimum width as their rule
+width and stand back one spacing from each group, and its generation checks every opening
+against the routed layout. The corrected abstract routes clean (run 031).
+
 Open:
 
-- Conformance rule 2 fails on the 1 GHz layout with 5 shapes (0.496 um) of the trunk net
-  `clknet_3_4__f_clk`, an M5 jog beside `clkbuf_3_4__f_clk` (`signoff/pending`,
-  `runs/025_pins_of_release_1_1.rst`). The landing of that buffer's input can only join
-  across the output net's M6 wire, and the output's redrawn landing leaves a sink apart,
-  so the last ECO round routes the net and the router joins it through M5. Layouts of the
-  grade with their own pins ended at 0 shapes but cannot share the abstract. The 1 GHz
-  grade is therefore not signed off under rule 2.
 - Hold at FF on the 1 GHz grade is +10.9 ps in sign-off, against +15.4 ps at 900 MHz. Hold
   in a flat chip run may be a few picoseconds worse than the block's own.
 - One mutant survives in runs 012 to 025. It changes the guard of a cut in the cycle in
@@ -120,9 +137,12 @@ Open:
 - The shared abstract closes M1 to M6 except a window at each signal pin and M7 except
   the reserved groups, each opening one minimum spacing wider than the pin or group, and
   gives those obstructions the layer's minimum width as their rule width. The chip-level
-  routing trial (`make pin-access`) reaches every pin and reserved track of release 1.2's
+  routing trial (`make pin-access`) reaches every pin and reserved track of the corrected
   abstract with no router violation. It covers neither the chip's timing nor its
-  congestion.
+  congestion, nor a mirrored instance. The detailed router ignores an obstruction that
+  touches a pin without overlapping it, so a window closed that way would pass the trial.
+- The short-strip derivative (release 1.3) is not yet signed off. Its open trunk item is
+  listed in `signoff/pending` (runs 028 to 030).
 - The 1 GHz power at TT comes from a power-only configuration
   (`signoff/btbpf_1g_tt.toml`), because the grade's locked limits fix the power corner at
   SS. It signs nothing off.
@@ -183,10 +203,10 @@ record check. The releases are listed below with what was signed off and what st
 | 1.0 | 74cc36c | 018, `make signoff` and `make power-ss` | SIGNOFF PASS, 29 checks with the record check; the outline goal; own checks but conformance rule 2; `make handoff` and its abstract check | conformance rule 2, reported then as 53 pieces (0.587 um); counted with patches, 256 shapes (9.210 um) at 205 pins; one surviving mutant of 30 |
 | 1.1 | 8aacff0 | 021, `make signoff` and `make power-ss-eco` | SIGNOFF PASS on release 1.0 and on its trunk landing ECO (frozen and goals among the ECO's checks); every own check on the ECO's layout, conformance rules 1 to 3 included; `make handoff` from the ECO's database and its abstract check | one surviving mutant of 30 |
 | 1.2 | 8140865 | 026, `make signoff`; 025, `make power-tt-1g` | SIGNOFF PASS on release 1.0, on its ECO (release 1.1, unchanged) and on the 1 GHz grade, each with the record check; every own check on release 1.1's layout; on the 1 GHz layout every own check but conformance rule 2; `make handoff` for both grades with each abstract check, each grade's minimum period and the comparison of the abstracts, which are equal | conformance rule 2 on the 1 GHz layout, 5 shapes (0.496 um) on one trunk net; one surviving mutant of 30 on both grades |
+| 1.2.1 | 36cf881 | 031, `make signoff` with `--record` | SIGNOFF PASS on releases 1.0, 1.1, 1.2 (unchanged, byte for byte) and on the trunk bridge ECO of the 1 GHz grade; the record check renewed the file, with the earlier rows unchanged; every own check on releases 1.1 and 1.2.1, conformance rule 2 included; `make handoff` with the corrected abstract, the openings check and the chip-level routing trial | one surviving mutant of 30 on both grades |
 
-No tag is held in the repository. The figures of the Targets table come from run 026
-(`runs/026_release_1_2.rst`) unless the row names another run. The commits after 8140865
-add only that record and these documents.
+No tag is held in the repository. The figures of the Targets table come from run 031
+(`runs/031_release_1_2_1.rst`) unless the row names another run.
 
 ## Use
 
