@@ -47,6 +47,22 @@ btbpf_1g_eco,setup_slack_ns,0.038108
 btbpf_1g_eco,synth_cells,42475
 btbpf_1g_eco,timed_endpoints,37578
 btbpf_1g_eco,wire_length_um,540896
+btbpf_compact,bench_commit_rate,2
+btbpf_compact,bench_fill_rate,2
+btbpf_compact,bench_first_fill_cycles,9
+btbpf_compact,cell_area_um2,7712.11
+btbpf_compact,core_area_um2,31333.2
+btbpf_compact,die_area_um2,33153.8
+btbpf_compact,excepted_endpoints,472
+btbpf_compact,exceptions,8
+btbpf_compact,hold_slack_ns,0.014269
+btbpf_compact,max_delays_ns,11.111
+btbpf_compact,period_ns,1.111
+btbpf_compact,power_mw,106.969
+btbpf_compact,setup_slack_ns,0.051524
+btbpf_compact,synth_cells,42475
+btbpf_compact,timed_endpoints,37578
+btbpf_compact,wire_length_um,525681
 btbpf_eco,bench_commit_rate,2
 btbpf_eco,bench_fill_rate,2
 btbpf_eco,bench_first_fill_cycles,9
