@@ -138,16 +138,18 @@ add_label -position [list [edge_middle [$die yMin]] $below] -anchor center -colo
 add_label -position [list 0 $above] -anchor "left center" -color white -size $text_size \
     "west edge: clocks, resets, APB, scan"
 
-# Legend, east of the south label
+# Legend, east of the south label on the long strip. The short strip has no room there, so
+# its legend stands west of the south label.
 set legend {
     {268 "#8080ff" "SRAM macros"}
     {306 "#40c040" "cells"}
     {323 yellow    "clock trunks"}
     {358 "#c060a0" "reserved M7"}
 }
+set legend_shift [expr {$die_x >= 390.0 ? 0.0 : -268.0}]
 foreach entry $legend {
     lassign $entry x color text
-    add_label -position [list $x $below] -anchor "left center" -color $color -size $text_size $text
+    add_label -position [list [expr {$x + $legend_shift}] $below] -anchor "left center" -color $color -size $text_size $text
 }
 
 # ------------------------------------------------------------
