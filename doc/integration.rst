@@ -21,7 +21,9 @@ The block is built in two speed grades from the same RTL, release 1.1 with
 1 GHz grade has the outline, pins, reserved M7 groups and M9 supply pins of
 release 1.1 and the same abstract, so the chip can place either grade in the
 same slot. Sections 2 to 7 describe release 1.1, and section 8 gives the
-figures in which the 1 GHz grade differs.
+figures in which the 1 GHz grade differs. Section 9 describes the short-strip
+derivative of release 1.3, a 900 MHz part with an outline, pins and abstract
+of its own.
 
 Release 1.1 is the layout of release 1.0 after a metal-only ECO that redrew the
 clock trunk landings at 205 buffer and clock-gate pins. ``make signoff`` built
@@ -898,8 +900,9 @@ The grade differs from release 1.1 for the chip as listed below, with release
 +-----------------------------+-------------------------------+--------------------------------+
 | M9 straps and supply pins   | Section 4.1                   | Same                           |
 +-----------------------------+-------------------------------+--------------------------------+
-| Clock trunks off M6 and M7  | None                          | 5 shapes (0.496 um) of one     |
-| (conformance rule 2)        |                               | trunk net on M5 (section 9.3)  |
+| Clock trunks off M6 and M7  | None                          | None from release 1.2.1 on.    |
+| (conformance rule 2)        |                               | Release 1.2 had 5 shapes       |
+|                             |                               | (0.496 um) on M5.              |
 +-----------------------------+-------------------------------+--------------------------------+
 
 The grade's M8 grid has a VDD strap added between each two pairs, with VDD
@@ -1154,11 +1157,182 @@ not compared further, and test patterns must be generated for each grade. The
 scan shift simulation of the grade's ECO netlist passed on all 16 chains, with
 2,538 bits compared (run 025).
 
-9. Estimates and open items
-===========================
+9. The short-strip derivative
+=============================
 
-9.1 Typical-only SRAM views
----------------------------
+9.1 Part
+--------
+
+The derivative (release 1.3, ``make GRADE=compact``) is the 900 MHz grade
+closed in a shorter strip for a chip that gives each prefetcher a shorter
+slot. It has the function, RTL, clocks, modes, port budgets and SDC of release
+1.1, and an outline, pins, grid and abstract of its own, so it does not fit
+the slot of the other releases. It is a 900 MHz part only. The 1 GHz grade
+needs 397.3 um and keeps the long slot, and no short 1 GHz grade is planned.
+Every figure of this section comes from run 032, release 1.3's ``make
+signoff``, from the sign-off command on ``btbpf_compact``, its own checks and
+hand-off views, and from ``make power-tt-compact`` for the typical corner. The
+hand-off views are written to ``build/compact/handoff`` from the database of
+the derivative's bridge ECO.
+
+9.2 Outline, pins and abstract
+------------------------------
+
+The outline and pins are listed below against release 1.1. The pins of every
+port keep their edge and layer, the west edge keeps release 1.1's pins, and
+the north and south pins keep release 1.1's order.
+
++-----------------------------+-------------------------------+--------------------------------+
+| Item                        | Release 1.1                   | Derivative                     |
++=============================+===============================+================================+
+| Die                         | 397.278 x 102.600 um,         | 323.136 x 102.600 um,          |
+|                             | 40,760.7 um2                  | 33,153.8 um2                   |
++-----------------------------+-------------------------------+--------------------------------+
+| Core                        | (2.160, 2.160) to (395.118,   | (2.160, 2.160) to (320.976,    |
+|                             | 100.440) um                   | 100.440) um                    |
++-----------------------------+-------------------------------+--------------------------------+
+| North pins, 198 on M5       | x 151.788 to 278.988 um       | x 123.648 to 227.736 um        |
++-----------------------------+-------------------------------+--------------------------------+
+| South pins, 204 on M5       | x 151.788 to 279.564 um       | x 123.648 to 228.168 um        |
++-----------------------------+-------------------------------+--------------------------------+
+| West pins, 125 on M4 and M6 | Section 2.3                   | Same                           |
++-----------------------------+-------------------------------+--------------------------------+
+| Reserved M7 groups          | 48, from 5.264 to 392.304 um  | 39, from 5.264 to 318.576 um   |
++-----------------------------+-------------------------------+--------------------------------+
+| M9 supply straps            | 19 VDD, 20 VSS                | 16 VDD (x 6.560 to 315.360 um) |
+|                             |                               | and 16 VSS (x 3.360 to 312.160 |
+|                             |                               | um), pitch 20.480 um           |
++-----------------------------+-------------------------------+--------------------------------+
+
+The groups keep the period and offset of section 3, so the instance origin of
+section 2.4 puts them on the chip's M7 tracks here too. The abstract is built
+as in section 2.5, with 529 pins and 594 obstruction shapes, and passes the
+abstract check and the openings check against the derivative's routed
+database. The chip-level routing trial (``make GRADE=compact pin-access``)
+routed all 1,775 nets with no violation, and all 1,248 crossing nets stayed on
+their own tracks.
+
+9.3 Timing
+----------
+
+The slow hand-off view gives a minimum period of 1,071.7 ps for ``clk``,
+against 1,052.5 ps for release 1.1, within the 1,111 ps period. The port
+groups of ``clk`` at SS and the worst hold at FF are given below from the
+hand-off parasitics, with release 1.1's from section 5.3.
+
++--------------------+----------+--------------------------+--------------------------+------------+
+| Ports              | Budget   | Release 1.1, used and    | Derivative, used and     | Worst hold |
+|                    |          | slack                    | slack                    | at FF      |
++====================+==========+==========================+==========================+============+
+| ``miss_*`` (50)    | 633.0 ps | 420.7 ps, +212.3 ps      | 442.6 ps, +190.4 ps      | +23.5 ps   |
++--------------------+----------+--------------------------+--------------------------+------------+
+| ``fill*`` (148)    | 633.0 ps | 470.0 ps, +163.0 ps      | 532.1 ps, +100.9 ps      | +25.6 ps   |
++--------------------+----------+--------------------------+--------------------------+------------+
+| ``cmt*`` (204)     | 468.0 ps | 338.9 ps, +129.1 ps      | 381.7 ps, +86.3 ps       | +19.5 ps   |
++--------------------+----------+--------------------------+--------------------------+------------+
+
+The sign-off command gives +51.5 ps of setup slack at SS and +14.3 ps of hold
+at FF on the flat layout.
+
+9.4 Power
+---------
+
+The power of the sustained workload at 1.111 ns is given below at SS from the
+sign-off command and at TT from ``make power-tt-compact``, with the SRAM
+allowance of release 1.1 (2.5 mW for each history macro and 1.5 mW for each
+index macro). The chip figures are those of one block times 96.
+
++-------------------------------+------------+------------+------------+------------+
+| Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
+|                               | core       | of 96      | core       | of 96      |
++===============================+============+============+============+============+
+| Clock tree cells              | 2.41 mW    | 0.23 W     | 3.00 mW    | 0.29 W     |
++-------------------------------+------------+------------+------------+------------+
+| Sequential cells              | 3.72 mW    | 0.36 W     | 4.66 mW    | 0.45 W     |
++-------------------------------+------------+------------+------------+------------+
+| Combinational cells           | 3.41 mW    | 0.33 W     | 3.96 mW    | 0.38 W     |
++-------------------------------+------------+------------+------------+------------+
+| SRAM macros, views and        | 97.43 mW   | 9.35 W     | 97.43 mW   | 9.35 W     |
+| allowance                     |            |            |            |            |
++-------------------------------+------------+------------+------------+------------+
+| Total                         | 106.97 mW  | 10.27 W    | 109.06 mW  | 10.47 W    |
++-------------------------------+------------+------------+------------+------------+
+| Supply current, derived       | 169.8 mA   | 16.3 A     | 155.8 mA   | 15.0 A     |
+|                               | at 0.63 V  |            | at 0.70 V  |            |
++-------------------------------+------------+------------+------------+------------+
+| Power density over the die    | 3.23 W/mm2 |            | 3.29 W/mm2 |            |
++-------------------------------+------------+------------+------------+------------+
+
+Release 1.1 draws 107.05 mW at SS over 40,760.7 um2 (2.63 W/mm2). The
+derivative draws about the same power on 18.7% less area, so the chip's grid
+and cooling must carry about 23% more power per unit area at the prefetchers.
+The 96 instances take 3.18 mm2 against 3.91 mm2. The SRAM figures and the
+totals are estimates, and glitch power is left out.
+
+9.5 Static drop
+---------------
+
+The block may drop at most 2.0% on each rail, so that the chip grid keeps 1%
+of the 3%. The drop from the M9 pins with an ideal supply is given below.
+
++------------+-------+---------+-----------+---------+---------+-------------------+
+| Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip |
+|            |       | drop    | the       | limit,  | 3%      | grid              |
+|            |       |         | supply    | 2.0%    |         |                   |
++============+=======+=========+===========+=========+=========+===================+
+| SS, 0.63 V | VDD   | 5.4 mV  | 0.85%     | 12.6 mV | 18.9 mV | 13.5 mV (2.15%)   |
++------------+-------+---------+-----------+---------+---------+-------------------+
+| SS, 0.63 V | VSS   | 9.0 mV  | 1.43%     | 12.6 mV | 18.9 mV | 9.9 mV (1.57%)    |
++------------+-------+---------+-----------+---------+---------+-------------------+
+| TT, 0.70 V | VDD   | 4.8 mV  | 0.69%     | 14.0 mV | 21.0 mV | 16.2 mV (2.31%)   |
++------------+-------+---------+-----------+---------+---------+-------------------+
+| TT, 0.70 V | VSS   | 8.1 mV  | 1.16%     | 14.0 mV | 21.0 mV | 12.9 mV (1.84%)   |
++------------+-------+---------+-----------+---------+---------+-------------------+
+
+The worst points at SS lie on history banks, at
+``u_history.gen_bank[8].u_sram.u_macro`` (245.176, 23.328) um on VDD and
+``u_history.gen_bank[4].u_sram.u_macro`` (52.600, 22.944) um on VSS. The three
+supply pairs over each index way, placed from the ways' positions, keep the
+index ways below them.
+
+9.6 Clock latency
+-----------------
+
+The insertion delay from the clock pins to the sinks is given below, without
+derates. The port budgets count from the mean register arrival with the
+derates, 331.2 ps at SS and 191.0 ps at FF for ``clk``.
+
++----------------------------+-------------------+-------------------+
+| Sinks                      | SS, min, mean,    | FF, min, mean,    |
+|                            | max               | max               |
++============================+===================+===================+
+| ``clk``, 8,508 registers   | 301.0, 330.7,     | 176.2, 190.8,     |
+|                            | 354.9 ps          | 206.3 ps          |
++----------------------------+-------------------+-------------------+
+| ``clk``, 20 SRAM clock     | 319.2, 333.1,     | 182.1, 192.5,     |
+| pins                       | 346.4 ps          | 203.4 ps          |
++----------------------------+-------------------+-------------------+
+| ``pclk``, 78 registers     | 112.7, 118.3,     | 59.8, 62.8,       |
+|                            | 122.9 ps          | 65.7 ps           |
++----------------------------+-------------------+-------------------+
+
+The mean ``clk`` arrival is 30.1 ps (SS) and 15.6 ps (FF) later than release
+1.1's (section 5.2). The chip's tree must allow for the difference where it
+balances the derivative against other blocks.
+
+9.7 Open item
+-------------
+
+Conformance rule 2 fails on the derivative with 8 shapes (0.112 um of wire and
+patches, and four vias) below M6 on 2 of 177 trunk nets (run 030,
+``signoff/pending``). The shapes lie inside the block and do not touch the
+abstract, its pins or the reserved groups.
+
+10. Estimates and open items
+============================
+
+10.1 Typical-only SRAM views
+----------------------------
 
 The kit's SRAM views are typical only, so the following figures are estimates:
 
@@ -1173,8 +1347,8 @@ The kit's SRAM views are typical only, so the following figures are estimates:
 The GDS holds the SRAM macros as empty cells, so DRC and LVS cover nothing
 inside them, and the chip must merge their layout.
 
-9.2 Not run or not checked
---------------------------
+10.2 Not run or not checked
+---------------------------
 
 * Dynamic drop and electromigration.
 * The chip grid's drop to the block's M9 pins, and whether the chip's ties
@@ -1192,8 +1366,8 @@ inside them, and the chip must merge their layout.
   last routing round, and of the 182 trunk nets that the ECO of release 1.2.1
   held. The sign-off routing, DRC and LVS checks cover them.
 
-9.3 Open items
---------------
+10.3 Open items
+---------------
 
 * One mutant has survived every sign-off mutant run from run 012 to run 021.
   It changes the guard of a cut in the cycle in which the running engine is

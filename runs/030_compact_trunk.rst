@@ -75,6 +75,7 @@ with setup +51.5 ps at SS and hold +14.3 ps, against +38.5 ps and +11.6 ps in
 run 028::
 
     figures: wire_length_um=5.2568e+05 period_ns=1.111 setup_slack_ns=0.051524 hold_slack_ns=0.014269
+
 ``make GRADE=compact handoff-views pin-access`` passed the abstract, openings
 and minimum period checks (1,071.7 ps at SS) and the routing trial (1,775 nets,
 0 violations, 1,248 of 1,248 crossing nets on their own track, 1.6 s).
