@@ -1171,7 +1171,8 @@ the slot of the other releases. It is a 900 MHz part only. The 1 GHz grade
 needs 397.3 um and keeps the long slot, and no short 1 GHz grade is planned.
 Every figure of this section comes from run 032, release 1.3's ``make
 signoff``, from the sign-off command on ``btbpf_compact``, its own checks and
-hand-off views, and from ``make power-tt-compact`` for the typical corner. The
+hand-off views, except the typical corner's power and drop, which ``make
+power-tt-compact`` measured on an earlier build whose DEF equals run 032's. The
 hand-off views are written to ``build/compact/handoff`` from the database of
 the derivative's bridge ECO.
 
