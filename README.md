@@ -253,8 +253,8 @@ command's lock, design and bench checks at 1.0 ns. For the short strip (release 
 runs synthesis, placement, the floorplan check against the derivative's own targets, the
 early sign-off run and the equivalence check. Routing, the ECOs, the hand-off views and
 the sign-off of the layouts are left to `make signoff`, which took 113 minutes on 8
-threads in run 032. CI took 24 and 31 minutes in clean clones on this machine while other
-layout runs shared its cores; it was not timed alone.
+threads in run 032. CI took 20.5 minutes alone in a clean clone with an empty
+environment at commit 3f98ce2, and 24 and 31 minutes while layout runs shared the cores.
 
 `make final` builds the GDS of release 1.0, and `make eco` its trunk landing ECO
 (`build/eco/`), which is release 1.1. `make GRADE=1g final eco trunk-eco` builds the 1 GHz
