@@ -51,7 +51,8 @@ include $(DESIGN_CONFIG)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco trunk-eco handoff picture \
+.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco trunk-eco trunk-redraw trunk-moves trunk-moves-bad \
+        handoff picture \
         signoff eco-checks power-ss power-ss-eco power-tt-1g power-tt-compact pin-placement pin-placement-compact engine-proof clean FORCE
 
 all: place check
@@ -220,7 +221,7 @@ check: $(PLACED_DEF) $(RULES)
 # and highlight commands work only with its GUI, which runs offscreen here.
 LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf$(if $(filter-out 900,$(GRADE)),_$(GRADE))_routed.png
 
-PICTURE_DEF = $(if $(filter 900,$(GRADE)),$(ECO_DEF),$(TRUNK_DEF))
+PICTURE_DEF = $(if $(filter 900,$(GRADE)),$(ECO_DEF),$(if $(filter compact,$(GRADE)),$(REDRAW_DEF),$(TRUNK_DEF)))
 
 picture: $(PICTURE_DEF) $(RULES)
 	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) RULES_TCL=$(RULES) \
@@ -404,13 +405,71 @@ $(TRUNK_GDS): $(TRUNK_DEF)
 trunk-eco: $(TRUNK_DEF) $(TRUNK_GDS)
 
 # ------------------------------------------------------------
+# Trunk redraw ECO
+# ------------------------------------------------------------
+
+# Release 1.3.1 starts from release 1.3's routed database, the derivative's bridge ECO, and
+# writes a flow variant of its own. The change list names the trunk cells that it moves.
+REDRAW_VARIANT   = $(VARIANT)_redraw
+REDRAW_RESULTS   = $(ORFS_WORK)/results/asap7/btbpf/$(REDRAW_VARIANT)
+REDRAW_DIR       = $(BUILD)/trunk_redraw
+REDRAW_ODB       = $(REDRAW_RESULTS)/6_final.odb
+REDRAW_DEF       = $(REDRAW_DIR)/btbpf.def
+REDRAW_GDS       = $(REDRAW_DIR)/btbpf.gds
+REDRAW_SCRIPT    = $(BTBPF_ROOT)/eco/trunk_redraw.tcl
+CHANGE_LIST      = $(BTBPF_ROOT)/eco/trunk_moves_$(GRADE).txt
+ROUTER_CHECK_TCL = $(BTBPF_ROOT)/tools/router_check.tcl
+REDRAW_ENV       = START_ODB=$(TRUNK_ODB) START_SDC=$(TRUNK_RESULTS)/6_final.sdc RULES_TCL=$(RULES) \
+                   LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
+                   ROUTER_CHECK_TCL=$(ROUTER_CHECK_TCL) CHANGE_LIST=$(CHANGE_LIST) ECO_REPORT=$(REDRAW_DIR)/trunk_redraw.rpt
+
+$(eval $(call stamp,trunk_redraw,$(TRUNK_ODB) $(TRUNK_RESULTS)/6_final.sdc $(REDRAW_SCRIPT) $(CLOCK_TRUNK_TCL) $(ROUTER_CHECK_TCL) $(RULES) $(CHANGE_LIST),,$(TRUNK_ODB) $(RULES)))
+
+$(REDRAW_RESULTS)/6_1_fill.odb: $(STAMPS)/trunk_redraw.sum
+	@mkdir -p $(REDRAW_RESULTS) $(REDRAW_DIR)
+	cd $(REDRAW_DIR) && $(REDRAW_ENV) ECO_ODB=$@.tmp $(LAYOUT_RUN) $(REDRAW_SCRIPT) 2>&1 | tee $(REDRAW_DIR)/trunk_redraw.log
+	for stage in 5_route 6_1_fill; do cp $(TRUNK_RESULTS)/6_final.sdc $(REDRAW_RESULTS)/$$stage.sdc; done
+	mv $@.tmp $@
+
+$(REDRAW_ODB): $(REDRAW_RESULTS)/6_1_fill.odb
+	$(ORFS_RUN) FLOW_VARIANT=$(REDRAW_VARIANT) do-6_final.sdc do-6_report
+
+$(REDRAW_DEF): $(REDRAW_ODB) $(BTBPF_ROOT)/flow/final_def.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$< FINAL_DEF=$@.tmp $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/final_def.tcl 2>&1 | tee $(REDRAW_DIR)/final_def.log
+	mv $@.tmp $@
+
+$(REDRAW_GDS): $(REDRAW_DEF)
+	$(call gds_merge,$(REDRAW_DIR),$<)
+
+trunk-redraw: $(REDRAW_DEF) $(REDRAW_GDS)
+
+# The change list, written by the ECO's query on release 1.3's database and committed
+trunk-moves: $(TRUNK_ODB)
+	@mkdir -p $(REDRAW_DIR)
+	cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST_WRITE=1 ECO_ODB=/dev/null $(LAYOUT_RUN) $(REDRAW_SCRIPT) \
+	    2>&1 | tee $(REDRAW_DIR)/trunk_moves.log
+
+# Change lists that the query no longer gives, on which the ECO must stop before any edit
+trunk-moves-bad: $(TRUNK_ODB)
+	@mkdir -p $(BAD_DIR) $(REDRAW_DIR)
+	{ cat $(CHANGE_LIST); echo 'gen_engine\[4\].u_engine.gen_slot\[0\].u_slot_gate.u_icg'; } > $(BAD_DIR)/moves_extra.txt
+	sed 's/^# query: .*/# query: another query/' $(CHANGE_LIST) > $(BAD_DIR)/moves_query.txt
+	$(call expect_failure,moves_extra,cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST=$(BAD_DIR)/moves_extra.txt ECO_ODB=/dev/null \
+	    $(LAYOUT_RUN) $(REDRAW_SCRIPT),^trunk redraw: FAIL. the query gives 0 cells to move .*change list names 1)
+	$(call expect_failure,moves_query,cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST=$(BAD_DIR)/moves_query.txt ECO_ODB=/dev/null \
+	    $(LAYOUT_RUN) $(REDRAW_SCRIPT),^trunk redraw: FAIL. .* from query .another query.)
+	$(call expect_failure,moves_absent,cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST=$(BAD_DIR)/absent.txt ECO_ODB=/dev/null \
+	    $(LAYOUT_RUN) $(REDRAW_SCRIPT),couldn.t open)
+
+# ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
 
-# The views come from the ECO's database, which for the 1 GHz grade is release 1.2.1's.
+# The views come from each grade's last ECO: release 1.1, 1.2.1 or 1.3.1.
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_ODB     = $(if $(filter 1g compact,$(GRADE)),$(TRUNK_ODB),$(ECO_ODB))
-HANDOFF_GDS     = $(if $(filter 1g compact,$(GRADE)),$(TRUNK_GDS),$(ECO_GDS))
+HANDOFF_ODB     = $(if $(filter 1g,$(GRADE)),$(TRUNK_ODB),$(if $(filter compact,$(GRADE)),$(REDRAW_ODB),$(ECO_ODB)))
+HANDOFF_GDS     = $(if $(filter 1g,$(GRADE)),$(TRUNK_GDS),$(if $(filter compact,$(GRADE)),$(REDRAW_GDS),$(ECO_GDS)))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 HANDOFF_VIEWS   = btbpf.gds btbpf.lef btbpf.v \
@@ -488,13 +547,14 @@ handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
 	$(MAKE) --no-print-directory check-abstract check-min-period
 
 # The chip-level routing trial runs on the shared abstract once both grades have written it,
-# and on the derivative's own abstract.
+# and on the derivative's own abstract, which must equal release 1.3's.
 handoff: handoff-views
 ifeq ($(GRADE),900)
 	$(MAKE) --no-print-directory GRADE=1g handoff-views
 	$(MAKE) --no-print-directory compare-abstracts
 	$(MAKE) --no-print-directory pin-access
 	$(MAKE) --no-print-directory GRADE=compact handoff-views
+	$(MAKE) --no-print-directory GRADE=compact compare-start-abstract
 	$(MAKE) --no-print-directory GRADE=compact pin-access
 endif
 
@@ -504,7 +564,7 @@ endif
 
 # The check reads what the hand-off left and never rebuilds it, so a missing abstract fails.
 .PHONY: handoff-views check-abstract check-abstract-bad check-min-period check-min-period-bad compare-abstracts \
-        check-compare-bad check-openings check-openings-bad
+        compare-start-abstract check-compare-bad check-openings check-openings-bad
 CHECK_ABSTRACT    = tclsh $(BTBPF_ROOT)/scripts/check_abstract.tcl -rules $(RULES)
 CHECK_MIN_PERIOD  = tclsh $(BTBPF_ROOT)/scripts/check_min_period.tcl -clock clk
 COMPARE_ABSTRACTS = tclsh $(BTBPF_ROOT)/scripts/compare_abstracts.tcl -reference $(HANDOFF_DIR)/btbpf.lef
@@ -519,6 +579,19 @@ check-min-period:
 
 compare-abstracts:
 	$(COMPARE_ABSTRACTS) -candidate $(HANDOFF_DIR_1G)/btbpf.lef 2>&1 | tee $(HANDOFF_DIR)/compare_abstracts.log
+
+# The derivative's abstract against one written from release 1.3's database. The redraw ECO
+# changes wires inside the block only, so the two must be equal.
+START_HANDOFF_DIR = $(BUILD)/handoff_start
+
+$(START_HANDOFF_DIR)/btbpf.lef: $(TRUNK_ODB) $(RULES) $(BTBPF_ROOT)/flow/handoff_layout.tcl
+	@mkdir -p $(@D)
+	cd $(@D) && FINAL_ODB=$< RULES_TCL=$(RULES) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(@D)/btbpf.v \
+	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_layout.tcl 2>&1 | tee $(@D)/layout.log
+
+compare-start-abstract: $(START_HANDOFF_DIR)/btbpf.lef
+	tclsh $(BTBPF_ROOT)/scripts/compare_abstracts.tcl -reference $< -candidate $(HANDOFF_DIR)/btbpf.lef 2>&1 \
+	    | tee $(HANDOFF_DIR)/compare_start_abstract.log
 
 # Each abstract below is the hand-off abstract with one fault, and the check must fail on it.
 check-abstract-bad:
@@ -606,17 +679,21 @@ ECO_VERIFY    = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO
                 VERIFY_NETLIST=$(BUILD)/verify/btbpf_eco.v
 TRUNK_VERIFY  = CHECKED_DEF=$(TRUNK_DEF) VERIFY_ODB=$(TRUNK_ODB) VERIFY_PLACED=$(TRUNK_DEF) \
                 VERIFY_NETLIST=$(BUILD)/verify/btbpf_trunk_eco.v
+REDRAW_VERIFY = CHECKED_DEF=$(REDRAW_DEF) VERIFY_ODB=$(REDRAW_ODB) VERIFY_PLACED=$(REDRAW_DEF) \
+                VERIFY_NETLIST=$(BUILD)/verify/btbpf_trunk_redraw.v
 
 # Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1), the 1 GHz grade
-# with its ECO (release 1.2) and the trunk bridge ECO on that (release 1.2.1), and the
-# short-strip derivative with both ECOs (release 1.3). The sign-off command runs on all five
-# and the own checks on releases 1.1, 1.2.1 and 1.3, each even when another fails.
+# with its ECO (release 1.2) and the trunk bridge ECO on that (release 1.2.1), the
+# short-strip derivative with both ECOs (release 1.3) and the redraw ECO on that (release
+# 1.3.1). The sign-off command runs on all six and the own checks on releases 1.1, 1.2.1
+# and 1.3.1, each even when another fails.
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG    = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
 SIGNOFF_CONFIG_1G     = $(BTBPF_ROOT)/signoff/btbpf_1g.toml
 ECO_SIGNOFF_CONFIG_1G = $(BTBPF_ROOT)/signoff/btbpf_1g_eco.toml
 SIGNOFF_CONFIG_COMPACT = $(BTBPF_ROOT)/signoff/btbpf_compact.toml
+ECO_SIGNOFF_CONFIG_COMPACT = $(BTBPF_ROOT)/signoff/btbpf_compact_eco.toml
 
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
@@ -624,7 +701,7 @@ signoff:
 	$(MAKE) --no-print-directory final eco
 	$(MAKE) --no-print-directory GRADE=1g final eco
 	$(MAKE) --no-print-directory GRADE=1g trunk-eco
-	$(MAKE) --no-print-directory GRADE=compact final eco trunk-eco
+	$(MAKE) --no-print-directory GRADE=compact final eco trunk-eco trunk-redraw
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -632,13 +709,15 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG_1G) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG_COMPACT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	$(MAKE) -k --no-print-directory GRADE=1g eco-checks || status=1; \
 	$(MAKE) -k --no-print-directory GRADE=compact eco-checks check || status=1; \
 	exit $$status
 
 eco-checks:
-	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS) $(ECO_VERIFY),$(OWN_CHECKS_1G) $(TRUNK_VERIFY))
+	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS) $(ECO_VERIFY),$(OWN_CHECKS_1G) \
+	    $(if $(filter compact,$(GRADE)),$(REDRAW_VERIFY),$(TRUNK_VERIFY)))
 
 # Power and static drop of the workload at the slow corner, for chip integration.
 power-ss:

@@ -63,6 +63,22 @@ btbpf_compact,setup_slack_ns,0.051524
 btbpf_compact,synth_cells,42475
 btbpf_compact,timed_endpoints,37578
 btbpf_compact,wire_length_um,525681
+btbpf_compact_eco,bench_commit_rate,2
+btbpf_compact_eco,bench_fill_rate,2
+btbpf_compact_eco,bench_first_fill_cycles,9
+btbpf_compact_eco,cell_area_um2,7712.11
+btbpf_compact_eco,core_area_um2,31333.2
+btbpf_compact_eco,die_area_um2,33153.8
+btbpf_compact_eco,excepted_endpoints,472
+btbpf_compact_eco,exceptions,8
+btbpf_compact_eco,hold_slack_ns,0.014269
+btbpf_compact_eco,max_delays_ns,11.111
+btbpf_compact_eco,period_ns,1.111
+btbpf_compact_eco,power_mw,106.969
+btbpf_compact_eco,setup_slack_ns,0.051524
+btbpf_compact_eco,synth_cells,42475
+btbpf_compact_eco,timed_endpoints,37578
+btbpf_compact_eco,wire_length_um,525682
 btbpf_eco,bench_commit_rate,2
 btbpf_eco,bench_fill_rate,2
 btbpf_eco,bench_first_fill_cycles,9
