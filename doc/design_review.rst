@@ -165,6 +165,142 @@ R13 to R16 come from a second review of the plan, made in the same way. The
 RTL already met R13 to R15. R16 changed the specification, the RTL and the
 model.
 
+A functional ECO of the duplicate drop was proposed for release 1.2 and
+reviewed against the released RTL and documents. It would have masked the
+window and lower-channel compares by the discard of an engine at the same edge,
+so that a record matched only by a copy discarded at that edge is kept. The ECO
+was not adopted, and release 1.2 became the 1 GHz grade of section 11. The
+findings of that review are listed below, and they hold for any later change of
+the duplicate filter.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R17  | Engine 3 is the oldest, and    | Serious  | The proposed fix masks the     | No directed case, because the  |
+|      | its head slot holds A. In one  |          | compare per slot and never     | ECO was not made. In every     |
+|      | cycle the insertion grant pops |          | masks the slot that is popped  | testbench run the model        |
+|      | that head to lane 0, a hit     |          | in that cycle. The ECO was not | checks, while both lanes are   |
+|      | restarts engine 3 and engine   |          | made. The released filter      | ready, that any 33 consecutive |
+|      | 5's copy of A returns on       |          | masks no compare, and two      | fills carry different          |
+|      | channel 1. With the whole      |          | fills of one address are at    | addresses.                     |
+|      | window compare masked, engine  |          | least 33 fills apart (section  |                                |
+|      | 5 keeps its copy, and A is     |          | 2.5).                          |                                |
+|      | filled twice within 33 fills.  |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R18  | Engine 3 holds A while both    | Serious  | The loss stands as a known     | None. The testbench is held    |
+|      | lanes are held off. Engine 5's |          | limitation of the frozen RTL.  | unchanged while the 1 GHz      |
+|      | copy of A is dropped at edge   |          | Section 2.5 describes it with  | grade is closed, and the model |
+|      | T1, engine 3 is replaced three |          | this later-edge case, and the  | accepts a skipped entry whose  |
+|      | edges later, and A is never    |          | README lists it among the      | address is held in another     |
+|      | filled. A copy waits 4 to 16   |          | known weaknesses. A failed     | window, so the bench would not |
+|      | cycles in its window, and      |          | start check loses a record     | see the loss.                  |
+|      | without bound while the lanes  |          | only through the lower-channel |                                |
+|      | stall, so a mask at the edge   |          | compare, because the check     |                                |
+|      | of the drop removes few of the |          | returns no later than the      |                                |
+|      | losses. A full fix needs a     |          | first record.                  |                                |
+|      | flag per window slot or a      |          |                                |                                |
+|      | compare at the grant.          |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R19  | The ECO changes the window     | Serious  | The proposed fix patches only  | None for a functional ECO. The |
+|      | valid, write-slot and drop     |          | the mask gates, on existing    | frozen checks of ``btbpf_eco`` |
+|      | flags of every engine and the  |          | nets found by correspondence   | and ``btbpf_1g_eco`` keep the  |
+|      | drop count. Their fan-in holds |          | with the resynthesized         | netlist of each metal-only     |
+|      | the whole duplicate compare. A |          | netlist. No functional ECO was | trunk ECO.                     |
+|      | copy of these cones leaves the |          | made, and the RTL stays frozen |                                |
+|      | old compare dead or removed,   |          | at commit aa9787d.             |                                |
+|      | and the frozen placement item  |          |                                |                                |
+|      | fails.                         |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R20  | The start decision already     | Serious  | The proposed fix computes the  | The key-path report at SS,     |
+|      | ends one mux before the engine |          | result with and without the    | which gives the start decision |
+|      | registers, and the duplicate   |          | target engine's non-head slots | and the duplicate compare as   |
+|      | result fans out to all eight   |          | and selects late with the      | groups of their own (+41.6 ps  |
+|      | engines. A mask by the start   |          | start. The ECO was not made.   | and +98.4 ps on release 1.2 at |
+|      | puts the start decision ahead  |          |                                | 1 GHz, run 026).               |
+|      | of the duplicate result in the |          |                                |                                |
+|      | same cycle.                    |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R21  | The router routes a drawn      | Serious  | Any later ECO routes with      | Run 027: 182 trunk nets held,  |
+|      | trunk landing anew unless its  |          | every trunk net held, and      | rule 2 passes with 0 shapes,   |
+|      | net is held as a special net.  |          | checks conformance rule 2 and  | and the DEF differs from       |
+|      | The landing ECO of run 019 ran |          | that no other clock net is     | release 1.2's in the two       |
+|      | in rounds for this reason and  |          | routed again.                  | bridged trunk nets and two     |
+|      | held its redrawn nets only in  |          | ``eco/trunk_bridge.tcl`` holds | signal nets only. A first try  |
+|      | the fifth and last.            |          | every trunk net while the      | that held only the two redrawn |
+|      |                                |          | moved nets route, and          | nets let the router route two  |
+|      |                                |          | ``eco/trunk_landing.tcl``      | other trunk nets anew. Run 031 |
+|      |                                |          | holds its redrawn trunk nets   | repeats rule 2 and the count   |
+|      |                                |          | in its last round. On the      | of 3 nets routed again.        |
+|      |                                |          | short strip the bridge ECO     |                                |
+|      |                                |          | routes anew the trunk nets     |                                |
+|      |                                |          | that the landing ECO's router  |                                |
+|      |                                |          | check faulted (run 030, R33).  |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+The fixes of R17 to R20 were not made, because the ECO was not. The loss of R18
+is documented instead, and the bridge ECO of release 1.2.1 applies R21.
+
+The budgets of the 1 GHz grade (release 1.2) were reviewed against release
+1.1's reports before the grade's limits were locked. The findings of that
+review are listed below.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R22  | A draft gave the commit port   | Serious  | The locked budgets stay 610 ps | The port items of the          |
+|      | 549 ps and the BTB ports 400   |          | on ``cmt*`` and 445 ps on      | ``btbpf_1g`` sign-off (run     |
+|      | ps, as shares of the 1 ns      |          | ``miss_*`` and ``fill*``, in   | 026) and the port report of    |
+|      | period. The budgets are the    |          | the 1 GHz limits and the       | the integration notes (section |
+|      | neighbours' own delays, which  |          | shared SDC (section 11.1).     | 8.6, run 025), which gives     |
+|      | do not shrink with the period. |          | Release 1.1's use of 338.9,    | +72.1 ps on ``cmt*``, +154.2   |
+|      |                                |          | 420.7 and 470.0 ps would leave | ps on ``miss_*`` and +148.2 ps |
+|      |                                |          | +18.1, +101.3 and +52.0 ps at  | on ``fill*`` at SS.            |
+|      |                                |          | 1 GHz.                         |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R23  | At 1 GHz the block's 12.6 mV   | Serious  | The 1 GHz limits hold the      | The ir check of ``btbpf_1g``   |
+|      | at SS rises to about 13.2 to   |          | block to 2.0% on each rail,    | at SS, with 6.51 mV (1.03%) on |
+|      | 14.0 mV. With the 6.3 mV that  |          | with the power corner at SS    | VDD and 9.86 mV (1.57%) on VSS |
+|      | release 1.1 leaves the chip    |          | (section 11.2). Three M5 pairs | (run 025), passing in run 026. |
+|      | grid, the rail would drop 19.5 |          | over each index way moved the  |                                |
+|      | to 20.3 mV against 18.9 mV.    |          | worst point to the east        |                                |
+|      |                                |          | history banks at 13.1 mV on    |                                |
+|      |                                |          | VDD (run 023). M8 straps of    |                                |
+|      |                                |          | 2.0 um and a VDD strap on M8   |                                |
+|      |                                |          | between each two pairs took it |                                |
+|      |                                |          | to 6.51 mV (run 024).          |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R24  | The sign-off configurations    | Serious  | The 1 GHz configuration names  | The bench and power checks of  |
+|      | shared one design file, whose  |          | a design file of its own       | ``btbpf_1g``. The bench passed |
+|      | first clock is 1.111 ns, and   |          | (``design_1g.json``) with      | at 1.0 ns (run 023), and the   |
+|      | the power check needs the      |          | ``clk`` at 1.0 ns. The         | power of run 025 comes from    |
+|      | SDC's period within 1%. The    |          | testbench takes its period     | the workload at 1.000 ns       |
+|      | power workload would run at    |          | from the ``+period_ns``        | (integration notes, section    |
+|      | 900 MHz.                       |          | argument of each run.          | 8.2).                          |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R25  | The shared settings hold two   | Minor    | The grade's own SDC file sets  | The timing checks of           |
+|      | numbers derived at 900 MHz.    |          | only the period and is read    | ``btbpf_1g`` in modes ``func`` |
+|      | The scan port budget in        |          | ahead of the shared one. The   | and ``shift`` (run 026), and   |
+|      | ``func`` is a fifth of that    |          | scan ports keep 222 ps in      | the hand-off reports of both   |
+|      | period (222 ps), and mode      |          | ``func`` and 2 ns in           | modes (integration notes,      |
+|      | ``shift`` takes the functional |          | ``shift``, and the other ports | section 8.5).                  |
+|      | port budgets.                  |          | keep the locked budgets in     |                                |
+|      |                                |          | both modes.                    |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R26  | The hand-off views of release  | Serious  | The grade is planned against   | ``make handoff``, with 975.6   |
+|      | 1.1 give a minimum period of   |          | the hand-off figure.           | ps within 1,000 ps (run 026)   |
+|      | 1,052.5 ps at SS, so the gap   |          | ``make handoff`` fails when    | and 975.5 ps on release 1.2.1  |
+|      | is about 53 ps and not 36 ps.  |          | the 1 GHz slow view's minimum  | (run 027). The key-path report |
+|      | The east bank decision (+105.6 |          | period exceeds 1,000 ps        | gives the east bank decision   |
+|      | ps at 1.111 ns) would miss by  |          | (section 11.1), and            | +69.6 ps on release 1.2 at 1   |
+|      | about 5 ps at 1 ns.            |          | ``make check-min-period-bad``  | GHz (run 026).                 |
+|      |                                |          | expects that failure from      |                                |
+|      |                                |          | release 1.1's view.            |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+R22 to R25 are held by the grade's limits, design file and constraints, and R26
+by the hand-off check. Release 1.2 was signed off with all of them in place
+(run 026).
+
 The review of releases 1.2.1 and 1.3 recomputed the budgets of the trunk fix
 on the 1 GHz grade and of the short-strip derivative from the released figures.
 Its findings are listed below, numbered as in that review. R27, R28 and R31
@@ -209,6 +345,80 @@ build, and R30 the integration notes.
 |      | straps sit at positions that   |          | positions by query, and the    | worst point (run 028 and the   |
 |      | the new floorplan moves.       |          | drop is budgeted at the index  | release run).                  |
 |      |                                |          | ways (section 12.4).           |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+The findings below come from the review of the plan for release 1.3.1, which
+fixes the clock trunk rule on the short strip as an ECO on release 1.3's routed
+database. The fixes are built as a new ECO script, ``eco/trunk_redraw.tcl``
+(``make GRADE=compact trunk-redraw``), with a sign-off configuration of its
+own, ``signoff/btbpf_compact_eco.toml``, whose frozen table is set against
+release 1.3's DEF. A query writes the change list
+``eco/trunk_moves_compact.txt``, which names the trunk cells to move (none on
+release 1.3), and the
+ECO stops if the query no longer gives that list. Release 1.3's landing and
+bridge scripts stay unchanged.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R32  | Release 1.3's routed database  | Serious  | A query chooses the cells to   | Run 033: the frozen check      |
+|      | holds fill and decap in every  |          | move once and writes them into | passes on all seven items with |
+|      | empty site. A clock gate of 18 |          | the change list, and the ECO   | 0 changes and 0 cells moved,   |
+|      | sites moved by the ECO takes   |          | stops if the query gives       | and ``make GRADE=compact       |
+|      | out 18 sites of fill at its    |          | another list. On release 1.3   | trunk-moves-bad`` fails on two |
+|      | target and leaves 18 to        |          | the query lists no cell, so no | altered change lists and a     |
+|      | refill, so the frozen items    |          | cell moves and no fill is      | missing one.                   |
+|      | ``clock_tree``, ``placement``  |          | swapped. The ECO has no move   |                                |
+|      | and ``base_layers`` fail.      |          | step and stops on any listed   |                                |
+|      | Exceptions picked by a query   |          | cell. The frozen table of      |                                |
+|      | at build time cannot be named  |          | ``btbpf_compact_eco`` keeps    |                                |
+|      | in advance.                    |          | every item against release     |                                |
+|      |                                |          | 1.3's DEF, with no exception.  |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R33  | The moved gate's clock input   | Serious  | Only the old landing near the  | Run 033: the check-only pass   |
+|      | net also feeds four other      |          | pin is removed. The new        | finds no fault on the redrawn  |
+|      | gates, and its buffered output |          | landing and its join to the    | nets before they are held,     |
+|      | is a second trunk net. If the  |          | net's remaining M6 or M7 wire  | both nets are whole, and the   |
+|      | ECO removes their wires and    |          | are drawn, and the router's    | check after routing finds      |
+|      | draws only landings, the       |          | check-only pass confirms the   | none. Rule 2 passes.           |
+|      | router finds the nets in parts |          | net. Every trunk net that is   |                                |
+|      | and routes them anew from      |          | whole and clean is then held   |                                |
+|      | their pins with its own        |          | while the other moved nets     |                                |
+|      | landings below M6. Holding a   |          | route.                         |                                |
+|      | net with a bad cut keeps a     |          |                                |                                |
+|      | router fault.                  |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R34  | Five of the 8 shapes that rule | Serious  | The work list is every trunk   | Run 033: rule 2 passes with 0  |
+|      | 2 finds on the short strip lie |          | net with a shape below M6, and | shapes on both nets, from 5 on |
+|      | on ``_09760_``. The landing    |          | each is redrawn and checked. A | ``_09760_`` and 3 on           |
+|      | ECO drew its wire at (201.6,   |          | trunk cell moves only where a  | ``clknet_leaf_19_clk``.        |
+|      | 47.9) um with a cut-spacing    |          | pin on the work list has no    |                                |
+|      | and a minimum-area fault, away |          | landing.                       |                                |
+|      | from the stack of clock gates, |          |                                |                                |
+|      | and the bridge ECO routes the  |          |                                |                                |
+|      | net anew. An ECO that starts   |          |                                |                                |
+|      | from the stacks moves nothing  |          |                                |                                |
+|      | there and ends at 5 shapes.    |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R35  | The ECO stage of every grade   | Minor    | The corrected drawing is in    | Run 034, whose DEFs of         |
+|      | depends on the landing and     |          | ``eco/trunk_redraw.tcl``.      | releases 1.0 to 1.3 equal run  |
+|      | bridge scripts. A drawing fix  |          | ``eco/trunk_landing.tcl`` and  | 032's byte for byte.           |
+|      | there runs the ECOs of         |          | ``eco/trunk_bridge.tcl`` stay  |                                |
+|      | releases 1.1 to 1.3 again, and |          | unchanged.                     |                                |
+|      | a clean landing in release 1.3 |          |                                |                                |
+|      | changes which nets its bridge  |          |                                |                                |
+|      | ECO routes anew, so release    |          |                                |                                |
+|      | 1.3's DEF changes.             |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R36  | A fallback that keeps stacked  | Minor    | The stacking measure counts    | Run 033: 26 pairs of clock     |
+|      | clock gates two rows apart may |          | trunk pins whose landing band  | pins less than 0.54 um apart,  |
+|      | already hold at the failing    |          | holds no free M6 track and     | and 0 of 966 trunk pins with   |
+|      | stack, whose five gates span   |          | clock pins less than 0.54 um   | no free M6 track, before and   |
+|      | nine rows. Clock pins of gates |          | apart across rows. A move      | after the ECO. No pin needed a |
+|      | two rows apart are still 0.46  |          | along the row cannot help, and | move.                          |
+|      | um apart, and a move along the |          | a fallback that moves cells    |                                |
+|      | row never changes the free M6  |          | keeps clock pins at least 0.54 |                                |
+|      | tracks over a pin.             |          | um apart.                      |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 3. Not raised as a fault
