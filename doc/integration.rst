@@ -1163,18 +1163,19 @@ scan shift simulation of the grade's ECO netlist passed on all 16 chains, with
 9.1 Part
 --------
 
-The derivative (release 1.3, ``make GRADE=compact``) is the 900 MHz grade
-closed in a shorter strip for a chip that gives each prefetcher a shorter
+The derivative (releases 1.3 and 1.3.1, ``make GRADE=compact``) is the 900 MHz
+grade closed in a shorter strip for a chip that gives each prefetcher a shorter
 slot. It has the function, RTL, clocks, modes, port budgets and SDC of release
 1.1, and an outline, pins, grid and abstract of its own, so it does not fit
 the slot of the other releases. It is a 900 MHz part only. The 1 GHz grade
 needs 397.3 um and keeps the long slot, and no short 1 GHz grade is planned.
-Every figure of this section comes from run 032, release 1.3's ``make
-signoff``, from the sign-off command on ``btbpf_compact``, its own checks and
-hand-off views, except the typical corner's power and drop, which ``make
-power-tt-compact`` measured on an earlier build whose DEF equals run 032's. The
-hand-off views are written to ``build/compact/handoff`` from the database of
-the derivative's bridge ECO.
+Every figure of this section comes from run 034, release 1.3.1's ``make
+signoff``, from the sign-off command on ``btbpf_compact_eco``, its own checks
+and hand-off views, except the typical corner's power and drop, which ``make
+power-tt-compact`` measured on release 1.3's layout. The hand-off views are
+written to ``build/compact/handoff`` from the database of the derivative's
+redraw ECO (release 1.3.1). Release 1.3.1 changes trunk wires inside the block
+only, so its outline, pins and abstract are release 1.3's (section 9.7).
 
 9.2 Outline, pins and abstract
 ------------------------------
@@ -1225,15 +1226,19 @@ hand-off parasitics, with release 1.1's from section 5.3.
 | Ports              | Budget   | Release 1.1, used and    | Derivative, used and     | Worst hold |
 |                    |          | slack                    | slack                    | at FF      |
 +====================+==========+==========================+==========================+============+
-| ``miss_*`` (50)    | 633.0 ps | 420.7 ps, +212.3 ps      | 442.6 ps, +190.4 ps      | +23.5 ps   |
+| ``miss_*`` (50)    | 633.0 ps | 420.7 ps, +212.3 ps      | 440.8 ps, +192.2 ps      | +24.2 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
-| ``fill*`` (148)    | 633.0 ps | 470.0 ps, +163.0 ps      | 532.1 ps, +100.9 ps      | +25.6 ps   |
+| ``fill*`` (148)    | 633.0 ps | 470.0 ps, +163.0 ps      | 530.3 ps, +102.7 ps      | +26.4 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
-| ``cmt*`` (204)     | 468.0 ps | 338.9 ps, +129.1 ps      | 381.7 ps, +86.3 ps       | +19.5 ps   |
+| ``cmt*`` (204)     | 468.0 ps | 338.9 ps, +129.1 ps      | 379.9 ps, +88.1 ps       | +20.2 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
 
 The sign-off command gives +51.5 ps of setup slack at SS and +14.3 ps of hold
-at FF on the flat layout.
+at FF on the flat layout. The port figures are 0.7 to 1.9 ps better than
+release 1.3's (442.6, 532.1 and 381.7 ps used at SS), because the hand-off
+constraints refer the ports to the register whose clock arrival is nearest the
+mean, which is another register in release 1.3.1 with a later arrival. The
+clock arrivals themselves are unchanged.
 
 9.4 Power
 ---------
@@ -1321,13 +1326,18 @@ The mean ``clk`` arrival is 30.1 ps (SS) and 15.6 ps (FF) later than release
 1.1's (section 5.2). The chip's tree must allow for the difference where it
 balances the derivative against other blocks.
 
-9.7 Open item
--------------
+9.7 Clock trunk rule
+--------------------
 
-Conformance rule 2 fails on the derivative with 8 shapes (0.112 um of wire and
-patches, and four vias) below M6 on 2 of 177 trunk nets (run 030,
-``signoff/pending``). The shapes lie inside the block and do not touch the
-abstract, its pins or the reserved groups.
+Release 1.3 left 8 shapes (0.112 um of wire and patches, and four vias) below
+M6 on 2 of its 177 trunk nets, inside the block and clear of the abstract, its
+pins and the reserved groups. Release 1.3.1 redraws the three landings as an
+ECO on release 1.3's routed database (``make GRADE=compact trunk-redraw``, run
+033), with no cell added, removed, resized or moved and 5 nets routed again,
+and conformance rule 2 passes with 0 shapes. The abstract written from its
+database equals the one written from release 1.3's (``make GRADE=compact
+compare-start-abstract``), so a chip built on release 1.3's abstract takes
+release 1.3.1 unchanged.
 
 10. Estimates and open items
 ============================
@@ -1365,7 +1375,9 @@ inside them, and the chip must merge their layout.
 * Test patterns and fault coverage.
 * The router's own check of the five trunk nets that the ECO held fixed in its
   last routing round, and of the 182 trunk nets that the ECO of release 1.2.1
-  held. The sign-off routing, DRC and LVS checks cover them.
+  held. The sign-off routing, DRC and LVS checks cover them. The redraw ECO of
+  release 1.3.1 runs the router's check-only pass on the whole layout with no
+  net held after routing, and found no fault (run 033).
 
 10.3 Open items
 ---------------

@@ -14,72 +14,75 @@ grades from the same RTL: 900 MHz (releases 1.0 and 1.1) and 1 GHz (releases 1.2
 1.2.1), which share the outline, the pins, the reserved M7 groups, the supply pins and one
 abstract. Release 1.3 is a derivative of the 900 MHz grade in a strip 18.7% smaller
 (`make GRADE=compact`, specification section 12), with an outline, pins and abstract of its
-own, for a chip that gives each prefetcher a shorter slot.
+own, for a chip that gives each prefetcher a shorter slot. Release 1.3.1 is a metal-only
+ECO on it that closes the clock trunk rule.
 
 ![Routed btbpf at 900 MHz after the trunk landing ECO, run 021 (make picture)](doc/images/btbpf_routed.png)
 
 ![Routed btbpf at 1 GHz after the trunk bridge ECO, release 1.2.1, run 031 (make GRADE=1g picture)](doc/images/btbpf_1g_routed.png)
 
-![Routed short strip after both ECOs, release 1.3, run 032 (make GRADE=compact picture)](doc/images/btbpf_compact_routed.png)
+![Routed short strip after the trunk redraw ECO, release 1.3.1, run 033 (make GRADE=compact picture)](doc/images/btbpf_compact_routed.png)
 
-**Release 1.3 is signed off by the sign-off command on all five layouts; the short strip
-leaves one own check open.** `make signoff` rebuilds releases 1.0 to 1.2.1 and the
-short-strip derivative (release 1.3) from an empty build folder. In run 032 (commit
-70f90ff) the sign-off command gave SIGNOFF PASS on all five layouts with the record check,
-and every own check passed on releases 1.1 and 1.2.1. On release 1.3 every own check
-passed but conformance rule 2, which finds 8 shapes (0.112 um of wire and patches, and four
-vias) of 2 clock trunk nets below M6 (`signoff/pending`). The DEFs of releases 1.0 to
-1.2.1 equal run 031's byte for byte. The instance, its pins, power and clocks are described
-for chip integration in [doc/integration.rst](doc/integration.rst), section 8 for the 1 GHz
-grade and section 9 for the derivative.
+**Release 1.3.1 is signed off by the sign-off command on all six layouts, and every own
+check passes.** `make signoff` rebuilds releases 1.0 to 1.3 and the short strip's trunk
+redraw ECO (release 1.3.1) from an empty build folder. In run 034 (commit 4b4b372) the
+sign-off command gave SIGNOFF PASS on all six layouts with the record check, every own
+check passed on releases 1.1, 1.2.1 and 1.3.1, conformance rules 1 to 3 included, and
+`make signoff` ended with no error. The DEFs of releases 1.0 to 1.3 equal run 032's byte
+for byte. No item is open in `signoff/pending`. The instance, its pins, power and clocks
+are described for chip integration in [doc/integration.rst](doc/integration.rst), section
+8 for the 1 GHz grade and section 9 for the derivative.
 
 ## Targets and results
 
 Each figure names the run that measured it (see `runs/`), on the layouts of releases 1.1,
-1.2.1 and 1.3 unless the row says otherwise. Run 032 is release 1.3's `make signoff`, which
-rebuilt the layouts of releases 1.0 to 1.2.1 byte for byte (run 031). Runs 026, 031 and 032
-give the same figures for every row of the first two columns that they measured. Figures that
+1.2.1 and 1.3.1 unless the row says otherwise. Run 034 is release 1.3.1's `make signoff`,
+which rebuilt the layouts of releases 1.0 to 1.3 byte for byte (run 032). Runs 026, 031,
+032 and 034 give the same figures for every row of the first two columns that they
+measured, and release 1.3.1 gives release 1.3's figures in every row but rule 2. Figures that
 rest on the typical-only SRAM views (slack through a macro, macro power and IR drop) are
 estimates.
 
-| Target | 900 MHz, release 1.1 | 1 GHz, release 1.2.1 | Short strip, 900 MHz, release 1.3 | Run |
+| Target | 900 MHz, release 1.1 | 1 GHz, release 1.2.1 | Short strip, 900 MHz, release 1.3.1 | Run |
 |---|---|---|---|---|
-| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 031 and 032 |
-| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 031 and 032 |
-| Miss to first fill, at most 10 cycles | 9 | 9 | 9 | sign-off bench, 031 and 032 |
-| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +75.0 ps at 1.111 ns | +38.1 ps at 1.000 ns | +51.5 ps at 1.111 ns | sign-off slack, 031 and 032 |
-| Hold at FF (and SS), slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | +10.9 ps (FF), +36.6 ps (SS) | +14.3 ps (FF), +37.2 ps (SS) | sign-off slack, 031 and 032 |
-| Minimum period of the slow hand-off view, at most the period | 1,052.5 ps | 975.5 ps | 1,071.7 ps | make handoff, 031 and 032 |
-| Clock skew within clk, at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | 56.3 ps (SS), 33.9 ps (FF) | 52.0 ps (SS), 28.8 ps (FF) | own check, 031 and 032 |
-| SLVT share, at most 28% | 6.1% | 8.3% | 3.8% | own check, 031 and 032 |
-| Static IR drop per rail at SS, at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 2.00% (12.6 mV), estimate | 1.03% VDD (6.51 mV), 1.57% VSS (9.86 mV), estimates | 0.85% VDD (5.38 mV), 1.43% VSS (9.01 mV), estimates | make power-ss-eco, 021; sign-off ir, 031 and 032 |
-| Placed standard cells, about 50,000 | 51,668 | 52,062 | 52,392 | own check, 031 and 032 |
-| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | 40,760.7 um2 | 33,153.8 um2 (goal at most 33,200 um2) | sign-off goals, 031 and 032 |
-| Signal layers, M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used | sign-off routing, 031 and 032 |
-| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs and routing, 031 and 032 |
-| Line and branch coverage, at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage, 031 and 032 |
-| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 031 and 032 |
-| No shape in a reserved M7 group | 0 | 0 | 0 | conformance rule 1, 031 and 032 |
-| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 166 trunk nets | 0 shapes off M6 and M7 on 182 trunk nets | 8 shapes off M6 and M7 on 2 of 177 trunk nets, open | conformance rule 2, 031 and 032 |
-| Padding of 4-input cells, every listed cell | 19,598 of 19,598 | 19,633 of 19,633 | 19,643 of 19,643 | conformance rule 3, 031 and 032 |
-| Scan shift, every chain | 16 chains, 2,538 bits | 16 chains, 2,538 bits | 16 chains, 2,538 bits | own check, 031 and 032 |
-| No control output unknown after reset | none, RTL and final netlist | none, final netlist | none, final netlist | own check, 031 and 032 |
-| Abstract equal to the other grade's | | equal (529 pins, 566 pin shapes, 607 obstructions) | own abstract (529 pins, 594 obstructions) | make handoff, 031 and 032 |
-| Chip-level routing to every pin and reserved M7 track, no violation | 2,063 nets routed, 0 violations, 1,536 of 1,536 crossing nets on their track (shared abstract) | same abstract | 1,775 nets routed, 0 violations, 1,248 of 1,248 crossing nets on their track | make pin-access, 031 and 032 |
+| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 031 and 034 |
+| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 031 and 034 |
+| Miss to first fill, at most 10 cycles | 9 | 9 | 9 | sign-off bench, 031 and 034 |
+| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +75.0 ps at 1.111 ns | +38.1 ps at 1.000 ns | +51.5 ps at 1.111 ns | sign-off slack, 031 and 034 |
+| Hold at FF (and SS), slack at least 0 | +15.4 ps (FF), +29.6 ps (SS) | +10.9 ps (FF), +36.6 ps (SS) | +14.3 ps (FF), +37.2 ps (SS) | sign-off slack, 031 and 034 |
+| Minimum period of the slow hand-off view, at most the period | 1,052.5 ps | 975.5 ps | 1,071.7 ps | make handoff, 031 and 034 |
+| Clock skew within clk, at most 80 ps | 56.5 ps (SS), 39.5 ps (FF) | 56.3 ps (SS), 33.9 ps (FF) | 52.0 ps (SS), 28.8 ps (FF) | own check, 031 and 034 |
+| SLVT share, at most 28% | 6.1% | 8.3% | 3.8% | own check, 031 and 034 |
+| Static IR drop per rail at SS, at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 2.00% (12.6 mV), estimate | 1.03% VDD (6.51 mV), 1.57% VSS (9.86 mV), estimates | 0.85% VDD (5.38 mV), 1.43% VSS (9.01 mV), estimates | make power-ss-eco, 021; sign-off ir, 031 and 034 |
+| Placed standard cells, about 50,000 | 51,668 | 52,062 | 52,392 | own check, 031 and 034 |
+| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | 40,760.7 um2 | 33,153.8 um2 (goal at most 33,200 um2) | sign-off goals, 031 and 034 |
+| Signal layers, M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used | sign-off routing, 031 and 034 |
+| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs and routing, 031 and 034 |
+| Line and branch coverage, at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage, 031 and 034 |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants, 031 and 034 |
+| No shape in a reserved M7 group | 0 | 0 | 0 | conformance rule 1, 031 and 034 |
+| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 166 trunk nets | 0 shapes off M6 and M7 on 182 trunk nets | 0 shapes off M6 and M7 on 177 trunk nets (release 1.3: 8 on 2 nets) | conformance rule 2, 031 and 034 |
+| Padding of 4-input cells, every listed cell | 19,598 of 19,598 | 19,633 of 19,633 | 19,643 of 19,643 | conformance rule 3, 031 and 034 |
+| Scan shift, every chain | 16 chains, 2,538 bits | 16 chains, 2,538 bits | 16 chains, 2,538 bits | own check, 031 and 034 |
+| No control output unknown after reset | none, RTL and final netlist | none, final netlist | none, final netlist | own check, 031 and 034 |
+| Abstract equal to the other grade's | | equal (529 pins, 566 pin shapes, 607 obstructions) | own abstract (529 pins, 594 obstructions), equal to release 1.3's | make handoff, 031 and 034 |
+| Chip-level routing to every pin and reserved M7 track, no violation | 2,063 nets routed, 0 violations, 1,536 of 1,536 crossing nets on their track (shared abstract) | same abstract | 1,775 nets routed, 0 violations, 1,248 of 1,248 crossing nets on their track | make pin-access, 031 and 034 |
+| ECO of 1.3.1: no cell added, removed, resized or moved | | | 0, 0, 0, 0; 5 nets routed again | sign-off frozen, 033 and 034 |
 | ECO of 1.2.1: no cell added, removed, resized or moved | | 0, 0, 0, 0; 3 nets routed again |  | sign-off frozen, 031 |
 | ECO of 1.1: no cell added, removed, resized or moved | 0, 0, 0, 0; 342 nets routed again | |  | sign-off frozen, 031 |
-| Floorplan targets of each outline (aspect, utilization, middle, channels) | pass (4.00, 51.9%, 160.3 um, 16.2 um) | | pass (3.24, 63.9%, 121.8 um, 8.64 and 10.8 um) | floorplan check, CI and 032 |
+| Floorplan targets of each outline (aspect, utilization, middle, channels) | pass (4.00, 51.9%, 160.3 um, 16.2 um) | | pass (3.24, 63.9%, 121.8 um, 8.64 and 10.8 um) | floorplan check, CI and 034 |
 
-The sign-off reports' last lines for run 032 read:
+The sign-off reports' last lines for run 034 read:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS btbpf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS btbpf_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS btbpf_1g_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS btbpf_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btbpf_compact_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Run 031 (release 1.2.1) ran with `--record`, which renews the record instead of comparing
-with it; run 032 compared every layout with the record.
+Run 033 ran the sign-off command with `--record` on `btbpf_compact_eco` alone, which added
+its rows to the record; run 034 compared every layout with the record.
 
 ## Status
 
@@ -88,9 +91,10 @@ testbench (eight runs), an induction proof of the engine's range and cut, constr
 the func and shift modes, the rule script, synthesis, scan insertion (16 chains),
 floorplan, power grid, placement, clock trees, routing, GDS, the trunk landing ECO, the
 hand-off views with their integration timing reports and abstract check, the integration
-notes, the outline goal, the whole sign-off run of release 1.0 and of its ECO, and the 1
-GHz grade with its own constraints, design file, grid, pin placement, ECO and sign-off
-configuration, with one abstract for both grades.
+notes, the outline goal, the whole sign-off run of release 1.0 and of its ECO, the 1 GHz
+grade with its own constraints, design file, grid, pin placement, ECO and sign-off
+configuration, with one abstract for both grades, and the short strip with its own
+outline, pins, grid, abstract and sign-off configurations, the trunk rule included.
 
 The clock trunk rule (conformance rule 2) is met at 900 MHz by a metal-only ECO on the
 routed database of release 1.0 (`eco/trunk_landing.tcl`, `make eco`). Counted with the
@@ -138,8 +142,22 @@ of its own (specification section 12). The first build placed the middle at 0.48
 with no real overflow (run 028). Its pins keep release 1.1's order in the new middle, its
 grid places three supply pairs over each index way from the way's position, and its
 hand-off views come with their own abstract, which passes the routing trial. Timing,
-drop and power are met with margin; the flow, the landing ECO and the bridge ECO leave 8
-shapes of clock trunk wire below M6 (run 030).
+drop and power are met with margin, but the flow, the landing ECO and the bridge ECO left 8
+shapes of clock trunk wire below M6 on 2 trunk nets in release 1.3 (run 030).
+
+Release 1.3.1 closes the trunk rule on the short strip as an ECO on release 1.3's routed
+database (`eco/trunk_redraw.tcl`, `make GRADE=compact trunk-redraw`, run 033), with its
+own sign-off configuration (`signoff/btbpf_compact_eco.toml`) and a frozen table that
+keeps the netlist, placement, clock tree, base layers, pins, pin order and outline of
+release 1.3. Its work list is every trunk net with a shape below M6. At each faulted pin
+it removes the old landing, draws a new one inside the pin's access region with its join
+to the net's remaining M6 or M7 wire, confirms the net with the router's check-only pass
+and holds every trunk net while the moved signal nets route. A query on release 1.3's
+database found a landing for each of the three pins, so its change list
+(`eco/trunk_moves_compact.txt`) names no cell and no cell moves; the ECO stops if the query
+gives another list. Rule 2 passes with 0 shapes, the sign-off command counts 5 nets routed
+again, and timing, skew, drop and the abstract are release 1.3's. The landing and bridge
+scripts are unchanged, so release 1.3 still rebuilds.
 
 Open:
 
@@ -161,14 +179,16 @@ Open:
   abstract with no router violation. It covers neither the chip's timing nor its
   congestion, nor a mirrored instance. The detailed router ignores an obstruction that
   touches a pin without overlapping it, so a window closed that way would pass the trial.
-- Conformance rule 2 fails on the short strip with 8 shapes (0.112 um of wire and
-  patches, and four vias) below M6 on 2 of 177 trunk nets (`signoff/pending`, run 030).
-  Three lie at the clock pin of a clock gate in a stack of five gates whose rows have
-  about four M6 tracks for the gates' own nets and two trunk nets, and neither ECO finds a
-  landing or a bridge within 5 um. Five lie on a trunk net that the bridge ECO routes
-  anew because the landing ECO's drawn wire broke a cut-spacing and a minimum-area rule.
-  Four attempts took it from 23 paths with 7 router faults to this. Spreading stacked
-  clock gates before routing was not tried.
+- The trunk redraw ECO of release 1.3.1 has no step to move a cell. It stops if its query
+  lists one, so a layout whose faulted pin has no landing within its access region is not
+  handled. The fallback of a clock stage that keeps clock pins 0.54 um apart was not
+  built, and the short strip still has 26 pairs of trunk clock pins closer than that
+  (run 033).
+- The bridge ECO (`eco/trunk_bridge.tcl`) counts each unjoined shape of a pin as a wire
+  part of its own, so it never holds a trunk net into a clock gate whose CLK pin has
+  several shapes, and the router then routes that net anew with its own landings. This
+  caused 3 of release 1.3's 8 shapes. The script stays as it is, because releases 1.2.1
+  and 1.3 must rebuild, and the redraw ECO counts a pin's shapes as one.
 - The short strip draws about the same power as release 1.1 on 18.7% less area (3.23
   W/mm2 at SS against 2.63), and its far-bank, BTB-output and commit paths lost slack to
   the denser middle; both are within their limits (integration notes, section 9).
@@ -234,9 +254,10 @@ record check. The releases are listed below with what was signed off and what st
 | 1.2 | 8140865 | 026, `make signoff`; 025, `make power-tt-1g` | SIGNOFF PASS on release 1.0, on its ECO (release 1.1, unchanged) and on the 1 GHz grade, each with the record check; every own check on release 1.1's layout; on the 1 GHz layout every own check but conformance rule 2; `make handoff` for both grades with each abstract check, each grade's minimum period and the comparison of the abstracts, which are equal | conformance rule 2 on the 1 GHz layout, 5 shapes (0.496 um) on one trunk net; one surviving mutant of 30 on both grades |
 | 1.2.1 | 36cf881 | 031, `make signoff` with `--record` | SIGNOFF PASS on releases 1.0, 1.1, 1.2 (unchanged, byte for byte) and on the trunk bridge ECO of the 1 GHz grade; the record check renewed the file, with the earlier rows unchanged; every own check on releases 1.1 and 1.2.1, conformance rule 2 included; `make handoff` with the corrected abstract, the openings check and the chip-level routing trial | one surviving mutant of 30 on both grades |
 | 1.3 | 70f90ff | 032, `make signoff`; `make power-tt-compact` | SIGNOFF PASS on releases 1.0 to 1.2.1 (unchanged, byte for byte) and on the short strip, each with the record check; every own check on releases 1.1 and 1.2.1; on the short strip every own check but conformance rule 2, and its floorplan check; `make handoff` with the short strip's own abstract, its openings, abstract and minimum-period checks and the routing trial | conformance rule 2 on the short strip, 8 shapes on 2 trunk nets; one surviving mutant of 30 on every layout |
+| 1.3.1 | 4b4b372 | 033, the ECO and `signoff run --record` on `btbpf_compact_eco`; 034, `make signoff` | SIGNOFF PASS on releases 1.0 to 1.3 (unchanged, byte for byte) and on the short strip's trunk redraw ECO, each with the record check; every own check on releases 1.1, 1.2.1 and 1.3.1, conformance rules 1 to 3 included; `make handoff` with the short strip's abstract equal to release 1.3's, its minimum period at 1.111 ns and the routing trial | one surviving mutant of 30 on every layout |
 
-No tag is held in the repository. The figures of the Targets table come from run 032
-(`runs/032_release_1_3.rst`) unless the row names another run.
+No tag is held in the repository. The figures of the Targets table come from run 034
+(`runs/034_release_1_3_1.rst`) unless the row names another run.
 
 ## Use
 
@@ -249,31 +270,38 @@ checks, the equivalence check of the placed netlist, the four-state run, the ear
 run on the placed DEF and the sign-off command's lock, design, bench, coverage and mutant
 checks. For the 1 GHz grade (releases 1.2 and 1.2.1) it runs synthesis, placement with the
 floorplan check, the early sign-off run and the equivalence check, and the sign-off
-command's lock, design and bench checks at 1.0 ns. For the short strip (release 1.3) it
+command's lock, design and bench checks at 1.0 ns. For the short strip (releases 1.3 and 1.3.1) it
 runs synthesis, placement, the floorplan check against the derivative's own targets, the
 early sign-off run and the equivalence check. Routing, the ECOs, the hand-off views and
-the sign-off of the layouts are left to `make signoff`, which took 113 minutes on 8
-threads in run 032. CI took 20.5 minutes alone in a clean clone with an empty
-environment at commit 3f98ce2, and 24 and 31 minutes while layout runs shared the cores.
+the sign-off of the layouts are left to `make signoff`, which took 128 minutes on 8
+threads in run 034. CI took 20.5 minutes alone in a clean clone with an empty
+environment at commit 3f98ce2, and 19.7 minutes at 4b4b372 while the release run of
+release 1.3.1 shared the cores.
 
 `make final` builds the GDS of release 1.0, and `make eco` its trunk landing ECO
 (`build/eco/`), which is release 1.1. `make GRADE=1g final eco trunk-eco` builds the 1 GHz
 grade (release 1.2) and the trunk bridge ECO on it (release 1.2.1) in `build/1g/`, and
 `make GRADE=compact final eco trunk-eco` the short strip (release 1.3) in
-`build/compact/`, with the landing ECO and the bridge ECO. `make handoff` writes the
+`build/compact/`, with the landing ECO and the bridge ECO, and `make GRADE=compact
+trunk-redraw` its trunk redraw ECO (release 1.3.1). `make GRADE=compact trunk-moves`
+writes the redraw ECO's change list from its query, and `trunk-moves-bad` shows the ECO
+stopping on change lists that the query does not give. `make handoff` writes the
 hand-off views of every grade from its last database (GDS, LEF, Liberty and SPEF for each
 corner, netlist, SDC for each mode) with the integration timing reports, checks each
 abstract and each grade's minimum period at SS, compares the two long-strip abstracts,
-which must be equal, and runs the chip-level routing trial (`make pin-access`) on the
-shared abstract and on the short strip's own (`make check-abstract-bad`,
+which must be equal, compares the short strip's abstract with one written from release
+1.3's database (`make GRADE=compact compare-start-abstract`), which must be equal too, and
+runs the chip-level routing trial (`make pin-access`) on the shared abstract and on the
+short strip's own (`make check-abstract-bad`,
 `check-min-period-bad`, `check-compare-bad` and `pin-access-bad` show those checks failing
 on bad inputs). The abstract generation also checks that no metal of the routed block lies
 in the abstract's openings (`make check-openings`, and `check-openings-bad` on bad
 inputs). `make signoff` rebuilds everything from the RTL, runs the sign-off command on
 release 1.0 (`signoff/btbpf.toml`), on its ECO (`signoff/btbpf_eco.toml`), on the 1 GHz
-grade (`signoff/btbpf_1g.toml`), on its trunk bridge ECO (`signoff/btbpf_1g_eco.toml`) and
-on the short strip (`signoff/btbpf_compact.toml`), and runs the own checks on releases
-1.1, 1.2.1 and 1.3, which include `make engine-proof` (the engine's range and cut, by
+grade (`signoff/btbpf_1g.toml`), on its trunk bridge ECO (`signoff/btbpf_1g_eco.toml`), on
+the short strip (`signoff/btbpf_compact.toml`) and on its trunk redraw ECO
+(`signoff/btbpf_compact_eco.toml`), and runs the own checks on releases 1.1, 1.2.1 and
+1.3.1, which include `make engine-proof` (the engine's range and cut, by
 induction) on release 1.1; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
 power-ss-eco` (`make power-ss` for release 1.0) repeats the 900 MHz sign-off's power and
 static drop checks at SS, and `make power-tt-1g` and `make GRADE=compact power-tt-compact`
@@ -298,7 +326,7 @@ and the tools listed in
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | timing constraints of both modes, and the 1 GHz period |
 | `flow/` | flow settings of both grades and the short strip, rule generation and layout hooks |
-| `eco/` | metal-only ECOs of the clock trunk landings and bridges |
+| `eco/` | metal-only ECOs of the clock trunk landings, bridges and redrawn landings, and the redraw ECO's change list |
 | `scan/`, `verify/` | scan insertion, the scan and four-state benches and the engine proof |
 | `scripts/` | own checks on the placed and routed design |
 | `tests/cases/` | bad layouts and abstracts that the own checks must reject |
