@@ -274,8 +274,8 @@ command's lock, design and bench checks at 1.0 ns. For the short strip (releases
 runs synthesis, placement, the floorplan check against the derivative's own targets, the
 early sign-off run and the equivalence check. Routing, the ECOs, the hand-off views and
 the sign-off of the layouts are left to `make signoff`, which took 128 minutes on 8
-threads in run 034. CI took 20.5 minutes alone in a clean clone with an empty
-environment at commit 3f98ce2, and 19.7 minutes at 4b4b372 while the release run of
+threads in run 034. CI took 16.7 minutes alone in a clean clone with an empty
+environment at commit c8ea44f, and 19.7 minutes at 4b4b372 while the release run of
 release 1.3.1 shared the cores.
 
 `make final` builds the GDS of release 1.0, and `make eco` its trunk landing ECO
