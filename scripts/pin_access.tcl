@@ -42,6 +42,17 @@ if {![string is double -strict $margin_um] || $margin_um <= 0} {
     fail "MARGIN '$margin_um' is not a positive length in um"
 }
 
+# ORIGIN="x y" in um places the block there instead of searching for the best origin.
+set fixed_origin {}
+if {[info exists ::env(ORIGIN)] && $::env(ORIGIN) ne ""} {
+    set fixed_origin $::env(ORIGIN)
+    if {[llength $fixed_origin] != 2 || ![string is double -strict [lindex $fixed_origin 0]]
+            || ![string is double -strict [lindex $fixed_origin 1]]
+            || min([lindex $fixed_origin 0], [lindex $fixed_origin 1]) < $margin_um} {
+        fail "ORIGIN '$::env(ORIGIN)' is not two lengths in um of at least the margin"
+    }
+}
+
 # The rules file is generated Tcl, and is run apart so that it cannot touch this script.
 set channel [open $::env(RULES_TCL) r]
 set rules_text [read $channel]
@@ -152,9 +163,12 @@ set margin [dbu $margin_um]
 # The die is first made as large as the search below can reach, so that the tracks cover it,
 # and is cut back once the instance is placed.
 set search [dbu 1.0]
+set reach  [expr {$margin + $search}]
+foreach value $fixed_origin {
+    set reach [expr {max($reach, [dbu $value] + 1)}]
+}
 set die_area [odb::Rect]
-$die_area init 0 0 [expr {2 * $margin + $search + $block_w}] \
-    [expr {2 * $margin + $search + $block_h}]
+$die_area init 0 0 [expr {$reach + $margin + $block_w}] [expr {$reach + $margin + $block_h}]
 $block setDieArea $die_area
 source $::env(TRACKS_TCL)
 
@@ -178,42 +192,73 @@ proc on_track_count {centres offset} {
     return $count
 }
 
+# Centres off the chip's tracks, counted by layer, kind and distance to the nearest track
+proc off_track {centres offset} {
+    global on_grid grid_list
+    set misses {}
+    foreach centre $centres {
+        lassign $centre layer coordinate kind
+        set coordinate [expr {$coordinate + $offset}]
+        if {[info exists on_grid($layer,$coordinate)]} continue
+        set tracks $grid_list($layer)
+        set index [lsearch -integer -sorted -bisect $tracks $coordinate]
+        set distance ""
+        foreach neighbour [lrange $tracks [expr {max($index, 0)}] $index+1] {
+            set gap [expr {abs($neighbour - $coordinate)}]
+            if {$distance eq "" || $gap < $distance} { set distance $gap }
+        }
+        dict incr misses [list $layer $kind $distance]
+    }
+    return $misses
+}
+
 set centres {x {} y {}}
 foreach pin $block_pins {
     lassign $pin name io edge gap layer xl yl xh yh
     set vertical [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL"}]
     if {$vertical} {
-        dict lappend centres x [list $layer [expr {($xl + $xh) / 2}]]
+        dict lappend centres x [list $layer [expr {($xl + $xh) / 2}] pins]
     } else {
-        dict lappend centres y [list $layer [expr {($yl + $yh) / 2}]]
+        dict lappend centres y [list $layer [expr {($yl + $yh) / 2}] pins]
     }
 }
 set reserved_name [$reserved_layer getName]
 foreach group $rules_reserved_groups {
     lassign $group first last
     for {set track $first} {$track <= $last} {incr track} {
-        dict lappend centres x [list $reserved_name [expr {$track_offset + $track * $track_pitch}]]
+        dict lappend centres x [list $reserved_name [expr {$track_offset + $track * $track_pitch}] "reserved tracks"]
     }
 }
 
-foreach axis {x y} {
+set off_track_counts {}
+foreach axis {x y} fixed [list [lindex $fixed_origin 0] [lindex $fixed_origin 1]] {
     foreach layer [lsort -unique [lmap centre [dict get $centres $axis] {lindex $centre 0}]] {
-        foreach coordinate [grid_coordinates [$tech findLayer $layer] $axis] {
+        set grid_list($layer) [lsort -integer -unique [grid_coordinates [$tech findLayer $layer] $axis]]
+        foreach coordinate $grid_list($layer) {
             set on_grid($layer,$coordinate) 1
         }
     }
-    set best_offset 0
-    set best_count  -1
-    for {set step 0} {$step < $search} {incr step} {
-        set count [on_track_count [dict get $centres $axis] [expr {$margin + $step}]]
-        if {$count > $best_count} {
-            set best_count  $count
-            set best_offset $step
+    if {$fixed ne ""} {
+        set origin($axis)   [dbu $fixed]
+        set on_track($axis) [on_track_count [dict get $centres $axis] $origin($axis)]
+    } else {
+        set best_offset 0
+        set best_count  -1
+        for {set step 0} {$step < $search} {incr step} {
+            set count [on_track_count [dict get $centres $axis] [expr {$margin + $step}]]
+            if {$count > $best_count} {
+                set best_count  $count
+                set best_offset $step
+            }
         }
+        set origin($axis)   [expr {$margin + $best_offset}]
+        set on_track($axis) $best_count
     }
-    set origin($axis)   [expr {$margin + $best_offset}]
-    set on_track($axis) $best_count
+    dict for {key count} [off_track [dict get $centres $axis] $origin($axis)] {
+        dict incr off_track_counts $key $count
+    }
     array unset on_grid
+    array unset grid_list
 }
 
 set die_w [expr {$origin(x) + $block_w + $margin}]
@@ -303,8 +348,25 @@ set pin_count [llength $block_pins]
 note "pin_access: abstract $::env(ABSTRACT_LEF), macro [$master getName] [um $block_w] by [um $block_h] um"
 note "chip die: [um $die_w] by [um $die_h] um, instance [$inst getName] at ([um $origin(x)] [um $origin(y)]) R0 FIRM"
 note "  margin [um $margin] um asked, west [um $origin(x)], south [um $origin(y)], east and north [um $margin] um"
+if {[llength $fixed_origin]} {
+    note "  origin fixed by ORIGIN, not searched"
+}
 set centre_count [expr {[llength [dict get $centres x]] + [llength [dict get $centres y]]}]
-note "  block pins and reserved tracks on the chip's tracks: [expr {$on_track(x) + $on_track(y)}] of $centre_count"
+set centres_on   [expr {$on_track(x) + $on_track(y)}]
+note "  block pins and reserved tracks on the chip's tracks: $centres_on of $centre_count"
+
+# Every pin centre and reserved track must lie on a chip track. The router stops on a block
+# pin off its track, so the trial ends here without routing.
+if {$centres_on != $centre_count} {
+    set missed [lmap key [lsort -index 0 [dict keys $off_track_counts]] {
+        lassign $key layer kind distance
+        set distance [expr {$distance eq "" ? "with no track" : "[um $distance] um off"}]
+        format "%d %s %s %s" [dict get $off_track_counts $key] $layer $kind $distance
+    }]
+    note "fault: [expr {$centre_count - $centres_on}] of $centre_count block pins and reserved tracks lie off the\
+        chip's tracks: [join $missed {, }]"
+    finish "FAIL, the block lies off the chip's tracks and is not routed" 1
+}
 note "block signal pins: $pin_count, by edge and layer:"
 foreach key [lsort [dict keys $pin_counts]] {
     lassign $key edge layer
