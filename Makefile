@@ -472,9 +472,13 @@ HANDOFF_ODB     = $(if $(filter 1g,$(GRADE)),$(TRUNK_ODB),$(if $(filter compact,
 HANDOFF_GDS     = $(if $(filter 1g,$(GRADE)),$(TRUNK_GDS),$(if $(filter compact,$(GRADE)),$(REDRAW_GDS),$(ECO_GDS)))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
+VIEW_CORNERS    = slow fast
 HANDOFF_VIEWS   = btbpf.gds btbpf.lef btbpf.v \
                   $(foreach corner,$(HANDOFF_CORNERS),btbpf_$(corner).lib btbpf_$(corner).spef) \
+                  $(foreach corner,$(VIEW_CORNERS),btbpf_shift_$(corner).lib) \
                   $(foreach mode,$(HANDOFF_MODES),btbpf_$(mode).sdc)
+FUNC_LIBS       = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/btbpf_$(corner).lib)
+SHIFT_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/btbpf_shift_$(corner).lib)
 
 # Kit corner of each view, and its cell libraries. The fast RVT SIMPLE cells come in two
 # releases, and the older one is taken, as in the flow.
@@ -483,6 +487,8 @@ CORNER_TAG_typical = TT
 CORNER_TAG_fast    = FF
 corner_cells = $(foreach vt,$(VT_TAGS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
+corner_env   = CORNER=$(1) FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$(HANDOFF_DIR)/btbpf_$(1).spef BTBPF_SDC=$(SDC) \
+               LIB_FILES="$(call corner_cells,$(CORNER_TAG_$(1))) $(SRAM_LIBERTY)"
 
 $(HANDOFF_DIR)/btbpf.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
@@ -507,22 +513,29 @@ $(HANDOFF_DIR)/btbpf_%.sdc: $(HANDOFF_DIR)/btbpf_slow.spef $(SDC) $(BTBPF_ROOT)/
 # A timing view is written with its corner alone loaded, or it takes another corner's
 # clock-to-output, and from constraints without the driving cell of the inputs, which would
 # otherwise be counted into every arc.
-$(HANDOFF_DIR)/btbpf_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_func.sdc $(BTBPF_ROOT)/flow/handoff_liberty.tcl
+LIBERTY_RUN = $(call corner_env,$*) HANDOFF_LIBERTY=$@ $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_liberty.tcl
+
+$(FUNC_LIBS): $(HANDOFF_DIR)/btbpf_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_func.sdc \
+    $(BTBPF_ROOT)/flow/handoff_liberty.tcl
 	grep -v '^set_driving_cell' $(HANDOFF_DIR)/btbpf_func.sdc > $(HANDOFF_DIR)/model_$*.sdc
-	cd $(@D) && FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$< MODEL_SDC=$(HANDOFF_DIR)/model_$*.sdc \
-	    LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)" HANDOFF_LIBERTY=$@ \
-	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/liberty_$*.log
+	cd $(@D) && MODEL_SDC=$(HANDOFF_DIR)/model_$*.sdc $(LIBERTY_RUN) 2>&1 | tee $(HANDOFF_DIR)/liberty_$*.log
+
+# The shift views also leave out the case analysis of scan_en, which would hold it constant
+# and drop its arcs. Exactly one such line must be found and removed.
+$(SHIFT_LIBS): $(HANDOFF_DIR)/btbpf_shift_%.lib: $(HANDOFF_DIR)/btbpf_%.spef $(HANDOFF_DIR)/btbpf_shift.sdc \
+    $(BTBPF_ROOT)/flow/handoff_liberty.tcl
+	awk '/^set_driving_cell/ { next } /^set_case_analysis .*[{ ]scan_en[} ]/ { held++; next } { print } \
+	    END { if (held != 1) { print "btbpf_shift.sdc: " held + 0 " case analyses of scan_en, not 1" > "/dev/stderr"; exit 1 } }' \
+	    $(HANDOFF_DIR)/btbpf_shift.sdc > $(HANDOFF_DIR)/model_shift_$*.sdc
+	cd $(@D) && MODEL_SDC=$(HANDOFF_DIR)/model_shift_$*.sdc $(LIBERTY_RUN) 2>&1 | tee $(HANDOFF_DIR)/liberty_shift_$*.log
 
 # Integration timing on the hand-off parasitics, one mode and corner a session. The func
 # session also gives the clock insertion latency.
-HANDOFF_TIMING_CORNERS = slow fast
-HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_TIMING_CORNERS),btbpf_clock_latency_$(corner).rpt btbpf_views_$(corner).rpt \
-                    $(foreach mode,$(HANDOFF_MODES),btbpf_timing_$(mode)_$(corner).rpt btbpf_ports_$(mode)_$(corner).rpt))
-HANDOFF_CORNER_ENV = CORNER=$* FINAL_ODB=$(HANDOFF_ODB) FINAL_SPEF=$(HANDOFF_DIR)/btbpf_$*.spef BTBPF_SDC=$(SDC) \
-                     LIB_FILES="$(call corner_cells,$(CORNER_TAG_$*)) $(SRAM_LIBERTY)"
-TIMING_RUN  = $(HANDOFF_CORNER_ENV) $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_timing.tcl
-COMPARE_RUN = $(HANDOFF_CORNER_ENV) SIGNOFF_MODE=func HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_$*.lib \
-              FLAT_TIMES=$(HANDOFF_DIR)/views_flat_$*.txt $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_compare.tcl
+HANDOFF_TIMING_CORNERS = slow typical fast
+HANDOFF_REPORTS = $(foreach corner,$(HANDOFF_TIMING_CORNERS),btbpf_clock_latency_$(corner).rpt \
+                    $(foreach mode,$(HANDOFF_MODES),btbpf_timing_$(mode)_$(corner).rpt btbpf_ports_$(mode)_$(corner).rpt)) \
+                  $(foreach corner,$(VIEW_CORNERS),btbpf_views_$(corner).rpt btbpf_views_shift_$(corner).rpt)
+TIMING_RUN = $(call corner_env,$*) $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_timing.tcl
 
 $(HANDOFF_DIR)/btbpf_timing_func_%.rpt $(HANDOFF_DIR)/btbpf_ports_func_%.rpt $(HANDOFF_DIR)/btbpf_clock_latency_%.rpt: \
     $(HANDOFF_DIR)/btbpf_%.spef $(SDC) $(BTBPF_ROOT)/flow/handoff_timing.tcl
@@ -534,12 +547,28 @@ $(HANDOFF_DIR)/btbpf_timing_shift_%.rpt $(HANDOFF_DIR)/btbpf_ports_shift_%.rpt: 
 	cd $(@D) && SIGNOFF_MODE=shift TIMING_REPORT=$(@D)/btbpf_timing_shift_$*.rpt PORTS_REPORT=$(@D)/btbpf_ports_shift_$*.rpt \
 	    $(TIMING_RUN) 2>&1 | tee $(@D)/timing_shift_$*.log
 
-# The Liberty view against the flat database on a few ports of each interface. The flat
-# session leaves its times for the view session, which writes the report.
-$(HANDOFF_DIR)/btbpf_views_%.rpt: $(HANDOFF_DIR)/btbpf_%.lib $(HANDOFF_DIR)/btbpf_%.spef $(SDC) \
+# The Liberty views against the flat database on a few ports of each interface. The flat
+# session leaves its times for the view session, which writes the report and fails when a
+# figure differs by more than the tolerance. The tolerance holds for both modes, and the
+# three layouts differ by at most 2.8 ps at SS and FF.
+VIEW_TOLERANCE_PS = 5
+FUNC_COMPARISONS  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/btbpf_views_$(corner).rpt)
+SHIFT_COMPARISONS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/btbpf_views_shift_$(corner).rpt)
+COMPARE_RUN       = VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_compare.tcl
+
+$(FUNC_COMPARISONS): $(HANDOFF_DIR)/btbpf_views_%.rpt: $(HANDOFF_DIR)/btbpf_%.lib $(HANDOFF_DIR)/btbpf_%.spef $(SDC) \
     $(BTBPF_ROOT)/flow/handoff_compare.tcl
-	cd $(@D) && VIEW=flat $(COMPARE_RUN) 2>&1 | tee $(@D)/views_flat_$*.log
-	cd $(@D) && VIEW=liberty COMPARE_REPORT=$@ $(COMPARE_RUN) 2>&1 | tee $(@D)/views_liberty_$*.log
+	cd $(@D) && $(call corner_env,$*) SIGNOFF_MODE=func FLAT_TIMES=$(@D)/views_flat_$*.txt VIEW=flat \
+	    $(COMPARE_RUN) 2>&1 | tee $(@D)/views_flat_$*.log
+	cd $(@D) && $(call corner_env,$*) SIGNOFF_MODE=func FLAT_TIMES=$(@D)/views_flat_$*.txt VIEW=liberty \
+	    HANDOFF_LIBERTY=$< COMPARE_REPORT=$@ $(COMPARE_RUN) 2>&1 | tee $(@D)/views_liberty_$*.log
+
+$(SHIFT_COMPARISONS): $(HANDOFF_DIR)/btbpf_views_shift_%.rpt: $(HANDOFF_DIR)/btbpf_shift_%.lib $(HANDOFF_DIR)/btbpf_%.spef \
+    $(SDC) $(BTBPF_ROOT)/flow/handoff_compare.tcl
+	cd $(@D) && $(call corner_env,$*) SIGNOFF_MODE=shift FLAT_TIMES=$(@D)/views_flat_shift_$*.txt VIEW=flat \
+	    $(COMPARE_RUN) 2>&1 | tee $(@D)/views_flat_shift_$*.log
+	cd $(@D) && $(call corner_env,$*) SIGNOFF_MODE=shift FLAT_TIMES=$(@D)/views_flat_shift_$*.txt VIEW=liberty \
+	    HANDOFF_LIBERTY=$< COMPARE_REPORT=$@ $(COMPARE_RUN) 2>&1 | tee $(@D)/views_liberty_shift_$*.log
 
 # Each grade's views pass the abstract check and meet the grade's period at SS. The 1 GHz
 # grade must fit the slot of the 900 MHz one, so their abstracts must be equal.
@@ -552,19 +581,25 @@ handoff: handoff-views
 ifeq ($(GRADE),900)
 	$(MAKE) --no-print-directory GRADE=1g handoff-views
 	$(MAKE) --no-print-directory compare-abstracts
-	$(MAKE) --no-print-directory pin-access
+	$(MAKE) --no-print-directory pin-access orientation
 	$(MAKE) --no-print-directory GRADE=compact handoff-views
 	$(MAKE) --no-print-directory GRADE=compact compare-start-abstract
-	$(MAKE) --no-print-directory GRADE=compact pin-access
+	$(MAKE) --no-print-directory GRADE=compact pin-access orientation
 endif
+
+# Every check of the hand-off on its bad inputs, on the views that the hand-off left
+handoff-bad:
+	$(MAKE) --no-print-directory check-abstract-bad check-min-period-bad check-compare-bad check-views-bad \
+	    pin-access-bad orientation-bad
+	$(MAKE) --no-print-directory GRADE=compact check-views-bad pin-access-bad orientation-bad
 
 # ------------------------------------------------------------
 # Abstract check
 # ------------------------------------------------------------
 
 # The check reads what the hand-off left and never rebuilds it, so a missing abstract fails.
-.PHONY: handoff-views check-abstract check-abstract-bad check-min-period check-min-period-bad compare-abstracts \
-        compare-start-abstract check-compare-bad check-openings check-openings-bad
+.PHONY: handoff-views handoff-bad check-abstract check-abstract-bad check-min-period check-min-period-bad compare-abstracts \
+        compare-start-abstract check-compare-bad check-openings check-openings-bad check-views-bad
 CHECK_ABSTRACT    = tclsh $(BTBPF_ROOT)/scripts/check_abstract.tcl -rules $(RULES)
 CHECK_MIN_PERIOD  = tclsh $(BTBPF_ROOT)/scripts/check_min_period.tcl -clock clk
 COMPARE_ABSTRACTS = tclsh $(BTBPF_ROOT)/scripts/compare_abstracts.tcl -reference $(HANDOFF_DIR)/btbpf.lef
@@ -573,8 +608,10 @@ HANDOFF_DIR_1G    = $(BUILD_1G)/handoff
 check-abstract:
 	$(CHECK_ABSTRACT) -lef $(HANDOFF_DIR)/btbpf.lef 2>&1 | tee $(HANDOFF_DIR)/check_abstract.log
 
+# The period is checked at SS, and the TT view's minimum period is given for integration.
 check-min-period:
-	$(CHECK_MIN_PERIOD) -liberty $(HANDOFF_DIR)/btbpf_slow.lib -period_ps $(CLK_PERIOD_PS) 2>&1 \
+	{ $(CHECK_MIN_PERIOD) -liberty $(HANDOFF_DIR)/btbpf_slow.lib -period_ps $(CLK_PERIOD_PS) && \
+	  $(CHECK_MIN_PERIOD) -liberty $(HANDOFF_DIR)/btbpf_typical.lib -period_ps $(CLK_PERIOD_PS); } 2>&1 \
 	    | tee $(HANDOFF_DIR)/check_min_period.log
 
 compare-abstracts:
@@ -665,6 +702,29 @@ check-min-period-bad:
 	$(call expect_failure,min_period_missing,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_missing.lib -period_ps 1111,^check_min_period: FAIL. pin clk of cell btbpf has no timing group of type minimum_period)
 	$(call expect_failure,min_period_no_unit,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_no_unit.lib -period_ps 1111,^check_min_period: FAIL. .* gives no time_unit)
 	$(call expect_failure,min_period_truncated,$(CHECK_MIN_PERIOD) -liberty $(BAD_DIR)/min_period_truncated.lib -period_ps 1111,^check_min_period: FAIL. .* ends inside the library / cell / pin / timing group)
+
+# The view comparison of the slow corner on damaged inputs: a flat figure of each mode
+# moved by twice the tolerance, no flat times, and the func view given as the shift view.
+VIEWS_BAD     = $(BAD_DIR)/views
+VIEWS_BAD_RUN = $(call corner_env,slow) VIEW=liberty $(COMPARE_RUN)
+VIEWS_MOVE    = tclsh $(BTBPF_ROOT)/tests/cases/views_bad.tcl -tolerance_ps $(VIEW_TOLERANCE_PS)
+
+check-views-bad: THREADS = 4
+
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD)
+	$(VIEWS_MOVE) -times $(HANDOFF_DIR)/views_flat_slow.txt -port apb_pready -clock pclk -check 'output max' \
+	    -output $(VIEWS_BAD)/views_flat_moved.txt > $(VIEWS_BAD)/make_views_bad.log 2>&1
+	$(VIEWS_MOVE) -times $(HANDOFF_DIR)/views_flat_shift_slow.txt -port scan_en -clock clk -check setup \
+	    -output $(VIEWS_BAD)/views_flat_shift_moved.txt >> $(VIEWS_BAD)/make_views_bad.log 2>&1
+	$(call expect_failure,views_func_moved,cd $(VIEWS_BAD) && SIGNOFF_MODE=func HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_slow.lib \
+	    FLAT_TIMES=$(VIEWS_BAD)/views_flat_moved.txt COMPARE_REPORT=$(VIEWS_BAD)/views_func_moved.rpt $(VIEWS_BAD_RUN),^handoff_compare: FAIL. apb_pready output max on pclk differs by)
+	$(call expect_failure,views_shift_moved,cd $(VIEWS_BAD) && SIGNOFF_MODE=shift HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_shift_slow.lib \
+	    FLAT_TIMES=$(VIEWS_BAD)/views_flat_shift_moved.txt COMPARE_REPORT=$(VIEWS_BAD)/views_shift_moved.rpt $(VIEWS_BAD_RUN),^handoff_compare: FAIL. scan_en setup on clk differs by)
+	$(call expect_failure,views_absent,cd $(VIEWS_BAD) && SIGNOFF_MODE=shift HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_shift_slow.lib \
+	    FLAT_TIMES=$(VIEWS_BAD)/absent.txt COMPARE_REPORT=$(VIEWS_BAD)/views_absent.rpt $(VIEWS_BAD_RUN),^handoff_compare: FAIL. cannot read the flat times)
+	$(call expect_failure,views_func_as_shift,cd $(VIEWS_BAD) && SIGNOFF_MODE=shift HANDOFF_LIBERTY=$(HANDOFF_DIR)/btbpf_slow.lib \
+	    FLAT_TIMES=$(HANDOFF_DIR)/views_flat_shift_slow.txt COMPARE_REPORT=$(VIEWS_BAD)/views_func_as_shift.rpt $(VIEWS_BAD_RUN),^handoff_compare: FAIL. the view btbpf_slow.lib gives no setup path at scan_en on clk)
 
 # ------------------------------------------------------------
 # Full sign-off
