@@ -773,6 +773,7 @@ signoff:
 	$(MAKE) -k --no-print-directory eco-checks || status=1; \
 	$(MAKE) -k --no-print-directory GRADE=1g eco-checks || status=1; \
 	$(MAKE) -k --no-print-directory GRADE=compact eco-checks check || status=1; \
+	$(MAKE) --no-print-directory compare-layouts || status=1; \
 	exit $$status
 
 eco-checks:
@@ -802,3 +803,4 @@ clean:
 -include $(BTBPF_ROOT)/tools/verify.mk
 include $(BTBPF_ROOT)/scripts/own_checks.mk
 include $(BTBPF_ROOT)/scripts/pin_access.mk
+include $(BTBPF_ROOT)/scripts/release.mk
