@@ -208,10 +208,15 @@ here an RTL change needs a reason from a report, a review finding or a failing t
 frozen outline is a die of 397.278 by 102.600 um (40,760.7 um2) with a core of 392.958 by
 98.280 um (38,619.9 um2).
 
+Two counter cases are defined behaviour, not errata. A lookup hit in flight when `ENABLE`
+falls is counted in INDEX_HITS and starts nothing, as the interface specification defines
+in section 3.3 and in its table of requests that meet (section 5), so INDEX_HITS equals STREAMS_STARTED plus HITS_IN_STREAM
+only when the block is idle and `ENABLE` has held since the last core reset. A record
+dropped in the cycle its own engine is started again is counted in DUPLICATES, because it
+was dropped as it entered a window. Neither case is exercised by the testbench.
+
 Known weaknesses, as found by the testbench and by reading the RTL:
 
-- A lookup hit in flight when `ENABLE` falls is counted in INDEX_HITS but starts nothing,
-  so INDEX_HITS equals STREAMS_STARTED plus HITS_IN_STREAM only while `ENABLE` holds.
 - A record dropped as a duplicate, and counted in DUPLICATES, is never filled if its copy
   is discarded before that copy enters a lane. The copy is discarded when its engine is
   taken for a new stream, which can happen in the cycle of the drop but happens more often
@@ -222,10 +227,6 @@ Known weaknesses, as found by the testbench and by reading the RTL:
   drop, because the testbench is held unchanged while the 1 GHz grade is closed, and the
   reference model accepts a skipped entry whose address is held in another window, so the
   bench as it stands would not see such a loss.
-- An engine counts a duplicate drop (`duplicate_drop` in `btbpf_engine`) even in the cycle
-  in which the engine itself is started again, when the record would be discarded anyway,
-  so DUPLICATES can count such records. This was found by reading the RTL and is not
-  covered by a test.
 - A stale index pointer that equals the write pointer ends as END_HEAD, not END_CHECK, so
   END_CHECK under-counts stale triggers. No stale entry is ever filled.
 - A trigger missed more than about 4,080 entries behind the write pointer may end by the
