@@ -421,6 +421,168 @@ bridge scripts stay unchanged.
 |      | tracks over a pin.             |          | um apart.                      |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
+A functional ECO of two counters was proposed for every grade's routed
+database. It would have stopped DUPLICATES from counting a record dropped in
+the cycle its own engine is replaced, and INDEX_HITS from counting a lookup hit
+registered after ENABLE falls. It was reviewed against the RTL of the engine,
+the engine control, the index and the counters, the testbench's counter checks,
+the specification's sections 2.3 to 2.6, the interface specification's section
+3.3 and table of requests that meet, and the ECO sign-off configurations. The
+ECO was not adopted, because of R37 and R39, and neither counter changes. R38
+to R41 hold for any later functional ECO.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R37  | The ECO would stop INDEX_HITS  | Serious  | The ECO was not adopted and    | No test, because nothing       |
+|      | from counting a lookup hit     |          | neither counter changes. The   | changed. The locked            |
+|      | that is registered after       |          | README describes both cases as | testbench's counter checks     |
+|      | ENABLE falls. The interface's  |          | the interface defines them and | exercise neither case.         |
+|      | section 3.3 keeps INDEX_HITS   |          | lists neither as an erratum or |                                |
+|      | counting the lookups in flight |          | weakness.                      |                                |
+|      | when ENABLE falls, and its     |          |                                |                                |
+|      | table of meeting cases counts  |          |                                |                                |
+|      | such a hit in INDEX_HITS only. |          |                                |                                |
+|      | INDEX_HITS = STREAMS_STARTED + |          |                                |                                |
+|      | HITS_IN_STREAM is promised     |          |                                |                                |
+|      | only while the block is idle   |          |                                |                                |
+|      | with ENABLE held at 1 since    |          |                                |                                |
+|      | the last core reset, and       |          |                                |                                |
+|      | INDEX_HITS takes its event one |          |                                |                                |
+|      | edge before the other two. A   |          |                                |                                |
+|      | record dropped in the cycle    |          |                                |                                |
+|      | its own engine is replaced is  |          |                                |                                |
+|      | dropped "as it enters a        |          |                                |                                |
+|      | window", as DUPLICATES is      |          |                                |                                |
+|      | defined.                       |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R38  | A bench given to the sign-off  | Serious  | For any later functional ECO,  | None, because no functional    |
+|      | command as an extra bench runs |          | a project script simulates the | ECO was made.                  |
+|      | only for coverage and mutants, |          | new test on each ECO netlist   |                                |
+|      | and not at a release, so a     |          | and on the released one, with  |                                |
+|      | test meant to fail on release  |          | the expected result of each,   |                                |
+|      | 1.1's netlist and pass on      |          | inside make signoff. Not       |                                |
+|      | every ECO netlist would have   |          | built, because no functional   |                                |
+|      | had no run.                    |          | ECO was made.                  |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R39  | The gate duplicate_drop &      | Serious  | For any later ECO that touches | None. The key-path report of   |
+|      | ~start needs an inverter and   |          | the start net: a report from   | each release keeps the start   |
+|      | an AND, one stage more on each |          | the lookup pointer to the new  | decision as a group of its     |
+|      | engine's start net, which      |          | endpoint before and after, at  | own.                           |
+|      | carries every grade's worst    |          | most two new cells an engine,  |                                |
+|      | path (+38.1 ps at 1 GHz). The  |          | and only the new cells sized.  |                                |
+|      | key-path groups do not cover   |          | Not built, because the ECO was |                                |
+|      | the new path from the lookup   |          | not made.                      |                                |
+|      | pointer to duplicate_drop_q,   |          |                                |                                |
+|      | and a frozen table that        |          |                                |                                |
+|      | forbids resizing or moving a   |          |                                |                                |
+|      | cell leaves no repair.         |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R40  | Sites chosen at build time     | Serious  | For any later ECO that adds    | None. Rule 3 passes on every   |
+|      | fail two checks. The fill      |          | cells, sites are chosen once   | release.                       |
+|      | removed at a new cell's site   |          | by query outside every padding |                                |
+|      | is not named in the frozen     |          | site and written with their    |                                |
+|      | exceptions, and conformance    |          | fill into the change list that |                                |
+|      | rule 3 allows only tap, fill   |          | the frozen exceptions name,    |                                |
+|      | and decap inside the padding   |          | and cells_removed is bounded   |                                |
+|      | of the 19,643 padded cells, so |          | by that fill. Not built,       |                                |
+|      | a new gate in a fill site      |          | because no cell is added.      |                                |
+|      | beside one breaks it.          |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R41  | Checked against the patched    | Serious  | For any later functional ECO,  | None, because no functional    |
+|      | RTL, the released netlist      |          | a project script compares the  | ECO was made.                  |
+|      | fails on the eight             |          | failing points once, outside   |                                |
+|      | duplicate_drop_q registers and |          | the sign-off run, with the     |                                |
+|      | the INDEX_HITS counter, not on |          | expected list, and the         |                                |
+|      | two counters. The sign-off     |          | function of a reused net is    |                                |
+|      | command's equivalence check    |          | proved before it replaces a    |                                |
+|      | can only pass or fail, and a   |          | gate. Not built, because no    |                                |
+|      | failing run of this size can   |          | functional ECO was made.       |                                |
+|      | take over an hour.             |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+The fixes of R38 to R41 were not built, because no functional ECO was made.
+
+The plan for release 1.4, which completes the hand-off of releases 1.1, 1.2.1
+and 1.3.1 with views of mode ``shift``, the typical corner and an analysis of
+the block's orientation without changing any layout, was reviewed against the
+integration notes, the hand-off, Liberty, comparison and routing-trial rules
+and scripts, the constraints, run 034 and the technology LEF's M4 to M8
+entries. The findings are listed below.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R42  | No origin holds a mirrored     | Serious  | R0 is the only supported       | Run 035, ``make orientation``  |
+|      | instance on either outline.    |          | orientation. The integration   | on both abstracts: R0 puts     |
+|      | The north and south pins lie   |          | notes give, for each abstract  | 2,063 of 2,063 and 1,775 of    |
+|      | on M5 at x = 0.012 + 0.048 k   |          | and each of MY, MX and R180,   | 1,775 items on track. MY       |
+|      | um and the reserved tracks on  |          | the best origin, the layer and | leaves 402 M5 pins or every    |
+|      | the M7 grid at x = 0.032 +     |          | distance of the miss and the   | reserved track 0.008 um off,   |
+|      | 0.064 k um. In MY the pins     |          | whole reserved tracks, and the | MX 45 M6 pins, R180 both.      |
+|      | need an origin at 0.042 um     |          | rule a mirror-safe pin plan    | ``make orientation-bad`` fails |
+|      | modulo 0.048 and the groups at |          | and chip grid would follow.    | as expected.                   |
+|      | 0.018 um modulo 0.064 on the   |          | ``make orientation`` computes  |                                |
+|      | long strip, which differ by    |          | the table and fails unless R0  |                                |
+|      | 0.008 um modulo 0.016, and the |          | is on track. No mirrored       |                                |
+|      | short strip misses by the same |          | routing trial is run.          |                                |
+|      | 0.008 um. MX misses in the     |          |                                |                                |
+|      | same way between the M4 and M6 |          |                                |                                |
+|      | west pins. A chip wire on its  |          |                                |                                |
+|      | own track then comes within    |          |                                |                                |
+|      | 0.016 um of an M4 or M5        |          |                                |                                |
+|      | obstruction, or a group keeps  |          |                                |                                |
+|      | 31 whole chip tracks (1,488 of |          |                                |                                |
+|      | 1,536).                        |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R43  | The M9 straps come in pairs,   | Serious  | The integration notes give the | Run 035, the orientation       |
+|      | VSS at x 3.360 + 20.48 k um    |          | strap order of each            | table: R0 and MX match R0's    |
+|      | and VDD 3.2 um east of it. In  |          | orientation, and the           | straps, and MY and R180 put    |
+|      | MY or R180 VDD lies 3.2 um     |          | mirror-safe rule asks for the  | VDD on the chip's VSS at every |
+|      | west of VSS, so a chip strap   |          | straps of the two nets evenly  | pair, on both abstracts.       |
+|      | pattern that serves R0 meets   |          | interleaved. The orientation   |                                |
+|      | the other net at every pair,   |          | table matches each             |                                |
+|      | whatever the origin, while a   |          | orientation's straps by net    |                                |
+|      | check of the pitch alone       |          | against R0.                    |                                |
+|      | passes.                        |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R44  | The routing trial places one   | Serious  | No mirrored trial. The R0      | Run 035: the trial passes in   |
+|      | instance in R0 and builds its  |          | trial fails unless every pin   | R0 on both abstracts, and      |
+|      | pin shapes, obstructions and   |          | centre and reserved track lies | ``make pin-access-bad`` fails  |
+|      | crossing tracks without an     |          | on a chip track, and ``make    | it at (4.088, 4.032) um with   |
+|      | orientation transform, so it   |          | pin-access-bad`` shows it      | 1,938 of 2,063 and 1,650 of    |
+|      | cannot judge a mirrored        |          | failing with the block 0.008   | 1,775 items off track.         |
+|      | instance. Its count of pins    |          | um east of the trial's origin. |                                |
+|      | and tracks on the chip's       |          |                                |                                |
+|      | tracks was printed and never   |          |                                |                                |
+|      | failed.                        |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R45  | Both modes hold ``scan_en`` by | Serious  | The shift views are written at | Run 035, ``make handoff``: the |
+|      | case analysis, so a shift view |          | SS and FF from a copy of the   | shift views hold arcs from     |
+|      | written like the func views    |          | shift constraints without the  | ``scan_en`` on ``clk`` and     |
+|      | has no arc from ``scan_en``.   |          | case analysis of ``scan_en``.  | ``pclk``, the largest          |
+|      | The comparison list held no    |          | The comparison covers          | difference on the three        |
+|      | scan port, and the comparison  |          | ``scan_en``, ``scan_in`` and   | layouts is 2.8 ps in either    |
+|      | printed its largest difference |          | ``scan_out`` of both domains   | mode, and ``make               |
+|      | without ever failing.          |          | in mode shift beside the 14    | check-views-bad`` fails as     |
+|      |                                |          | func ports, and fails above 5  | expected.                      |
+|      |                                |          | ps in either mode. ``make      |                                |
+|      |                                |          | check-views-bad`` shows it     |                                |
+|      |                                |          | failing.                       |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R46  | Run 034 compared the DEFs byte | Minor    | Each release run compares the  | Run 035: the nine DEFs and     |
+|      | for byte but not the GDS,      |          | nine released DEFs byte for    | nine GDS equal run 034's       |
+|      | which the layout tool writes   |          | byte and their GDS by a digest | digests, and ``make            |
+|      | with time stamps.              |          | that leaves out the stream's   | compare-layouts-bad`` behaves  |
+|      |                                |          | time stamps, against the       | as expected.                   |
+|      |                                |          | digests of run 034, which are  |                                |
+|      |                                |          | kept in ``runs/``. ``make      |                                |
+|      |                                |          | compare-layouts-bad`` shows a  |                                |
+|      |                                |          | moved coordinate and a changed |                                |
+|      |                                |          | DEF byte failing and new time  |                                |
+|      |                                |          | stamps alone passing.          |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
 3. Not raised as a fault
 ========================
 

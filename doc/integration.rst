@@ -59,6 +59,9 @@ hand-off views in ``build/handoff`` are listed below.
 |               | ``btbpf_typical.lib``,         | TT and FF                              |
 |               | ``btbpf_fast.lib``             |                                        |
 +---------------+--------------------------------+----------------------------------------+
+|               | ``btbpf_shift_slow.lib``,      | Liberty views of mode ``shift`` at SS  |
+|               | ``btbpf_shift_fast.lib``       | and FF (section 5.5)                   |
++---------------+--------------------------------+----------------------------------------+
 | Parasitics    | ``btbpf_slow.spef``,           | Parasitics of the final layout. The    |
 |               | ``btbpf_typical.spef``,        | kit has one set of extraction rules,   |
 |               | ``btbpf_fast.spef``            | so the three files are equal.          |
@@ -66,10 +69,11 @@ hand-off views in ``build/handoff`` are listed below.
 | Constraints   | ``btbpf_func.sdc``,            | Constraints of each mode on the built  |
 |               | ``btbpf_shift.sdc``            | clock tree                             |
 +---------------+--------------------------------+----------------------------------------+
-| Reports       | ``btbpf_timing_*``,            | Slack, port budgets, clock latency and |
-|               | ``btbpf_ports_*``,             | the Liberty views against flat timing, |
-|               | ``btbpf_clock_latency_*``,     | at SS and FF                           |
-|               | ``btbpf_views_*``              |                                        |
+| Reports       | ``btbpf_timing_*``,            | Slack, port budgets and clock latency  |
+|               | ``btbpf_ports_*``,             | of both modes at SS, TT and FF, the    |
+|               | ``btbpf_clock_latency_*``,     | Liberty views of both modes against    |
+|               | ``btbpf_views_*``,             | flat timing at SS and FF, and the      |
+|               | ``orientation.rpt``            | orientation table (section 2.4)        |
 +---------------+--------------------------------+----------------------------------------+
 
 2. Placement and abutment
@@ -96,12 +100,14 @@ the block in orientation R0.
 |                          | 8.93 x 42 um, in columns of two from the south core edge |
 |                          | up to y = 86.352 um                                      |
 +--------------------------+----------------------------------------------------------+
-| Orientation              | R0, with the north edge toward the BTB                   |
+| Orientation              | R0 only, with the north edge toward the BTB              |
 +--------------------------+----------------------------------------------------------+
 
-The views describe the block in orientation R0, and only that orientation was
-analysed. A mirrored instance would move the clock, reset, APB and scan pins to
-the east edge, or exchange the BTB and back-end edges.
+The block is supported in orientation R0 only, and the views describe it in
+R0. A mirrored instance cannot put its pins and reserved tracks on one chip
+grid together with an R0 instance, and MY and R180 also reverse the order of
+the supply straps (section 2.4). A mirror would also move the clock, reset,
+APB and scan pins to the east edge, or exchange the BTB and back-end edges.
 
 2.2 Edges
 ---------
@@ -184,8 +190,8 @@ blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
 column above M4. The sign-off of run 021 found no router violation, open or
 short on the block's nets, these pins included.
 
-2.4 Track grid
---------------
+2.4 Track grid and orientation
+------------------------------
 
 The block's tracks on the pin layers and on M7 are listed below, as offsets
 from the block's origin in the ECO's DEF (run 021). They are the kit's default
@@ -212,7 +218,61 @@ pitch, keeps the pins on the chip's tracks. The reserved groups lie on the M7
 grid of the technology LEF, 0.016 um off the kit's M7 tracks (section 3), and
 the further 0.048 um in x puts their tracks on the chip's M7 tracks while the
 M5 pins stay on track. At an x origin on a multiple of 0.192 um every group
-track lies 0.016 um off the chip's tracks.
+track lies 0.016 um off the chip's tracks. These origins hold for R0 only.
+
+The block is supported in orientation R0 only. The chip's tracks are taken as
+the kit's default tracks laid from the chip's origin. On them an R0 instance
+at the origins above has all 527 signal pins and all 1,536 reserved M7 tracks
+on track, and every group keeps its 32 tracks whole, at the M7 spacing of 0.032 um from the obstructions on
+either side. ``make orientation`` computes the figures below from the
+abstract, the technology LEF, the kit's track file and the rules file, and
+fails if R0 leaves a pin or reserved track off the tracks, a group short of
+whole tracks or a strap on the other net.
+
+A mirrored instance cannot be placed on the same grid. In MY the north and
+south M5 pins need an origin at x = 0.042 um modulo 0.048 um, and the reserved
+tracks need x = 0.018 um modulo 0.064 um. The two differ by 0.008 um modulo
+0.016 um, so no origin satisfies both, and either the 402 M5 pins or every
+reserved track lie 0.008 um off the chip's tracks. A chip wire on its own
+track then comes within 0.016 um of an M5 obstruction whose spacing is 0.024
+um, or each group keeps only 31 whole chip tracks. MX has the same conflict
+between the 80 M4 and the 45 M6 west pins, and R180 has both. MY and R180 also
+reverse the order of the M9 straps (section 4.1).
+
+The orientations of the shared abstract are listed below. Origins are given
+modulo 0.192 um on each axis. Where the best origin leaves pins off track, a
+second row gives the origin that puts the most signal pins on track.
+
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| Orientation | Origin x, y   | On the chip's   | Off track by 0.008 um     | Whole reserved     | M9 straps against R0   |
+|             | (um)          | tracks          |                           | tracks             |                        |
++=============+===============+=================+===========================+====================+========================+
+| R0          | 0.048, 0.000  | 2,063 of 2,063  | None                      | 32 per group,      | Match                  |
+|             |               |                 |                           | 1,536              |                        |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| MY          | 0.082, 0.000  | 1,661 of 2,063  | 402 M5 pins               | 32 per group,      | VDD on the chip's VSS  |
+|             |               |                 |                           | 1,536              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| MY, pins    | 0.090, 0.000  | 527 of 2,063    | 1,536 reserved tracks     | 31 per group,      | VDD on the chip's VSS  |
+| first       |               |                 |                           | 1,488              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| MX          | 0.048, 0.096  | 2,018 of 2,063  | 45 M6 pins                | 32 per group,      | Match                  |
+|             |               |                 |                           | 1,536              |                        |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| R180        | 0.082, 0.096  | 1,616 of 2,063  | 402 M5 and 45 M6 pins     | 32 per group,      | VDD on the chip's VSS  |
+|             |               |                 |                           | 1,536              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| R180, pins  | 0.090, 0.096  | 482 of 2,063    | 45 M6 pins and 1,536      | 31 per group,      | VDD on the chip's VSS  |
+| first       |               |                 | reserved tracks           | 1,488              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+
+A pin plan and grid would be mirror-safe only if, on each axis, the M5 pin
+offset less the reserved-group offset and the M4 pin offset less the M6 pin
+offset were each 0 or 0.008 um modulo 0.016 um, in the block and on the chip's
+tracks alike, and the VDD and VSS straps were evenly interleaved, half a pitch
+(10.24 um) apart. The block's offsets differ by 0.012 um modulo 0.016 um on
+both axes, as do the kit's default tracks, which is why R0 fits that grid and
+no mirror does. No mirrored routing trial was run.
 
 2.5 Keep-outs
 -------------
@@ -299,11 +359,13 @@ The chip-level routing trial (``make pin-access``) places the block in R0 in a
 die with a margin of 4 um and routes, on M1 to M7, a net from a chip pin
 beyond the outline to each of the 527 signal pins, and a net on each of the
 1,536 reserved M7 tracks from beyond the north edge to beyond the south edge.
-It passes when every net is routed with no router violation and no wire over
-an obstruction, and every crossing net stays on its own track. It shows
-whether the chip can reach and cross the block as the abstract draws it. It
-does not show the timing of the chip's wires, the chip's own congestion around
-the block or a mirrored instance.
+It fails before routing unless every pin centre and every reserved track lies
+on a chip track, and passes when every net is routed with no router violation
+and no wire over an obstruction, and every crossing net stays on its own
+track. It shows whether the chip can reach and cross the block as the abstract
+draws it. It does not show the timing of the chip's wires or the chip's own
+congestion around the block. No mirrored trial is run, because the
+arithmetic of section 2.4 already decides it.
 
 The trial on release 1.2's databases with the corrected abstract passes. On 4
 threads it routed all 2,063 nets with no router violation and no wire over an
@@ -338,8 +400,10 @@ crossing nets are held to M7, and the global route is made without capacity
 limits, because the global router's cells of 0.57 um count a full group one
 track short at its edges and send nets around the block. ``make
 pin-access-bad`` shows that the trial fails on a missing or cut abstract, on a
-pin covered by an obstruction and on a closed group. None of the trial and
-openings targets runs in CI.
+pin covered by an obstruction, on a closed group and with the block placed
+0.008 um east of that origin, at (4.088, 4.032) um, where 402 M5 pins and
+1,536 reserved tracks lie 0.008 um off the chip's tracks. None of the trial
+and openings targets runs in CI.
 
 3. Reserved M7 groups
 =====================
@@ -427,6 +491,13 @@ Every M9 strap meets each M8 strap of its net through an M8 to M9 via array
 (95 on VDD and 100 on VSS). No VDD strap lies over the last SRAM column (x 378.398 to
 395.118 um), which is fed with VDD over M8. No supply via is placed on M7
 inside a reserved group.
+
+The M9 straps come in pairs, VSS first and VDD 3.2 um east of it, every 20.48
+um. The chip's strap pattern must follow that order in R0. In MY and R180 the
+order reverses and VDD lies 3.2 um west of VSS, so a chip pattern that serves
+R0 meets the other net at every pair, whatever the origin. MX keeps the order.
+A strap pattern that served both would interleave the two nets evenly, 10.24
+um apart (section 2.4).
 
 4.2 Block power
 ---------------
@@ -663,7 +734,15 @@ The hand-off views carry the timing of the block as listed below.
 | and FF             | derates, and clock-to-output arcs of the outputs, which  |
 |                    | do not. Minimum and maximum clock tree path arcs on      |
 |                    | ``clk`` and ``pclk``. Minimum period and pulse width of  |
-|                    | both clocks. Written from mode ``func`` alone.           |
+|                    | both clocks. Written from mode ``func``.                 |
++--------------------+----------------------------------------------------------+
+| Liberty, mode      | The same arcs under the constraints of mode ``shift``,   |
+| ``shift``, SS and  | with setup and hold arcs from ``scan_en`` on ``clk`` and |
+| FF                 | ``pclk``. Written from a copy of the shift constraints   |
+|                    | without the case analysis of ``scan_en``, so that its    |
+|                    | arcs to the scan flops and the clock gates' test enables |
+|                    | remain (``btbpf_shift_slow.lib``,                        |
+|                    | ``btbpf_shift_fast.lib``).                               |
 +--------------------+----------------------------------------------------------+
 | SDC, ``func`` and  | Clocks, uncertainty, derates, drivers and loads, the     |
 | ``shift``          | port budgets against a reference register at the mean    |
@@ -687,9 +766,61 @@ run 021 for a rising clock edge at an input slew of 20 ps.
 | ``clk`` minimum period                       | 1,052.5 ps         | 621.4 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
-Timed through the Liberty views, 14 ports of the four interfaces agree with the
-flat routed database within 1.1 ps on ``clk`` and 2.4 ps on ``pclk`` at SS and
-FF (run 021).
+Each Liberty view at SS and FF is compared with the flat routed database, both
+timed under the same constraints from ideal clocks at the clock ports, each
+figure on paths launched and captured by one clock. In mode ``func`` the
+comparison covers 14 ports of the four interfaces. In mode ``shift`` it covers
+``scan_en`` on both clocks, ``scan_in[0]`` and ``scan_out[0]`` on ``clk`` and
+``scan_in[15]`` and ``scan_out[15]`` on ``pclk``, with the case analysis of
+``scan_en`` removed on both sides. The hand-off fails when any figure differs
+by more than 5 ps, in either mode. The largest differences of run 035 are
+given below in ps, with the view less the flat figure taken as a magnitude.
+
++----------------------------+---------------+---------------+---------------+---------------+
+| Grade                      | ``func``, SS  | ``func``, FF  | ``shift``, SS | ``shift``, FF |
++============================+===============+===============+===============+===============+
+| 900 MHz, release 1.1       | 2.4           | 1.8           | 2.7           | 2.1           |
++----------------------------+---------------+---------------+---------------+---------------+
+| 1 GHz, release 1.2.1       | 2.7           | 2.1           | 1.9           | 1.9           |
++----------------------------+---------------+---------------+---------------+---------------+
+| Short strip, release 1.3.1 | 2.8           | 2.7           | 2.6           | 2.5           |
++----------------------------+---------------+---------------+---------------+---------------+
+
+The largest difference of each grade lies on ``pclk``, at ``apb_pready``, at
+the hold of ``scan_en`` or at ``scan_out[15]``. In the flat database
+``scan_en`` reaches all 8,566 scan enables of the scan flops and all 103 test
+enables of the clock gates. ``make check-views-bad`` shows the comparison
+failing on a flat figure of either mode moved by twice the tolerance, on
+missing flat figures and on the ``func`` view given as the shift view.
+
+5.6 Typical corner
+------------------
+
+The integration reports and the minimum period are also given at TT, from the
+typical view and parasitics (``btbpf_typical.lib``, ``btbpf_typical.spef``)
+with the kit's TT cells. The main figures of mode ``func`` are listed below
+for each grade, in ps, from run 035.
+
++--------------------------------------+--------------------+--------------------+--------------------+
+| Figure                               | 900 MHz, 1.1       | 1 GHz, 1.2.1       | Short strip, 1.3.1 |
++======================================+====================+====================+====================+
+| Minimum period of ``clk``, TT view   | 772.6              | 728.4              | 774.1              |
++--------------------------------------+--------------------+--------------------+--------------------+
+| Minimum period of ``clk``, SS view   | 1,052.5            | 975.5              | 1,071.7            |
++--------------------------------------+--------------------+--------------------+--------------------+
+| Worst setup of ``clk``, TT           | +228.4             | +148.8             | +205.7             |
++--------------------------------------+--------------------+--------------------+--------------------+
+| Worst hold of ``clk``, TT            | +25.5              | +25.8              | +26.1              |
++--------------------------------------+--------------------+--------------------+--------------------+
+| Worst hold of ``pclk``, TT           | +27.2              | +32.1              | +32.9              |
++--------------------------------------+--------------------+--------------------+--------------------+
+| Worst port hold, TT                  | +27.2 (``apb_*``)  | +31.6 (``miss_*``) | +32.9 (``apb_*``)  |
++--------------------------------------+--------------------+--------------------+--------------------+
+| Mean ``clk`` register arrival, TT    | 221.1              | 235.7              | 242.3              |
++--------------------------------------+--------------------+--------------------+--------------------+
+
+Every port of every interface meets its budget at TT in both modes, and the
+worst setup path at TT ends at a commit lane's ready output on each grade.
 
 6. Resets and power-up
 ======================
@@ -1144,9 +1275,10 @@ clock edge.
 
 ``make handoff`` fails when the minimum period of ``clk`` in the slow view
 exceeds the grade's period, and it passed with 975.6 ps against 1,000 ps.
-Timed through the Liberty views, the 14 ports of section 5.5 agree with the
-flat routed database within 1.1 ps on ``clk`` and 2.7 ps on ``pclk`` at SS and
-FF (run 025).
+The grade also has views of mode ``shift`` at SS and FF. Its views of both
+modes agree with the flat routed database of release 1.2.1 within the 5 ps of
+section 5.5, by 2.7 ps at most (run 035), and its figures at TT are given in
+section 5.6.
 
 The scan chains have the same pins, clocks, lengths and inversions as in
 section 7. They are stitched by location after placement, so the flops along
@@ -1214,6 +1346,35 @@ database. The chip-level routing trial (``make GRADE=compact pin-access``)
 routed all 1,775 nets with no violation, and all 1,248 crossing nets stayed on
 their own tracks.
 
+The derivative is supported in orientation R0 only, for the reasons of section
+2.4, which its pins, groups and straps share. Its orientations, from ``make
+GRADE=compact orientation``, are listed below with origins modulo 0.192 um.
+The origins of the mirrored rows differ from the long strip's because the
+outline is shorter, and the misses are the same.
+
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| Orientation | Origin x, y   | On the chip's   | Off track by 0.008 um     | Whole reserved     | M9 straps against R0   |
+|             | (um)          | tracks          |                           | tracks             |                        |
++=============+===============+=================+===========================+====================+========================+
+| R0          | 0.048, 0.000  | 1,775 of 1,775  | None                      | 32 per group,      | Match                  |
+|             |               |                 |                           | 1,248              |                        |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| MY          | 0.112, 0.000  | 1,373 of 1,775  | 402 M5 pins               | 32 per group,      | VDD on the chip's VSS  |
+|             |               |                 |                           | 1,248              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| MY, pins    | 0.120, 0.000  | 527 of 1,775    | 1,248 reserved tracks     | 31 per group,      | VDD on the chip's VSS  |
+| first       |               |                 |                           | 1,209              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| MX          | 0.048, 0.096  | 1,730 of 1,775  | 45 M6 pins                | 32 per group,      | Match                  |
+|             |               |                 |                           | 1,248              |                        |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| R180        | 0.112, 0.096  | 1,328 of 1,775  | 402 M5 and 45 M6 pins     | 32 per group,      | VDD on the chip's VSS  |
+|             |               |                 |                           | 1,248              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+| R180, pins  | 0.120, 0.096  | 482 of 1,775    | 45 M6 pins and 1,248      | 31 per group,      | VDD on the chip's VSS  |
+| first       |               |                 | reserved tracks           | 1,209              | at every pair          |
++-------------+---------------+-----------------+---------------------------+--------------------+------------------------+
+
 9.3 Timing
 ----------
 
@@ -1238,7 +1399,9 @@ at FF on the flat layout. The port figures are 0.7 to 1.9 ps better than
 release 1.3's (442.6, 532.1 and 381.7 ps used at SS), because the hand-off
 constraints refer the ports to the register whose clock arrival is nearest the
 mean, which is another register in release 1.3.1 with a later arrival. The
-clock arrivals themselves are unchanged.
+clock arrivals themselves are unchanged. The derivative's views of both modes
+agree with its flat routed database within the 5 ps of section 5.5, by 2.8 ps
+at most, and its figures at TT are given in section 5.6 (run 035).
 
 9.4 Power
 ---------
@@ -1364,9 +1527,9 @@ inside them, and the chip must merge their layout.
 * Dynamic drop and electromigration.
 * The chip grid's drop to the block's M9 pins, and whether the chip's ties
   reach the pins under the abstract's M9 obstructions.
-* A mirrored orientation.
-* Timing of the typical corner in the integration reports, and a Liberty view
-  of mode ``shift``.
+* A mirrored routing trial, and any orientation other than R0 (section 2.4).
+* A comparison of the typical views with the flat routed database, which is
+  made at SS and FF only.
 * The split between extraction and timer in the difference of the hand-off and
   sign-off slack on the final layout of either grade.
 * Glitch power.

@@ -1045,6 +1045,14 @@ one than its own spacing allows. ``make handoff`` compares the two grades'
 abstracts and fails on any difference in outline, pins, pin shapes or
 obstructions, rule widths included.
 
+The pin plan holds orientation R0 only. The M5 pins and the reserved M7 tracks,
+and likewise the M4 and M6 west pins, lie on offsets that differ by 0.012 um
+modulo 0.016 um, as the kit's tracks do, so a mirrored instance leaves one of
+each pair 0.008 um off the chip's tracks. The M9 straps are ordered VSS then
+VDD, so MY and R180 also swap the nets under the chip's straps. ``make
+orientation`` derives this from each abstract, and the integration notes give
+its table.
+
 12. The short-strip derivative
 ==============================
 

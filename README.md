@@ -15,7 +15,9 @@ grades from the same RTL: 900 MHz (releases 1.0 and 1.1) and 1 GHz (releases 1.2
 abstract. Release 1.3 is a derivative of the 900 MHz grade in a strip 18.7% smaller
 (`make GRADE=compact`, specification section 12), with an outline, pins and abstract of its
 own, for a chip that gives each prefetcher a shorter slot. Release 1.3.1 is a metal-only
-ECO on it that closes the clock trunk rule.
+ECO on it that closes the clock trunk rule. Release 1.4 completes the hand-off of releases
+1.1, 1.2.1 and 1.3.1 with Liberty views of mode shift, the typical corner in the
+integration reports and an analysis of the block's orientation, and changes no layout.
 
 ![Routed btbpf at 900 MHz after the trunk landing ECO, run 021 (make picture)](doc/images/btbpf_routed.png)
 
@@ -23,13 +25,15 @@ ECO on it that closes the clock trunk rule.
 
 ![Routed short strip after the trunk redraw ECO, release 1.3.1, run 033 (make GRADE=compact picture)](doc/images/btbpf_compact_routed.png)
 
-**Release 1.3.1 is signed off by the sign-off command on all six layouts, and every own
+**Release 1.4 is signed off by the sign-off command on all six layouts, and every own
 check passes.** `make signoff` rebuilds releases 1.0 to 1.3 and the short strip's trunk
-redraw ECO (release 1.3.1) from an empty build folder. In run 034 (commit 4b4b372) the
+redraw ECO (release 1.3.1) from an empty build folder. In run 035 (commit a3c266a) the
 sign-off command gave SIGNOFF PASS on all six layouts with the record check, every own
-check passed on releases 1.1, 1.2.1 and 1.3.1, conformance rules 1 to 3 included, and
-`make signoff` ended with no error. The DEFs of releases 1.0 to 1.3 equal run 032's byte
-for byte. No item is open in `signoff/pending`. The instance, its pins, power and clocks
+check passed on releases 1.1, 1.2.1 and 1.3.1, conformance rules 1 to 3 included, the
+hand-off wrote the views of both modes with their checks, and `make signoff` ended with no
+error. The nine released DEFs equal run 034's byte for byte and the nine GDS equal run
+034's in content. No item is open in `signoff/pending`. The block is supported in
+orientation R0 only. The instance, its pins, power and clocks
 are described for chip integration in [doc/integration.rst](doc/integration.rst), section
 8 for the 1 GHz grade and section 9 for the derivative.
 
@@ -37,9 +41,12 @@ are described for chip integration in [doc/integration.rst](doc/integration.rst)
 
 Each figure names the run that measured it (see `runs/`), on the layouts of releases 1.1,
 1.2.1 and 1.3.1 unless the row says otherwise. Run 034 is release 1.3.1's `make signoff`,
-which rebuilt the layouts of releases 1.0 to 1.3 byte for byte (run 032). Runs 026, 031,
-032 and 034 give the same figures for every row of the first two columns that they
-measured, and release 1.3.1 gives release 1.3's figures in every row but rule 2. Figures that
+which rebuilt the layouts of releases 1.0 to 1.3 byte for byte (run 032). Run 035 is
+release 1.4's, which rebuilt all nine released layouts equal to run 034's and gave the
+same sign-off figures, own-check results and hand-off figures wherever run 034 measured
+them. Runs 026, 031, 032 and 034 give the same figures for every row of the first two
+columns that they measured, and release 1.3.1 gives release 1.3's figures in every row
+but rule 2. Figures that
 rest on the typical-only SRAM views (slack through a macro, macro power and IR drop) are
 estimates.
 
@@ -67,12 +74,16 @@ estimates.
 | No control output unknown after reset | none, RTL and final netlist | none, final netlist | none, final netlist | own check, 031 and 034 |
 | Abstract equal to the other grade's | | equal (529 pins, 566 pin shapes, 607 obstructions) | own abstract (529 pins, 594 obstructions), equal to release 1.3's | make handoff, 031 and 034 |
 | Chip-level routing to every pin and reserved M7 track, no violation | 2,063 nets routed, 0 violations, 1,536 of 1,536 crossing nets on their track (shared abstract) | same abstract | 1,775 nets routed, 0 violations, 1,248 of 1,248 crossing nets on their track | make pin-access, 031 and 034 |
+| Pins and reserved tracks on the chip's tracks, R0 (orientation supported: R0 only) | 2,063 of 2,063; MY, MX and R180 miss by 0.008 um (shared abstract) | same abstract | 1,775 of 1,775; MY, MX and R180 miss by 0.008 um | make orientation and make pin-access, 035 |
+| Liberty views against the flat database, func and shift at SS and FF, within 5 ps | 2.7 ps at most | 2.7 ps at most | 2.8 ps at most | make handoff, 035 |
+| Minimum period of the typical hand-off view | 772.6 ps | 728.4 ps | 774.1 ps | make handoff, 035 |
+| Released DEFs and GDS equal to run 034's (DEF byte for byte, GDS by digest) | 2 of 2 layouts (1.0, 1.1) | 3 of 3 (1.2, its ECO, 1.2.1) | 4 of 4 (1.3, its two ECOs, 1.3.1) | make compare-layouts, 035 |
 | ECO of 1.3.1: no cell added, removed, resized or moved | | | 0, 0, 0, 0; 5 nets routed again | sign-off frozen, 033 and 034 |
 | ECO of 1.2.1: no cell added, removed, resized or moved | | 0, 0, 0, 0; 3 nets routed again |  | sign-off frozen, 031 |
 | ECO of 1.1: no cell added, removed, resized or moved | 0, 0, 0, 0; 342 nets routed again | |  | sign-off frozen, 031 |
 | Floorplan targets of each outline (aspect, utilization, middle, channels) | pass (4.00, 51.9%, 160.3 um, 16.2 um) | | pass (3.24, 63.9%, 121.8 um, 8.64 and 10.8 um) | floorplan check, CI and 034 |
 
-The sign-off reports' last lines for run 034 read:
+The sign-off reports' last lines for run 035 read:
 
     SIGNOFF PASS btbpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS btbpf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -82,7 +93,18 @@ The sign-off reports' last lines for run 034 read:
     SIGNOFF PASS btbpf_compact_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Run 033 ran the sign-off command with `--record` on `btbpf_compact_eco` alone, which added
-its rows to the record; run 034 compared every layout with the record.
+its rows to the record; runs 034 and 035 compared every layout with the record.
+
+The checks that the sign-off command reports as not applicable give these reasons in
+run 035's reports, on every layout where they appear:
+
+| Check | Layouts | Reason printed |
+|---|---|---|
+| frozen | the three flow layouts (`btbpf`, `btbpf_1g`, `btbpf_compact`) | the configuration freezes nothing |
+| antenna | all six | the kit has no antenna rules |
+| rebuilt | all six | no [[rebuilt]] view is listed |
+| levels | all six | no macro is a hardened block with a gds and no netlist |
+| faults | all six | no [[fault]] is listed for this run |
 
 ## Status
 
@@ -159,6 +181,20 @@ gives another list. Rule 2 passes with 0 shapes, the sign-off command counts 5 n
 again, and timing, skew, drop and the abstract are release 1.3's. The landing and bridge
 scripts are unchanged, so release 1.3 still rebuilds.
 
+Release 1.4 (run 035) adds to the hand-off of every grade Liberty views of mode shift at
+SS and FF, written from the shift constraints without the case analysis of `scan_en` so
+that its arcs to the scan flops and clock gates remain, and the typical corner in the
+integration reports and the minimum period. The comparison of the views with the flat
+routed database now covers `scan_en`, `scan_in` and `scan_out` of both domains in mode
+shift beside 14 func ports, and fails above 5 ps. `make orientation` computes from each
+abstract, the technology LEF and the kit's tracks where a mirrored instance would lie: in
+MY the M5 pins and the reserved M7 tracks need origins 0.008 um apart modulo 0.016 um, MX
+has the same conflict between the M4 and M6 pins, R180 both, and MY and R180 put VDD under
+the chip's VSS straps. The block is therefore supported in R0 only (integration notes,
+section 2.4), and the routing trial fails unless every pin and reserved track lies on a
+chip track. No layout changed: `make signoff` compares the nine released DEFs with run
+034's byte for byte and their GDS by a digest that leaves out the stream's time stamps.
+
 Open:
 
 - Hold at FF on the 1 GHz grade is +10.9 ps in sign-off, against +15.4 ps at 900 MHz. Hold
@@ -177,7 +213,8 @@ Open:
   gives those obstructions the layer's minimum width as their rule width. The chip-level
   routing trial (`make pin-access`) reaches every pin and reserved track of the corrected
   abstract with no router violation. It covers neither the chip's timing nor its
-  congestion, nor a mirrored instance. The detailed router ignores an obstruction that
+  congestion. No mirrored instance is supported or tried, because its pins or reserved
+  tracks miss the chip's tracks by 0.008 um. The detailed router ignores an obstruction that
   touches a pin without overlapping it, so a window closed that way would pass the trial.
 - The trunk redraw ECO of release 1.3.1 has no step to move a cell. It stops if its query
   lists one, so a layout whose faulted pin has no landing within its access region is not
@@ -256,9 +293,10 @@ record check. The releases are listed below with what was signed off and what st
 | 1.2.1 | 36cf881 | 031, `make signoff` with `--record` | SIGNOFF PASS on releases 1.0, 1.1, 1.2 (unchanged, byte for byte) and on the trunk bridge ECO of the 1 GHz grade; the record check renewed the file, with the earlier rows unchanged; every own check on releases 1.1 and 1.2.1, conformance rule 2 included; `make handoff` with the corrected abstract, the openings check and the chip-level routing trial | one surviving mutant of 30 on both grades |
 | 1.3 | 70f90ff | 032, `make signoff`; `make power-tt-compact` | SIGNOFF PASS on releases 1.0 to 1.2.1 (unchanged, byte for byte) and on the short strip, each with the record check; every own check on releases 1.1 and 1.2.1; on the short strip every own check but conformance rule 2, and its floorplan check; `make handoff` with the short strip's own abstract, its openings, abstract and minimum-period checks and the routing trial | conformance rule 2 on the short strip, 8 shapes on 2 trunk nets; one surviving mutant of 30 on every layout |
 | 1.3.1 | 4b4b372 | 033, the ECO and `signoff run --record` on `btbpf_compact_eco`; 034, `make signoff` | SIGNOFF PASS on releases 1.0 to 1.3 (unchanged, byte for byte) and on the short strip's trunk redraw ECO, each with the record check; every own check on releases 1.1, 1.2.1 and 1.3.1, conformance rules 1 to 3 included; `make handoff` with the short strip's abstract equal to release 1.3's, its minimum period at 1.111 ns and the routing trial | one surviving mutant of 30 on every layout |
+| 1.4 | a3c266a | 035, `make signoff`, then `make handoff-bad compare-layouts-bad` | SIGNOFF PASS on the six layouts of releases 1.0 to 1.3.1, each with the record check; the nine DEFs equal run 034's byte for byte and the nine GDS by digest; every own check on releases 1.1, 1.2.1 and 1.3.1; `make handoff` with views of mode shift at SS and FF, the comparison of both modes within 5 ps, TT reports, the orientation table of both abstracts and the routing trial's on-track item; every new check fails on its bad inputs | one surviving mutant of 30 on every layout; orientation R0 only |
 
-No tag is held in the repository. The figures of the Targets table come from run 034
-(`runs/034_release_1_3_1.rst`) unless the row names another run.
+No tag is held in the repository. The figures of the Targets table come from runs 034
+and 035 (`runs/034_release_1_3_1.rst`, `runs/035_release_1_4.rst`), as each row names.
 
 ## Use
 
@@ -274,10 +312,10 @@ floorplan check, the early sign-off run and the equivalence check, and the sign-
 command's lock, design and bench checks at 1.0 ns. For the short strip (releases 1.3 and 1.3.1) it
 runs synthesis, placement, the floorplan check against the derivative's own targets, the
 early sign-off run and the equivalence check. Routing, the ECOs, the hand-off views and
-the sign-off of the layouts are left to `make signoff`, which took 128 minutes on 8
-threads in run 034. CI took 16.7 minutes alone in a clean clone with an empty
-environment at commit c8ea44f, and 19.7 minutes at 4b4b372 while the release run of
-release 1.3.1 shared the cores.
+the sign-off of the layouts are left to `make signoff`, which took 121 minutes on 8
+threads in run 035. CI took 16.7 minutes alone in a clean clone with an empty
+environment at commit c8ea44f, and 18 minutes at a3c266a while the release run of
+release 1.4 shared the cores.
 
 `make final` builds the GDS of release 1.0, and `make eco` its trunk landing ECO
 (`build/eco/`), which is release 1.1. `make GRADE=1g final eco trunk-eco` builds the 1 GHz
@@ -287,15 +325,18 @@ grade (release 1.2) and the trunk bridge ECO on it (release 1.2.1) in `build/1g/
 trunk-redraw` its trunk redraw ECO (release 1.3.1). `make GRADE=compact trunk-moves`
 writes the redraw ECO's change list from its query, and `trunk-moves-bad` shows the ECO
 stopping on change lists that the query does not give. `make handoff` writes the
-hand-off views of every grade from its last database (GDS, LEF, Liberty and SPEF for each
-corner, netlist, SDC for each mode) with the integration timing reports, checks each
-abstract and each grade's minimum period at SS, compares the two long-strip abstracts,
+hand-off views of every grade from its last database (GDS, LEF, Liberty of mode func and
+SPEF for each corner, Liberty of mode shift at SS and FF, netlist, SDC for each mode) with
+the integration timing reports at SS, TT and FF, compares the views of both modes with the
+flat database (failing above 5 ps), checks each abstract and each grade's minimum period
+at SS (and gives it at TT), writes each abstract's orientation table (`make
+orientation`), compares the two long-strip abstracts,
 which must be equal, compares the short strip's abstract with one written from release
 1.3's database (`make GRADE=compact compare-start-abstract`), which must be equal too, and
 runs the chip-level routing trial (`make pin-access`) on the shared abstract and on the
-short strip's own (`make check-abstract-bad`,
-`check-min-period-bad`, `check-compare-bad` and `pin-access-bad` show those checks failing
-on bad inputs). The abstract generation also checks that no metal of the routed block lies
+short strip's own. `make handoff-bad` shows every one of those checks failing on bad
+inputs (`check-abstract-bad`, `check-min-period-bad`, `check-compare-bad`,
+`check-views-bad`, `pin-access-bad` and `orientation-bad`). The abstract generation also checks that no metal of the routed block lies
 in the abstract's openings (`make check-openings`, and `check-openings-bad` on bad
 inputs). `make signoff` rebuilds everything from the RTL, runs the sign-off command on
 release 1.0 (`signoff/btbpf.toml`), on its ECO (`signoff/btbpf_eco.toml`), on the 1 GHz
@@ -303,7 +344,10 @@ grade (`signoff/btbpf_1g.toml`), on its trunk bridge ECO (`signoff/btbpf_1g_eco.
 the short strip (`signoff/btbpf_compact.toml`) and on its trunk redraw ECO
 (`signoff/btbpf_compact_eco.toml`), and runs the own checks on releases 1.1, 1.2.1 and
 1.3.1, which include `make engine-proof` (the engine's range and cut, by
-induction) on release 1.1; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make
+induction) on release 1.1, and ends by comparing the nine released DEFs and GDS with
+run 034's digests in `runs/034_layout_digests.txt` (`make compare-layouts`, and
+`compare-layouts-bad` on altered copies); `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make
 power-ss-eco` (`make power-ss` for release 1.0) repeats the 900 MHz sign-off's power and
 static drop checks at SS, and `make power-tt-1g` and `make GRADE=compact power-tt-compact`
 repeat the 1 GHz grade's and the short strip's at TT. `make pin-placement` writes the 1 GHz
