@@ -223,8 +223,8 @@ track lies 0.016 um off the chip's tracks. These origins hold for R0 only.
 The block is supported in orientation R0 only. The chip's tracks are taken as
 the kit's default tracks laid from the chip's origin. On them an R0 instance
 at the origins above has all 527 signal pins and all 1,536 reserved M7 tracks
-on track, and every group keeps its 32 tracks whole, at the M7 spacing of 0.032 um from the obstructions on
-either side. ``make orientation`` computes the figures below from the
+on track, and every group keeps its 32 tracks whole, at the M7 spacing of
+0.032 um from the obstructions on either side. ``make orientation`` computes the figures below from the
 abstract, the technology LEF, the kit's track file and the rules file, and
 fails if R0 leaves a pin or reserved track off the tracks, a group short of
 whole tracks or a strap on the other net.
@@ -819,8 +819,9 @@ for each grade, in ps, from run 035.
 | Mean ``clk`` register arrival, TT    | 221.1              | 235.7              | 242.3              |
 +--------------------------------------+--------------------+--------------------+--------------------+
 
-Every port of every interface meets its budget at TT in both modes, and the
-worst setup path at TT ends at a commit lane's ready output on each grade.
+Each of the 485 timed ports meets its budget at TT in both modes on every
+grade, and the other 40 ports have no path, as in section 5.3. The worst setup
+path at TT ends at a commit lane's ready output on each grade.
 
 6. Resets and power-up
 ======================
