@@ -313,9 +313,9 @@ command's lock, design and bench checks at 1.0 ns. For the short strip (releases
 runs synthesis, placement, the floorplan check against the derivative's own targets, the
 early sign-off run and the equivalence check. Routing, the ECOs, the hand-off views and
 the sign-off of the layouts are left to `make signoff`, which took 121 minutes on 8
-threads in run 035. CI took 16.7 minutes alone in a clean clone with an empty
-environment at commit c8ea44f, and 18 minutes at a3c266a while the release run of
-release 1.4 shared the cores.
+threads in run 035. CI took 18 minutes in a clean clone with an empty environment at
+commit e3b7124 with the cores to itself, and 18 minutes at a3c266a while the release run
+of release 1.4 shared them.
 
 `make final` builds the GDS of release 1.0, and `make eco` its trunk landing ECO
 (`build/eco/`), which is release 1.1. `make GRADE=1g final eco trunk-eco` builds the 1 GHz
