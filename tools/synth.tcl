@@ -41,7 +41,9 @@ if {$keep_units} {
 # Read and link
 # ------------------------------------------------------------
 
-read_rtl -language 1364-2005 -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+# The RTL is Verilog-2005 with immediate assertions, which only the SystemVerilog
+# standard declares. Assertions build no logic.
+read_rtl -language 1800-2017 -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 link_design $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
