@@ -60,7 +60,9 @@
       "+test=review",
       "+test=resets",
       "+test=backpressure",
-      "+test=apb"
+      "+test=apb",
+      "+test=crossings",
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",

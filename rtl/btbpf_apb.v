@@ -320,6 +320,15 @@ module btbpf_apb #(
             count_snapshot <= counter_data;
     end
 
+    // From its load until the synchronized request falls the APB side may
+    // sample the snapshot at any edge, so its clock must stay shut while the
+    // acknowledge is out, core reset included.
+    wire snapshot_load = count_take | core_rst;
+
+    always @(posedge clk)
+        if (count_ack & count_req_seen)
+            assert (~snapshot_load);
+
     // ------------------------------------------------------------
     // Port opening
     // ------------------------------------------------------------
