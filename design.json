@@ -9,6 +9,7 @@
     "rtl/btbpf_apb.v",
     "rtl/btbpf_counters.v",
     "rtl/btbpf_recorder.v",
+    "rtl/btbpf_region_log.v",
     "rtl/btbpf_index.v",
     "rtl/btbpf_order.v",
     "rtl/btbpf_history.v",

@@ -152,6 +152,9 @@ module btbpf #(
     wire [11:0] hist_wr_ptr1;
     wire [63:0] hist_wr_data0;
     wire [63:0] hist_wr_data1;
+    wire [1:0]  hist_wr_change;
+    wire [5:0]  hist_wr_region0;
+    wire [5:0]  hist_wr_region1;
     wire [11:0] hist_head;
 
     wire [1:0]  update_valid;
@@ -176,6 +179,9 @@ module btbpf #(
         .hist_wr_ptr1      (hist_wr_ptr1),
         .hist_wr_data0     (hist_wr_data0),
         .hist_wr_data1     (hist_wr_data1),
+        .hist_wr_change    (hist_wr_change),
+        .hist_wr_region0   (hist_wr_region0),
+        .hist_wr_region1   (hist_wr_region1),
         .hist_head         (hist_head),
         .update_valid      (update_valid),
         .update_set0       (update_set0),
@@ -243,6 +249,28 @@ module btbpf #(
     );
 
     // ============================================================
+    // Regions of the history entries
+    // ============================================================
+    // The start check of a record compares the region of the entry before
+    // the lookup pointer, which the log gives one cycle after the start.
+    wire [5:0] start_check_region;
+    wire       start_check_known;
+
+    btbpf_region_log u_region_log (
+        .clk             (clk),
+        .core_rst        (core_rst),
+        .hist_wr_valid   (hist_wr_valid),
+        .hist_wr_ptr0    (hist_wr_ptr0),
+        .hist_wr_ptr1    (hist_wr_ptr1),
+        .hist_wr_change  (hist_wr_change),
+        .hist_wr_region0 (hist_wr_region0),
+        .hist_wr_region1 (hist_wr_region1),
+        .query_slot      (lookup_ptr - 12'd1),
+        .query_region_q  (start_check_region),
+        .query_known_q   (start_check_known)
+    );
+
+    // ============================================================
     // Stream starts
     // ============================================================
     wire                   start_check_grant;
@@ -262,7 +290,14 @@ module btbpf #(
     wire [NUM_ENGINES-1:0] engine_free;
     wire [NUM_ENGINES-1:0] engine_covered;
     wire [NUM_ENGINES-1:0] engine_ahead;
+    wire [NUM_ENGINES-1:0] hold_engine;
+    wire [NUM_ENGINES*NUM_ENGINES-1:0] hold_rows;
     wire [NUM_ENGINES-1:0] cut_engine;
+    wire [NUM_ENGINES*12-1:0] cut_ptr;
+    wire [NUM_ENGINES*12-1:0] engine_range_start;
+    wire [NUM_ENGINES-1:0] engine_check_wait;
+    wire [NUM_ENGINES-1:0] engine_check_passed;
+    wire [1:0]             lane_duplicate_drop;
     wire [NUM_ENGINES-1:0] engine_end_head;
     wire [NUM_ENGINES-1:0] engine_end_check;
     wire [NUM_ENGINES-1:0] engine_end_overwrite;
@@ -293,9 +328,16 @@ module btbpf #(
         .engine_end_max_len    (engine_end_max_len),
         .engine_end_replaced   (engine_end_replaced),
         .engine_duplicate_drop (engine_duplicate_drop),
+        .lane_duplicate_drop   (lane_duplicate_drop),
+        .engine_range_start    (engine_range_start),
+        .engine_check_wait     (engine_check_wait),
+        .engine_check_passed   (engine_check_passed),
         .start_valid           (start_valid),
         .start_engine          (start_engine),
+        .hold_engine           (hold_engine),
+        .hold_rows             (hold_rows),
         .cut_engine            (cut_engine),
+        .cut_ptr               (cut_ptr),
         .start_span            (start_span),
         .start_read_ptr        (start_read_ptr),
         .start_remaining       (start_remaining),
@@ -323,7 +365,6 @@ module btbpf #(
     wire [NUM_ENGINES-1:0]    engine_request_check;
     wire [NUM_ENGINES-1:0]    engine_read_grant;
     wire [NUM_ENGINES*6-1:0]  engine_region_next;
-    wire [NUM_ENGINES*3-1:0]  engine_window_match;
     wire [NUM_ENGINES-1:0]    engine_check_fail;
     wire [NUM_ENGINES-1:0]    engine_head_valid;
     wire [NUM_ENGINES*70-1:0] engine_head_data;
@@ -332,12 +373,15 @@ module btbpf #(
     wire [NUM_ENGINES*3-1:0]  return_mine;
     wire [2:0]                return_check;
     wire [2:0]                return_duplicate;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [137:0]              channel_address;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar e;
     generate
         for (e = 0; e < NUM_ENGINES; e = e + 1) begin : gen_engine
             btbpf_engine #(
+                .NUM_ENGINES        (NUM_ENGINES),
                 .OVERWRITE_DISTANCE (OVERWRITE_DISTANCE)
             ) u_engine (
                 .clk              (clk),
@@ -354,11 +398,25 @@ module btbpf #(
                 .start_in_flight  (start_in_flight),
                 .start_at_head    (start_at_head),
                 .start_overwrite  (start_overwrite),
+                .start_check_region (start_check_region),
+                .start_check_known  (start_check_known),
                 .lookup_ptr       (lookup_ptr),
                 .covered          (engine_covered[e]),
                 .ahead            (engine_ahead[e]),
+                .hold_start       (hold_engine[e]),
+                .hold_row         (hold_rows[e * NUM_ENGINES +: NUM_ENGINES]),
+                .hold_ptrs        (engine_range_start),
                 .cut              (cut_engine[e]),
+                .cut_ptr          (cut_ptr[e * 12 +: 12]),
+                .range_start      (engine_range_start[e * 12 +: 12]),
+                .check_wait       (engine_check_wait[e]),
+                .check_passed     (engine_check_passed[e]),
                 .hist_head        (hist_head),
+                .hist_wr_valid    (hist_wr_valid),
+                .hist_wr_ptr0     (hist_wr_ptr0),
+                .hist_wr_ptr1     (hist_wr_ptr1),
+                .hist_wr_region0  (hist_wr_region0),
+                .hist_wr_region1  (hist_wr_region1),
                 .request          (engine_request[e]),
                 .request_ptr      (engine_request_ptr[e * 12 +: 12]),
                 .request_check    (engine_request_check[e]),
@@ -367,8 +425,6 @@ module btbpf #(
                 .return_check     (return_check),
                 .return_data      (read_data),
                 .return_duplicate (return_duplicate),
-                .channel_address  (channel_address),
-                .window_match     (engine_window_match[e * 3 +: 3]),
                 .region_next      (engine_region_next[e * 6 +: 6]),
                 .check_fail       (engine_check_fail[e]),
                 .head_valid       (engine_head_valid[e]),
@@ -414,7 +470,6 @@ module btbpf #(
         .read_row             (read_row),
         .read_data            (read_data),
         .engine_region_next   (engine_region_next),
-        .engine_window_match  (engine_window_match),
         .engine_check_fail    (engine_check_fail),
         .return_mine          (return_mine),
         .return_check         (return_check),
@@ -429,7 +484,8 @@ module btbpf #(
         .fill1_valid          (fill1_valid),
         .fill1_ready          (fill1_ready),
         .fill1_data           (fill1_data),
-        .event_fills          (event_fills)
+        .event_fills          (event_fills),
+        .lane_duplicate_drop  (lane_duplicate_drop)
     );
 
 endmodule

@@ -208,7 +208,9 @@ module btbpf_apb #(
     reg  ctrl_pending;
     wire response_clk;
 
-    wire ctrl_busy = ctrl_pending | ctrl_req | ctrl_ack_seen;
+    // The core's reset counts as busy in the same read as CORE_RESET, since
+    // the transfer that follows it is only queued at the next edge.
+    wire ctrl_busy = ctrl_pending | ctrl_req | ctrl_ack_seen | core_reset_seen;
 
     wire [31:0] register_value = ({32{select_ctrl}}    & {31'd0, enable_reg})
                                | ({32{select_max_len}} & {20'd0, max_len_reg})
@@ -282,16 +284,23 @@ module btbpf_apb #(
     // ------------------------------------------------------------
     // Core side of the crossings
     // ------------------------------------------------------------
+    // Each acknowledge follows its synchronized request and has no reset, so
+    // a request that is held across a core reset is never taken twice. The
+    // core takes control only while it is neither in reset nor sweeping: a
+    // request seen then is left unanswered, and the APB side withdraws it on
+    // CORE_RESET and sends the current values again after the sweep.
     reg  control_fresh;
     wire snapshot_clk;
 
-    wire control_take = ctrl_req_seen & ~ctrl_ack;
-    wire count_take   = count_req_seen & ~count_ack;
+    wire core_sweeping = core_rst | ~sweep_done;
+    wire control_take  = ctrl_req_seen & ~ctrl_ack & ~core_sweeping;
+    wire count_take    = count_req_seen & ~count_ack;
+    wire snapshot_load = count_take;
 
     always @(posedge clk) begin
-        ctrl_ack  <= ctrl_req_seen & ~core_rst;
-        count_ack <= count_req_seen & ~core_rst;
-        core_busy <= core_rst | ~sweep_done;
+        ctrl_ack  <= ctrl_req_seen & (ctrl_ack | ~core_sweeping);
+        count_ack <= count_req_seen;
+        core_busy <= core_sweeping;
     end
 
     always @(posedge clk) begin
@@ -306,25 +315,21 @@ module btbpf_apb #(
         end
     end
 
+    // The snapshot is loaded on a new request only and holds until the next,
+    // so the APB side samples a stable value, across a core reset too.
     btbpf_clock_gate u_snapshot_gate (
         .clk         (clk),
-        .enable      (count_take | core_rst),
+        .enable      (snapshot_load),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
     );
 
-    always @(posedge snapshot_clk) begin
-        if (core_rst)
-            count_snapshot <= 32'd0;
-        else
-            count_snapshot <= counter_data;
-    end
+    always @(posedge snapshot_clk)
+        count_snapshot <= counter_data;
 
     // From its load until the synchronized request falls the APB side may
-    // sample the snapshot at any edge, so its clock must stay shut while the
+    // sample the snapshot at any edge, so its clock stays shut while the
     // acknowledge is out, core reset included.
-    wire snapshot_load = count_take | core_rst;
-
     always @(posedge clk)
         if (count_ack & count_req_seen)
             assert (~snapshot_load);

@@ -27,10 +27,17 @@ module btbpf_engine_control #(
     input  [NUM_ENGINES-1:0]              engine_end_max_len,
     input  [NUM_ENGINES-1:0]              engine_end_replaced,
     input  [NUM_ENGINES-1:0]              engine_duplicate_drop,
+    input  [1:0]                          lane_duplicate_drop,
+    input  [NUM_ENGINES*12-1:0]           engine_range_start,
+    input  [NUM_ENGINES-1:0]              engine_check_wait,
+    input  [NUM_ENGINES-1:0]              engine_check_passed,
 
     output                                start_valid,
     output [NUM_ENGINES-1:0]              start_engine,
+    output [NUM_ENGINES-1:0]              hold_engine,
+    output [NUM_ENGINES*NUM_ENGINES-1:0]  hold_rows,
     output [NUM_ENGINES-1:0]              cut_engine,
+    output [NUM_ENGINES*12-1:0]           cut_ptr,
     output [12:0]                         start_span,
     output [11:0]                         start_read_ptr,
     output [12:0]                         start_remaining,
@@ -120,8 +127,55 @@ module btbpf_engine_control #(
     assign start_engine = {NUM_ENGINES{start_valid}} & target;
 
     // Engines whose range holds the new stream ahead of their next pointer
-    // stop short of it, so no entry is requested twice.
-    assign cut_engine = {NUM_ENGINES{start_valid}} & engine_ahead & ~target;
+    // hold short of it, so no entry is requested twice. They are cut there
+    // only once the new stream's start check has passed.
+    assign hold_engine = {NUM_ENGINES{start_valid}} & engine_ahead & ~target;
+
+    // ------------------------------------------------------------
+    // Holds and cuts
+    // ------------------------------------------------------------
+    // Bit j of row a is set while engine a holds short of the start of the
+    // stream in engine j. Column j is written at j's start. A bit clears when
+    // engine a starts or stops, when j's check fails or will never be read,
+    // and when the cut that it stands for has been applied. A passed check
+    // cuts one engine at one point per cycle, the lowest-numbered first; the
+    // others stay held until their turn.
+    reg [NUM_ENGINES*NUM_ENGINES-1:0] hold_q;
+
+    wire [NUM_ENGINES-1:0] hold_release = ~engine_check_wait & ~engine_check_passed;
+
+    genvar a;
+    genvar j;
+    generate
+        for (a = 0; a < NUM_ENGINES; a = a + 1) begin : gen_hold_row
+            wire [NUM_ENGINES-1:0] row  = hold_q[a * NUM_ENGINES +: NUM_ENGINES];
+            wire [NUM_ENGINES-1:0] due  = row & engine_check_passed;
+            wire [NUM_ENGINES-1:0] pick = due & (~due + 1'b1);
+            reg  [11:0]            point;
+
+            integer k;
+            always @(*) begin
+                point = 12'd0;
+                for (k = 0; k < NUM_ENGINES; k = k + 1)
+                    point = point | ({12{pick[k]}} & engine_range_start[k * 12 +: 12]);
+            end
+
+            assign hold_rows[a * NUM_ENGINES +: NUM_ENGINES] = row;
+            assign cut_engine[a]                             = |due;
+            assign cut_ptr[a * 12 +: 12]                     = point;
+
+            for (j = 0; j < NUM_ENGINES; j = j + 1) begin : gen_hold_bit
+                always @(posedge clk) begin
+                    if (core_rst)
+                        hold_q[a * NUM_ENGINES + j] <= 1'b0;
+                    else if (start_engine[j])
+                        hold_q[a * NUM_ENGINES + j] <= hold_engine[a];
+                    else if (start_engine[a] | ~engine_active[a] | hold_release[j] | pick[j])
+                        hold_q[a * NUM_ENGINES + j] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------
     // Events
@@ -143,6 +197,7 @@ module btbpf_engine_control #(
     reg [NUM_ENGINES-1:0] end_overwrite_q;
     reg [NUM_ENGINES-1:0] end_max_len_q;
     reg [NUM_ENGINES-1:0] duplicate_drop_q;
+    reg [1:0]             lane_drop_q;
     reg                   end_replaced_q;
 
     always @(posedge clk) begin
@@ -152,6 +207,7 @@ module btbpf_engine_control #(
             end_overwrite_q      <= {NUM_ENGINES{1'b0}};
             end_max_len_q        <= {NUM_ENGINES{1'b0}};
             duplicate_drop_q     <= {NUM_ENGINES{1'b0}};
+            lane_drop_q          <= 2'b00;
             end_replaced_q       <= 1'b0;
 
             event_stream_started <= 1'b0;
@@ -169,6 +225,7 @@ module btbpf_engine_control #(
             end_overwrite_q      <= engine_end_overwrite;
             end_max_len_q        <= engine_end_max_len;
             duplicate_drop_q     <= engine_duplicate_drop;
+            lane_drop_q          <= lane_duplicate_drop;
             end_replaced_q       <= |engine_end_replaced;
 
             event_stream_started <= start_valid;
@@ -178,7 +235,8 @@ module btbpf_engine_control #(
             event_end_overwrite  <= count_ones(end_overwrite_q);
             event_end_max_len    <= count_ones(end_max_len_q);
             event_end_replaced   <= end_replaced_q;
-            event_duplicates     <= {1'b0, count_ones(duplicate_drop_q)};
+            event_duplicates     <= {1'b0, count_ones(duplicate_drop_q)} + {{(WIDTH - 1){1'b0}}, lane_drop_q[0]}
+                                                                        + {{(WIDTH - 1){1'b0}}, lane_drop_q[1]};
             event_busy           <= count_ones(engine_active);
         end
     end

@@ -34,7 +34,6 @@ module btbpf_fill_arb #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     input  [NUM_ENGINES*6-1:0]     engine_region_next,
-    input  [NUM_ENGINES*3-1:0]     engine_window_match,
     input  [NUM_ENGINES-1:0]       engine_check_fail,
     output [NUM_ENGINES*3-1:0]     return_mine,
     output [2:0]                   return_check,
@@ -52,10 +51,9 @@ module btbpf_fill_arb #(
     input                          fill1_ready,
     output [71:0]                  fill1_data,
 
-    output reg [1:0]               event_fills
+    output reg [1:0]               event_fills,
+    output [1:0]                   lane_duplicate_drop
 );
-
-    localparam [15:0] MARKER_CODE = 16'h8000;
 
     genvar e;
     genvar f;
@@ -342,6 +340,10 @@ module btbpf_fill_arb #(
     wire [2:0]   lane1_queued_valid;
     wire [137:0] lane0_queued_address;
     wire [137:0] lane1_queued_address;
+    wire         leaving0;
+    wire         leaving1;
+    wire         drop0;
+    wire         drop1;
 
     btbpf_fill_lane u_lane0 (
         .clk            (clk),
@@ -355,6 +357,8 @@ module btbpf_fill_arb #(
         .fill_data      (fill0_data),
         .queued_valid   (lane0_queued_valid),
         .queued_address (lane0_queued_address),
+        .leaving        (leaving0),
+        .drop           (drop0),
         .sent_valid     (sent0),
         .sent_address   (sent0_address)
     );
@@ -371,6 +375,8 @@ module btbpf_fill_arb #(
         .fill_data      (fill1_data),
         .queued_valid   (lane1_queued_valid),
         .queued_address (lane1_queued_address),
+        .leaving        (leaving1),
+        .drop           (drop1),
         .sent_valid     (sent1),
         .sent_address   (sent1_address)
     );
@@ -382,20 +388,11 @@ module btbpf_fill_arb #(
     // ------------------------------------------------------------
     // Entering records
     // ------------------------------------------------------------
-    wire [1:0] entering;
-
     generate
         for (c = 0; c < 3; c = c + 1) begin : gen_entering
             wire [39:0] address = read_data[c * 64 +: 40];
 
             assign channel_address[c * 46 +: 46] = {stage2_region_q[c * 6 +: 6], address};
-
-            if (c < 2) begin : gen_lower_channel
-                wire [NUM_ENGINES-1:0] owner = stage2_engine_q[c * NUM_ENGINES +: NUM_ENGINES];
-                wire [15:0]            code  = read_data[c * 64 + 46 +: 16];
-
-                assign entering[c] = |owner & ~stage2_check_q[c] & (code != MARKER_CODE);
-            end
         end
     endgenerate
 
@@ -454,19 +451,19 @@ module btbpf_fill_arb #(
     // ------------------------------------------------------------
     // Duplicate result
     // ------------------------------------------------------------
-    // A record is a duplicate when its address is in the filter, in a fill
-    // lane, in any window, or on a lower channel in the same cycle. No two
-    // kept entries can then share an address, so the fills need no compare.
+    // Records are compared only with copies that will certainly be sent: the
+    // filter, the places of both lanes and the fills sent at the last edge.
+    // A record dropped against one of them is therefore always filled once.
+    // Windows may hold one address twice; the copy that leaves its lane's
+    // issue register second is dropped there (below).
     wire [7:0]   lane_valid   = {sent1, lane1_queued_valid, sent0, lane0_queued_valid};
     wire [367:0] lane_address = {sent1_address, lane1_queued_address, sent0_address, lane0_queued_address};
 
     generate
         for (c = 0; c < 3; c = c + 1) begin : gen_duplicate
-            wire [45:0]            address = channel_address[c * 46 +: 46];
-            wire [31:0]            filter_hit;
-            wire [7:0]             lane_hit;
-            wire [NUM_ENGINES-1:0] window_hit;
-            wire [2:0]             lower_hit;
+            wire [45:0] address = channel_address[c * 46 +: 46];
+            wire [31:0] filter_hit;
+            wire [7:0]  lane_hit;
 
             for (i = 0; i < 32; i = i + 1) begin : gen_filter_compare
                 assign filter_hit[i] = filter_valid_q[i] & (filter_entry[i * 46 +: 46] == address);
@@ -476,21 +473,49 @@ module btbpf_fill_arb #(
                 assign lane_hit[i] = lane_valid[i] & (lane_address[i * 46 +: 46] == address);
             end
 
-            for (e = 0; e < NUM_ENGINES; e = e + 1) begin : gen_window
-                assign window_hit[e] = engine_window_match[e * 3 + c];
-            end
-
-            for (i = 0; i < 3; i = i + 1) begin : gen_lower
-                if (i < c) begin : gen_compare
-                    assign lower_hit[i] = entering[i] & (channel_address[i * 46 +: 46] == address);
-                end else begin : gen_none
-                    assign lower_hit[i] = 1'b0;
-                end
-            end
-
-            assign return_duplicate[c] = |filter_hit | |lane_hit | |window_hit | |lower_hit;
+            assign return_duplicate[c] = |filter_hit | |lane_hit;
         end
     endgenerate
+
+    // ------------------------------------------------------------
+    // Duplicates leaving the issue registers
+    // ------------------------------------------------------------
+    // The entry leaving a lane's issue register is compared with the filter,
+    // the output and skid registers of both lanes and the fills sent at the
+    // last edge, and lane 1's also with the entry leaving lane 0's issue
+    // register in the same cycle. Every copy compared is sent, so a fill of
+    // an address is never followed by another within 32 fills.
+    wire [5:0]   placed_valid   = {sent1, lane1_queued_valid[2:1], sent0, lane0_queued_valid[2:1]};
+    wire [275:0] placed_address = {sent1_address, lane1_queued_address[137:46],
+                                   sent0_address, lane0_queued_address[137:46]};
+
+    wire [91:0] issue_address = {lane1_queued_address[45:0], lane0_queued_address[45:0]};
+    wire [1:0]  issue_match;
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : gen_issue_duplicate
+            wire [45:0] address = issue_address[c * 46 +: 46];
+            wire [31:0] filter_hit;
+            wire [5:0]  placed_hit;
+
+            for (i = 0; i < 32; i = i + 1) begin : gen_filter_compare
+                assign filter_hit[i] = filter_valid_q[i] & (filter_entry[i * 46 +: 46] == address);
+            end
+
+            for (i = 0; i < 6; i = i + 1) begin : gen_placed_compare
+                assign placed_hit[i] = placed_valid[i] & (placed_address[i * 46 +: 46] == address);
+            end
+
+            assign issue_match[c] = |filter_hit | |placed_hit;
+        end
+    endgenerate
+
+    wire issue_pair = leaving0 & (issue_address[91:46] == issue_address[45:0]);
+
+    assign drop0 = leaving0 & issue_match[0];
+    assign drop1 = leaving1 & (issue_match[1] | issue_pair);
+
+    assign lane_duplicate_drop = {drop1, drop0};
 
     // ------------------------------------------------------------
     // Fill count

@@ -18,6 +18,9 @@ module btbpf_recorder (
     output reg [11:0] hist_wr_ptr1,
     output reg [63:0] hist_wr_data0,
     output reg [63:0] hist_wr_data1,
+    output reg [1:0]  hist_wr_change,
+    output reg [5:0]  hist_wr_region0,
+    output reg [5:0]  hist_wr_region1,
     output reg [11:0] hist_head,
     output reg [1:0]  update_valid,
     output reg [7:0]  update_set0,
@@ -127,6 +130,12 @@ module btbpf_recorder (
 
     wire [5:0] region_next = lane1_append ? lane1_region : lane0_append ? lane0_region : region_q;
 
+    // The region of an entry is its branch's, and an entry whose region differs
+    // from the previous entry's is a region change for the region log.
+    wire [5:0] slot0_region = lane0_append ? lane0_region : lane1_region;
+    wire       slot0_change = slot0_region != region_q;
+    wire       slot1_change = lane1_region != lane0_region;
+
     // ------------------------------------------------------------
     // Append registers
     // ------------------------------------------------------------
@@ -153,6 +162,10 @@ module btbpf_recorder (
         hist_wr_ptr1  <= hist_head + 12'd1;
         hist_wr_data0 <= slot0_entry;
         hist_wr_data1 <= lane1_entry;
+
+        hist_wr_change  <= {slot1_change, slot0_change};
+        hist_wr_region0 <= slot0_region;
+        hist_wr_region1 <= lane1_region;
 
         update_set0   <= slot0_set;
         update_tag0   <= slot0_tag;

@@ -1,5 +1,5 @@
 // ============================================================
-// engine_range.sv : range and cut properties of one engine
+// engine_range.sv : range, hold and cut properties of one engine
 // ============================================================
 
 module engine_range (
@@ -12,16 +12,26 @@ module engine_range (
     input          first_grant,
     input          start_at_head,
     input          start_overwrite,
+    input          hold_start,
+    input          hold_release,
     input          cut,
     input  [11:0]  hist_head,
+    input  [1:0]   hist_wr_valid,
+    input  [11:0]  hist_wr_ptr0,
+    input  [11:0]  hist_wr_ptr1,
     input          read_grant,
     input  [2:0]   return_mine,
     input  [2:0]   return_check,
     input  [191:0] return_data,
     input  [2:0]   return_duplicate,
-    input  [137:0] channel_address,
     input          pop
 );
+
+    // One later stream holds the engine at a fixed point. The point is the
+    // lookup pointer of the start that sets the hold, and the cut that a
+    // passed check brings is made at it.
+    (* anyconst *) reg [11:0] hold_point;
+    reg held_q = 1'b0;
 
     // ------------------------------------------------------------
     // Start values as the engine control forms them
@@ -63,11 +73,25 @@ module engine_range (
         .start_in_flight  (in_flight),
         .start_at_head    (start_at_head),
         .start_overwrite  (start_overwrite),
+        .start_check_region (6'd0),
+        .start_check_known  (1'b0),
         .lookup_ptr       (lookup_ptr),
         .covered          (covered),
         .ahead            (ahead),
+        .hold_start       (hold_start),
+        .hold_row         ({7'd0, held_q}),
+        .hold_ptrs        ({84'd0, hold_point}),
         .cut              (cut),
+        .cut_ptr          (hold_point),
+        .range_start      (),
+        .check_wait       (),
+        .check_passed     (),
         .hist_head        (hist_head),
+        .hist_wr_valid    (hist_wr_valid),
+        .hist_wr_ptr0     (hist_wr_ptr0),
+        .hist_wr_ptr1     (hist_wr_ptr1),
+        .hist_wr_region0  (6'd0),
+        .hist_wr_region1  (6'd0),
         .request          (request),
         .request_ptr      (),
         .request_check    (),
@@ -76,8 +100,6 @@ module engine_range (
         .return_check     (return_check),
         .return_data      (return_data),
         .return_duplicate (return_duplicate),
-        .channel_address  (channel_address),
-        .window_match     (),
         .region_next      (),
         .check_fail       (),
         .head_valid       (head_valid),
@@ -110,6 +132,17 @@ module engine_range (
     always @(posedge clk)
         started <= 1'b1;
 
+    // The hold as the engine control keeps it for one holder: set by a start
+    // elsewhere whose pointer lies ahead, cleared by this engine's own start,
+    // by a reset, by a release or once the cut is made.
+    always @(posedge clk)
+        if (core_rst || start)
+            held_q <= 1'b0;
+        else if (hold_start)
+            held_q <= 1'b1;
+        else if (hold_release || cut)
+            held_q <= 1'b0;
+
     // One step of the proof is half a clock period.
     always @($global_clock)
         clk_state <= clk;
@@ -120,7 +153,8 @@ module engine_range (
             assume (core_rst);
         assume (!read_grant || request);
         assume (!pop || head_valid);
-        assume (!cut || (ahead && !start));
+        assume (!hold_start || (ahead && !start && lookup_ptr == hold_point && !held_q));
+        assume (!cut || (held_q && !start && !hold_start));
         assume (!start || !core_rst);
         assume (!first_grant || check_grant);
         assume ($onehot0(return_mine));
@@ -130,6 +164,7 @@ module engine_range (
     // Invariants
     // ------------------------------------------------------------
     wire        grant_record = read_grant & ~need_check_q;
+    wire [12:0] hold_offset  = {1'b0, hold_point - start_ptr};
 
     always @(*) begin
         if (started && !core_rst && active) begin
@@ -143,6 +178,12 @@ module engine_range (
                 assert (ptr_q == start_ptr + requested[11:0]);
             if (grant_record)
                 assert (requested < limit);
+            // A held engine never passes the hold point, which stays inside
+            // its range, and is never granted the entry there.
+            if (held_q)
+                assert (hold_offset >= requested && hold_offset < limit && hold_offset != 13'd0);
+            if (held_q && grant_record)
+                assert (ptr_q != hold_point);
         end
     end
 
@@ -151,8 +192,10 @@ module engine_range (
     // ------------------------------------------------------------
     always @(*) begin
         if (started && !core_rst) begin
-            cover (cut && grant_record && lookup_ptr == ptr_q + 12'd1);
+            cover (held_q && request_q && ptr_q + 12'd1 == hold_point);
+            cover (cut && grant_record && hold_point == ptr_q + 12'd1);
             cover (cut && !read_grant && limit - requested > 13'd2);
+            cover (held_q && !request && ptr_q == hold_point && !exhausted_q);
         end
     end
 
