@@ -50,7 +50,7 @@ Section numbers refer to the specification unless stated otherwise.
 |      | the grant, and the block gives |          | as it enters its window, so no | ``+test=backpressure``, in     |
 |      | 1.75 fills per cycle against   |          | duplicate reaches the          | which two copies of a stream   |
 |      | 2.0.                           |          | insertion arbiter (section     | meet. In all runs the model    |
-|      |                                |          | 2.5).                          | checks, while both lanes are   |
+|      |                                |          | 2.5). Superseded by R51.       | checks, while both lanes are   |
 |      |                                |          |                                | ready, that any 33 consecutive |
 |      |                                |          |                                | fills carry different          |
 |      |                                |          |                                | addresses.                     |
@@ -146,8 +146,8 @@ Section numbers refer to the specification unless stated otherwise.
 |      | in banks on different          |          | also compared with the records | engines read the two copies in |
 |      | channels. Two empty engines    |          | that enter on lower-numbered   | one cycle, and which expects   |
 |      | read both copies in one cycle, |          | channels in the same cycle     | one fill and one count in      |
-|      | neither is marked, and both    |          | (section 2.5).                 | DUPLICATES.                    |
-|      | are filled within 32 fills.    |          |                                |                                |
+|      | neither is marked, and both    |          | (section 2.5). Superseded by   | DUPLICATES.                    |
+|      | are filled within 32 fills.    |          | R51.                           |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 | R16  | A miss hits 190 entries ahead  | Serious  | Only a hit on an entry that    | ``+test=review``, which misses |
 |      | of a running engine's next     |          | the engine has requested, or   | far ahead in a running stream  |
@@ -155,8 +155,8 @@ Section numbers refer to the specification unless stated otherwise.
 |      | It starts nothing, and its     |          | A hit further ahead starts its | within 10 cycles, two streams, |
 |      | first fill comes about 190     |          | own stream, and the running    | the first ended by the length  |
 |      | cycles later, or never if the  |          | engine is cut at its pointer   | rule, and every entry of the   |
-|      | engine is replaced first.      |          | (section 2.3).                 | range filled once.             |
-|      |                                |          |                                | ``make engine-proof`` proves   |
+|      | engine is replaced first.      |          | (section 2.3). Superseded by   | range filled once.             |
+|      |                                |          | R50.                           | ``make engine-proof`` proves   |
 |      |                                |          |                                | that a cut engine never        |
 |      |                                |          |                                | requests past the cut.         |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
@@ -197,8 +197,8 @@ the duplicate filter.
 |      | without bound while the lanes  |          | only through the lower-channel |                                |
 |      | stall, so a mask at the edge   |          | compare, because the check     |                                |
 |      | of the drop removes few of the |          | returns no later than the      |                                |
-|      | losses. A full fix needs a     |          | first record.                  |                                |
-|      | flag per window slot or a      |          |                                |                                |
+|      | losses. A full fix needs a     |          | first record. Superseded by    |                                |
+|      | flag per window slot or a      |          | R51.                           |                                |
 |      | compare at the grant.          |          |                                |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 | R19  | The ECO changes the window     | Serious  | The proposed fix patches only  | None for a functional ECO. The |
@@ -237,8 +237,8 @@ the duplicate filter.
 |      |                                |          | check faulted (run 030, R33).  |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
-The fixes of R17 to R20 were not made, because the ECO was not. The loss of R18
-is documented instead, and the bridge ECO of release 1.2.1 applies R21.
+The fixes of R17 to R20 were not made, because the ECO was not. R51 supersedes
+R18, and the bridge ECO of release 1.2.1 applies R21.
 
 The budgets of the 1 GHz grade (release 1.2) were reviewed against release
 1.1's reports before the grade's limits were locked. The findings of that
@@ -581,6 +581,109 @@ entries. The findings are listed below.
 |      |                                |          | moved coordinate and a changed |                                |
 |      |                                |          | DEF byte failing and new time  |                                |
 |      |                                |          | stamps alone passing.          |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+The RTL of release 1.4 holds the six defects below. Each shows at the ports of
+``btbpf`` with inputs that the interface specification allows. Each is mended
+in the RTL, and the specification and the interface specification describe the
+mended behaviour.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R47  | A write to CTRL or MAX_LEN     | Serious  | The core takes control only on | Run ``+test=crossings``, a     |
+|      | completes, and ``rst_n`` is    |          | a new synchronized request     | case that writes CTRL or       |
+|      | low for 1 to 4 ``clk`` cycles  |          | while it is neither in reset   | MAX_LEN, resets the core 0 to  |
+|      | 0 to 3 ``pclk`` cycles later.  |          | nor sweeping. Its acknowledge  | 3 ``pclk`` cycles later,       |
+|      | The core reset clears the      |          | follows the request and is not | writes ENABLE 0 during the     |
+|      | acknowledge while the APB side |          | cleared by a core reset, so a  | sweep with commits waiting,    |
+|      | still holds the request, so    |          | request held across the reset  | and expects nothing appended   |
+|      | the core takes the old request |          | is never taken twice, and the  | and the ports to open about    |
+|      | again at the first edge after  |          | ports open only on the copy    | 282 cycles after ``rst_n``     |
+|      | the reset and the ports open   |          | sent after the sweep (section  | rises.                         |
+|      | at the end of the sweep on a   |          | 4.4).                          |                                |
+|      | copy from before the reset. A  |          |                                |                                |
+|      | write of ENABLE 0 made during  |          |                                |                                |
+|      | the sweep arrives about 25     |          |                                |                                |
+|      | cycles later, and the commits  |          |                                |                                |
+|      | waiting at the ports are       |          |                                |                                |
+|      | appended.                      |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R48  | With no transfer in flight, a  | Minor    | CTRL_BUSY includes the         | Run ``+test=crossings``, a     |
+|      | core reset falls among         |          | synchronized view of the core  | case that reads STATUS back to |
+|      | back-to-back STATUS reads. One |          | reset, so it reads 1 in every  | back across core resets and    |
+|      | read returns 0x2, CORE_RESET 1 |          | read in which CORE_RESET reads | fails on any read with         |
+|      | with CTRL_BUSY 0, because the  |          | 1 (interface specification,    | CORE_RESET 1 and CTRL_BUSY 0.  |
+|      | pending flag is set one        |          | section 3.2).                  |                                |
+|      | ``pclk`` edge after the        |          |                                |                                |
+|      | synchronized reset drives      |          |                                |                                |
+|      | CORE_RESET. Software that      |          |                                |                                |
+|      | polls CTRL_BUSY takes that     |          |                                |                                |
+|      | read as done while the core is |          |                                |                                |
+|      | in reset.                      |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R49  | A counter read is out, the     | Serious  | The snapshot has no reset and  | Run ``+test=crossings``, with  |
+|      | core has loaded the snapshot   |          | is loaded only on a new        | an assertion in ``btbpf_apb``  |
+|      | and raised the acknowledge,    |          | request, and the acknowledge   | that fails when the snapshot's |
+|      | and a core reset begins within |          | follows the request and is not | clock gate opens while the     |
+|      | one ``clk`` period before the  |          | cleared by a core reset, so    | acknowledge is out and the     |
+|      | ``pclk`` edge that samples the |          | the snapshot is held from its  | request is still seen, under a |
+|      | snapshot. The reset clears the |          | load until the request falls   | testbench case that pulses     |
+|      | snapshot as it is sampled, on  |          | (section 4.4). The crossing's  | ``rst_n`` for 1 to 4 ``clk``   |
+|      | a path bounded to one core     |          | reason in the sign-off         | cycles at many phases of       |
+|      | period, so the read can return |          | settings states this.          | counter reads.                 |
+|      | some bits of the old value and |          |                                |                                |
+|      | some of 0. After a short reset |          |                                |                                |
+|      | the cleared acknowledge lets   |          |                                |                                |
+|      | the core load the snapshot     |          |                                |                                |
+|      | again while the request is     |          |                                |                                |
+|      | still high.                    |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R50  | The history slot of trigger S  | Serious  | The new stream starts at once, | Run ``+test=hazards``, a case  |
+|      | is overwritten by X's 80th     |          | and each running engine whose  | with the failing case, which   |
+|      | record, so S's index entry     |          | range holds its pointer ahead  | expects STREAMS_STARTED 2,     |
+|      | points into X's records. A     |          | holds there while the new      | END_CHECK 1, END_HEAD 1,       |
+|      | miss on X starts its stream,   |          | check is outstanding. Only a   | END_MAX_LEN 0 and all 200 of   |
+|      | and a miss on S hits ahead of  |          | passed check cuts the engine,  | X's records filled.            |
+|      | X's next pointer. X is cut     |          | and a failed check or the      |                                |
+|      | there at once, S fails its     |          | replacement of the new engine  |                                |
+|      | start check three cycles later |          | releases the hold (section     |                                |
+|      | and is discarded, and X's      |          | 2.3).                          |                                |
+|      | records 81 to 200 are never    |          |                                |                                |
+|      | filled. Index entries outlive  |          |                                |                                |
+|      | the history, so such hits are  |          |                                |                                |
+|      | common.                        |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R51  | Streams X and Y hold the same  | Serious  | A record entering a window is  | Run ``+test=hazards``, a case  |
+|      | records A1 to A8 while both    |          | compared with the filter and   | with the failing case, which   |
+|      | lanes are held off. Y's copies |          | the lanes only, and each lane  | expects every record of Y      |
+|      | are dropped on entry against   |          | compares the fill leaving its  | filled once, END_REPLACED 1    |
+|      | X's window, X's engine is then |          | issue register with the filter | and two fills of one address   |
+|      | taken for a new stream, and    |          | and both lanes. A record is    | at least 33 fills apart. The   |
+|      | the records that X held when Y |          | dropped only against a copy    | model accepts no skipped       |
+|      | reached them are never filled, |          | that will certainly be         | entry.                         |
+|      | although DUPLICATES counts     |          | transferred, so replacement    |                                |
+|      | them.                          |          | and failed checks lose         |                                |
+|      |                                |          | nothing. DUPLICATES can rise   |                                |
+|      |                                |          | by five in a cycle, and a      |                                |
+|      |                                |          | duplicate that reaches a lane  |                                |
+|      |                                |          | costs it one slot (section     |                                |
+|      |                                |          | 2.5).                          |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R52  | Trigger A at address a in      | Serious  | The block keeps the slots and  | Run ``+test=hazards``, a case  |
+|      | region r1 is appended as a     |          | regions of the last eight      | with the failing case, which   |
+|      | record. The 4,096th append     |          | region changes                 | expects END_CHECK 1 and no     |
+|      | after it, a branch with the    |          | (``btbpf_region_log``,         | fill.                          |
+|      | same bits 41:2 in region r2,   |          | estimated at about 900 cells). |                                |
+|      | lands in A's slot as a record. |          | The check of a record also     |                                |
+|      | A miss on a passes the start   |          | compares its region with the   |                                |
+|      | check, which compares bits     |          | miss address bits 47:42 where  |                                |
+|      | 41:2 only, and the stream      |          | the log knows it. With more    |                                |
+|      | fills the branches of r2 with  |          | than eight region changes      |                                |
+|      | region r1, at addresses at     |          | after the record, bits 41:2    |                                |
+|      | which no branch was committed. |          | decide alone, which remains a  |                                |
+|      |                                |          | known limitation (section      |                                |
+|      |                                |          | 2.3).                          |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 3. Not raised as a fault

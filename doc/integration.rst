@@ -842,26 +842,41 @@ below, and the interface specification, section 6, gives them edge by edge.
 |             | ``fill0_valid`` and      | counters are 0 and the   | after ``rst_n``  |
 |             | ``fill1_valid`` are low  | core copy of control     | rises, once the  |
 |             | from the second ``clk``  | takes its defaults.      | sweep is over    |
-|             | edge at which ``rst_n``  | After the reset, the     | and a fresh copy |
-|             | is low. Commits and      | index is swept for 256   | of control has   |
-|             | misses accepted at the   | cycles. The APB          | arrived, or      |
-|             | first two edges are      | registers keep their     | about 260 cycles |
-|             | discarded.               | values.                  | while the APB    |
+|             | edge at which ``rst_n``  | After the reset, the     | and the copy of  |
+|             | is low. Commits and      | index is swept for 256   | control sent     |
+|             | misses accepted at the   | cycles. The APB          | after it has     |
+|             | first two edges are      | registers keep their     | arrived, or      |
+|             | discarded.               | values.                  | about 260 cycles |
+|             |                          |                          | while the APB    |
 |             |                          |                          | side is in reset |
 +-------------+--------------------------+--------------------------+------------------+
 | ``presetn`` | ``apb_pready`` is low    | APB slave reset, CTRL is | The core ports   |
 | alone       | from the second ``pclk`` | 0x0000_0001 and MAX_LEN  | stay open.       |
 |             | edge at which            | 0x0000_0100. The core    |                  |
 |             | ``presetn`` is low. An   | side runs on with its    |                  |
-|             | access in progress       | last copy of control     |                  |
-|             | completes with one wait  | until the defaults       |                  |
-|             | state after the reset.   | arrive.                  |                  |
+|             | access in progress is    | last copy of control     |                  |
+|             | held off. A register     | until the defaults       |                  |
+|             | access completes with    | arrive.                  |                  |
+|             | one wait state once the  |                          |                  |
+|             | reset ends, and a        |                          |                  |
+|             | counter read is served   |                          |                  |
+|             | as a new read, with the  |                          |                  |
+|             | wait states of the       |                          |                  |
+|             | interface specification, |                          |                  |
+|             | section 3.1, after that  |                          |                  |
+|             | one.                     |                          |                  |
 +-------------+--------------------------+--------------------------+------------------+
 
-A core reset of one ``clk`` cycle is seen by the APB side, because the sweep
-after it spans about 28 ``pclk`` cycles. The testbench applies core resets of
-one, four and 200 cycles and APB resets of five to nine ``pclk`` cycles, with
-one reset of each domain in mid-traffic.
+The core side takes no control while it is in reset or sweeping, and a request
+held across a core reset is not taken again, so the ports open on the copy of
+control that the APB side sends after the sweep. The counter snapshot is held
+from its load until the request falls, across a core reset too, so a counter
+read whose request is out when the core enters reset returns the value before
+the reset, 0, or a count made after it, never a mix. A core reset of one
+``clk`` cycle is seen by the APB side, because the sweep after it spans about
+28 ``pclk`` cycles. The testbench applies core resets of one, four and 200
+cycles and APB resets of five to nine ``pclk`` cycles, with one reset of each
+domain in mid-traffic.
 
 6.2 Power-up
 ------------

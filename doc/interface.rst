@@ -193,9 +193,7 @@ pattern. Any 33 consecutive fills therefore carry 33 different addresses.
 A stream that ends by the head, overwrite or length rule still delivers the
 records it has requested, so its last fills can follow the end of the stream.
 The fills of a stream that ends by the start check or by replacement are
-discarded unless they have already entered a lane. A record that another engine
-dropped as a duplicate of one of these fills is not filled either, although
-DUPLICATES counts it (specification, section 2.5).
+discarded unless they have already entered a lane.
 
 2.5 Throughput and latency
 --------------------------
@@ -238,8 +236,9 @@ ends its setup phase. The access rules are the following:
   state. A register read returns the value held at the end of the setup phase,
   and a write takes effect at the edge that completes it.
 * A counter read holds ``apb_pready`` low while the request crosses to the core
-  and the snapshot returns, and then completes. With ``clk`` at 900 MHz this
-  takes four wait states.
+  and the snapshot returns, and then completes. With ``clk`` at 900 MHz or 1
+  GHz this takes four wait states. The core loads the snapshot once for each
+  request and holds it until the request falls, across a core reset too.
 * ``apb_pstrb`` selects the byte lanes that a write changes, and a write with
   ``apb_pstrb`` at 0 changes nothing. ``apb_pprot`` is ignored.
 * An access to any offset not in the map below, including one whose bits 1:0
@@ -288,8 +287,9 @@ after a write to CTRL or MAX_LEN until that transfer has finished.
 |         |             | index (specification, section 4.3).              |
 +---------+-------------+--------------------------------------------------+
 | [2]     | CTRL_BUSY   | A control transfer is pending or in flight. It   |
-|         |             | stays 1 while CORE_RESET is 1, because control   |
-|         |             | is sent again after the sweep.                   |
+|         |             | reads 1 in every read in which CORE_RESET reads  |
+|         |             | 1, because control is sent again after the       |
+|         |             | sweep.                                           |
 +---------+-------------+--------------------------------------------------+
 | [31:3]  |             | Read 0                                           |
 +---------+-------------+--------------------------------------------------+
@@ -340,20 +340,18 @@ cycle.
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 11  | 0x12C  | END_MAX_LEN      | Streams ended at the end of their    | ``NUM_ENGINES``     |
 |     |        |                  | range, after MAX_LEN entries or at   |                     |
-|     |        |                  | the start of a later stream that cut |                     |
-|     |        |                  | it                                   |                     |
+|     |        |                  | the pointer of a later stream that   |                     |
+|     |        |                  | cut it                               |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 12  | 0x130  | END_REPLACED     | Active streams ended because their   | 1                   |
 |     |        |                  | engine was replaced                  |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 13  | 0x134  | FILLS            | Fill transfers on both lanes         | 2                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 14  | 0x138  | DUPLICATES       | Records dropped as duplicates as     | 3                   |
-|     |        |                  | they enter a window. Markers are not |                     |
-|     |        |                  | counted. A counted record is not     |                     |
-|     |        |                  | filled if its copy is discarded      |                     |
-|     |        |                  | before it enters a lane (section     |                     |
-|     |        |                  | 2.4).                                |                     |
+| 14  | 0x138  | DUPLICATES       | Records dropped as duplicates as     | 5                   |
+|     |        |                  | they enter a window or leave a       |                     |
+|     |        |                  | lane's issue register. Markers are   |                     |
+|     |        |                  | not counted.                         |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 15  | 0x13C  | BUSY_CYCLES      | Active engines, summed over cycles   | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
@@ -407,12 +405,13 @@ counters obey the relations below, which a testbench can check:
 ==========
 
 The core side acts on its copy of CTRL and MAX_LEN, which the crossing updates
-after each write (specification, section 4.4). When no transfer is in flight,
-the core takes the new values about one ``pclk`` cycle after the write
-completes, and STATUS.CTRL_BUSY falls about five ``pclk`` cycles after the
-transfer has started. Otherwise the clock cycle in which a new value takes
-effect is free. When STATUS.CTRL_BUSY reads 0, the core uses the values that
-CTRL and MAX_LEN read back. The effects of the two registers are the following:
+after each write (specification, section 4.4). When no transfer is in flight
+and the core is neither in reset nor sweeping the index, the core takes the new
+values within two ``pclk`` cycles after the write completes, and
+STATUS.CTRL_BUSY falls about five ``pclk`` cycles after the transfer has
+started. Otherwise the clock cycle in which a new value takes effect is free.
+When STATUS.CTRL_BUSY reads 0, the core uses the values that CTRL and MAX_LEN
+read back. The effects of the two registers are the following:
 
 * With ENABLE at 1, the block records, looks up, updates and starts streams as
   the specification gives.
@@ -479,17 +478,21 @@ either outcome.
 +------------------------------+------------------------------------------------+
 | A stream whose next entry    | The stream ends (END_OVERWRITE) without        |
 | lies 4,092 or more entries   | reading it. No fill carries an entry written   |
-| behind the write pointer     | after the stream passed its slot.              |
+| behind the write pointer     | after the stream passed its slot. The entry at |
+|                              | a new stream's pointer, which the lookup reads |
+|                              | in the start cycle, is still delivered if the  |
+|                              | stream's start check passes.                   |
 +------------------------------+------------------------------------------------+
-| Two engines holding one      | The copy that enters a window later is dropped |
-| address                      | on entry and counted in DUPLICATES. Of two     |
-|                              | copies entering in one cycle, the one on the   |
-|                              | higher-numbered read channel is dropped. Which |
-|                              | engine fills the address is free. If the       |
-|                              | engine that holds the kept copy is taken for a |
-|                              | new stream before that copy enters a lane, the |
-|                              | address is not filled at all (specification,   |
-|                              | section 2.5).                                  |
+| Two engines holding one      | Both windows can hold it. A copy that meets    |
+| address                      | another copy of the address in the filter or a |
+|                              | fill lane is dropped, as it enters its window  |
+|                              | or leaves its lane's issue register, and       |
+|                              | counted in DUPLICATES. Which engine fills the  |
+|                              | address is free. A copy is dropped only        |
+|                              | against one that is or will be filled, so the  |
+|                              | address is filled even when the other engine   |
+|                              | is replaced or fails its start check           |
+|                              | (specification, section 2.5).                  |
 +------------------------------+------------------------------------------------+
 | A miss inside a running      | The miss is accepted and looked up. A hit on   |
 | stream                       | an entry that an active engine has requested,  |
@@ -497,12 +500,18 @@ either outcome.
 |                              | counted in HITS_IN_STREAM.                     |
 +------------------------------+------------------------------------------------+
 | A miss ahead in a running    | A hit further ahead in an active engine's      |
-| stream                       | range starts a stream at its pointer, and the  |
-|                              | running engine is cut there. The running       |
-|                              | engine fills the entries before the pointer,   |
-|                              | the new one the entries from it on, and no     |
-|                              | entry is requested by both. The cut stream     |
-|                              | ends in END_MAX_LEN.                           |
+| stream                       | range starts a stream at its pointer in the    |
+|                              | start cycle. The running engine holds there    |
+|                              | until the new stream's start check returns,    |
+|                              | and requests no entry from the pointer on, so  |
+|                              | no entry is requested by both. If the check    |
+|                              | passes, the running engine is cut there. It    |
+|                              | fills the entries before the pointer and ends  |
+|                              | in END_MAX_LEN, and the new one fills the      |
+|                              | entries from it on. If the check fails, or the |
+|                              | new stream's engine is replaced first, the     |
+|                              | running engine goes on as if the hit had not   |
+|                              | come.                                          |
 +------------------------------+------------------------------------------------+
 | A hit while no engine is     | The engine that started longest ago is         |
 | free                         | replaced, and its window and reads in flight   |
@@ -536,12 +545,14 @@ either outcome.
 | is out when the core enters  | acknowledge arrives, which can be after the    |
 | reset                        | core has left reset. It returns the value      |
 |                              | before the reset, 0, or a count made after the |
-|                              | reset, and which one is free.                  |
+|                              | reset, never a mix of them, and which one is   |
+|                              | free.                                          |
 +------------------------------+------------------------------------------------+
 | Control written during a     | The write completes at once and reads back.    |
-| core reset                   | The core receives the values after it leaves   |
-|                              | reset and finishes the sweep, and its ports    |
-|                              | open only after they have arrived.             |
+| core reset                   | The core takes no control while it is in reset |
+|                              | or sweeping the index. It receives the values  |
+|                              | that the APB side sends after the sweep, and   |
+|                              | its ports open only after they have arrived.   |
 +------------------------------+------------------------------------------------+
 | Control written while a      | The write completes at once. One more transfer |
 | transfer is in flight        | follows, with the values held when it starts,  |
@@ -554,11 +565,13 @@ either outcome.
 | A counter read during a      | The two crossings are independent and may      |
 | control transfer             | complete in either order.                      |
 +------------------------------+------------------------------------------------+
-| An APB access in progress    | It is held off while the APB slave is in reset |
-| when an APB reset begins     | and completes with one wait state once the     |
-|                              | reset ends. A write completed in this way      |
-|                              | takes effect after the reset values have been  |
-|                              | loaded.                                        |
+| An APB access in progress    | It is held off while the APB slave is in       |
+| when an APB reset begins     | reset. A register access completes with one    |
+|                              | wait state once the reset ends, and a counter  |
+|                              | read is served as a new read, with the wait    |
+|                              | states of section 3.1 after that one. A write  |
+|                              | completed in this way takes effect after the   |
+|                              | reset values have been loaded.                 |
 +------------------------------+------------------------------------------------+
 
 6. Resets
@@ -598,17 +611,19 @@ at which ``rst_n`` is sampled low.
 | The next 256     | The index is swept, and the ports stay closed.           |
 | edges            |                                                          |
 +------------------+----------------------------------------------------------+
-| About 282 edges  | ``core_open`` is set and the ready outputs rise, once a  |
-| after ``rst_n``  | fresh copy of control has arrived (section 6.2). The     |
-| rises            | figure depends on the phase of ``pclk`` and is a few     |
-|                  | cycles longer when a control transfer is in flight.      |
+| About 282 edges  | ``core_open`` is set and the ready outputs rise, once    |
+| after ``rst_n``  | the copy of control that the APB side sends after the    |
+| rises            | sweep has arrived (section 6.2). The figure depends on   |
+|                  | the phase of ``pclk`` and is a few cycles longer when a  |
+|                  | control transfer is in flight.                           |
 +------------------+----------------------------------------------------------+
 
 An APB reset has the same timing on ``pclk`` edges, with ``presetn``,
 ``apb_rst`` and ``apb_pready`` in place of ``rst_n``, ``core_rst`` and the
 ready outputs. ``apb_pready`` is masked by ``apb_rst``, so it is low from edge
-2 on. An access whose setup phase fell inside the APB reset completes with one
-wait state once the reset ends.
+2 on. For an access whose setup phase fell inside the APB reset, a register
+access completes with one wait state once the reset ends, and a counter read is
+served as a new read, with the wait states of section 3.1 after that one.
 
 6.2 Core reset alone
 --------------------
@@ -627,7 +642,8 @@ The effects of a core reset alone are listed below.
 +--------------------------+--------------------------------------------------------+
 | History                  | Write pointer and previous region are 0. The contents  |
 |                          | are not cleared, and they are not read before they are |
-|                          | written again.                                         |
+|                          | written again. The region changes kept for the start   |
+|                          | check are cleared.                                     |
 +--------------------------+--------------------------------------------------------+
 | Index                    | All entries are invalid after the sweep. The update    |
 |                          | queue is empty and the pseudo-LRU state is cleared.    |
@@ -645,17 +661,23 @@ The effects of a core reset alone are listed below.
 |                          | a synchronizer.                                        |
 +--------------------------+--------------------------------------------------------+
 | APB accesses             | Complete as usual, except counter reads (section 3.1). |
+|                          | The counter snapshot is not cleared, and a counter     |
+|                          | read whose request is out returns one of the values    |
+|                          | given in section 5.                                    |
 +--------------------------+--------------------------------------------------------+
-| Control transfer in      | It is not retired. The APB side sends the current      |
-| flight                   | values again once it sees the core out of reset with   |
-|                          | the sweep finished.                                    |
+| Control transfer in      | It is not retired, and a request held across the reset |
+| flight                   | is not taken again. The core takes no control while it |
+|                          | is in reset or sweeping the index. The APB side        |
+|                          | withdraws the request when it sees the core in reset,  |
+|                          | and sends the current values again once it sees the    |
+|                          | core out of reset with the sweep finished.             |
 +--------------------------+--------------------------------------------------------+
-| Opening of the ports     | When the sweep has finished and a fresh copy of        |
-|                          | control has arrived, about 282 cycles after ``rst_n``  |
-|                          | rises. When the APB domain is in reset, as seen        |
-|                          | through a synchronizer, the ports open at the edge     |
-|                          | after the sweep, about 260 cycles after ``rst_n``      |
-|                          | rises.                                                 |
+| Opening of the ports     | When the sweep has finished and the copy of control    |
+|                          | that the APB side sends after the sweep has arrived,   |
+|                          | about 282 cycles after ``rst_n`` rises. When the APB   |
+|                          | domain is in reset, as seen through a synchronizer,    |
+|                          | the ports open at the edge after the sweep, about 260  |
+|                          | cycles after ``rst_n`` rises.                          |
 +--------------------------+--------------------------------------------------------+
 
 6.3 APB reset alone
@@ -668,8 +690,10 @@ The effects of an APB reset alone are listed below.
 +==========================+========================================================+
 | APB port                 | ``apb_pready`` is low in every ``pclk`` cycle whose    |
 |                          | closing edge resets the APB slave. An access in        |
-|                          | progress is held off and completes with one wait state |
-|                          | after the reset ends.                                  |
+|                          | progress is held off. A register access completes with |
+|                          | one wait state once the reset ends, and a counter read |
+|                          | is served as a new read, with the wait states of       |
+|                          | section 3.1 after that one.                            |
 +--------------------------+--------------------------------------------------------+
 | CTRL and MAX_LEN         | Reset values, 0x0000_0001 and 0x0000_0100.             |
 +--------------------------+--------------------------------------------------------+

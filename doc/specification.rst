@@ -49,9 +49,9 @@ and targets are ignored.
 The region of a branch is its address bits 47:42. A taken branch is appended as
 a record when both of the following hold, and as a marker otherwise:
 
-* Its word offset (target bits 47:2 minus address bits 47:2) lies from -2\
-  :sup:`21` + 64 to 2\ :sup:`21` - 1. This is the 22-bit signed range without
-  the 64 codes that identify a marker.
+* Its word offset (target bits 47:2 minus address bits 47:2, modulo 2\
+  :sup:`46`) lies from -2\ :sup:`21` + 64 to 2\ :sup:`21` - 1. This is the
+  22-bit signed range without the 64 codes that identify a marker.
 * Its region equals the region of the previous entry appended. Lane 1 is
   compared with lane 0's entry of the same cycle, and after a core reset the
   previous region is 0.
@@ -124,11 +124,12 @@ returns the pointer of the valid way whose tag matches. One miss can be looked
 up per cycle. A lookup takes the macros in the cycle after its miss is
 accepted, so the lookup path has a fixed latency (section 3.3).
 
-Updates wait in a four-entry queue in arrival order. An arriving update sees
-the queue occupancy at the start of the cycle, so an update that leaves the
-queue in the same cycle makes no room. When two updates arrive and one entry is
-free, the older one enters. An update that finds no room is dropped and counted
-(UPDATES_DROPPED).
+Updates wait in a four-entry queue in arrival order. An update leaves the
+queue when its read is issued, so four can wait while one is in flight. An
+arriving update sees the queue occupancy at the start of the cycle, so an
+update that leaves the queue in the same cycle makes no room. When two updates
+arrive and one entry is free, the older one enters. An update that finds no
+room is dropped and counted (UPDATES_DROPPED).
 
 One update is in flight at a time. It reads the four ways of its set, compares
 the tags in the next cycle and then writes one way, so it holds the index for
@@ -167,17 +168,27 @@ covered hit starts nothing and is counted (HITS_IN_STREAM), so misses on the
 branches of a running stream do not copy it.
 
 A hit that lies in the range of an active engine but ahead of its next pointer
-is not covered. It starts a stream of its own at *h*, because its first fill
-would otherwise wait for the running stream to replay every entry before *h*,
-or never come if that engine were replaced first. In the start cycle, each
-active engine whose range holds *h* ahead of its next pointer is cut at *h*.
-Its length becomes (*h* - start pointer) mod 4,096, so it requests no entry
-from *h* on. It still delivers the entries that it requested before *h* and
-ends under the length rule (END_MAX_LEN) once it has requested the entry before
-*h*. Its window and reads in flight are kept. An engine that is cut and
-replaced in the same cycle is replaced. A running engine is never granted the
-entry before *h* in the start cycle, because the new stream's check read holds
-that entry's channel (section 3.4), so it requests that entry after the cut.
+is not covered. It starts a stream of its own at *h* in the start cycle,
+because its first fill would otherwise wait for the running stream to replay
+every entry before *h*, or never come if that engine were replaced first. From
+the start cycle, each active engine whose range holds *h* ahead of its next
+pointer holds at *h* while the new stream's start check is outstanding. It goes
+on requesting the entries before *h* and requests none from *h* on, so no entry
+is requested by two engines at once. Until an engine is cut, its range for
+later hits is its whole range, so a later hit ahead of *h* in that range holds
+it as well.
+
+Only a passed check shortens a running stream. When the new stream's check
+passes, each engine held at *h* is cut there. Its length becomes (*h* - start
+pointer) mod 4,096, and it ends under the length rule (END_MAX_LEN) once it has
+requested the entry before *h*. It still delivers the entries that it
+requested, and its window and reads in flight are kept. When the check fails,
+the new stream's engine is taken for another stream before its check returns,
+or the new stream ends before it issues its own check read, the hold is
+released, and the engine goes on as if the hit had not come. A passed check
+cuts one engine at one point per cycle, so an engine held by two new streams
+stays held until its turn. An engine that is cut and replaced in the same cycle
+is replaced.
 
 Any other hit starts a stream in the cycle after the lookup result is
 registered. The stream takes a free engine, which is an engine that is not
@@ -203,8 +214,26 @@ engine issues a read itself, before any other, in the following cases:
 
 The stream is kept only if the check entry holds the miss address, because a
 12-bit pointer cannot tell a live entry from one written 4,096 entries later.
-Bits 39:0 of the check entry must equal the miss address bits 41:2, and for a
-marker, bits 45:40 must also equal the miss address bits 47:42.
+Bits 39:0 of the check entry must equal the miss address bits 41:2. For a
+marker, bits 45:40 must also equal the miss address bits 47:42, and for a
+record, its region must equal them.
+
+A record holds no region, so the block keeps the slots and regions of the last
+eight region changes in the history (``btbpf_region_log``). A region change is
+an appended entry whose region differs from that of the entry appended before
+it, and after a core reset the previous region is 0. The region of a record is
+that of the last region change at or before it, or the region before the
+oldest change kept. When more than eight region changes have been appended
+after the record, or the record was appended before the last core reset, its
+region is unknown and bits 39:0 decide alone. Failing such a record instead
+would end most streams of code that calls between regions, such as a program
+and its shared libraries.
+
+A stale pointer whose check slot now holds a record of another region with the
+same bits 39:0 therefore still passes when more than eight region changes
+follow that record. Its stream then fills addresses of no committed branch.
+This is a known limitation: a record would need its region, or the index the
+age of its pointer, to close it.
 
 The engine then requests the next entry whenever its window has room, counting
 the entries in flight. Each request of a record or a marker advances the
@@ -215,7 +244,7 @@ late, and a slot held by an entry that is dropped on arrival two cycles late.
 Entries arrive in history order. A record is written into the window with the
 region of the stream at that point, which becomes its fill address bits 47:42.
 A marker sets the region for the entries after it and is dropped without
-entering the window. A record whose address is already held elsewhere is
+entering the window. A record whose address is in the filter or a fill lane is
 dropped as a duplicate (section 2.5). The window releases its entries in the
 order they were written.
 
@@ -236,6 +265,8 @@ pointer is the entry that the engine requests next.
 | Cause           | Condition                                      | Counter        |
 +=================+================================================+================+
 | Start check     | The check entry does not hold the miss address | END_CHECK      |
+|                 | or, for a record of known region, its region   |                |
+|                 | differs from the miss address bits 47:42       |                |
 |                 | (section 2.3).                                 |                |
 +-----------------+------------------------------------------------+----------------+
 | Overwrite       | (write pointer - next pointer) mod 4,096 is    | END_OVERWRITE  |
@@ -267,7 +298,10 @@ A stream can end by the head, overwrite or length rule before its start check
 returns, which happens three cycles after the start. It stays counted under
 that cause, and a failing check still discards its window and reads in flight.
 A stale pointer that equals the write pointer, for example, ends by the head
-rule and gives no fill.
+rule and gives no fill. With a failing check, and unless the head or overwrite
+rule ends it first, a stream of length 3 or more is counted in END_CHECK, and
+one of length 1 or 2 in END_MAX_LEN when its reads are granted at once, and
+otherwise under either cause.
 
 The writer appends up to two entries per cycle while a miss is looked up and
 its stream starts. A trigger whose entry lies more than about 4,080 entries
@@ -285,46 +319,37 @@ lane 1 takes the next head, or the first when lane 0 is full. Each lane keeps
 the order of its grants, so the fills of one stream leave each lane in history
 order. The order of fills across engines and across lanes is not specified.
 
-Each fill lane holds up to three fills in an issue register, which takes the
-grant, and a two-entry skid buffer, whose output register drives
-``fill*_data``. ``fill0_ready`` and ``fill1_ready`` reach only flops.
+Each fill lane holds up to three fills. An issue register takes the grant, and
+a two-entry skid buffer follows it, with an output register that drives
+``fill*_data`` and a skid register. ``fill0_ready`` and ``fill1_ready`` reach
+only flops.
 
 The duplicate filter holds the branch addresses (bits 47:2) of the last 32
 fills transferred at the ports, lane 0's before lane 1's in a cycle. A record
 entering a window is compared with the following:
 
 * The filter.
-* The issue register and skid buffer of each lane, and the fill that each lane
-  transferred at the last edge.
-* The valid entries of all windows, including the window it enters.
-* The records entering windows on lower-numbered read channels in the same
-  cycle.
+* The issue, output and skid registers of each lane, and the fill that each
+  lane transferred at the last edge.
 
-A record that matches is dropped on entry and counted (DUPLICATES), which can
-rise by up to three in a cycle. Markers and check entries are not compared.
-Because no two entries held in the windows, lanes and filter share an address,
-no compare is needed at the grant, and a duplicate does not cost a fill slot.
-Two fills of one address are at least 33 fills apart in transfer order,
-whatever the ready pattern.
+A record that matches is dropped on entry. Records are not compared with other
+windows or with the records entering on other read channels, so two windows
+can hold one address. Each lane therefore compares the fill that leaves its
+issue register with the following:
 
-The drop relies on the copy being filled. A copy held in a window, or entering
-on a lower channel, is discarded when its engine is taken for a new stream
-(section 2.3). A record dropped against it is then never filled, although
-DUPLICATES has counted it. The copy can be discarded in the cycle of the drop
-or at any later edge before it is granted. For example, engine 3 holds A while
-both lanes are held off, engine 5's copy of A is dropped at edge T1, and engine
-3 is taken for a new stream at T1 + 3. A is never filled. With both lanes
-ready, an engine with a head is granted within four cycles, and a record behind
-three others waits up to 16 cycles in its window. With both ``fill*_ready``
-inputs low it waits without bound. A loss at a later edge is therefore more
-likely than one in the cycle of the drop.
+* The filter.
+* The output and skid registers of both lanes, and the fills transferred at
+  the last edge.
+* For lane 1, the fill that leaves lane 0's issue register in the same cycle.
 
-A failing start check never discards a window that holds records, because the
-check returns with the first record of its stream or before it. It causes a
-loss only when that first record, which the check discards, enters on a lower
-channel in the same cycle as a copy that is dropped against it. Preventing the
-loss would need a flag per window slot or a compare at the grant. The RTL is
-frozen, and the loss stands as a known limitation.
+A fill that matches is dropped there and costs its lane one slot. Markers and
+check entries are not compared. Every compare is made against a copy that will
+certainly be transferred, so a record is dropped only when another copy of its
+address is or will be filled. Replacing an engine or failing a start check
+therefore never loses a record that was dropped against its copy. Each dropped
+record is counted (DUPLICATES), which can rise by up to five in a cycle. Two
+fills of one address are at least 33 fills apart in transfer order, whatever
+the ready pattern.
 
 2.6 Control and counters
 ------------------------
@@ -345,8 +370,9 @@ sections 3 and 4.
 ---------
 
 The RTL units are listed below with their estimated cell counts, which date
-from before the RTL and are replaced by the first synthesis. The engines and
-the insertion arbiter hold the two loops that set the clock (section 3.5).
+from before the RTL and are replaced by the first synthesis. The count of
+``btbpf_region_log``, about 900 cells, is also an estimate. The engines and the
+insertion arbiter hold the two loops that set the clock (section 3.5).
 
 +--------------------------+----------------------------------------+-----------------+
 | Unit                     | Contents                               | Estimated cells |
@@ -368,6 +394,10 @@ the insertion arbiter hold the two loops that set the clock (section 3.5).
 | ``btbpf_recorder``       | Commit intake, packing, append,        | 2,500           |
 |                          | trigger updates                        |                 |
 +--------------------------+----------------------------------------+-----------------+
+| ``btbpf_region_log``     | Slots and regions of the last eight    | About 900       |
+|                          | region changes, region of a record for |                 |
+|                          | the start check                        |                 |
++--------------------------+----------------------------------------+-----------------+
 | ``btbpf_apb``,           | Registers, resets, crossings, counters | 3,500           |
 | ``btbpf_counters``       |                                        |                 |
 +--------------------------+----------------------------------------+-----------------+
@@ -385,7 +415,8 @@ write, 8 address and 64 data bits) and 44 on each index macro.
 +------------------------------+--------------------------------------------+-------------------+
 | Item                         | Derivation                                 | Cells             |
 +==============================+============================================+===================+
-| Synthesized units            | Sum of the unit table at 8 engines         | 40,000            |
+| Synthesized units            | Sum of the unit table at 8 engines,        | 40,000            |
+|                              | without ``btbpf_region_log``               |                   |
 +------------------------------+--------------------------------------------+-------------------+
 | Hold buffers at SRAM inputs  | About 5 x (16 x 74 + 4 x 44) = 5 x 1,360   | 6,800             |
 +------------------------------+--------------------------------------------+-------------------+
@@ -507,14 +538,14 @@ its start reads reach the macros at edge 4.
 The engine's pointer advance and the insertion arbiter's grant each close in
 one cycle. Neither loop can be pipelined, because a stream must sustain two
 fills per cycle and reach its first fill within the budget of section 3.3. The
-duplicate compare is also made in one cycle, from the field registers to the
-window write, so that no later compare is needed.
+duplicate compare at the window is also made in one cycle, from the field
+registers to the window write.
 
 The start decision compares the registered lookup pointer with the range and
 the requested count of every engine, and the same cycle loads the new engine
-and cuts the running ones. Each engine counts its requested entries in a
-register of its own, so no subtraction from the remaining length lies on this
-path.
+and holds the running ones whose range holds the pointer ahead. Each engine
+counts its requested entries in a register of its own, so no subtraction from
+the remaining length lies on this path.
 
 4. Clocks, resets and modes
 ===========================
@@ -554,13 +585,15 @@ the lane issue registers and the pseudo-LRU groups, and in the APB unit the
 control registers, the read data, the held control and the counter snapshot.
 The enable of each gate is its functional enable OR the synchronized reset of
 its domain, because a synchronous reset must also reach the gated registers.
+The counter snapshot has no reset, and its gate opens only on a new counter
+request (section 4.4).
 
 4.3 Resets
 ----------
 
 Each domain has one active-low reset input, ``rst_n`` for ``clk`` and
 ``presetn`` for ``pclk``. Each is synchronized into its clock by two flops and
-becomes an active-high reset (``core_rst``, ``apb_rst``) that all registers of
+becomes an active-high reset (``core_rst``, ``apb_rst``) that the registers of
 the domain use synchronously. No register has an asynchronous reset, because
 the kit's scan flops have none.
 
@@ -570,8 +603,8 @@ After ``core_rst`` falls, the index is swept one row of all four ways per
 cycle, which leaves all 1,024 entries invalid after 256 cycles. The history
 macros are not cleared, because the head rule of section 2.4 keeps their old
 contents from being read. The core ports stay closed until the sweep has
-finished and a fresh copy of control has arrived, to avoid running on a copy
-older than the reset.
+finished and the copy of control that the APB side sends after the sweep has
+arrived, to avoid running on a copy older than the reset.
 
 The APB side sees the core through one synchronized flop, which is set while
 the core is in reset or sweeping the index. STATUS.CORE_RESET shows that flop.
@@ -608,12 +641,21 @@ sees the acknowledge, or until it sees the core in reset, and in that case it
 sends again once the core has left reset and finished the sweep. Each side sees
 the other side's reset through a synchronizer.
 
+The core side takes control only on a new synchronized request while it is
+neither in reset nor sweeping the index. Its acknowledge follows the
+synchronized request and is not cleared by a core reset, so a request held
+across a core reset is never taken twice. A request seen while the core is in
+reset or sweeping is neither taken nor acknowledged.
+
 Counter reads cross back the same way. The APB side raises a request with the
-counter index held. The core side copies that counter into a 32-bit snapshot
-register and raises the acknowledge. The APB side samples the snapshot, which
-is held and therefore stable, lowers the request and completes the access. The
-core side lowers the acknowledge when it sees the request low. At 900 MHz the
-round trip gives a counter read four wait states.
+counter index held. On a new synchronized request, the core side copies that
+counter into a 32-bit snapshot register and raises the acknowledge. The
+snapshot has no reset, and the acknowledge follows the synchronized request and
+is not cleared by a core reset, so the snapshot is held from its load until the
+request falls, across a core reset too. The APB side samples the stable
+snapshot, lowers the request and completes the access. The core side lowers
+the acknowledge when it sees the request low. The wait states of a counter read
+are given in the interface specification, section 3.1.
 
 All paths between the two clocks end at a synchronizer or carry data that the
 handshake holds stable. These paths are bounded to one core period and have no
@@ -924,8 +966,9 @@ interface specification, section 2.5.
 |                       |                              |              | open cycle                 |
 +-----------------------+------------------------------+--------------+----------------------------+
 | ``fill_rate``         | ``bench_fill_rate``          | At least 2.0 | Two grants per cycle,      |
-|                       |                              |              | duplicates dropped before  |
-|                       |                              |              | they enter a window        |
+|                       |                              |              | duplicates of the filter   |
+|                       |                              |              | and the lanes dropped      |
+|                       |                              |              | before they enter a window |
 +-----------------------+------------------------------+--------------+----------------------------+
 | ``first_fill_cycles`` | ``bench_first_fill_cycles``  | At most 10   | Nine edges (section 3.3)   |
 +-----------------------+------------------------------+--------------+----------------------------+

@@ -97,22 +97,22 @@ reason = "each outside reset enters only its own two-flop reset synchronizer"
 scheme = "synchroniser"
 from   = ["u_apb.ctrl_req", "u_apb.ctrl_ack", "u_apb.count_req", "u_apb.count_ack",
           "u_apb.core_busy", "u_apb.core_open", "u_apb.u_apb_reset_sync.stage2_q"]
-reason = "four-phase requests and acknowledges, and each domain's view of the other's reset state, pass two-flop synchronizers"
+reason = "four-phase requests and acknowledges, each acknowledge following its synchronized request, and each domain's view of the other's reset state pass two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.held_enable", "u_apb.held_max_len"]
 to     = ["u_apb.ctrl_enable", "u_apb.ctrl_max_len"]
-reason = "control is held in pclk while the request is high and loaded in clk only on the synchronized request"
+reason = "control is held in pclk while the request is high and taken in clk only on a new synchronized request while the core is neither in reset nor sweeping, and the acknowledge follows the request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.counter_index"]
 to     = ["u_apb.count_snapshot"]
-reason = "the counter index is held in pclk while the request is high and used in clk only on the synchronized request"
+reason = "the counter index is held in pclk while the request is high and used in clk only on a new synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.count_snapshot"]
 to     = ["u_apb.prdata_q"]
-reason = "the snapshot is held in clk until the request falls and is read in pclk only on the synchronized acknowledge"
+reason = "the snapshot is held in clk from its load until the request falls, across a core reset too, and is read in pclk only on the synchronized acknowledge"
