@@ -91,66 +91,58 @@ module btbpf_region_log #(
     // unknown; one overwritten by the writer only moves the base region.
     wire        push0 = hist_wr_valid[0] & hist_wr_change[0];
     wire        push1 = hist_wr_valid[1] & hist_wr_change[1];
-    wire [1:0]  shift = {1'b0, push0} + {1'b0, push1};
+    wire        push_two = push0 & push1;
+    wire        push_one = push0 ^ push1;
 
-    reg  [(DEPTH+2)*12-1:0] next_slot;
-    reg  [(DEPTH+2)*6-1:0]  next_region;
-    reg  [DEPTH+1:0] next_valid;
+    wire [11:0] one_slot   = push0 ? hist_wr_ptr0 : hist_wr_ptr1;
+    wire [5:0]  one_region = push0 ? hist_wr_region0 : hist_wr_region1;
 
-    reg  [5:0]  base_next;
-    reg  [11:0] unknown_slot_next;
-    reg         unknown_valid_next;
+    wire [DEPTH-1:0] kept = change_valid_q & ~overwritten;
+
+    wire [DEPTH*12-1:0] next_slot;
+    wire [DEPTH*6-1:0]  next_region;
+    wire [DEPTH-1:0]    next_valid;
+
+    generate
+        for (k = 0; k < DEPTH; k = k + 1) begin : gen_shift
+            wire [11:0] slot_by_one   = (k == 0) ? one_slot   : change_slot_q[(k == 0 ? 0 : k - 1) * 12 +: 12];
+            wire [5:0]  region_by_one = (k == 0) ? one_region : change_region_q[(k == 0 ? 0 : k - 1) * 6 +: 6];
+            wire        valid_by_one  = (k == 0) ? 1'b1       : kept[k == 0 ? 0 : k - 1];
+
+            wire [11:0] slot_by_two   = (k == 0) ? hist_wr_ptr1    :
+                                        (k == 1) ? hist_wr_ptr0    : change_slot_q[(k < 2 ? 0 : k - 2) * 12 +: 12];
+            wire [5:0]  region_by_two = (k == 0) ? hist_wr_region1 :
+                                        (k == 1) ? hist_wr_region0 : change_region_q[(k < 2 ? 0 : k - 2) * 6 +: 6];
+            wire        valid_by_two  = (k < 2)  ? 1'b1            : kept[k < 2 ? 0 : k - 2];
+
+            assign next_slot[k * 12 +: 12] = push_two ? slot_by_two   : push_one ? slot_by_one   : change_slot_q[k * 12 +: 12];
+            assign next_region[k * 6 +: 6] = push_two ? region_by_two : push_one ? region_by_one : change_region_q[k * 6 +: 6];
+            assign next_valid[k]           = push_two ? valid_by_two  : push_one ? valid_by_one  : kept[k];
+        end
+    endgenerate
+
+    // The newest live change pushed out at the back, if any
+    wire        out_newer  = push_two & kept[DEPTH-2];
+    wire        out_older  = (push_two | push_one) & kept[DEPTH-1];
+    wire        pushed_out = out_newer | out_older;
+    wire [11:0] out_slot   = out_newer ? change_slot_q[(DEPTH-2) * 12 +: 12] : change_slot_q[(DEPTH-1) * 12 +: 12];
+    wire [5:0]  out_region = out_newer ? change_region_q[(DEPTH-2) * 6 +: 6] : change_region_q[(DEPTH-1) * 6 +: 6];
+
+    // The newest change overwritten now gives the base, unless a live one is
+    // pushed out, which is newer still.
+    reg [5:0] overwritten_region;
 
     integer n;
-    integer step;
     always @(*) begin
-        step = {30'd0, shift};
-
-        // Present entries, less those overwritten now
-        next_slot   = {((DEPTH + 2) * 12){1'b0}};
-        next_region = {((DEPTH + 2) * 6){1'b0}};
-        next_valid  = {(DEPTH + 2){1'b0}};
-
-        base_next = base_region_q;
+        overwritten_region = base_region_q;
         for (n = DEPTH - 1; n >= 0; n = n - 1)
             if (overwritten[n])
-                base_next = change_region_q[n * 6 +: 6];
-
-        unknown_valid_next = unknown_valid_q & ({1'b0, unknown_age} + {11'd0, written} <= 13'd4095);
-        unknown_slot_next  = unknown_slot_q;
-
-        // Shifted by the new changes
-        for (n = 0; n < DEPTH; n = n + 1) begin
-            next_slot[(n + step) * 12 +: 12] = change_slot_q[n * 12 +: 12];
-            next_region[(n + step) * 6 +: 6] = change_region_q[n * 6 +: 6];
-            next_valid[n + step]             = change_valid_q[n] & ~overwritten[n];
-        end
-
-        if (push0 & push1) begin
-            next_slot[23:12]  = hist_wr_ptr0;
-            next_region[11:6] = hist_wr_region0;
-            next_valid[1]     = 1'b1;
-            next_slot[11:0]   = hist_wr_ptr1;
-            next_region[5:0]  = hist_wr_region1;
-            next_valid[0]     = 1'b1;
-        end else if (push0 | push1) begin
-            next_slot[11:0]  = push0 ? hist_wr_ptr0 : hist_wr_ptr1;
-            next_region[5:0] = push0 ? hist_wr_region0 : hist_wr_region1;
-            next_valid[0]    = 1'b1;
-        end
-
-        // Live changes pushed out at the back; the newer one gives the base
-        if (next_valid[DEPTH + 1]) begin
-            base_next          = next_region[(DEPTH + 1) * 6 +: 6];
-            unknown_slot_next  = next_slot[(DEPTH + 1) * 12 +: 12] - 12'd1;
-            unknown_valid_next = 1'b1;
-        end
-        if (next_valid[DEPTH]) begin
-            base_next          = next_region[DEPTH * 6 +: 6];
-            unknown_slot_next  = next_slot[DEPTH * 12 +: 12] - 12'd1;
-            unknown_valid_next = 1'b1;
-        end
+                overwritten_region = change_region_q[n * 6 +: 6];
     end
+
+    wire [5:0]  base_next          = pushed_out ? out_region : overwritten_region;
+    wire [11:0] unknown_slot_next  = pushed_out ? out_slot - 12'd1 : unknown_slot_q;
+    wire        unknown_valid_next = pushed_out | (unknown_valid_q & ({1'b0, unknown_age} + {11'd0, written} <= 13'd4095));
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -165,13 +157,13 @@ module btbpf_region_log #(
             unknown_slot_q  <= unknown_slot_next;
             unknown_valid_q <= unknown_valid_next;
             base_region_q   <= base_next;
-            change_valid_q  <= next_valid[DEPTH-1:0];
+            change_valid_q  <= next_valid;
         end
     end
 
     always @(posedge clk) begin
-        change_slot_q   <= next_slot[DEPTH*12-1:0];
-        change_region_q <= next_region[DEPTH*6-1:0];
+        change_slot_q   <= next_slot;
+        change_region_q <= next_region;
     end
 
 endmodule
