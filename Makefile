@@ -14,9 +14,8 @@ BUILD_COMPACT := $(BUILD)/compact
 # Speed grade
 # ------------------------------------------------------------
 
-# GRADE=1g builds the 1 GHz grade in a folder and flow variant of its own. The 900 MHz
-# grade is releases 1.0 and 1.1. GRADE=compact builds the short-strip derivative of the
-# 900 MHz grade (release 1.3).
+# GRADE=1g builds the 1 GHz grade in a folder and flow variant of its own. GRADE=compact
+# builds the short-strip derivative of the 900 MHz grade. Release 1.5 lays out all three.
 GRADE ?= 900
 ifeq ($(GRADE),900)
 VARIANT       = base
@@ -221,7 +220,7 @@ check: $(PLACED_DEF) $(RULES)
 # and highlight commands work only with its GUI, which runs offscreen here.
 LAYOUT_IMAGE = $(BTBPF_ROOT)/doc/images/btbpf$(if $(filter-out 900,$(GRADE)),_$(GRADE))_routed.png
 
-PICTURE_DEF = $(if $(filter 900,$(GRADE)),$(ECO_DEF),$(if $(filter compact,$(GRADE)),$(REDRAW_DEF),$(TRUNK_DEF)))
+PICTURE_DEF = $(REDRAW_DEF)
 
 picture: $(PICTURE_DEF) $(RULES)
 	TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) RULES_TCL=$(RULES) \
@@ -327,15 +326,15 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 # Trunk landing ECO
 # ------------------------------------------------------------
 
-# The ECO starts from the routed database of release 1.0 and writes a flow variant of its
-# own, whose final report and DEF follow as for the base layout.
+# The ECO starts from the grade's routed database and writes a flow variant of its own,
+# whose final report and DEF follow as for the base layout.
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/$(ECO_VARIANT)
 ECO_DIR     = $(BUILD)/eco
 ECO_ODB     = $(ECO_RESULTS)/6_final.odb
 ECO_DEF     = $(ECO_DIR)/btbpf.def
 ECO_GDS     = $(ECO_DIR)/btbpf.gds
 ECO_ROUNDS  = 5
-ECO_BRIDGES = $(if $(filter 900,$(GRADE)),0,1)
+ECO_BRIDGES = 1
 ECO_SCRIPT  = $(BTBPF_ROOT)/eco/trunk_landing.tcl
 
 $(eval $(call stamp,eco,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(ECO_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES),$(ECO_ROUNDS) $(ECO_BRIDGES),$(ORFS_RESULTS)/6_final.odb $(RULES)))
@@ -366,8 +365,10 @@ eco: $(ECO_DEF) $(ECO_GDS)
 # Trunk bridge ECO
 # ------------------------------------------------------------
 
-# Release 1.2.1 starts from the routed database of release 1.2's ECO of the 1 GHz grade and
-# writes a flow variant of its own, whose final report and DEF follow as for that ECO.
+# The bridge ECO starts from the landing ECO's database and writes a flow variant of its
+# own, whose final report and DEF follow as for that ECO. Releases 1.2.1 to 1.4 took it on
+# the 1 GHz grade and the short strip; release 1.5's layouts go from the landing ECO
+# straight to the redraw ECO, which handles the same faults and holds every trunk net.
 TRUNK_VARIANT = $(VARIANT)_trunk
 TRUNK_RESULTS = $(ORFS_WORK)/results/asap7/btbpf/$(TRUNK_VARIANT)
 TRUNK_DIR     = $(BUILD)/trunk_eco
@@ -376,9 +377,8 @@ TRUNK_DEF     = $(TRUNK_DIR)/btbpf.def
 TRUNK_GDS     = $(TRUNK_DIR)/btbpf.gds
 TRUNK_SCRIPT  = $(BTBPF_ROOT)/eco/trunk_bridge.tcl
 
-# The derivative's bridge ECO also routes anew the trunk nets that the landing ECO's router
-# check faulted.
-TRUNK_FAULTS = $(if $(filter compact,$(GRADE)),$(ECO_DIR)/trunk_landing.rpt.drc)
+# The bridge ECO also routes anew the trunk nets that the landing ECO's router check faulted.
+TRUNK_FAULTS = $(ECO_DIR)/trunk_landing.rpt.drc
 
 $(eval $(call stamp,trunk_eco,$(ECO_ODB) $(ECO_RESULTS)/6_final.sdc $(TRUNK_SCRIPT) $(CLOCK_TRUNK_TCL) $(RULES) $(TRUNK_FAULTS),,$(ECO_ODB) $(RULES)))
 
@@ -408,8 +408,9 @@ trunk-eco: $(TRUNK_DEF) $(TRUNK_GDS)
 # Trunk redraw ECO
 # ------------------------------------------------------------
 
-# Release 1.3.1 starts from release 1.3's routed database, the derivative's bridge ECO, and
-# writes a flow variant of its own. The change list names the trunk cells that it moves.
+# The redraw ECO starts from the landing ECO's database and writes a flow variant of its
+# own, the grade's released layout. The change list names the trunk cells that it would
+# move; it has no move step, so their nets keep their wires.
 REDRAW_VARIANT   = $(VARIANT)_redraw
 REDRAW_RESULTS   = $(ORFS_WORK)/results/asap7/btbpf/$(REDRAW_VARIANT)
 REDRAW_DIR       = $(BUILD)/trunk_redraw
@@ -419,16 +420,18 @@ REDRAW_GDS       = $(REDRAW_DIR)/btbpf.gds
 REDRAW_SCRIPT    = $(BTBPF_ROOT)/eco/trunk_redraw.tcl
 CHANGE_LIST      = $(BTBPF_ROOT)/eco/trunk_moves_$(GRADE).txt
 ROUTER_CHECK_TCL = $(BTBPF_ROOT)/tools/router_check.tcl
-REDRAW_ENV       = START_ODB=$(TRUNK_ODB) START_SDC=$(TRUNK_RESULTS)/6_final.sdc RULES_TCL=$(RULES) \
+REDRAW_START     = $(ECO_ODB)
+REDRAW_START_SDC = $(ECO_RESULTS)/6_final.sdc
+REDRAW_ENV       = GRADE=$(GRADE) START_ODB=$(REDRAW_START) START_SDC=$(REDRAW_START_SDC) RULES_TCL=$(RULES) \
                    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
                    ROUTER_CHECK_TCL=$(ROUTER_CHECK_TCL) CHANGE_LIST=$(CHANGE_LIST) ECO_REPORT=$(REDRAW_DIR)/trunk_redraw.rpt
 
-$(eval $(call stamp,trunk_redraw,$(TRUNK_ODB) $(TRUNK_RESULTS)/6_final.sdc $(REDRAW_SCRIPT) $(CLOCK_TRUNK_TCL) $(ROUTER_CHECK_TCL) $(RULES) $(CHANGE_LIST),,$(TRUNK_ODB) $(RULES)))
+$(eval $(call stamp,trunk_redraw,$(REDRAW_START) $(REDRAW_START_SDC) $(REDRAW_SCRIPT) $(CLOCK_TRUNK_TCL) $(ROUTER_CHECK_TCL) $(RULES) $(CHANGE_LIST),,$(REDRAW_START) $(RULES)))
 
 $(REDRAW_RESULTS)/6_1_fill.odb: $(STAMPS)/trunk_redraw.sum
 	@mkdir -p $(REDRAW_RESULTS) $(REDRAW_DIR)
 	cd $(REDRAW_DIR) && $(REDRAW_ENV) ECO_ODB=$@.tmp $(LAYOUT_RUN) $(REDRAW_SCRIPT) 2>&1 | tee $(REDRAW_DIR)/trunk_redraw.log
-	for stage in 5_route 6_1_fill; do cp $(TRUNK_RESULTS)/6_final.sdc $(REDRAW_RESULTS)/$$stage.sdc; done
+	for stage in 5_route 6_1_fill; do cp $(REDRAW_START_SDC) $(REDRAW_RESULTS)/$$stage.sdc; done
 	mv $@.tmp $@
 
 $(REDRAW_ODB): $(REDRAW_RESULTS)/6_1_fill.odb
@@ -444,14 +447,14 @@ $(REDRAW_GDS): $(REDRAW_DEF)
 
 trunk-redraw: $(REDRAW_DEF) $(REDRAW_GDS)
 
-# The change list, written by the ECO's query on release 1.3's database and committed
-trunk-moves: $(TRUNK_ODB)
+# The change list, written by the ECO's query on the landing ECO's database and committed
+trunk-moves: $(REDRAW_START)
 	@mkdir -p $(REDRAW_DIR)
 	cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST_WRITE=1 ECO_ODB=/dev/null $(LAYOUT_RUN) $(REDRAW_SCRIPT) \
 	    2>&1 | tee $(REDRAW_DIR)/trunk_moves.log
 
 # Change lists that the query no longer gives, on which the ECO must stop before any edit
-trunk-moves-bad: $(TRUNK_ODB)
+trunk-moves-bad: $(REDRAW_START)
 	@mkdir -p $(BAD_DIR) $(REDRAW_DIR)
 	{ cat $(CHANGE_LIST); echo 'gen_engine\[4\].u_engine.gen_slot\[0\].u_slot_gate.u_icg'; } > $(BAD_DIR)/moves_extra.txt
 	sed 's/^# query: .*/# query: another query/' $(CHANGE_LIST) > $(BAD_DIR)/moves_query.txt
@@ -466,10 +469,10 @@ trunk-moves-bad: $(TRUNK_ODB)
 # Hand-off views
 # ------------------------------------------------------------
 
-# The views come from each grade's last ECO: release 1.1, 1.2.1 or 1.3.1.
+# The views come from each grade's released layout, its redraw ECO.
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_ODB     = $(if $(filter 1g,$(GRADE)),$(TRUNK_ODB),$(if $(filter compact,$(GRADE)),$(REDRAW_ODB),$(ECO_ODB)))
-HANDOFF_GDS     = $(if $(filter 1g,$(GRADE)),$(TRUNK_GDS),$(if $(filter compact,$(GRADE)),$(REDRAW_GDS),$(ECO_GDS)))
+HANDOFF_ODB     = $(REDRAW_ODB)
+HANDOFF_GDS     = $(REDRAW_GDS)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 VIEW_CORNERS    = slow fast
@@ -617,11 +620,12 @@ check-min-period:
 compare-abstracts:
 	$(COMPARE_ABSTRACTS) -candidate $(HANDOFF_DIR_1G)/btbpf.lef 2>&1 | tee $(HANDOFF_DIR)/compare_abstracts.log
 
-# The derivative's abstract against one written from release 1.3's database. The redraw ECO
-# changes wires inside the block only, so the two must be equal.
+# The derivative's abstract against one written from the redraw ECO's start, the landing
+# ECO's database. The redraw ECO changes wires inside the block only, so the two must be
+# equal.
 START_HANDOFF_DIR = $(BUILD)/handoff_start
 
-$(START_HANDOFF_DIR)/btbpf.lef: $(TRUNK_ODB) $(RULES) $(BTBPF_ROOT)/flow/handoff_layout.tcl
+$(START_HANDOFF_DIR)/btbpf.lef: $(REDRAW_START) $(RULES) $(BTBPF_ROOT)/flow/handoff_layout.tcl
 	@mkdir -p $(@D)
 	cd $(@D) && FINAL_ODB=$< RULES_TCL=$(RULES) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(@D)/btbpf.v \
 	    $(LAYOUT_RUN) $(BTBPF_ROOT)/flow/handoff_layout.tcl 2>&1 | tee $(@D)/layout.log
@@ -730,9 +734,9 @@ check-views-bad:
 # Full sign-off
 # ------------------------------------------------------------
 
-# The project's own checks, run after the sign-off command on each grade's last layout
-# (release 1.1 and release 1.2.1). A missing target fails the run. The scan and four-state
-# benches read that layout's netlist.
+# The project's own checks, run after the sign-off command on each grade's released layout,
+# its redraw ECO. A missing target fails the run. The scan and four-state benches read that
+# layout's netlist.
 OWN_CHECKS    = own-checks four-state scan-shift four-state-netlist engine-proof
 OWN_CHECKS_1G = own-checks scan-shift four-state-netlist
 ECO_VERIFY    = CHECKED_DEF=$(ECO_DEF) VERIFY_ODB=$(ECO_ODB) VERIFY_PLACED=$(ECO_DEF) \
@@ -742,11 +746,11 @@ TRUNK_VERIFY  = CHECKED_DEF=$(TRUNK_DEF) VERIFY_ODB=$(TRUNK_ODB) VERIFY_PLACED=$
 REDRAW_VERIFY = CHECKED_DEF=$(REDRAW_DEF) VERIFY_ODB=$(REDRAW_ODB) VERIFY_PLACED=$(REDRAW_DEF) \
                 VERIFY_NETLIST=$(BUILD)/verify/btbpf_trunk_redraw.v
 
-# Every stage is rebuilt from the RTL: release 1.0, its ECO (release 1.1), the 1 GHz grade
-# with its ECO (release 1.2) and the trunk bridge ECO on that (release 1.2.1), the
-# short-strip derivative with both ECOs (release 1.3) and the redraw ECO on that (release
-# 1.3.1). The sign-off command runs on all six and the own checks on releases 1.1, 1.2.1
-# and 1.3.1, each even when another fails.
+# Every stage is rebuilt from the RTL. Each grade (900 MHz, 1 GHz, short strip) is laid
+# out by the flow and then by the landing and redraw ECOs on the clock trunks. The
+# sign-off command runs on each grade's flow layout and on its released layout, the redraw
+# ECO, which it compares with the flow layout as a metal-only change; the own checks run
+# on the three released layouts, each even when another fails.
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG    = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
@@ -757,11 +761,10 @@ ECO_SIGNOFF_CONFIG_COMPACT = $(BTBPF_ROOT)/signoff/btbpf_compact_eco.toml
 
 signoff:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G) $(BUILD_COMPACT)
-	$(MAKE) --no-print-directory final eco
-	$(MAKE) --no-print-directory GRADE=1g final eco
-	$(MAKE) --no-print-directory GRADE=1g trunk-eco
-	$(MAKE) --no-print-directory GRADE=compact final eco trunk-eco trunk-redraw
+	    $(FINAL_DIR) $(ECO_DIR) $(TRUNK_DIR) $(REDRAW_DIR) $(HANDOFF_DIR) $(BUILD_1G) $(BUILD_COMPACT)
+	$(MAKE) --no-print-directory final eco trunk-redraw
+	$(MAKE) --no-print-directory GRADE=1g final eco trunk-redraw
+	$(MAKE) --no-print-directory GRADE=compact final eco trunk-redraw
 	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -777,8 +780,7 @@ signoff:
 	exit $$status
 
 eco-checks:
-	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS) $(ECO_VERIFY),$(OWN_CHECKS_1G) \
-	    $(if $(filter compact,$(GRADE)),$(REDRAW_VERIFY),$(TRUNK_VERIFY)))
+	$(MAKE) -k --no-print-directory $(if $(filter 900,$(GRADE)),$(OWN_CHECKS),$(OWN_CHECKS_1G)) $(REDRAW_VERIFY)
 
 # Power and static drop of the workload at the slow corner, for chip integration.
 power-ss:
@@ -797,7 +799,7 @@ power-tt-compact:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/rules $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/orfs $(BUILD)/place \
-	    $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR) $(BUILD_1G) $(BUILD_COMPACT)
+	    $(FINAL_DIR) $(ECO_DIR) $(TRUNK_DIR) $(REDRAW_DIR) $(HANDOFF_DIR) $(BUILD_1G) $(BUILD_COMPACT)
 
 -include $(BTBPF_ROOT)/tools/sim.mk
 -include $(BTBPF_ROOT)/tools/verify.mk

@@ -70,7 +70,7 @@ export MACRO_ROWS_HALO_Y = 0.540
 
 export RULES_TCL           = $(BTBPF_BUILD)/rules/btbpf_rules.tcl
 export POST_FLOORPLAN_TCL  = $(BTBPF_ROOT)/flow/floorplan_post.tcl
-export IO_CONSTRAINTS      = $(BTBPF_ROOT)/flow/pins.tcl
+export IO_CONSTRAINTS      = $(BTBPF_ROOT)/flow/pins_1g.tcl
 export MACRO_PLACEMENT_TCL = $(BTBPF_ROOT)/flow/macros.tcl
 export TAPCELL_TCL         = $(BTBPF_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(BTBPF_ROOT)/flow/pdn.tcl

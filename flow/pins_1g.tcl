@@ -3,8 +3,8 @@
 # ============================================================
 
 # Written by scripts/pin_placement.tcl (make pin-placement) from the placed DEF of the
-# 900 MHz grade, in database units. The 1 GHz grade places its pins here, so both grades
-# share one abstract. Each pin is drawn as a box, because a pin of odd width placed by
+# 900 MHz grade of release 1.1, in database units. Both grades place their pins here, so
+# they share one abstract, which keeps release 1.1's pins. Each pin is drawn as a box, because a pin of odd width placed by
 # its centre would move by half a unit.
 
 proc pin_box {name layer xl yl xh yh} {

@@ -1,16 +1,16 @@
 # ============================================================
-# btbpf_1g_eco.toml : sign-off of the 1 GHz trunk bridge ECO
+# btbpf_1g_eco.toml : sign-off of the 1 GHz released layout
 # ============================================================
 
 include = ["signoff/btbpf_1g.limits.toml", "signoff/btbpf_common.toml"]
 
-# The design file gives the core clock at 1.0 ns, as for release 1.2.
+# The design file gives the core clock at 1.0 ns, as for the grade's flow layout.
 design = "design_1g.json"
 
 [files]
 synth = "build/1g/synth/btbpf.v"
-def   = "build/1g/trunk_eco/btbpf.def"
-gds   = "build/1g/trunk_eco/btbpf.gds"
+def   = "build/1g/trunk_redraw/btbpf.def"
+gds   = "build/1g/trunk_redraw/btbpf.gds"
 
 # ------------------------------------------------------------
 # Modes
@@ -28,11 +28,11 @@ sdc  = ["constraints/btbpf_1g.sdc", "constraints/btbpf.sdc"]
 # Frozen start
 # ------------------------------------------------------------
 
-# Release 1.2.1 changes wires and vias only, on the routed layout of release 1.2.
+# The landing and redraw ECOs change wires and vias only, on the flow's routed layout.
 [frozen]
-start  = "build/1g/eco/btbpf.def"
+start  = "build/1g/final/btbpf.def"
 keep   = ["netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only ECO that bridges a cut clock trunk wire through M7 and routes the moved nets again"
+reason = "metal-only ECOs that redraw and bridge clock trunk landings and route the moved nets again"
 
 # ------------------------------------------------------------
 # Targets of the ECO
@@ -59,7 +59,7 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 
-# Timing and drop held as in release 1.2
+# Timing and drop held as in the flow layout
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.0

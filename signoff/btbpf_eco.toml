@@ -1,23 +1,23 @@
 # ============================================================
-# btbpf_eco.toml : sign-off of the trunk landing ECO
+# btbpf_eco.toml : sign-off of the 900 MHz released layout
 # ============================================================
 
 include = ["signoff/btbpf.limits.toml", "signoff/btbpf_common.toml", "signoff/btbpf_900.toml"]
 
 [files]
 synth = "build/synth/btbpf.v"
-def   = "build/eco/btbpf.def"
-gds   = "build/eco/btbpf.gds"
+def   = "build/trunk_redraw/btbpf.def"
+gds   = "build/trunk_redraw/btbpf.gds"
 
 # ------------------------------------------------------------
 # Frozen start
 # ------------------------------------------------------------
 
-# The ECO changes wires and vias only, on the routed layout of release 1.0.
+# The landing and redraw ECOs change wires and vias only, on the flow's routed layout.
 [frozen]
 start  = "build/final/btbpf.def"
 keep   = ["netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only ECO that redraws clock trunk landings and routes the moved nets again"
+reason = "metal-only ECOs that redraw and bridge clock trunk landings and route the moved nets again"
 
 # ------------------------------------------------------------
 # Targets of the ECO
@@ -44,7 +44,7 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 
-# Timing and drop held as in release 1.0
+# Timing and drop held as in the flow layout
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.0
