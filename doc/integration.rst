@@ -25,6 +25,18 @@ figures in which the 1 GHz grade differs. Section 9 describes the short-strip
 derivative of release 1.3, a 900 MHz part with an outline, pins and abstract
 of its own.
 
+Release 1.5 changes the RTL (six mended defects, specification sections 2.3
+to 2.5 and 4.4) and lays every grade out again from it: the flow, then the
+landing ECO and the redraw ECO on the clock trunks, whose result is the
+grade's released layout. Its outline, pins, abstract, reserved M7 groups,
+supply pins, grids, constraints and port budgets are those described in these
+notes, and the 900 MHz grade now places its pins from release 1.1's pin file,
+as the 1 GHz grade does. The figures of sections 2 to 9 (timing, power, drop,
+skew, cell counts, wire and view comparisons) were measured on the layouts of
+releases 1.1, 1.2.1 and 1.3.1 and were not copied again for release 1.5. The
+README's table of targets gives release 1.5's sign-off figures, and ``make
+handoff`` writes its hand-off views and integration reports.
+
 Release 1.1 is the layout of release 1.0 after a metal-only ECO that redrew the
 clock trunk landings at 205 buffer and clock-gate pins. ``make signoff`` built
 both from an empty build folder in run 021 at commit 8aacff0. The sign-off

@@ -12,8 +12,8 @@ design  = "design_1g.json"
 
 [files]
 synth = "build/1g/synth/btbpf.v"
-def   = "build/1g/eco/btbpf.def"
-gds   = "build/1g/eco/btbpf.gds"
+def   = "build/1g/trunk_redraw/btbpf.def"
+gds   = "build/1g/trunk_redraw/btbpf.gds"
 
 [limits]
 ir_drop_pct = 2.0

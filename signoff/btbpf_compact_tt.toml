@@ -12,8 +12,8 @@ design  = "design_compact.json"
 
 [files]
 synth = "build/compact/synth/btbpf.v"
-def   = "build/compact/trunk_eco/btbpf.def"
-gds   = "build/compact/trunk_eco/btbpf.gds"
+def   = "build/compact/trunk_redraw/btbpf.def"
+gds   = "build/compact/trunk_redraw/btbpf.gds"
 
 [limits]
 ir_drop_pct = 2.0
