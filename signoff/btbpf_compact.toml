@@ -7,10 +7,12 @@ include = ["signoff/btbpf_compact.limits.toml", "signoff/btbpf_common.toml"]
 # The derivative runs at 900 MHz, and its design file names the derivative's flow settings.
 design = "design_compact.json"
 
+# The landing ECO's layout, as for the 1 GHz grade; the bridge ECO that followed it up to
+# release 1.4 is no longer built.
 [files]
 synth = "build/compact/synth/btbpf.v"
-def   = "build/compact/trunk_eco/btbpf.def"
-gds   = "build/compact/trunk_eco/btbpf.gds"
+def   = "build/compact/eco/btbpf.def"
+gds   = "build/compact/eco/btbpf.gds"
 
 # ------------------------------------------------------------
 # Modes
