@@ -748,9 +748,10 @@ REDRAW_VERIFY = CHECKED_DEF=$(REDRAW_DEF) VERIFY_ODB=$(REDRAW_ODB) VERIFY_PLACED
 
 # Every stage is rebuilt from the RTL. Each grade (900 MHz, 1 GHz, short strip) is laid
 # out by the flow and then by the landing and redraw ECOs on the clock trunks. The
-# sign-off command runs on each grade's flow layout and on its released layout, the redraw
-# ECO, which it compares with the flow layout as a metal-only change; the own checks run
-# on the three released layouts, each even when another fails.
+# sign-off command runs on the 900 MHz flow layout, on the landing ECOs of the 1 GHz grade
+# and the short strip, and on each grade's released layout, the redraw ECO, which it
+# compares with the flow layout as a metal-only change; the own checks run on the three
+# released layouts, each even when another fails.
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG    = $(BTBPF_ROOT)/signoff/btbpf_eco.toml
