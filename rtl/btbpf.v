@@ -108,8 +108,8 @@ module btbpf #(
     wire [1:0]       event_updates_dropped;
     wire             event_misses;
     wire             event_index_hits;
-    wire             event_stream_started;
-    wire             event_hit_in_stream;
+    wire [1:0]       event_stream_started;
+    wire [1:0]       event_hit_in_stream;
     wire [WIDTH-1:0] event_end_head;
     wire [WIDTH-1:0] event_end_check;
     wire [WIDTH-1:0] event_end_overwrite;
@@ -275,8 +275,14 @@ module btbpf #(
     // ============================================================
     wire                   start_check_grant;
     wire                   start_first_grant;
-    wire                   start_valid;
+    wire [11:0]            start_ptr;
+    wire [47:2]            start_pc;
+    wire                   start_replay;
+    wire                   start_direct;
+    wire                   start_possible;
+    wire                   wait_take;
     wire [NUM_ENGINES-1:0] start_engine;
+    wire [2:0]             return_wait;
     wire [12:0]            start_span;
     wire [11:0]            start_read_ptr;
     wire [12:0]            start_remaining;
@@ -297,7 +303,6 @@ module btbpf #(
     wire [NUM_ENGINES*12-1:0] engine_range_start;
     wire [NUM_ENGINES-1:0] engine_check_wait;
     wire [NUM_ENGINES-1:0] engine_check_passed;
-    wire [1:0]             lane_duplicate_drop;
     wire [NUM_ENGINES-1:0] engine_end_head;
     wire [NUM_ENGINES-1:0] engine_end_check;
     wire [NUM_ENGINES-1:0] engine_end_overwrite;
@@ -315,9 +320,14 @@ module btbpf #(
         .ctrl_max_len          (ctrl_max_len),
         .lookup_valid          (lookup_valid),
         .lookup_ptr            (lookup_ptr),
+        .lookup_pc             (lookup_pc[47:2]),
         .hist_head             (hist_head),
         .start_check_grant     (start_check_grant),
         .start_first_grant     (start_first_grant),
+        .start_check_region    (start_check_region),
+        .start_check_known     (start_check_known),
+        .return_wait           (return_wait),
+        .return_data           (read_data),
         .engine_active         (engine_active),
         .engine_free           (engine_free),
         .engine_covered        (engine_covered),
@@ -328,11 +338,15 @@ module btbpf #(
         .engine_end_max_len    (engine_end_max_len),
         .engine_end_replaced   (engine_end_replaced),
         .engine_duplicate_drop (engine_duplicate_drop),
-        .lane_duplicate_drop   (lane_duplicate_drop),
         .engine_range_start    (engine_range_start),
         .engine_check_wait     (engine_check_wait),
         .engine_check_passed   (engine_check_passed),
-        .start_valid           (start_valid),
+        .start_ptr             (start_ptr),
+        .start_pc              (start_pc),
+        .start_direct          (start_direct),
+        .start_possible        (start_possible),
+        .start_replay          (start_replay),
+        .wait_take             (wait_take),
         .start_engine          (start_engine),
         .hold_engine           (hold_engine),
         .hold_rows             (hold_rows),
@@ -365,6 +379,7 @@ module btbpf #(
     wire [NUM_ENGINES-1:0]    engine_request_check;
     wire [NUM_ENGINES-1:0]    engine_read_grant;
     wire [NUM_ENGINES*6-1:0]  engine_region_next;
+    wire [NUM_ENGINES*3-1:0]  engine_window_match;
     wire [NUM_ENGINES-1:0]    engine_check_fail;
     wire [NUM_ENGINES-1:0]    engine_head_valid;
     wire [NUM_ENGINES*70-1:0] engine_head_data;
@@ -373,9 +388,7 @@ module btbpf #(
     wire [NUM_ENGINES*3-1:0]  return_mine;
     wire [2:0]                return_check;
     wire [2:0]                return_duplicate;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [137:0]              channel_address;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar e;
     generate
@@ -388,8 +401,8 @@ module btbpf #(
                 .core_rst         (core_rst),
                 .scan_en          (scan_en),
                 .start            (start_engine[e]),
-                .start_ptr        (lookup_ptr),
-                .start_pc         (lookup_pc[47:2]),
+                .start_ptr        (start_ptr),
+                .start_pc         (start_pc),
                 .start_span       (start_span),
                 .start_read_ptr   (start_read_ptr),
                 .start_remaining  (start_remaining),
@@ -398,9 +411,10 @@ module btbpf #(
                 .start_in_flight  (start_in_flight),
                 .start_at_head    (start_at_head),
                 .start_overwrite  (start_overwrite),
+                .start_checked    (start_replay),
                 .start_check_region (start_check_region),
                 .start_check_known  (start_check_known),
-                .lookup_ptr       (lookup_ptr),
+                .lookup_ptr       (start_ptr),
                 .covered          (engine_covered[e]),
                 .ahead            (engine_ahead[e]),
                 .hold_start       (hold_engine[e]),
@@ -425,6 +439,8 @@ module btbpf #(
                 .return_check     (return_check),
                 .return_data      (read_data),
                 .return_duplicate (return_duplicate),
+                .channel_address  (channel_address),
+                .window_match     (engine_window_match[e * 3 +: 3]),
                 .region_next      (engine_region_next[e * 6 +: 6]),
                 .check_fail       (engine_check_fail[e]),
                 .head_valid       (engine_head_valid[e]),
@@ -459,7 +475,9 @@ module btbpf #(
         .lookup_valid         (lookup_valid),
         .lookup_ptr           (lookup_ptr),
         .hist_head            (hist_head),
-        .start_valid          (start_valid),
+        .start_direct         (start_direct),
+        .start_possible       (start_possible),
+        .wait_take            (wait_take),
         .start_engine         (start_engine),
         .start_check_grant    (start_check_grant),
         .start_first_grant    (start_first_grant),
@@ -470,8 +488,10 @@ module btbpf #(
         .read_row             (read_row),
         .read_data            (read_data),
         .engine_region_next   (engine_region_next),
+        .engine_window_match  (engine_window_match),
         .engine_check_fail    (engine_check_fail),
         .return_mine          (return_mine),
+        .return_wait          (return_wait),
         .return_check         (return_check),
         .return_duplicate     (return_duplicate),
         .channel_address      (channel_address),
@@ -484,8 +504,7 @@ module btbpf #(
         .fill1_valid          (fill1_valid),
         .fill1_ready          (fill1_ready),
         .fill1_data           (fill1_data),
-        .event_fills          (event_fills),
-        .lane_duplicate_drop  (lane_duplicate_drop)
+        .event_fills          (event_fills)
     );
 
 endmodule

@@ -13,8 +13,8 @@ module btbpf_counters #(
     input  [1:0]                            event_updates_dropped,
     input                                   event_misses,
     input                                   event_index_hits,
-    input                                   event_stream_started,
-    input                                   event_hit_in_stream,
+    input  [1:0]                            event_stream_started,
+    input  [1:0]                            event_hit_in_stream,
     input  [$clog2(NUM_ENGINES + 1) - 1:0]  event_end_head,
     input  [$clog2(NUM_ENGINES + 1) - 1:0]  event_end_check,
     input  [$clog2(NUM_ENGINES + 1) - 1:0]  event_end_overwrite,
@@ -40,8 +40,8 @@ module btbpf_counters #(
     assign increment[127: 96] = {30'd0, event_updates_dropped};
     assign increment[159:128] = {31'd0, event_misses};
     assign increment[191:160] = {31'd0, event_index_hits};
-    assign increment[223:192] = {31'd0, event_stream_started};
-    assign increment[255:224] = {31'd0, event_hit_in_stream};
+    assign increment[223:192] = {30'd0, event_stream_started};
+    assign increment[255:224] = {30'd0, event_hit_in_stream};
     assign increment[287:256] = {{(32 - WIDTH){1'b0}}, event_end_head};
     assign increment[319:288] = {{(32 - WIDTH){1'b0}}, event_end_check};
     assign increment[351:320] = {{(32 - WIDTH){1'b0}}, event_end_overwrite};

@@ -21,6 +21,7 @@ module btbpf_engine #(
     input                       start_in_flight,
     input                       start_at_head,
     input                       start_overwrite,
+    input                       start_checked,
     input  [5:0]                start_check_region,
     input                       start_check_known,
 
@@ -53,6 +54,8 @@ module btbpf_engine #(
     input  [2:0]                return_check,
     input  [191:0]              return_data,
     input  [2:0]                return_duplicate,
+    input  [137:0]              channel_address,
+    output [2:0]                window_match,
     output [5:0]                region_next,
     output                      check_fail,
 
@@ -118,12 +121,12 @@ module btbpf_engine #(
     // Start check
     // A marker carries its region. A record does not, so its region comes
     // from the region log at the start, or from the append that wrote the
-    // check entry while the engine still had to read it. Where the log no
-    // longer knows it, the address bits of the record decide alone.
+    // check entry while the engine still had to read it. A record whose
+    // region the log no longer knows fails.
     wire check_marker = check_entry[61:46] == MARKER_CODE;
     wire check_low    = check_entry[39:0] == pc_q[41:2];
     wire check_high   = check_entry[45:40] == pc_q[47:42];
-    wire region_match = ~check_known_q | (check_region_q == pc_q[47:42]);
+    wire region_match = check_known_q & (check_region_q == pc_q[47:42]);
     wire check_bad    = check_arrive & ~(check_low & (check_marker ? check_high : region_match));
     wire check_good   = check_arrive & ~check_bad;
 
@@ -247,6 +250,13 @@ module btbpf_engine #(
     wire [3:0] push_mask = {3'b000, push} << write_slot_q;
     wire [3:0] pop_mask  = {3'b000, pop} << read_slot_q;
 
+    // A start keeps the window, which then fills the records of a replaced
+    // stream ahead of the new one. Other windows may have dropped copies of
+    // those records. Reads in flight are discarded.
+    wire [3:0] slot_valid_next = (slot_valid_q | push_mask) & ~pop_mask;
+    wire [2:0] window_count    = {2'b00, slot_valid_next[0]} + {2'b00, slot_valid_next[1]}
+                               + {2'b00, slot_valid_next[2]} + {2'b00, slot_valid_next[3]};
+
     always @(posedge clk) begin
         if (core_rst) begin
             active_q       <= 1'b0;
@@ -265,17 +275,17 @@ module btbpf_engine #(
         end else if (start) begin
             active_q       <= 1'b1;
             need_check_q   <= start_need_check;
-            check_flight_q <= ~start_need_check;
-            check_passed_q <= 1'b0;
+            check_flight_q <= ~start_need_check & ~start_checked;
+            check_passed_q <= start_checked;
             exhausted_q    <= start_exhausted;
-            occupancy_q    <= {2'b00, start_in_flight};
+            occupancy_q    <= window_count + {2'b00, start_in_flight};
             dropped_q      <= 1'b0;
             at_head_q      <= start_at_head;
             overwrite_q    <= start_overwrite;
-            request_q      <= ~start_at_head & ~start_overwrite & ~start_exhausted;
-            slot_valid_q   <= 4'b0000;
-            read_slot_q    <= 2'd0;
-            write_slot_q   <= 2'd0;
+            request_q      <= ~start_at_head & ~start_overwrite & ~start_exhausted & ~window_count[2];
+            slot_valid_q   <= slot_valid_next;
+            read_slot_q    <= read_slot_q + {1'b0, pop};
+            write_slot_q   <= write_slot_q + {1'b0, push};
         end else if (check_bad) begin
             active_q       <= 1'b0;
             check_flight_q <= 1'b0;
@@ -296,7 +306,7 @@ module btbpf_engine #(
             at_head_q      <= at_head_next;
             overwrite_q    <= overwrite_next;
             request_q      <= request_next & ~cut_last;
-            slot_valid_q   <= (slot_valid_q | push_mask) & ~pop_mask;
+            slot_valid_q   <= slot_valid_next;
             read_slot_q    <= read_slot_q + {1'b0, pop};
             write_slot_q   <= write_slot_q + {1'b0, push};
         end
@@ -352,6 +362,7 @@ module btbpf_engine #(
     wire [279:0] slot_data;
 
     genvar i;
+    genvar c;
     generate
         for (i = 0; i < 4; i = i + 1) begin : gen_slot
             wire       slot_clk;
@@ -370,6 +381,16 @@ module btbpf_engine #(
                 entry_q <= slot_entry;
 
             assign slot_data[i * 70 +: 70] = entry_q;
+        end
+
+        for (c = 0; c < 3; c = c + 1) begin : gen_match
+            wire [3:0] slot_hit;
+
+            for (i = 0; i < 4; i = i + 1) begin : gen_compare
+                assign slot_hit[i] = slot_valid_q[i] & (slot_data[i * 70 +: 46] == channel_address[c * 46 +: 46]);
+            end
+
+            assign window_match[c] = |slot_hit;
         end
     endgenerate
 

@@ -18,7 +18,9 @@ module btbpf_fill_arb #(
     input                          lookup_valid,
     input  [11:0]                  lookup_ptr,
     input  [11:0]                  hist_head,
-    input                          start_valid,
+    input                          start_direct,
+    input                          start_possible,
+    input                          wait_take,
     input  [NUM_ENGINES-1:0]       start_engine,
     output                         start_check_grant,
     output                         start_first_grant,
@@ -34,8 +36,10 @@ module btbpf_fill_arb #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     input  [NUM_ENGINES*6-1:0]     engine_region_next,
+    input  [NUM_ENGINES*3-1:0]     engine_window_match,
     input  [NUM_ENGINES-1:0]       engine_check_fail,
     output [NUM_ENGINES*3-1:0]     return_mine,
+    output [2:0]                   return_wait,
     output [2:0]                   return_check,
     output [2:0]                   return_duplicate,
     output [137:0]                 channel_address,
@@ -51,9 +55,10 @@ module btbpf_fill_arb #(
     input                          fill1_ready,
     output [71:0]                  fill1_data,
 
-    output reg [1:0]               event_fills,
-    output [1:0]                   lane_duplicate_drop
+    output reg [1:0]               event_fills
 );
+
+    localparam [15:0] MARKER_CODE = 16'h8000;
 
     genvar e;
     genvar f;
@@ -70,7 +75,9 @@ module btbpf_fill_arb #(
     // ------------------------------------------------------------
     // A lookup reads the entry before its pointer and the entry at it in
     // the same cycle. Neighbouring banks sit on different channels, so the
-    // two reads never compete with each other.
+    // two reads never compete with each other. A replayed start makes no
+    // read, because its check has passed and its engine's window may still
+    // hold the records of the stream that it replaces.
     wire [11:0] check_ptr = lookup_ptr - 12'd1;
 
     wire check_written = (hist_wr_valid[0] & (hist_wr_bank0 == check_ptr[3:0]))
@@ -88,12 +95,14 @@ module btbpf_fill_arb #(
     wire [2:0] first_channel_hot = 3'b001 << first_channel;
 
     // Channels are held for a lookup before its start is confirmed, to keep
-    // the range check of the running streams off the grant path.
+    // the range check of the running streams off the grant path. The first
+    // read is made only by a lookup that can start at once.
     wire [2:0] start_reserved = ({3{start_check_grant}} & check_channel_hot)
-                              | ({3{start_first_grant}} & first_channel_hot);
+                              | ({3{start_first_grant & start_possible}} & first_channel_hot);
 
-    wire [2:0] start_check_read = {3{start_valid & start_check_grant}} & check_channel_hot;
-    wire [2:0] start_first_read = {3{start_valid & start_first_grant}} & first_channel_hot;
+    wire       check_issue      = (start_direct | wait_take) & start_check_grant;
+    wire [2:0] start_check_read = {3{check_issue}} & check_channel_hot;
+    wire [2:0] start_first_read = {3{start_direct & start_first_grant}} & first_channel_hot;
 
     // ------------------------------------------------------------
     // Engine candidates
@@ -161,6 +170,9 @@ module btbpf_fill_arb #(
     reg [2:0]               stage0_check_q;
     reg [2:0]               stage1_check_q;
     reg [2:0]               stage2_check_q;
+    reg [2:0]               stage0_wait_q;
+    reg [2:0]               stage1_wait_q;
+    reg [2:0]               stage2_wait_q;
 
     wire [NUM_ENGINES*3-1:0] stage0_engine_next;
     wire [2:0]               stage0_check_next;
@@ -169,8 +181,8 @@ module btbpf_fill_arb #(
     reg [15:0] select_next;
 
     always @(*) begin
-        select_next = ({16{start_valid & start_check_grant}} & (16'd1 << check_ptr[3:0]))
-                    | ({16{start_valid & start_first_grant}} & (16'd1 << lookup_ptr[3:0]));
+        select_next = ({16{check_issue}} & (16'd1 << check_ptr[3:0]))
+                    | ({16{start_direct & start_first_grant}} & (16'd1 << lookup_ptr[3:0]));
         for (k = 0; k < NUM_ENGINES; k = k + 1)
             select_next = select_next | ({16{engine_read_grant[k]}} & engine_bank_hot[k * 16 +: 16]);
     end
@@ -196,7 +208,7 @@ module btbpf_fill_arb #(
             assign read_row[c * 8 +: 8] = row;
 
             assign stage0_engine_next[c * NUM_ENGINES +: NUM_ENGINES] = (granted & ~kill)
-                                                                      | ({NUM_ENGINES{start_check_read[c] | start_first_read[c]}} & start_engine);
+                                                                      | ({NUM_ENGINES{(start_direct & start_check_read[c]) | start_first_read[c]}} & start_engine);
             assign stage0_check_next[c] = start_check_read[c] | |(granted & engine_request_check);
         end
     endgenerate
@@ -206,10 +218,16 @@ module btbpf_fill_arb #(
             stage0_engine_q <= {(NUM_ENGINES * 3){1'b0}};
             stage1_engine_q <= {(NUM_ENGINES * 3){1'b0}};
             stage2_engine_q <= {(NUM_ENGINES * 3){1'b0}};
+            stage0_wait_q   <= 3'b000;
+            stage1_wait_q   <= 3'b000;
+            stage2_wait_q   <= 3'b000;
         end else begin
             stage0_engine_q <= stage0_engine_next;
             stage1_engine_q <= stage0_engine_q & ~kill_all;
             stage2_engine_q <= stage1_engine_q & ~kill_all;
+            stage0_wait_q   <= {3{wait_take}} & start_check_read;
+            stage1_wait_q   <= stage0_wait_q;
+            stage2_wait_q   <= stage1_wait_q;
         end
     end
 
@@ -242,6 +260,7 @@ module btbpf_fill_arb #(
     endgenerate
 
     assign return_check = stage2_check_q;
+    assign return_wait  = stage2_wait_q;
 
     // ============================================================
     // Insertion arbiter
@@ -340,10 +359,6 @@ module btbpf_fill_arb #(
     wire [2:0]   lane1_queued_valid;
     wire [137:0] lane0_queued_address;
     wire [137:0] lane1_queued_address;
-    wire         leaving0;
-    wire         leaving1;
-    wire         drop0;
-    wire         drop1;
 
     btbpf_fill_lane u_lane0 (
         .clk            (clk),
@@ -357,8 +372,6 @@ module btbpf_fill_arb #(
         .fill_data      (fill0_data),
         .queued_valid   (lane0_queued_valid),
         .queued_address (lane0_queued_address),
-        .leaving        (leaving0),
-        .drop           (drop0),
         .sent_valid     (sent0),
         .sent_address   (sent0_address)
     );
@@ -375,8 +388,6 @@ module btbpf_fill_arb #(
         .fill_data      (fill1_data),
         .queued_valid   (lane1_queued_valid),
         .queued_address (lane1_queued_address),
-        .leaving        (leaving1),
-        .drop           (drop1),
         .sent_valid     (sent1),
         .sent_address   (sent1_address)
     );
@@ -388,11 +399,20 @@ module btbpf_fill_arb #(
     // ------------------------------------------------------------
     // Entering records
     // ------------------------------------------------------------
+    wire [1:0] entering;
+
     generate
         for (c = 0; c < 3; c = c + 1) begin : gen_entering
             wire [39:0] address = read_data[c * 64 +: 40];
 
             assign channel_address[c * 46 +: 46] = {stage2_region_q[c * 6 +: 6], address};
+
+            if (c < 2) begin : gen_lower_channel
+                wire [NUM_ENGINES-1:0] owner = stage2_engine_q[c * NUM_ENGINES +: NUM_ENGINES];
+                wire [15:0]            code  = read_data[c * 64 + 46 +: 16];
+
+                assign entering[c] = |owner & ~stage2_check_q[c] & (code != MARKER_CODE);
+            end
         end
     endgenerate
 
@@ -451,19 +471,21 @@ module btbpf_fill_arb #(
     // ------------------------------------------------------------
     // Duplicate result
     // ------------------------------------------------------------
-    // Records are compared only with copies that will certainly be sent: the
-    // filter, the places of both lanes and the fills sent at the last edge.
-    // A record dropped against one of them is therefore always filled once.
-    // Windows may hold one address twice; the copy that leaves its lane's
-    // issue register second is dropped there (below).
+    // A record is a duplicate when its address is in the filter, in a fill
+    // lane, in any window, or on a lower channel in the same cycle. No two
+    // kept entries can then share an address, so the fills need no compare.
+    // Windows are never discarded while they hold records, so every copy
+    // compared will be filled.
     wire [7:0]   lane_valid   = {sent1, lane1_queued_valid, sent0, lane0_queued_valid};
     wire [367:0] lane_address = {sent1_address, lane1_queued_address, sent0_address, lane0_queued_address};
 
     generate
         for (c = 0; c < 3; c = c + 1) begin : gen_duplicate
-            wire [45:0] address = channel_address[c * 46 +: 46];
-            wire [31:0] filter_hit;
-            wire [7:0]  lane_hit;
+            wire [45:0]            address = channel_address[c * 46 +: 46];
+            wire [31:0]            filter_hit;
+            wire [7:0]             lane_hit;
+            wire [NUM_ENGINES-1:0] window_hit;
+            wire [2:0]             lower_hit;
 
             for (i = 0; i < 32; i = i + 1) begin : gen_filter_compare
                 assign filter_hit[i] = filter_valid_q[i] & (filter_entry[i * 46 +: 46] == address);
@@ -473,49 +495,21 @@ module btbpf_fill_arb #(
                 assign lane_hit[i] = lane_valid[i] & (lane_address[i * 46 +: 46] == address);
             end
 
-            assign return_duplicate[c] = |filter_hit | |lane_hit;
-        end
-    endgenerate
-
-    // ------------------------------------------------------------
-    // Duplicates leaving the issue registers
-    // ------------------------------------------------------------
-    // The entry leaving a lane's issue register is compared with the filter,
-    // the output and skid registers of both lanes and the fills sent at the
-    // last edge, and lane 1's also with the entry leaving lane 0's issue
-    // register in the same cycle. Every copy compared is sent, so a fill of
-    // an address is never followed by another within 32 fills.
-    wire [5:0]   placed_valid   = {sent1, lane1_queued_valid[2:1], sent0, lane0_queued_valid[2:1]};
-    wire [275:0] placed_address = {sent1_address, lane1_queued_address[137:46],
-                                   sent0_address, lane0_queued_address[137:46]};
-
-    wire [91:0] issue_address = {lane1_queued_address[45:0], lane0_queued_address[45:0]};
-    wire [1:0]  issue_match;
-
-    generate
-        for (c = 0; c < 2; c = c + 1) begin : gen_issue_duplicate
-            wire [45:0] address = issue_address[c * 46 +: 46];
-            wire [31:0] filter_hit;
-            wire [5:0]  placed_hit;
-
-            for (i = 0; i < 32; i = i + 1) begin : gen_filter_compare
-                assign filter_hit[i] = filter_valid_q[i] & (filter_entry[i * 46 +: 46] == address);
+            for (e = 0; e < NUM_ENGINES; e = e + 1) begin : gen_window
+                assign window_hit[e] = engine_window_match[e * 3 + c];
             end
 
-            for (i = 0; i < 6; i = i + 1) begin : gen_placed_compare
-                assign placed_hit[i] = placed_valid[i] & (placed_address[i * 46 +: 46] == address);
+            for (i = 0; i < 3; i = i + 1) begin : gen_lower
+                if (i < c) begin : gen_compare
+                    assign lower_hit[i] = entering[i] & (channel_address[i * 46 +: 46] == address);
+                end else begin : gen_none
+                    assign lower_hit[i] = 1'b0;
+                end
             end
 
-            assign issue_match[c] = |filter_hit | |placed_hit;
+            assign return_duplicate[c] = |filter_hit | |lane_hit | |window_hit | |lower_hit;
         end
     endgenerate
-
-    wire issue_pair = leaving0 & (issue_address[91:46] == issue_address[45:0]);
-
-    assign drop0 = leaving0 & issue_match[0];
-    assign drop1 = leaving1 & (issue_match[1] | issue_pair);
-
-    assign lane_duplicate_drop = {drop1, drop0};
 
     // ------------------------------------------------------------
     // Fill count

@@ -14,8 +14,6 @@ module btbpf_fill_lane (
     output [71:0]  fill_data,
     output [2:0]   queued_valid,
     output [137:0] queued_address,
-    output         leaving,
-    input          drop,
     output         sent_valid,
     output [45:0]  sent_address
 );
@@ -44,12 +42,6 @@ module btbpf_fill_lane (
     wire out_stays   = out_valid_q & ~fill_ready;
     wire issue_stays = out_stays & hold_valid_q & issue_valid_q;
 
-    // The issue entry leaves for the output or skid register whenever it does
-    // not stay. The duplicate filter may drop it as it leaves.
-    wire issue_moves = issue_valid_q & ~drop;
-
-    assign leaving = issue_valid_q & ~issue_stays;
-
     // ------------------------------------------------------------
     // Valid bits
     // ------------------------------------------------------------
@@ -61,8 +53,8 @@ module btbpf_fill_lane (
             sent_valid_q  <= 1'b0;
         end else begin
             issue_valid_q <= issue_stays ? 1'b1 : grant;
-            out_valid_q   <= out_stays | hold_valid_q | issue_moves;
-            hold_valid_q  <= out_stays ? hold_valid_q | issue_moves : hold_valid_q & issue_moves;
+            out_valid_q   <= out_stays | hold_valid_q | issue_valid_q;
+            hold_valid_q  <= out_stays ? hold_valid_q | issue_valid_q : hold_valid_q & issue_valid_q;
             sent_valid_q  <= transfer;
         end
     end

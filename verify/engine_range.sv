@@ -10,6 +10,7 @@ module engine_range (
     input  [11:0]  max_len,
     input          check_grant,
     input          first_grant,
+    input          replay,
     input          start_at_head,
     input          start_overwrite,
     input          hold_start,
@@ -36,10 +37,12 @@ module engine_range (
     // ------------------------------------------------------------
     // Start values as the engine control forms them
     // ------------------------------------------------------------
-    wire        in_flight = check_grant & first_grant;
-    wire [12:0] span      = {max_len == 12'd0, max_len};
-    wire [11:0] read_ptr  = in_flight   ? lookup_ptr + 12'd1 :
-                            check_grant ? lookup_ptr :
+    // A replayed start has passed its check and makes no read.
+    wire        check_done = check_grant | replay;
+    wire        in_flight  = check_grant & first_grant & ~replay;
+    wire [12:0] span       = {max_len == 12'd0, max_len};
+    wire [11:0] read_ptr   = in_flight  ? lookup_ptr + 12'd1 :
+                             check_done ? lookup_ptr :
                                           lookup_ptr - 12'd1;
 
     wire        request;
@@ -69,10 +72,11 @@ module engine_range (
         .start_read_ptr   (read_ptr),
         .start_remaining  (span - {12'd0, in_flight}),
         .start_exhausted  (in_flight & (max_len == 12'd1)),
-        .start_need_check (~check_grant),
+        .start_need_check (~check_done),
         .start_in_flight  (in_flight),
         .start_at_head    (start_at_head),
         .start_overwrite  (start_overwrite),
+        .start_checked    (replay),
         .start_check_region (6'd0),
         .start_check_known  (1'b0),
         .lookup_ptr       (lookup_ptr),
@@ -100,6 +104,8 @@ module engine_range (
         .return_check     (return_check),
         .return_data      (return_data),
         .return_duplicate (return_duplicate),
+        .channel_address  (138'd0),
+        .window_match     (),
         .region_next      (),
         .check_fail       (),
         .head_valid       (head_valid),
