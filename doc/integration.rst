@@ -876,7 +876,9 @@ below, and the interface specification, section 6, gives them edge by edge.
 |             | wait states of the       |                          |                  |
 |             | interface specification, |                          |                  |
 |             | section 3.1, after that  |                          |                  |
-|             | one.                     |                          |                  |
+|             | one, or one more after   |                          |                  |
+|             | an APB reset of one      |                          |                  |
+|             | ``pclk`` cycle.          |                          |                  |
 +-------------+--------------------------+--------------------------+------------------+
 
 The core side takes no control while it is in reset or sweeping, and a request

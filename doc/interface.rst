@@ -192,8 +192,8 @@ pattern. Any 33 consecutive fills therefore carry 33 different addresses.
 
 A stream that ends by the head, overwrite or length rule still delivers the
 records it has requested, so its last fills can follow the end of the stream.
-The fills of a stream that ends by the start check or by replacement are
-discarded unless they have already entered a lane.
+A replaced stream delivers the records in its window. A stream that ends by
+the start check gives no fill.
 
 2.5 Throughput and latency
 --------------------------
@@ -321,13 +321,17 @@ cycle.
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 5   | 0x114  | INDEX_HITS       | Lookups that hit                     | 1                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 6   | 0x118  | STREAMS_STARTED  | Streams started, replacements        | 1                   |
-|     |        |                  | included                             |                     |
+| 6   | 0x118  | STREAMS_STARTED  | Streams started on an engine, and    | 2                   |
+|     |        |                  | streams of the start register whose  |                     |
+|     |        |                  | check failed                         |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 7   | 0x11C  | HITS_IN_STREAM   | Hits that started nothing because an | 1                   |
+| 7   | 0x11C  | HITS_IN_STREAM   | Hits that started nothing because an | 2                   |
 |     |        |                  | active engine had requested the      |                     |
 |     |        |                  | entry at their pointer or requests   |                     |
-|     |        |                  | it next                              |                     |
+|     |        |                  | it next, when looked up or when      |                     |
+|     |        |                  | replayed from the start register, or |                     |
+|     |        |                  | because no engine was free and the   |                     |
+|     |        |                  | start register could not take them   |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 8   | 0x120  | END_HEAD         | Streams ended at the write pointer   | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
@@ -344,14 +348,14 @@ cycle.
 |     |        |                  | cut it                               |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 12  | 0x130  | END_REPLACED     | Active streams ended because their   | 1                   |
-|     |        |                  | engine was replaced                  |                     |
+|     |        |                  | engine was taken for a replayed      |                     |
+|     |        |                  | stream                               |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 13  | 0x134  | FILLS            | Fill transfers on both lanes         | 2                   |
 +-----+--------+------------------+--------------------------------------+---------------------+
-| 14  | 0x138  | DUPLICATES       | Records dropped as duplicates as     | 5                   |
-|     |        |                  | they enter a window or leave a       |                     |
-|     |        |                  | lane's issue register. Markers are   |                     |
-|     |        |                  | not counted.                         |                     |
+| 14  | 0x138  | DUPLICATES       | Records dropped as duplicates as     | 3                   |
+|     |        |                  | they enter a window. Markers are not |                     |
+|     |        |                  | counted.                             |                     |
 +-----+--------+------------------+--------------------------------------+---------------------+
 | 15  | 0x13C  | BUSY_CYCLES      | Active engines, summed over cycles   | ``NUM_ENGINES``     |
 +-----+--------+------------------+--------------------------------------+---------------------+
@@ -387,7 +391,9 @@ is. The rules are the following:
 * RECORDS, FAR_DROPPED and TRIGGERS count a commit, and MISSES a miss, only
   when the core sees ENABLE at 1 in the cycle after the transfer.
 * STREAMS_STARTED and HITS_IN_STREAM count a hit only when the core sees ENABLE
-  at 1 in the cycle in which its stream would start.
+  at 1 in the cycle in which its stream would start. A hit taken into the start
+  register is counted when its check fails or when it is replayed, whatever
+  ENABLE is then.
 * UPDATES_DROPPED and INDEX_HITS go on for the updates and lookups already in
   flight.
 * The five END counters, FILLS, DUPLICATES and BUSY_CYCLES go on for the
@@ -483,16 +489,14 @@ either outcome.
 |                              | in the start cycle, is still delivered if the  |
 |                              | stream's start check passes.                   |
 +------------------------------+------------------------------------------------+
-| Two engines holding one      | Both windows can hold it. A copy that meets    |
-| address                      | another copy of the address in the filter or a |
-|                              | fill lane is dropped, as it enters its window  |
-|                              | or leaves its lane's issue register, and       |
-|                              | counted in DUPLICATES. Which engine fills the  |
-|                              | address is free. A copy is dropped only        |
-|                              | against one that is or will be filled, so the  |
-|                              | address is filled even when the other engine   |
-|                              | is replaced or fails its start check           |
-|                              | (specification, section 2.5).                  |
+| Two engines holding one      | The copy that enters a window second, or on    |
+| address                      | the higher read channel in one cycle, is       |
+|                              | dropped as it enters and counted in            |
+|                              | DUPLICATES, and takes no fill slot. A copy is  |
+|                              | dropped only against one that will be filled,  |
+|                              | so the address is filled once even when the    |
+|                              | other engine is replaced (specification,       |
+|                              | section 2.5).                                  |
 +------------------------------+------------------------------------------------+
 | A miss inside a running      | The miss is accepted and looked up. A hit on   |
 | stream                       | an entry that an active engine has requested,  |
@@ -508,15 +512,22 @@ either outcome.
 |                              | passes, the running engine is cut there. It    |
 |                              | fills the entries before the pointer and ends  |
 |                              | in END_MAX_LEN, and the new one fills the      |
-|                              | entries from it on. If the check fails, or the |
-|                              | new stream's engine is replaced first, the     |
+|                              | entries from it on. If the check fails, the    |
 |                              | running engine goes on as if the hit had not   |
 |                              | come.                                          |
 +------------------------------+------------------------------------------------+
-| A hit while no engine is     | The engine that started longest ago is         |
-| free                         | replaced, and its window and reads in flight   |
-|                              | are discarded. Its stream is counted in        |
-|                              | END_REPLACED unless it had already ended.      |
+| A hit while no engine is     | The hit waits in the start register, and no    |
+| free                         | engine is touched until its check returns. A   |
+|                              | failing check counts END_CHECK. A passed check |
+|                              | starts the stream in the next cycle on a free  |
+|                              | engine or on the one that started longest ago, |
+|                              | which is replaced (END_REPLACED unless its     |
+|                              | stream had ended). The replaced stream's reads |
+|                              | in flight are discarded and its window is      |
+|                              | filled first. A hit that finds the register    |
+|                              | taken, or the bank of its check entry written, |
+|                              | starts nothing and is counted in               |
+|                              | HITS_IN_STREAM.                                |
 +------------------------------+------------------------------------------------+
 | A hit while several engines  | Which engine starts is free.                   |
 | are free                     |                                                |
@@ -526,7 +537,7 @@ either outcome.
 |                              | maximum length, replacement.                   |
 +------------------------------+------------------------------------------------+
 | A start check that fails     | The stream stays counted under that cause. Its |
-| after the stream has ended   | window and reads in flight are discarded.      |
+| after the stream has ended   | reads in flight are discarded.                 |
 | by the head, overwrite or    |                                                |
 | length rule                  |                                                |
 +------------------------------+------------------------------------------------+
@@ -569,9 +580,10 @@ either outcome.
 | when an APB reset begins     | reset. A register access completes with one    |
 |                              | wait state once the reset ends, and a counter  |
 |                              | read is served as a new read, with the wait    |
-|                              | states of section 3.1 after that one. A write  |
-|                              | completed in this way takes effect after the   |
-|                              | reset values have been loaded.                 |
+|                              | states of section 3.1 after that one, or one   |
+|                              | more after an APB reset of one ``pclk`` cycle. |
+|                              | A write completed in this way takes effect     |
+|                              | after the reset values have been loaded.       |
 +------------------------------+------------------------------------------------+
 
 6. Resets
@@ -623,7 +635,8 @@ An APB reset has the same timing on ``pclk`` edges, with ``presetn``,
 ready outputs. ``apb_pready`` is masked by ``apb_rst``, so it is low from edge
 2 on. For an access whose setup phase fell inside the APB reset, a register
 access completes with one wait state once the reset ends, and a counter read is
-served as a new read, with the wait states of section 3.1 after that one.
+served as a new read, with the wait states of section 3.1 after that one, or one
+more after an APB reset of one ``pclk`` cycle.
 
 6.2 Core reset alone
 --------------------
@@ -693,7 +706,8 @@ The effects of an APB reset alone are listed below.
 |                          | progress is held off. A register access completes with |
 |                          | one wait state once the reset ends, and a counter read |
 |                          | is served as a new read, with the wait states of       |
-|                          | section 3.1 after that one.                            |
+|                          | section 3.1 after that one, or one more after an APB   |
+|                          | reset of one ``pclk`` cycle.                           |
 +--------------------------+--------------------------------------------------------+
 | CTRL and MAX_LEN         | Reset values, 0x0000_0001 and 0x0000_0100.             |
 +--------------------------+--------------------------------------------------------+
