@@ -183,19 +183,39 @@ passes, each engine held at *h* is cut there. Its length becomes (*h* - start
 pointer) mod 4,096, and it ends under the length rule (END_MAX_LEN) once it has
 requested the entry before *h*. It still delivers the entries that it
 requested, and its window and reads in flight are kept. When the check fails,
-the new stream's engine is taken for another stream before its check returns,
 or the new stream ends before it issues its own check read, the hold is
 released, and the engine goes on as if the hit had not come. A passed check
 cuts one engine at one point per cycle, so an engine held by two new streams
-stays held until its turn. An engine that is cut and replaced in the same cycle
-is replaced.
+stays held until its turn.
 
 Any other hit starts a stream in the cycle after the lookup result is
 registered. The stream takes a free engine, which is an engine that is not
 active, whose window is empty and that has no entry read in flight. Which free
-engine is taken is not specified. When no engine is free, the engine that
-started longest ago is taken, whether or not its stream has ended, and its
-window and reads in flight are discarded.
+engine is taken is not specified.
+
+A hit that finds no engine free touches no engine until its start check has
+passed. It is taken into the start register, provided that the register is
+empty and the bank of the entry before *h* is not written in the start cycle,
+and its check read goes out in that cycle. When the check returns three cycles
+later, the register compares it as an engine does (below). A failing check
+clears the register, and the stream is counted in END_CHECK. A passed check
+replays the stream as a start in the next cycle. The replayed stream takes a
+free engine or, when none is free, the engine that started longest ago,
+whether or not its stream has ended. It starts with its check passed and makes
+no read in the start cycle, so its engine requests the entry at *h* first.
+Each engine whose range holds *h* ahead of its next pointer holds there and is
+cut at *h* in the next cycle. A replayed stream whose pointer an active engine
+has requested, or requests next, starts nothing and is counted in
+HITS_IN_STREAM.
+
+The lookup of a replay cycle is taken into the start register whatever the
+engines hold, because they compare their ranges with one pointer in a cycle,
+and it is compared with them when it is replayed. A hit that is not taken into
+the register starts nothing and is counted in HITS_IN_STREAM.
+
+An engine taken for a replayed stream while its stream is active is replaced
+(END_REPLACED). Its reads in flight are discarded, and its window keeps the
+records that it holds, which are filled ahead of those of the new stream.
 
 An engine holds its start pointer, its next pointer, the region of its stream,
 its remaining length and a window of four entries. The region starts as the
@@ -225,15 +245,12 @@ it, and after a core reset the previous region is 0. The region of a record is
 that of the last region change at or before it, or the region before the
 oldest change kept. When more than eight region changes have been appended
 after the record, or the record was appended before the last core reset, its
-region is unknown and bits 39:0 decide alone. Failing such a record instead
-would end most streams of code that calls between regions, such as a program
-and its shared libraries.
-
-A stale pointer whose check slot now holds a record of another region with the
-same bits 39:0 therefore still passes when more than eight region changes
-follow that record. Its stream then fills addresses of no committed branch.
-This is a known limitation: a record would need its region, or the index the
-age of its pointer, to close it.
+region is unknown and the check fails. A trigger whose record is followed by
+more than eight region changes in the history therefore starts no stream,
+although its entry may be intact. Code that stays in one region never meets
+this case. In code that changes region often, for example on every call into
+a shared library in another region, a trigger is replayed only while at most
+eight region changes have been appended after it.
 
 The engine then requests the next entry whenever its window has room, counting
 the entries in flight. Each request of a record or a marker advances the
@@ -249,9 +266,10 @@ dropped as a duplicate (section 2.5). The window releases its entries in the
 order they were written.
 
 An engine is active from its start until its stream ends. A stream that ends by
-the start check or by replacement is discarded at once, with its window and its
-reads in flight. A stream that ends for any other cause still delivers the
-records it has requested.
+the start check is discarded at once with its reads in flight, because its
+window is still empty. A replaced stream delivers the records in its window,
+and its reads in flight are discarded. A stream that ends for any other cause
+delivers every record that it has requested.
 
 2.4 End of stream
 -----------------
@@ -281,8 +299,8 @@ pointer is the entry that the engine requests next.
 |                 | later stream has cut it (section 2.3). The     |                |
 |                 | check read does not count, and 0 means 4,096.  |                |
 +-----------------+------------------------------------------------+----------------+
-| Replacement     | The engine is taken for a new stream while its | END_REPLACED   |
-|                 | stream is active.                              |                |
+| Replacement     | The engine is taken for a replayed stream      | END_REPLACED   |
+|                 | while its stream is active (section 2.3).      |                |
 +-----------------+------------------------------------------------+----------------+
 
 The head and overwrite conditions are evaluated in each cycle, on the pointer
@@ -296,7 +314,7 @@ at the write pointer for later entries.
 
 A stream can end by the head, overwrite or length rule before its start check
 returns, which happens three cycles after the start. It stays counted under
-that cause, and a failing check still discards its window and reads in flight.
+that cause, and a failing check still discards its reads in flight.
 A stale pointer that equals the write pointer, for example, ends by the head
 rule and gives no fill. With a failing check, and unless the head or overwrite
 rule ends it first, a stream of length 3 or more is counted in END_CHECK, and
@@ -331,25 +349,17 @@ entering a window is compared with the following:
 * The filter.
 * The issue, output and skid registers of each lane, and the fill that each
   lane transferred at the last edge.
+* Every window.
+* The records entering on lower-numbered read channels in the same cycle.
 
-A record that matches is dropped on entry. Records are not compared with other
-windows or with the records entering on other read channels, so two windows
-can hold one address. Each lane therefore compares the fill that leaves its
-issue register with the following:
-
-* The filter.
-* The output and skid registers of both lanes, and the fills transferred at
-  the last edge.
-* For lane 1, the fill that leaves lane 0's issue register in the same cycle.
-
-A fill that matches is dropped there and costs its lane one slot. Markers and
-check entries are not compared. Every compare is made against a copy that will
-certainly be transferred, so a record is dropped only when another copy of its
-address is or will be filled. Replacing an engine or failing a start check
-therefore never loses a record that was dropped against its copy. Each dropped
-record is counted (DUPLICATES), which can rise by up to five in a cycle. Two
-fills of one address are at least 33 fills apart in transfer order, whatever
-the ready pattern.
+A record that matches is dropped on entry and counted (DUPLICATES), which can
+rise by up to three in a cycle. Markers and check entries are not compared. No
+two entries in the windows and lanes therefore share an address, and a lane
+never carries a duplicate. A window holds records only after its stream's
+check has passed, and no window is discarded while it holds records, since a
+replaced engine still delivers its window (section 2.3). A record is therefore
+dropped only against a copy that will be filled. Two fills of one address are
+at least 33 fills apart in transfer order, whatever the ready pattern.
 
 2.6 Control and counters
 ------------------------
