@@ -63,7 +63,10 @@
       "+test=backpressure",
       "+test=apb",
       "+test=crossings",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=stale_replace",
+      "+test=region_unknown",
+      "+test=duplicate_rate"
     ]
   },
   "spec": "doc/specification.rst",
