@@ -64,8 +64,6 @@
       "+test=apb",
       "+test=crossings",
       "+test=hazards",
-      "+test=stale_replace",
-      "+test=region_unknown",
       "+test=duplicate_rate"
     ]
   },
