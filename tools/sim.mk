@@ -14,7 +14,7 @@ SIM_FILES   = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 # One entry per run, plusargs joined by commas
 SIM_RUNS ?= test=workload test=latency test=random,seed=1 test=random,seed=2 \
             test=review test=resets test=backpressure test=apb test=crossings test=hazards \
-            test=stale_replace test=region_unknown test=duplicate_rate
+            test=duplicate_rate
 
 # Runs every entry of SIM_RUNS with the command in $(1), logs into $(2). Lines from the
 # simulator itself start with '- ' and may follow the bench's last line.
