@@ -50,7 +50,7 @@ include $(DESIGN_CONFIG)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco trunk-eco trunk-redraw trunk-moves trunk-moves-bad \
+.PHONY: all ci synth synth-units rules floorplan place check early cts grt route final eco trunk-eco trunk-redraw trunk-moves trunk-moves-again trunk-moves-bad \
         handoff picture \
         signoff eco-checks power-ss power-ss-eco power-tt-1g power-tt-compact pin-placement pin-placement-compact engine-proof clean FORCE
 
@@ -409,28 +409,42 @@ trunk-eco: $(TRUNK_DEF) $(TRUNK_GDS)
 # ------------------------------------------------------------
 
 # The redraw ECO starts from the landing ECO's database and writes a flow variant of its
-# own, the grade's released layout. The change list names the trunk cells that it would
-# move; it has no move step, so their nets keep their wires.
-REDRAW_VARIANT   = $(VARIANT)_redraw
-REDRAW_RESULTS   = $(ORFS_WORK)/results/asap7/btbpf/$(REDRAW_VARIANT)
-REDRAW_DIR       = $(BUILD)/trunk_redraw
-REDRAW_ODB       = $(REDRAW_RESULTS)/6_final.odb
-REDRAW_DEF       = $(REDRAW_DIR)/btbpf.def
-REDRAW_GDS       = $(REDRAW_DIR)/btbpf.gds
-REDRAW_SCRIPT    = $(BTBPF_ROOT)/eco/trunk_redraw.tcl
-CHANGE_LIST      = $(BTBPF_ROOT)/eco/trunk_moves_$(GRADE).txt
-ROUTER_CHECK_TCL = $(BTBPF_ROOT)/tools/router_check.tcl
-REDRAW_START     = $(ECO_ODB)
-REDRAW_START_SDC = $(ECO_RESULTS)/6_final.sdc
-REDRAW_ENV       = GRADE=$(GRADE) START_ODB=$(REDRAW_START) START_SDC=$(REDRAW_START_SDC) RULES_TCL=$(RULES) \
-                   LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
-                   ROUTER_CHECK_TCL=$(ROUTER_CHECK_TCL) CHANGE_LIST=$(CHANGE_LIST) ECO_REPORT=$(REDRAW_DIR)/trunk_redraw.rpt
+# own, the grade's released layout. It runs twice, the second time on the first pass's
+# database, because a net that the router check faults in the first pass is routed anew
+# and can come back below M6. Each pass has a change list that names the trunk cells it
+# moves or mirrors where a trunk pin has no landing.
+REDRAW_VARIANT    = $(VARIANT)_redraw
+REDRAW_RESULTS    = $(ORFS_WORK)/results/asap7/btbpf/$(REDRAW_VARIANT)
+REDRAW_DIR        = $(BUILD)/trunk_redraw
+REDRAW_PASS       = $(REDRAW_DIR)/first_pass.odb
+REDRAW_ODB        = $(REDRAW_RESULTS)/6_final.odb
+REDRAW_DEF        = $(REDRAW_DIR)/btbpf.def
+REDRAW_GDS        = $(REDRAW_DIR)/btbpf.gds
+REDRAW_SCRIPT     = $(BTBPF_ROOT)/eco/trunk_redraw.tcl
+CHANGE_LIST       = $(BTBPF_ROOT)/eco/trunk_moves_$(GRADE).txt
+CHANGE_LIST_AGAIN = $(BTBPF_ROOT)/eco/trunk_moves_$(GRADE)_again.txt
+ROUTER_CHECK_TCL  = $(BTBPF_ROOT)/tools/router_check.tcl
+REDRAW_START      = $(ECO_ODB)
+REDRAW_START_SDC  = $(ECO_RESULTS)/6_final.sdc
+REDRAW_COMMON     = GRADE=$(GRADE) START_SDC=$(REDRAW_START_SDC) RULES_TCL=$(RULES) \
+                    LIB_FILES="$(SLOW_CELLS) $(SRAM_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TRUNK_TCL=$(CLOCK_TRUNK_TCL) \
+                    ROUTER_CHECK_TCL=$(ROUTER_CHECK_TCL)
+REDRAW_ENV        = $(REDRAW_COMMON) START_ODB=$(REDRAW_START) CHANGE_LIST=$(CHANGE_LIST) ECO_REPORT=$(REDRAW_DIR)/trunk_redraw.rpt
+REDRAW_AGAIN_ENV  = $(REDRAW_COMMON) START_ODB=$(REDRAW_PASS) CHANGE_LIST=$(CHANGE_LIST_AGAIN) \
+                    ECO_REPORT=$(REDRAW_DIR)/trunk_redraw_again.rpt
 
 $(eval $(call stamp,trunk_redraw,$(REDRAW_START) $(REDRAW_START_SDC) $(REDRAW_SCRIPT) $(CLOCK_TRUNK_TCL) $(ROUTER_CHECK_TCL) $(RULES) $(CHANGE_LIST),,$(REDRAW_START) $(RULES)))
 
-$(REDRAW_RESULTS)/6_1_fill.odb: $(STAMPS)/trunk_redraw.sum
-	@mkdir -p $(REDRAW_RESULTS) $(REDRAW_DIR)
+$(REDRAW_PASS): $(STAMPS)/trunk_redraw.sum
+	@mkdir -p $(REDRAW_DIR)
 	cd $(REDRAW_DIR) && $(REDRAW_ENV) ECO_ODB=$@.tmp $(LAYOUT_RUN) $(REDRAW_SCRIPT) 2>&1 | tee $(REDRAW_DIR)/trunk_redraw.log
+	mv $@.tmp $@
+
+$(eval $(call stamp,trunk_redraw_again,$(REDRAW_PASS) $(REDRAW_START_SDC) $(REDRAW_SCRIPT) $(CLOCK_TRUNK_TCL) $(ROUTER_CHECK_TCL) $(RULES) $(CHANGE_LIST_AGAIN),,$(REDRAW_PASS) $(RULES)))
+
+$(REDRAW_RESULTS)/6_1_fill.odb: $(STAMPS)/trunk_redraw_again.sum
+	@mkdir -p $(REDRAW_RESULTS) $(REDRAW_DIR)
+	cd $(REDRAW_DIR) && $(REDRAW_AGAIN_ENV) ECO_ODB=$@.tmp $(LAYOUT_RUN) $(REDRAW_SCRIPT) 2>&1 | tee $(REDRAW_DIR)/trunk_redraw_again.log
 	for stage in 5_route 6_1_fill; do cp $(REDRAW_START_SDC) $(REDRAW_RESULTS)/$$stage.sdc; done
 	mv $@.tmp $@
 
@@ -447,11 +461,17 @@ $(REDRAW_GDS): $(REDRAW_DEF)
 
 trunk-redraw: $(REDRAW_DEF) $(REDRAW_GDS)
 
-# The change list, written by the ECO's query on the landing ECO's database and committed
+# The change lists, written by the ECO's query on the landing ECO's database and on the
+# first pass's, and committed
 trunk-moves: $(REDRAW_START)
 	@mkdir -p $(REDRAW_DIR)
 	cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST_WRITE=1 ECO_ODB=/dev/null $(LAYOUT_RUN) $(REDRAW_SCRIPT) \
 	    2>&1 | tee $(REDRAW_DIR)/trunk_moves.log
+
+trunk-moves-again: $(REDRAW_PASS)
+	cd $(REDRAW_DIR) && $(REDRAW_AGAIN_ENV) CHANGE_LIST_WRITE=1 CHANGE_LIST_TARGET=trunk-moves-again \
+	    CHANGE_LIST_START="the first pass's database" ECO_ODB=/dev/null $(LAYOUT_RUN) $(REDRAW_SCRIPT) \
+	    2>&1 | tee $(REDRAW_DIR)/trunk_moves_again.log
 
 # Change lists that the query no longer gives, on which the ECO must stop before any edit
 trunk-moves-bad: $(REDRAW_START)
@@ -459,7 +479,7 @@ trunk-moves-bad: $(REDRAW_START)
 	{ cat $(CHANGE_LIST); echo 'gen_engine\[4\].u_engine.gen_slot\[0\].u_slot_gate.u_icg'; } > $(BAD_DIR)/moves_extra.txt
 	sed 's/^# query: .*/# query: another query/' $(CHANGE_LIST) > $(BAD_DIR)/moves_query.txt
 	$(call expect_failure,moves_extra,cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST=$(BAD_DIR)/moves_extra.txt ECO_ODB=/dev/null \
-	    $(LAYOUT_RUN) $(REDRAW_SCRIPT),^trunk redraw: FAIL. the query gives 0 cells to move .*change list names 1)
+	    $(LAYOUT_RUN) $(REDRAW_SCRIPT),^trunk redraw: FAIL. the query gives [0-9]* cells to move .*change list names)
 	$(call expect_failure,moves_query,cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST=$(BAD_DIR)/moves_query.txt ECO_ODB=/dev/null \
 	    $(LAYOUT_RUN) $(REDRAW_SCRIPT),^trunk redraw: FAIL. .* from query .another query.)
 	$(call expect_failure,moves_absent,cd $(REDRAW_DIR) && $(REDRAW_ENV) CHANGE_LIST=$(BAD_DIR)/absent.txt ECO_ODB=/dev/null \

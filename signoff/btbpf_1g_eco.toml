@@ -28,17 +28,21 @@ sdc  = ["constraints/btbpf_1g.sdc", "constraints/btbpf.sdc"]
 # Frozen start
 # ------------------------------------------------------------
 
-# The landing and redraw ECOs change wires and vias only, on the flow's routed layout.
+# The landing and redraw ECOs change wires and vias on the flow's routed layout. The
+# redraw mirrors in place the two trunk cells of its change list
+# (eco/trunk_moves_1g.txt), whose trunk pins have no landing as placed.
 [frozen]
 start  = "build/1g/final/btbpf.def"
 keep   = ["netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only ECOs that redraw and bridge clock trunk landings and route the moved nets again"
+except = ["clkbuf_leaf_1__010167_", "u_index.gen_plru_group[1].u_gate.u_icg"]
+reason = "ECOs that redraw clock trunk landings and route the moved nets again; the two cells of the redraw's change list are mirrored in place so that their trunk pins land within the access rule"
 
 # ------------------------------------------------------------
 # Targets of the ECO
 # ------------------------------------------------------------
 
-# No cell is added, removed, resized or moved.
+# No cell is added, removed or resized, and only the two cells of the change list are
+# mirrored in place.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -53,7 +57,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 2
 
 # Nets routed again, recorded
 [[goal]]

@@ -29,8 +29,8 @@ sdc  = ["constraints/btbpf.sdc"]
 # ------------------------------------------------------------
 
 # The landing and redraw ECOs change wires and vias only, on the flow's routed layout. The
-# redraw's change list (eco/trunk_moves_compact.txt) names no cell to move, and the ECO
-# has no move step, so the table has no exception.
+# redraw's change lists (eco/trunk_moves_compact.txt and trunk_moves_compact_again.txt)
+# name no cell to move, so the table has no exception.
 [frozen]
 start  = "build/compact/final/btbpf.def"
 keep   = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
