@@ -668,7 +668,7 @@ mended behaviour.
 |      |                                |          | by five in a cycle, and a      |                                |
 |      |                                |          | duplicate that reaches a lane  |                                |
 |      |                                |          | costs it one slot (section     |                                |
-|      |                                |          | 2.5).                          |                                |
+|      |                                |          | 2.5). Superseded by R54.       |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 | R52  | Trigger A at address a in      | Serious  | The block keeps the slots and  | Run ``+test=hazards``, a case  |
 |      | region r1 is appended as a     |          | regions of the last eight      | with the failing case, which   |
@@ -681,9 +681,64 @@ mended behaviour.
 |      | 41:2 only, and the stream      |          | the log knows it. With more    |                                |
 |      | fills the branches of r2 with  |          | than eight region changes      |                                |
 |      | region r1, at addresses at     |          | after the record, bits 41:2    |                                |
-|      | which no branch was committed. |          | decide alone, which remains a  |                                |
-|      |                                |          | known limitation (section      |                                |
-|      |                                |          | 2.3).                          |                                |
+|      | which no branch was committed. |          | decide alone. Superseded by    |                                |
+|      |                                |          | R55.                           |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
+The repair of release 1.5 left the three defects R53 to R55 in the streams and the
+duplicate filter, and its layouts missed conformance rule 2 at 900 MHz and 1 GHz
+(R56). Each is mended for release 1.6.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R53  | Trigger S's slot holds another | Serious  | A hit that finds no engine     | Run ``+test=stale_replace``,   |
+|      | branch, T1 to T8 take every    |          | free waits in the start        | which expects every record of  |
+|      | engine, and both lanes are     |          | register with its check read   | T1 to T8 filled once,          |
+|      | held off. A miss on S finds no |          | and touches no engine. Only a  | END_CHECK 1 and END_REPLACED   |
+|      | engine free, takes the oldest  |          | passed check replays it on a   | 0. It fails on release 1.5's   |
+|      | one, which discards T1's       |          | free engine or the oldest one, | RTL.                           |
+|      | stream and its reads in        |          | and a replaced engine keeps    |                                |
+|      | flight, and then fails its     |          | its window, which is filled    |                                |
+|      | start check, so 123 of T1's    |          | ahead of the new stream        |                                |
+|      | 127 records are never filled.  |          | (section 2.3). The first read  |                                |
+|      |                                |          | of a lookup is reserved only   |                                |
+|      |                                |          | when it can start at once.     |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R54  | One record in sixteen of a     | Serious  | Records are compared on entry  | Run ``+test=duplicate_rate``,  |
+|      | pair of streams is a duplicate |          | with the filter, the lanes,    | which expects 2.0 fills a      |
+|      | of the other's. Both copies    |          | every window and the lower     | cycle over 700 cycles and      |
+|      | are granted, and the second is |          | read channels, and the drop at | every record filled once. It   |
+|      | dropped as it leaves its       |          | the issue registers is         | gives 1.876 on release 1.5's   |
+|      | lane's issue register, so the  |          | removed, so a duplicate takes  | RTL and 2.000 on release       |
+|      | fill rate falls to 1.875 a     |          | no fill slot. No window is     | 1.6's.                         |
+|      | cycle with every engine        |          | discarded while it holds       |                                |
+|      | active.                        |          | records, so every copy         |                                |
+|      |                                |          | compared is filled (section    |                                |
+|      |                                |          | 2.5). This supersedes the fix  |                                |
+|      |                                |          | of R51.                        |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R55  | A record of region r2 lands in | Serious  | A record of unknown region     | Run ``+test=region_unknown``,  |
+|      | trigger A's slot, and more     |          | fails its start check. A       | with 8, 9, 11 and 14 changes   |
+|      | than eight region changes      |          | trigger followed by more than  | after the record and with A's  |
+|      | follow it. The region log no   |          | eight region changes therefore | own record, each expecting     |
+|      | longer knows its region, bits  |          | starts no stream, which the    | END_CHECK 1 and no fill. The   |
+|      | 39:0 decide alone, the check   |          | specification states in        | random and backpressure runs   |
+|      | passes and the stream fills    |          | section 2.3. This supersedes   | check the rule in the model.   |
+|      | addresses of region r1 at      |          | the residual of R52.           |                                |
+|      | which no branch was committed. |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R56  | Conformance rule 2 fails on    | Serious  | The redraw ECO keeps each      | Rule 2 of the conformance      |
+|      | release 1.5's layouts, 10      |          | faulted landing's shapes out   | report on each released layout |
+|      | shapes at 900 MHz and 4 at 1   |          | of the next choice for that    | of release 1.6 (runs 038 and   |
+|      | GHz. The redraw ECO retried    |          | pin, takes up a pin that the   | 039).                          |
+|      | landings that held the same    |          | removal cuts off, looks up to  |                                |
+|      | fault, left a net in two parts |          | 24 um for the net's wire and,  |                                |
+|      | where a removed stray wire had |          | for a pin with no landing,     |                                |
+|      | joined a second pin, and       |          | tries the cell mirrored or     |                                |
+|      | looked no farther than 12 um   |          | moved into fill within 40      |                                |
+|      | for the net's wire.            |          | sites and 2 rows               |                                |
+|      |                                |          | (``eco/trunk_redraw.tcl``).    |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
 3. Not raised as a fault
