@@ -16,40 +16,41 @@ neighbours pass over it on reserved M7 track groups. The block is supplied
 through M9 straps, which are tied to the chip grid. Its function, ports and
 registers are given in the specification and the interface specification.
 
-The block is built in two speed grades from the same RTL, release 1.1 with
-``clk`` at 1.111 ns (900 MHz) and a 1 GHz grade with ``clk`` at 1.000 ns. The
-1 GHz grade has the outline, pins, reserved M7 groups and M9 supply pins of
-release 1.1 and the same abstract, so the chip can place either grade in the
-same slot. Sections 2 to 7 describe release 1.1, and section 8 gives the
-figures in which the 1 GHz grade differs. Section 9 describes the short-strip
-derivative of release 1.3, a 900 MHz part with an outline, pins and abstract
-of its own.
+The block is built in two speed grades from the same RTL, with ``clk`` at
+1.111 ns (900 MHz) and at 1.000 ns (1 GHz). The two grades share the outline,
+pins, reserved M7 groups, M9 supply pins and abstract, so the chip can place
+either grade in the same slot. Sections 2 to 7 describe the 900 MHz grade, and
+section 8 gives the figures in which the 1 GHz grade differs. Section 9
+describes the short-strip derivative, a 900 MHz part with an outline, pins and
+abstract of its own.
 
-Release 1.5 changes the RTL (six mended defects, specification sections 2.3
-to 2.5 and 4.4) and lays every grade out again from it: the flow, then the
-landing ECO and the redraw ECO on the clock trunks, whose result is the
-grade's released layout. Its outline, pins, abstract, reserved M7 groups,
-supply pins, grids, constraints and port budgets are those described in these
-notes, and the 900 MHz grade now places its pins from release 1.1's pin file,
-as the 1 GHz grade does. The figures of sections 2 to 9 (timing, power, drop,
-skew, cell counts, wire and view comparisons) were measured on the layouts of
-releases 1.1, 1.2.1 and 1.3.1 and were not copied again for release 1.5. The
-README's table of targets gives release 1.5's sign-off figures, and ``make
-handoff`` writes its hand-off views and integration reports.
+These notes describe release 1.6. Its RTL holds a hit that finds no engine
+free in a start register until the new stream's check has passed, compares a
+record on entry with every window for duplicates, and fails the start check of
+a record whose region is unknown (specification, sections 2.3 to 2.5). Each
+grade is laid out from it by the flow, the landing ECO and the redraw ECO on the
+clock trunks, and the redraw ECO's result is the grade's released layout. The
+redraw ECO runs twice, the second time on the first pass's database. At 1 GHz
+its first pass mirrors two trunk cells in place, because a trunk pin of each
+has no landing as placed (``eco/trunk_moves_1g.txt``). It moves no cell at
+900 MHz or on the short strip. Conformance rules 1 to 3 hold on all three
+released layouts, and rule 2 finds 0 shapes off M6 and M7 on 196, 187 and 154
+trunk nets (run 038). The outline, pins, abstract, reserved M7 groups, supply
+pins, grids, constraints and port budgets are those of release 1.5, and the
+abstracts written in run 038 compare equal to release 1.5's. Both long-strip
+grades place their pins from release 1.1's pin file, and the short strip from
+its own.
 
-Release 1.1 is the layout of release 1.0 after a metal-only ECO that redrew the
-clock trunk landings at 205 buffer and clock-gate pins. ``make signoff`` built
-both from an empty build folder in run 021 at commit 8aacff0. The sign-off
-command gave SIGNOFF PASS on release 1.0 (29 checks) and on the ECO (30 checks,
-the frozen check among them), and every own check passed on the ECO's layout.
-``make power-ss-eco`` then repeated the power and static drop analysis at SS in
-the same build. The hand-off views come from the ECO's database
-(``build/orfs/results/asap7/btbpf/eco/6_final.odb``) and its DEF and GDS in
-``build/eco``. The ECO moved no cell and changed no pin, so the outline, pins,
-tracks and grid are those of release 1.0. Every figure in sections 2 to 7 comes
-from run 021, from its sign-off reports, own checks, hand-off views and
-reports, DEF and slow-corner power run, unless another run is named. The
-hand-off views in ``build/handoff`` are listed below.
+Run 038 is the first build of release 1.6's layouts. In the same build ``make
+handoff`` wrote the hand-off views and integration reports of every grade, and
+the own checks ran on the three released layouts. Every figure in sections 2 to 9
+comes from run 038 unless another run is named. The sign-off command did not
+run on release 1.6's layouts in run 038, and no power and drop run completed on
+them, so the sign-off, power and drop figures are the ones measured on earlier
+layouts, with their run named. Section 10.2 lists them. At 900
+MHz the hand-off views come from the redraw ECO's database
+(``build/orfs/results/asap7/btbpf/base_redraw/6_final.odb``) and its DEF and GDS
+in ``build/trunk_redraw``. The views in ``build/handoff`` are listed below.
 
 +---------------+--------------------------------+----------------------------------------+
 | View          | Files                          | Contents                               |
@@ -94,8 +95,8 @@ hand-off views in ``build/handoff`` are listed below.
 2.1 Outline
 -----------
 
-The outline and the core area are given below, as measured on the ECO's DEF
-and abstract in run 021. Coordinates are in um from the lower left corner of
+The outline and the core area are given below, as measured on the released
+DEF and abstract in run 038. Coordinates are in um from the lower left corner of
 the block in orientation R0.
 
 +--------------------------+----------------------------------------------------------+
@@ -125,7 +126,7 @@ APB and scan pins to the east edge, or exchange the BTB and back-end edges.
 ---------
 
 Each edge faces the neighbour listed below. The pin counts are those of the
-abstract check of run 021.
+abstract check of run 038.
 
 +--------+------------------------+--------------------------------+-------+---------+
 | Edge   | Neighbour              | Ports                          | Pins  | Layers  |
@@ -146,7 +147,7 @@ abstract check of run 021.
 --------
 
 The pins are grouped below by interface, with the span of their centres along
-the edge, as measured on the hand-off abstract in run 021. The M5 pins are
+the edge, as measured on the hand-off abstract in run 038. The M5 pins are
 0.024 um wide and reach 0.084 um into the block. The M4 pins are 0.024 um high
 and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
 (0.070 um for the clocks). Every pin centre lies on a track of the block
@@ -199,14 +200,15 @@ and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
 Of the west pins, only the 24 unread APB bits lie in the band north of the
 macros. The others face the westmost SRAM column (x 2.160 to 18.880 um), which
 blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
-column above M4. The sign-off of run 021 found no router violation, open or
-short on the block's nets, these pins included.
+column above M4. The router's check of the whole released layout, which the
+redraw ECO runs after its second pass, found no fault on the block's nets, these
+pins included (run 038).
 
 2.4 Track grid and orientation
 ------------------------------
 
 The block's tracks on the pin layers and on M7 are listed below, as offsets
-from the block's origin in the ECO's DEF (run 021). They are the kit's default
+from the block's origin in the released DEF (run 038). They are the kit's default
 track offsets.
 
 +---------+-------------+----------------------------+--------------------------------+
@@ -251,7 +253,8 @@ um, or each group keeps only 31 whole chip tracks. MX has the same conflict
 between the 80 M4 and the 45 M6 west pins, and R180 has both. MY and R180 also
 reverse the order of the M9 straps (section 4.1).
 
-The orientations of the shared abstract are listed below. Origins are given
+The orientations of the shared abstract, from ``make orientation`` in run 038,
+are listed below. Origins are given
 modulo 0.192 um on each axis. Where the best origin leaves pins off track, a
 second row gives the origin that puts the most signal pins on track.
 
@@ -291,7 +294,7 @@ no mirror does. No mirrored routing trial was run.
 
 The abstract is built from the die, the pins and the layout rules rather than
 from the layout's own shapes, so it does not change with a grade's layout. The
-corrected abstract, written from release 1.2's databases of both grades,
+abstract written from the released databases of both grades in run 038
 obstructs the layers as listed below, with 607 shapes in all. The abstracts of
 the two grades compare equal.
 
@@ -347,15 +350,17 @@ the rule width must keep the extra spacing its width needs from every opening,
 including the chip's side of the die edge. Only a wire of a pin's own net may
 continue the pin in line into its window. The generation fails if a shape
 breaks this, with a line that names the shape and the opening. The results on
-release 1.2's databases are listed below, the same for both grades.
+the released databases of both grades in run 038 are listed below.
 
 +---------+-----------------------------------------+---------------------------------+
 | Layer   | Nearest block metal that continues no   | Wires continuing a pin into its |
 |         | pin                                     | window                          |
 +=========+=========================================+=================================+
-| M4, M5, | Abuts the windows (the neighbouring     | 40 shapes on M6, each 0.001 um  |
-| M6      | tracks at the edge)                     | into the window (pins 0.069 um  |
-|         |                                         | deep, windows 0.070 um)         |
+| M4, M5, | Abuts the windows (the neighbouring     | 41 shapes on M6 at 900 MHz and  |
+| M6      | tracks at the edge)                     | 45 at 1 GHz, each in the last   |
+|         |                                         | 0.001 um of the window (pins    |
+|         |                                         | 0.069 um deep, windows 0.070    |
+|         |                                         | um)                             |
 +---------+-----------------------------------------+---------------------------------+
 | M7      | 0.048 um outside the openings (0.080 um | None                            |
 |         | from the groups)                        |                                 |
@@ -379,12 +384,13 @@ draws it. It does not show the timing of the chip's wires or the chip's own
 congestion around the block. No mirrored trial is run, because the
 arithmetic of section 2.4 already decides it.
 
-The trial on release 1.2's databases with the corrected abstract passes. On 4
-threads it routed all 2,063 nets with no router violation and no wire over an
-obstruction, and all 1,536 crossing nets stayed on their own tracks. The global
-route took 0.3 s, the detailed route 0.5 s and the whole run 1.2 s. The 1 GHz
-grade's abstract gave the same result. Release 1.2's abstract as handed off,
-and a copy of it with the rule widths alone, fail the trial as listed below.
+The trial on the abstract of run 038 passes. On 4 threads it routed all 2,063
+nets with no router violation and no wire over an obstruction, and all 1,536
+crossing nets stayed on their own tracks. The global route took 0.6 s, the
+detailed route 0.6 s and the whole run 1.7 s. The 1 GHz grade's abstract is
+equal to it and is not tried apart. Release 1.2's abstract as handed off, and a
+copy of it with the rule widths alone, failed the trial in run 029 as listed
+below.
 
 +-----------------------------------------+-------------+------------------+---------+
 | Abstract                                | Router      | Crossing nets on | Verdict |
@@ -424,9 +430,9 @@ A quarter of the M7 tracks across the block are kept free for the core's own
 nets between the BTB and the back end, which cross the block from north to
 south. The groups are generated at build time from the kit's M7 pitch and the
 core width. Their positions are given below, as measured on the hand-off
-abstract and the ECO's DEF in run 021. No M7 obstruction or pin of the abstract
-lies in a group, and the conformance report of run 021 finds no shape of the
-block in one.
+abstract and the released DEF in run 038. No M7 obstruction or pin of the
+abstract lies in a group, and the conformance report of run 038 finds no shape
+of the block in one.
 
 +------------------------+------------------------------------------------------+
 | Item                   | Value                                                |
@@ -456,11 +462,11 @@ The groups were generated on the M7 grid of the technology LEF, whose default
 offset is half the pitch (x = 0.032 + 0.064 k um). Each group spans the metal
 of 32 tracks of that grid, so the first group holds tracks 82 to 113 (centres
 5.280 to 7.264 um). The block's own M7 tracks are the kit's default tracks at
-x = 0.016 + 0.064 k um (section 2.4), 0.016 um off that grid. All 7,461 M7
-wire segments of the block in the final DEF lie on them, at least 0.080 um
-outside every group. On the block's grid a group holds 31 whole tracks
-(centres 5.328 to 7.248 um in the first group), and a 32nd track lies on its
-west edge. Chip wires in a group must stay inside its edges.
+x = 0.016 + 0.064 k um (section 2.4), 0.016 um off that grid. All 10,135 M7
+wire segments of the block's signal nets in the released DEF of run 038 lie on
+them, at least 0.080 um outside every group. On the block's grid a group holds
+31 whole tracks (centres 5.328 to 7.248 um in the first group), and a 32nd
+track lies on its west edge. Chip wires in a group must stay inside its edges.
 
 The block's supply straps on M8 and M9 run over the groups, and the abstract
 closes M8 over the whole outline, so the core's nets in the groups change layer
@@ -472,8 +478,8 @@ only beyond the outline.
 4.1 Supply pins and grid
 ------------------------
 
-The grid of the block is listed below, as measured in the ECO's DEF in run
-021. The M9 straps are the supply pins of the block, and the chip grid ties to
+The grid of the block is listed below, as measured in the released DEF in run
+038. The M9 straps are the supply pins of the block, and the chip grid ties to
 them along their length.
 
 +---------+------------------------+----------+----------+-----------------------------------+
@@ -517,10 +523,11 @@ um apart (section 2.4).
 The block's power is given below for the sustained workload of the testbench
 (8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from ``make power-ss-eco``
 and at the typical corner (TT, 0.70 V, 25 C) from the sign-off command, both in
-run 021. ``make power-ss-eco`` repeats the sign-off command's power and drop
-checks on the ECO's layout with the power corner set to SS. The ECO changed
-none of these figures against release 1.0 at the precision given. One block serves each core, and the chip
-figures are those of one block times 96.
+run 021 on release 1.1's layout. Neither has been measured on release 1.6's
+layout (section 10.2). ``make power-ss-eco`` repeats the sign-off command's
+power and drop checks on the released layout with the power corner set to SS.
+One block serves each core, and the chip figures are those of one block times
+96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
@@ -558,10 +565,10 @@ out.
 
 The specification allows a static drop of 3% of the supply on each rail,
 shared by the block and the chip grid, whose drops add. The drop that the block
-takes is given below, from the sign-off analysis with an ideal supply at the
-M9 pin shapes (19 on VDD and 20 on VSS) and the power of section 4.2 at each
-corner. The check gives the drop of both rails as a share of the corner's VDD
-supply, 0.63 V at SS and 0.70 V at TT.
+takes is given below, from the sign-off analysis of release 1.1's layout with
+an ideal supply at the M9 pin shapes (19 on VDD and 20 on VSS) and the power of
+section 4.2 at each corner. The check gives the drop of both rails as a share
+of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 
 +------------+-------+---------+-----------+---------+-------------------+----------+
 | Corner     | Rail  | Block   | Share of  | Limit,  | Left for the chip | Source   |
@@ -594,43 +601,44 @@ typical only, and the chip grid's share was not analysed.
 --------------
 
 The two clock pins are listed below. The clocks are asynchronous to each other.
-The pin capacitance is that of the slow and fast Liberty views of run 021.
+The pin capacitance is that of the slow and fast Liberty views of run 038.
 
 +----------+----------------------+--------------------+------------------+--------------+
 | Pin      | Layer and position   | Period             | Sinks            | Capacitance, |
 |          |                      |                    |                  | SS and FF    |
 +==========+======================+====================+==================+==============+
-| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,488 flops and  | 4.18 fF,     |
-|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 4.60 fF      |
+| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,916 flops and  | 5.18 fF,     |
+|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 5.60 fF      |
 |          |                      | ``shift``          | pins             |              |
 +----------+----------------------+--------------------+------------------+--------------+
-| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 8.17 fF,     |
-|          | 49.216 to 49.248 um  | modes              |                  | 8.59 fF      |
+| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 10.36 fF,    |
+|          | 49.216 to 49.248 um  | modes              |                  | 10.92 fF     |
 +----------+----------------------+--------------------+------------------+--------------+
 
 Both trees are built inside the block from BUFx4f, BUFx8, BUFx10, BUFx12 and
 BUFx24 cells, and include 103 clock gates, whose test enable is ``scan_en``
-(hand-off netlist, run 021). The trunks from each pin to the last buffer level
+(hand-off netlist, run 038). The trunks from each pin to the last buffer level
 are routed on M6 and M7, and each reaches a buffer or clock-gate pin through a
-via stack inside the pin's access region (conformance rule 2, run 021).
+via stack inside the pin's access region (conformance rule 2, 196 trunk nets,
+run 038).
 
 5.2 Insertion delay and skew
 ----------------------------
 
 The insertion delay from each clock pin to its sinks is given below in ps,
-without derates, from the integration reports of run 021 on the hand-off
+without derates, from the integration reports of run 038 on the hand-off
 parasitics. It is the latency that the chip clock tree must balance against.
 
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,508 flop and   | 269.0, 300.6, 328.4 | 156.2, 175.2, 195.5 | run 021  |
+| ``clk``  | All 8,936 flop and   | 305.8, 341.2, 371.9 | 183.7, 202.5, 224.7 | run 038  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 285.5, 304.7, 318.0 | 161.9, 176.4, 195.5 | run 021  |
+| ``clk``  | The 20 SRAM clock    | 320.3, 342.1, 366.5 | 188.1, 203.9, 223.0 | run 038  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 117.7, 124.8, 130.2 | 63.6, 67.9, 74.6    | run 021  |
+| ``pclk`` | 78 flops             | 95.3, 100.8, 107.1  | 49.7, 55.1, 60.2    | run 038  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
@@ -638,31 +646,33 @@ The skew and the clock reference of the port budgets are given below.
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 56.5 ps  | 39.5 ps  | 80 ps   | run 021 own check |
+| Skew within ``clk``, over flop | 59.7 ps  | 37.1 ps  | 80 ps   | run 038 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 301.1 ps | 175.4 ps |         | run 021           |
+| Mean register arrival of       | 341.6 ps | 202.8 ps |         | run 038           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 125.0 ps | 68.0 ps  |         | run 021           |
+| Mean register arrival of       | 101.0 ps | 55.2 ps  |         | run 038           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 021 sign-off  |
-| port register from the mean,   |          |          |         |                   |
+| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 021 sign-off, |
+| port register from the mean,   |          |          |         | release 1.1       |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The port budgets count from the mean register arrival. The chip clock tree must
 therefore bring ``clk`` to the facing registers of the BTB and the back end
-301.1 ps (SS) or 175.4 ps (FF) after it reaches the block's ``clk`` pin. Any
-difference comes off the external delay of section 5.3. The sign-off command
-finds a mean of 302.3 ps (SS) and 177.1 ps (FF) on its own extraction.
+341.6 ps (SS) or 202.8 ps (FF) after it reaches the block's ``clk`` pin. Any
+difference comes off the external delay of section 5.3. The largest offset of
+a port register and the sign-off command's own mean were measured on release
+1.1's layout only (302.3 ps at SS and 177.1 ps at FF on its own extraction, run
+021).
 
 5.3 Port budgets
 ----------------
 
 The port budgets of the specification are listed below with their use in the
-block, from the port reports of run 021 in mode ``func``. The budget left in
+block, from the port reports of run 038 in mode ``func``. The budget left in
 the block is the period less the external delay and the setup uncertainty of 33
 ps. Every input is driven by a BUFx4_ASAP7_75t_R of the neighbour, every output
 sees 4 fF beyond its own wire, and the minimum external delay is 0.
@@ -671,68 +681,79 @@ sees 4 fF beyond its own wire, and the minimum external delay is 0.
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 420.7 ps | +212.3 ps | +19.4 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 360.2 ps | +272.8 ps | +12.9 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 470.0 ps | +163.0 ps | +27.9 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 486.3 ps | +146.7 ps | +17.4 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 338.9 ps | +129.1 ps | +21.1 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 296.7 ps | +171.3 ps | +26.4 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 572.4 ps | +4,894.6  | +18.6 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 586.7 ps | +4,880.3  | +18.1 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 516.1 ps | +372.9 ps | +23.0 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 493.7 ps | +395.3 ps | +18.5 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 406.3 ps | +704.7 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 465.2 ps | +645.8 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
 The ready outputs of the miss port and the commit lanes use the most of their
 budgets (``miss_ready``, ``cmt1_ready``), because each leaves ``core_open``
-through one gate. On the fill lanes the ready inputs use the most
-(``fill1_ready``, into the lane's output data register). The worst scan port
-is ``scan_in[13]``, which is bounded at 889 ps from ``pclk`` rather than timed
-against the 856 ps of ``clk``. In mode ``shift`` the scan ports carry 2 ns of
-external delay and every other port keeps its functional external delay. The
-resets enter only their two-flop synchronizers and are bounded to one core
-period without a hold check. Forty ports have no path in mode ``func``. They
-are the constant and unread ports, and ``scan_en``, which the mode holds at 0.
+through one gate. On the fill lanes an output uses the most (``fill1_valid``,
+from the second stage of the core reset synchronizer). The worst scan port is
+``scan_in[15]``, the input of the ``pclk`` chain, which is bounded at 889 ps
+rather than timed against the 856 ps of ``clk``. In mode ``shift`` the scan
+ports carry 2 ns of external delay and every other port keeps its functional
+external delay. The resets enter only their two-flop synchronizers and are
+bounded to one core period without a hold check. Forty ports have no path in
+mode ``func``. They are the constant and unread ports, and ``scan_en``, which
+the mode holds at 0.
 
 5.4 Block slack
 ---------------
 
-The block's worst slack is given below.
+The block's worst slack is given below. The hand-off rows were measured on
+release 1.6's layout. The sign-off rows were measured on release 1.1's layout
+and are kept until the sign-off command has run on release 1.6's.
 
-+----------------------------------------------+------------------------+--------------------+
-| Check                                        | Slack                  | Source             |
-+==============================================+========================+====================+
-| Setup, SS, mode ``func``                     | +75.0 ps               | run 021 sign-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, FF                                     | +15.4 ps               | run 021 sign-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, SS                                     | +29.6 ps               | run 021 sign-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Setup, SS, on the hand-off parasitics        | +58.6 ps               | run 021 hand-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, FF, on the hand-off parasitics         | +16.7 ps               | run 021 hand-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,549.3 ps, +4,894.6  | run 021 hand-off   |
-| ``pclk``                                     | ps                     |                    |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +16.7 ps, +18.6 ps     | run 021 hand-off   |
-| ``pclk``                                     |                        |                    |
-+----------------------------------------------+------------------------+--------------------+
++----------------------------------------------+------------------------+-----------------------------+
+| Check                                        | Slack                  | Source                      |
++==============================================+========================+=============================+
+| Setup, SS, on the hand-off parasitics        | +33.0 ps               | run 038 hand-off            |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, FF, on the hand-off parasitics         | +9.3 ps                | run 038 hand-off            |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, SS, on the hand-off parasitics         | +39.1 ps               | run 038 hand-off            |
++----------------------------------------------+------------------------+-----------------------------+
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,546.1 ps, +4,880.3  | run 038 hand-off            |
+| ``pclk``                                     | ps                     |                             |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, FF, mode ``shift``, ``clk`` and        | +9.3 ps, +18.1 ps      | run 038 hand-off            |
+| ``pclk``                                     |                        |                             |
++----------------------------------------------+------------------------+-----------------------------+
+| Setup, SS, mode ``func``                     | +75.0 ps               | run 021 sign-off, release   |
+|                                              |                        | 1.1                         |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, FF                                     | +15.4 ps               | run 021 sign-off, release   |
+|                                              |                        | 1.1                         |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, SS                                     | +29.6 ps               | run 021 sign-off, release   |
+|                                              |                        | 1.1                         |
++----------------------------------------------+------------------------+-----------------------------+
 
-The worst setup path at SS is the same in both (``u_index.lookup_ptr[0]`` to
-``gen_engine[3].u_engine.remaining_q[11]``), and the hand-off reports give it
-16.4 ps less slack. The hand-off parasitics come from the layout tool's
-extraction, whose net capacitances on the worst path of run 014 were 2 to 4%
-above those of the sign-off extraction. How much of the 16.4 ps comes from the
-extraction and how much from the two timers was not measured on the final
-layout. For setup the hand-off reports are the more pessimistic side, and for
-hold at FF the sign-off figure is the lower one.
+On the hand-off parasitics the worst setup path at SS runs from
+``gen_engine[0].u_engine.check_passed_q`` to
+``gen_engine[3].u_engine.remaining_q[8]``. The worst hold path at FF runs from
+``gen_engine[3].u_engine.occupancy_q[1]`` to the scan input of
+``gen_engine[2].u_engine.read_slot_q[0]``. The hand-off parasitics come from
+the layout tool's extraction, whose net capacitances on the worst path of run
+014 were 2 to 4% above those of the sign-off extraction. On release 1.1's
+layout the hand-off reports gave the common worst setup path 16.4 ps less slack
+than the sign-off command, and the sign-off hold at FF was the lower figure.
+How much of such a difference comes from the extraction and how much from the
+two timers was not measured.
 
 5.5 Views
 ---------
@@ -765,17 +786,17 @@ The hand-off views carry the timing of the block as listed below.
 +--------------------+----------------------------------------------------------+
 
 Some figures of the Liberty views are given below, as read from the views of
-run 021 for a rising clock edge at an input slew of 20 ps.
+run 038 for a rising clock edge at an input slew of 20 ps.
 
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
 +==============================================+====================+====================+
-| ``clk`` clock tree path, minimum and maximum | 260.8 ps, 318.2 ps | 155.4 ps, 194.0 ps |
+| ``clk`` clock tree path, minimum and maximum | 294.5 ps, 358.7 ps | 181.7 ps, 222.1 ps |
 +----------------------------------------------+--------------------+--------------------+
-| ``pclk`` clock tree path, minimum and        | 98.0 ps, 109.1 ps  | 58.8 ps, 69.3 ps   |
+| ``pclk`` clock tree path, minimum and        | 71.1 ps, 81.1 ps   | 43.4 ps, 53.5 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 1,052.5 ps         | 621.4 ps           |
+| ``clk`` minimum period                       | 1,078.0 ps         | 616.9 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 Each Liberty view at SS and FF is compared with the flat routed database, both
@@ -785,25 +806,26 @@ comparison covers 14 ports of the four interfaces. In mode ``shift`` it covers
 ``scan_en`` on both clocks, ``scan_in[0]`` and ``scan_out[0]`` on ``clk`` and
 ``scan_in[15]`` and ``scan_out[15]`` on ``pclk``, with the case analysis of
 ``scan_en`` removed on both sides. The hand-off fails when any figure differs
-by more than 5 ps, in either mode. The largest differences of run 035 are
+by more than 5 ps, in either mode. The largest differences of run 038 are
 given below in ps, with the view less the flat figure taken as a magnitude.
 
 +----------------------------+---------------+---------------+---------------+---------------+
 | Grade                      | ``func``, SS  | ``func``, FF  | ``shift``, SS | ``shift``, FF |
 +============================+===============+===============+===============+===============+
-| 900 MHz, release 1.1       | 2.4           | 1.8           | 2.7           | 2.1           |
+| 900 MHz                    | 3.2           | 3.1           | 3.1           | 3.0           |
 +----------------------------+---------------+---------------+---------------+---------------+
-| 1 GHz, release 1.2.1       | 2.7           | 2.1           | 1.9           | 1.9           |
+| 1 GHz                      | 2.9           | 2.7           | 2.7           | 2.6           |
 +----------------------------+---------------+---------------+---------------+---------------+
-| Short strip, release 1.3.1 | 2.8           | 2.7           | 2.6           | 2.5           |
+| Short strip                | 2.0           | 1.6           | 1.8           | 1.6           |
 +----------------------------+---------------+---------------+---------------+---------------+
 
-The largest difference of each grade lies on ``pclk``, at ``apb_pready``, at
-the hold of ``scan_en`` or at ``scan_out[15]``. In the flat database
-``scan_en`` reaches all 8,566 scan enables of the scan flops and all 103 test
-enables of the clock gates. ``make check-views-bad`` shows the comparison
-failing on a flat figure of either mode moved by twice the tolerance, on
-missing flat figures and on the ``func`` view given as the shift view.
+The largest difference of each grade lies on ``pclk``, at ``apb_pready``,
+``apb_prdata[7]``, the hold of ``scan_en`` or ``scan_out[15]``. In the flat
+database ``scan_en`` reaches all 8,994 scan enables of the scan flops and all
+103 test enables of the clock gates on every grade. ``make check-views-bad``
+shows the comparison failing on a flat figure of either mode moved by twice
+the tolerance, on missing flat figures and on the ``func`` view given as the
+shift view.
 
 5.6 Typical corner
 ------------------
@@ -811,24 +833,24 @@ missing flat figures and on the ``func`` view given as the shift view.
 The integration reports and the minimum period are also given at TT, from the
 typical view and parasitics (``btbpf_typical.lib``, ``btbpf_typical.spef``)
 with the kit's TT cells. The main figures of mode ``func`` are listed below
-for each grade, in ps, from run 035.
+for each grade, in ps, from run 038.
 
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Figure                               | 900 MHz, 1.1       | 1 GHz, 1.2.1       | Short strip, 1.3.1 |
+| Figure                               | 900 MHz            | 1 GHz              | Short strip        |
 +======================================+====================+====================+====================+
-| Minimum period of ``clk``, TT view   | 772.6              | 728.4              | 774.1              |
+| Minimum period of ``clk``, TT view   | 776.5              | 708.7              | 775.2              |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Minimum period of ``clk``, SS view   | 1,052.5            | 975.5              | 1,071.7            |
+| Minimum period of ``clk``, SS view   | 1,078.0            | 983.2              | 1,092.2            |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst setup of ``clk``, TT           | +228.4             | +148.8             | +205.7             |
+| Worst setup of ``clk``, TT           | +253.1             | +162.8             | +237.6             |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst hold of ``clk``, TT            | +25.5              | +25.8              | +26.1              |
+| Worst hold of ``clk``, TT            | +22.4              | +25.9              | +18.5              |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst hold of ``pclk``, TT           | +27.2              | +32.1              | +32.9              |
+| Worst hold of ``pclk``, TT           | +31.8              | +33.9              | +26.6              |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst port hold, TT                  | +27.2 (``apb_*``)  | +31.6 (``miss_*``) | +32.9 (``apb_*``)  |
+| Worst port hold, TT                  | +28.1 (``miss_*``) | +25.9 (``miss_*``) | +26.6 (``apb_*``)  |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Mean ``clk`` register arrival, TT    | 221.1              | 235.7              | 242.3              |
+| Mean ``clk`` register arrival, TT    | 254.1              | 237.3              | 230.7              |
 +--------------------------------------+--------------------+--------------------+--------------------+
 
 Each of the 485 timed ports meets its budget at TT in both modes on every
@@ -907,14 +929,15 @@ listed below.
 | Sequence           | Resets low       | Release          | Result           | Source     |
 +====================+==================+==================+==================+============+
 | Four-state run     | 100 ns, 10       | Both together    | No control       | run 021    |
-| from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check  |
-| state, RTL and     | ``clk`` cycles   |                  | after reset      |            |
-| final netlist      |                  |                  |                  |            |
+| from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check, |
+| state, RTL and     | ``clk`` cycles   |                  | after reset      | release    |
+| final netlist      |                  |                  |                  | 1.1        |
 +--------------------+------------------+------------------+------------------+------------+
 | Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 021    |
 |                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
-|                    |                  | two ``pclk``     | back             | bench      |
-|                    |                  | cycles later     |                  |            |
+|                    |                  | two ``pclk``     | back             | bench,     |
+|                    |                  | cycles later     |                  | release    |
+|                    |                  |                  |                  | 1.1        |
 +--------------------+------------------+------------------+------------------+------------+
 
 The resets may be released in either order. When the APB side is still in reset
@@ -948,49 +971,50 @@ analysis.
 
 The scan flops have only an inverting output, so a chain of odd length gives
 the inverse of its input at ``scan_out``. The chains are listed below, from the
-chain report of the layout and the pins of its abstract (run 021).
+chain report of the layout and the pins of its abstract (run 038).
 
 +-------+----------+-------+----------+---------------+---------------+
 | Chain | Clock    | Flops | Output   | ``scan_in``   | ``scan_out``  |
 |       |          |       |          | pin           | pin           |
 +=======+==========+=======+==========+===============+===============+
-| 0     | ``clk``  | 566   | Same     | M6, y 1.680   | M4, y 64.236  |
+| 0     | ``clk``  | 595   | Inverted | M6, y 1.680   | M4, y 64.236  |
 +-------+----------+-------+----------+---------------+---------------+
-| 1     | ``clk``  | 566   | Same     | M6, y 1.296   | M4, y 78.348  |
+| 1     | ``clk``  | 594   | Same     | M6, y 1.296   | M4, y 78.348  |
 +-------+----------+-------+----------+---------------+---------------+
-| 2     | ``clk``  | 566   | Same     | M4, y 1.260   | M4, y 69.804  |
+| 2     | ``clk``  | 595   | Inverted | M4, y 1.260   | M4, y 69.804  |
 +-------+----------+-------+----------+---------------+---------------+
-| 3     | ``clk``  | 566   | Same     | M6, y 1.168   | M4, y 74.796  |
+| 3     | ``clk``  | 594   | Same     | M6, y 1.168   | M4, y 74.796  |
 +-------+----------+-------+----------+---------------+---------------+
-| 4     | ``clk``  | 566   | Same     | M4, y 1.164   | M4, y 66.348  |
+| 4     | ``clk``  | 594   | Same     | M4, y 1.164   | M4, y 66.348  |
 +-------+----------+-------+----------+---------------+---------------+
-| 5     | ``clk``  | 566   | Same     | M4, y 1.068   | M6, y 69.008  |
+| 5     | ``clk``  | 595   | Inverted | M4, y 1.068   | M6, y 69.008  |
 +-------+----------+-------+----------+---------------+---------------+
-| 6     | ``clk``  | 566   | Same     | M6, y 1.040   | M4, y 68.172  |
+| 6     | ``clk``  | 594   | Same     | M6, y 1.040   | M4, y 68.172  |
 +-------+----------+-------+----------+---------------+---------------+
-| 7     | ``clk``  | 565   | Inverted | M4, y 0.972   | M4, y 70.668  |
+| 7     | ``clk``  | 595   | Inverted | M4, y 0.972   | M4, y 70.668  |
 +-------+----------+-------+----------+---------------+---------------+
-| 8     | ``clk``  | 566   | Same     | M4, y 0.876   | M4, y 71.436  |
+| 8     | ``clk``  | 594   | Same     | M4, y 0.876   | M4, y 71.436  |
 +-------+----------+-------+----------+---------------+---------------+
-| 9     | ``clk``  | 566   | Same     | M4, y 0.780   | M6, y 72.208  |
+| 9     | ``clk``  | 594   | Same     | M4, y 0.780   | M6, y 72.208  |
 +-------+----------+-------+----------+---------------+---------------+
-| 10    | ``clk``  | 566   | Same     | M4, y 1.644   | M4, y 73.932  |
+| 10    | ``clk``  | 595   | Inverted | M4, y 1.644   | M4, y 73.932  |
 +-------+----------+-------+----------+---------------+---------------+
-| 11    | ``clk``  | 566   | Same     | M6, y 1.552   | M4, y 73.068  |
+| 11    | ``clk``  | 594   | Same     | M6, y 1.552   | M4, y 73.068  |
 +-------+----------+-------+----------+---------------+---------------+
-| 12    | ``clk``  | 566   | Same     | M4, y 1.548   | M4, y 65.388  |
+| 12    | ``clk``  | 595   | Inverted | M4, y 1.548   | M4, y 65.388  |
 +-------+----------+-------+----------+---------------+---------------+
-| 13    | ``clk``  | 566   | Same     | M4, y 1.452   | M4, y 67.308  |
+| 13    | ``clk``  | 594   | Same     | M4, y 1.452   | M4, y 67.308  |
 +-------+----------+-------+----------+---------------+---------------+
-| 14    | ``clk``  | 565   | Inverted | M6, y 1.424   | M4, y 76.812  |
+| 14    | ``clk``  | 594   | Same     | M6, y 1.424   | M4, y 76.812  |
 +-------+----------+-------+----------+---------------+---------------+
 | 15    | ``pclk`` | 78    | Same     | M4, y 1.356   | M4, y 75.756  |
 +-------+----------+-------+----------+---------------+---------------+
 
 The ``clk`` chains cut the core domain into 15 slices along the strip, and the
-``pclk`` chain holds the APB side. The chains hold 8,566 flops in all. The scan
-shift simulation of the ECO's netlist of run 021 passed on all 16 chains, with
-2,538 bits compared at the outputs. It runs without cell delays, so the shift
+``pclk`` chain holds the APB side. The chains hold 8,994 flops in all. The scan
+shift simulation was last run on release 1.1's netlist, where it passed on all
+16 chains with 2,538 bits compared at the outputs (run 021), and it was not run
+on release 1.6's netlists in run 038. It runs without cell delays, so the shift
 timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
 8. The 1 GHz grade
@@ -1000,56 +1024,55 @@ timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 ---------
 
 The 1 GHz grade runs ``clk`` at 1.000 ns in mode ``func`` and keeps every other
-clock, uncertainty and port budget of release 1.1. It is synthesized to the same
-netlist as release 1.1 and then placed, routed and given a clock tree and grid
-of its own, and the trunk landing ECO runs on its layout as well. Its pins are
-placed where release 1.1 places them, so its abstract is equal to release
-1.1's (section 2.5). Release 1.2.1 is a metal-only ECO on the grade's routed
-database (``make GRADE=1g trunk-eco``, run 027). It removes the 5 shapes (0.496
-um) of the trunk net ``clknet_3_4__f_clk`` that conformance rule 2 found on M5
-in release 1.2, bridges the net through M7 and moves no cell. The hand-off
-views are written from its database to ``build/1g/handoff``, and its setup and
-hold slack, skew and minimum period equal run 025's within 0.1 ps.
-Every figure of this section comes from run 025, from the grade's sign-off
-command (SIGNOFF PASS, 28 checks), its own checks, hand-off views and reports,
-and the power and drop run at TT (``make power-tt-1g``). The grade's sign-off
-command measures power and drop at SS, the specification's corner.
+clock, uncertainty and port budget of the 900 MHz grade. It is synthesized from
+the same RTL and then placed, routed and given a clock tree and grid of its own,
+and the landing and redraw ECOs run on its layout as well. Its pins are placed
+where the 900 MHz grade places them, so its abstract is equal to that grade's
+(section 2.5). The first pass of the redraw ECO mirrors the trunk cells
+``clkbuf_leaf_1__010167_`` and ``u_index.gen_plru_group[1].u_gate.u_icg`` in
+place, with no change of position, and routes three of their other nets again.
+The hand-off views are written from the redraw ECO's database to
+``build/1g/handoff``. Every figure of this section comes from run 038, from the
+grade's hand-off views and reports and its own checks, unless run 025 is named.
+In run 025 the grade's sign-off command (SIGNOFF PASS, 28 checks) and ``make
+power-tt-1g`` measured release 1.2's layout, the sign-off command with power
+and drop at SS, the specification's corner.
 
-The grade differs from release 1.1 for the chip as listed below, with release
-1.1's figures from run 021 and the grade's from run 025.
+The grade differs from the 900 MHz grade for the chip as listed below, with the
+figures of both grades from run 038 unless another run is named.
 
 +-----------------------------+-------------------------------+--------------------------------+
-| Item                        | Release 1.1                   | 1 GHz grade                    |
+| Item                        | 900 MHz grade                 | 1 GHz grade                    |
 +=============================+===============================+================================+
 | ``clk`` period in ``func``  | 1.111 ns                      | 1.000 ns                       |
 +-----------------------------+-------------------------------+--------------------------------+
 | Abstract                    | Outline, 529 pins with 566    | Equal, as compared by ``make   |
 |                             | shapes, 607 obstructions      | handoff``                      |
-|                             | (run 025)                     |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Liberty, SPEF, netlist and  | From release 1.1's layout     | From the grade's own layout    |
+| Liberty, SPEF, netlist and  | From the 900 MHz layout       | From the grade's own layout    |
 | GDS                         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
 | SDC                         | Period, and the bounds of the | 1,000 ps in both. The port     |
 |                             | crossings and resets, at      | delays refer to another        |
 |                             | 1,111 ps                      | register of the grade's tree.  |
 +-----------------------------+-------------------------------+--------------------------------+
-| Power at SS, per core       | 107.05 mW, 169.9 mA           | 118.85 mW, 188.7 mA            |
+| Power at SS, per core       | 107.05 mW, 169.9 mA (run 021, | 118.85 mW, 188.7 mA (run 025,  |
+|                             | release 1.1)                  | release 1.2)                   |
 +-----------------------------+-------------------------------+--------------------------------+
-| Static drop at SS, VDD and  | 12.6 mV, 12.5 mV              | 6.5 mV, 9.9 mV                 |
-| VSS                         |                               |                                |
+| Static drop at SS, VDD and  | 12.6 mV, 12.5 mV (run 021,    | 6.5 mV, 9.9 mV (run 025,       |
+| VSS                         | release 1.1)                  | release 1.2)                   |
 +-----------------------------+-------------------------------+--------------------------------+
-| Mean insertion delay of     | 300.6 ps, 175.2 ps            | 319.8 ps, 186.8 ps             |
+| Mean insertion delay of     | 341.2 ps, 202.5 ps            | 323.5 ps, 186.9 ps             |
 | ``clk``, SS and FF          |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Mean insertion delay of     | 124.8 ps, 67.9 ps             | 163.9 ps, 86.9 ps              |
+| Mean insertion delay of     | 100.8 ps, 55.1 ps             | 100.3 ps, 54.0 ps              |
 | ``pclk``, SS and FF         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Least setup slack of a      | +129.1 ps on ``cmt*``, 338.9  | +72.1 ps on ``cmt*``, 284.9 of |
-| ``clk`` port group at SS    | of 468.0 ps used              | 357.0 ps used                  |
+| Least setup slack of a      | +146.7 ps on ``fill*``, 486.3 | +50.2 ps on ``cmt*``, 306.8 of |
+| ``clk`` port group at SS    | of 633.0 ps used              | 357.0 ps used                  |
 +-----------------------------+-------------------------------+--------------------------------+
-| Worst hold at FF, sign-off  | +15.4 ps, +16.7 ps            | +10.9 ps, +15.8 ps             |
-| and hand-off                |                               |                                |
+| Worst hold at FF on the     | +9.3 ps                       | +15.4 ps                       |
+| hand-off parasitics         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
 | Scan chains                 | Section 7                     | Same pins, clocks, lengths and |
 |                             |                               | inversions, other flops at the |
@@ -1061,26 +1084,29 @@ The grade differs from release 1.1 for the chip as listed below, with release
 +-----------------------------+-------------------------------+--------------------------------+
 | M9 straps and supply pins   | Section 4.1                   | Same                           |
 +-----------------------------+-------------------------------+--------------------------------+
-| Clock trunks off M6 and M7  | None                          | None from release 1.2.1 on.    |
-| (conformance rule 2)        |                               | Release 1.2 had 5 shapes       |
-|                             |                               | (0.496 um) on M5.              |
+| Clock trunks off M6 and M7  | None on 196 trunk nets        | None on 187 trunk nets         |
+| (conformance rule 2)        |                               |                                |
++-----------------------------+-------------------------------+--------------------------------+
+| Trunk cells against the     | None moved                    | Two mirrored in place          |
+| flow layout                 |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
 
 The grade's M8 grid has a VDD strap added between each two pairs, with VDD
 centres at y 9.760 + 20 k and 16.160 + 20 k um and VSS centres at y 6.160 + 20 k
-um, k from 0 to 4 (DEF of run 025). The added straps feed the east column of
+um, k from 0 to 4 (DEF of run 038). The added straps feed the east column of
 history macros, which lies beyond the last VDD strap on M9. The SDC of mode
-``shift`` differs from release 1.1's only in the reference register of the port
-delays.
+``shift`` differs from the 900 MHz grade's only in the reference register of the
+port delays.
 
 8.2 Power
 ---------
 
 The grade's power is given below for the sustained workload of the testbench
 at 1.000 ns (7,907.5 ns), at SS from the sign-off command and at TT from ``make
-power-tt-1g``, both in run 025. The SRAM allowance is scaled with the clock to
-2.78 mW for each history macro and 1.67 mW for each index macro. The chip
-figures are those of one block times 96.
+power-tt-1g``, both in run 025 on release 1.2's layout. Neither was repeated on
+release 1.6's layout (section 10.2). The SRAM allowance is scaled with the
+clock to 2.78 mW for each history macro and 1.67 mW for each index macro. The
+chip figures are those of one block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
@@ -1106,18 +1132,17 @@ figures are those of one block times 96.
 
 The groups of standard cells are the sign-off command's own, and the SRAM
 figure from the Liberty views is the sum over the 20 macros in its table of
-instances. Against release 1.1 the block draws 11.80 mW more at SS, and the
-chip 1.13 W and 1.8 A more. As in section 4.2, the SRAM figures are the same at
-both corners, they and the totals are estimates, and glitch power is left out.
+instances. As in section 4.2, the SRAM figures are the same at both corners,
+they and the totals are estimates, and glitch power is left out.
 
 8.3 Static drop
 ---------------
 
 The grade may drop at most 2.0% of the supply on each rail inside the block, so
-that the chip grid keeps at least the 1% of the 3% that release 1.1 leaves it.
-The drop is given below from the sign-off analysis at SS and the run at TT,
-both in run 025, with an ideal supply at the M9 pin shapes and the power of
-section 8.2.
+that the chip grid keeps at least 1% of the 3%. The drop is given below from
+the sign-off analysis at SS and the run at TT, both in run 025 on release 1.2's
+layout, with an ideal supply at the M9 pin shapes and the power of section
+8.2.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip | Source   |
@@ -1148,26 +1173,27 @@ The worst points are listed below.
 +------------+-------+------------------------------------------------------+--------------------+
 
 A chip grid that serves either grade in the same slot must meet the smaller of
-the two shares, which is release 1.1's (6.3 mV on VDD and 6.4 mV on VSS at SS,
-section 4.3). The drop figures are estimates for the reasons of section 4.3.
+the two shares, which on the layouts measured is the 900 MHz grade's (6.3 mV on
+VDD and 6.4 mV on VSS at SS, section 4.3). The drop figures are estimates for
+the reasons of section 4.3.
 
 8.4 Clock latency
 -----------------
 
 The insertion delay from each clock pin to its sinks is given below in ps,
-without derates, from the integration reports of run 025 on the hand-off
+without derates, from the integration reports of run 038 on the hand-off
 parasitics.
 
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,508 flop and   | 291.3, 319.8, 348.5 | 171.7, 186.8, 206.9 | run 025  |
+| ``clk``  | All 8,936 flop and   | 290.8, 323.5, 355.2 | 162.1, 186.9, 211.3 | run 038  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 321.9, 333.3, 347.6 | 188.7, 196.7, 206.9 | run 025  |
+| ``clk``  | The 20 SRAM clock    | 294.1, 319.7, 345.5 | 167.7, 187.0, 211.3 | run 038  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 158.6, 163.9, 169.8 | 83.8, 86.9, 91.0    | run 025  |
+| ``pclk`` | 78 flops             | 93.2, 100.3, 108.7  | 50.4, 54.0, 58.4    | run 038  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
@@ -1175,32 +1201,33 @@ The skew and the clock reference of the port budgets are given below.
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 56.3 ps  | 33.9 ps  | 80 ps   | run 025 own check |
+| Skew within ``clk``, over flop | 61.7 ps  | 48.1 ps  | 80 ps   | run 038 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 320.2 ps | 187.0 ps |         | run 025           |
+| Mean register arrival of       | 323.9 ps | 187.1 ps |         | run 038           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 164.1 ps | 87.0 ps  |         | run 025           |
+| Mean register arrival of       | 100.5 ps | 54.1 ps  |         | run 038           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 11.6 ps  | 13.0 ps  | 50 ps   | run 025 sign-off  |
-| port register from the mean,   |          |          |         |                   |
+| Largest offset of a ``clk``    | 11.6 ps  | 13.0 ps  | 50 ps   | run 025 sign-off, |
+| port register from the mean,   |          |          |         | release 1.2       |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The chip clock tree must bring ``clk`` to the facing registers of the BTB and
-the back end 320.2 ps (SS) or 187.0 ps (FF) after it reaches the block's
-``clk`` pin, which is 19.1 ps (SS) and 11.6 ps (FF) later than for release 1.1.
-A chip that takes either grade in the same slot must balance its tree for the
-grade that is placed. The sign-off command finds a mean of 321.8 ps (SS) and
-188.8 ps (FF) on its own extraction.
+the back end 323.9 ps (SS) or 187.1 ps (FF) after it reaches the block's
+``clk`` pin, which is 17.7 ps (SS) and 15.7 ps (FF) earlier than for the 900
+MHz grade. A chip that takes either grade in the same slot must balance its tree
+for the grade that is placed. The largest offset of a port register and the
+sign-off command's own mean were measured on release 1.2's layout only (321.8
+ps at SS and 188.8 ps at FF on its own extraction, run 025).
 
 8.5 Timing
 ----------
 
 The worst slack of each path group on the hand-off parasitics is given below
-in ps, from the integration reports of run 025. The group ``path delay`` holds
+in ps, from the integration reports of run 038. The group ``path delay`` holds
 the paths bounded by a maximum delay, which are the crossings, the resets and
 the scan inputs.
 
@@ -1208,116 +1235,118 @@ the scan inputs.
 | Path group   | Check   | ``func``,   | ``func``,   | ``shift``,    | ``shift``,    |
 |              |         | SS          | FF          | SS            | FF            |
 +==============+=========+=============+=============+===============+===============+
-| path delay   | Setup   | +140.8      | +469.7      | +7,420.4      | +7,691.7      |
+| path delay   | Setup   | +147.2      | +512.6      | +7,513.1      | +7,734.6      |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``clk``      | Setup   | +24.5       | +198.8      | +7,523.0      | +7,732.1      |
+| ``clk``      | Setup   | +16.8       | +225.9      | +7,556.5      | +7,725.7      |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``pclk``     | Setup   | +4,888.7    | +5,197.7    | +4,888.7      | +5,197.7      |
+| ``pclk``     | Setup   | +4,864.5    | +5,186.3    | +4,864.5      | +5,186.3      |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``clk``      | Hold    | +37.0       | +15.8       | +37.0         | +15.8         |
+| ``clk``      | Hold    | +38.9       | +15.4       | +38.9         | +15.4         |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``pclk``     | Hold    | +56.8       | +20.0       | +56.8         | +20.0         |
+| ``pclk``     | Hold    | +57.5       | +20.3       | +57.5         | +20.3         |
 +--------------+---------+-------------+-------------+---------------+---------------+
 
-The block's worst slack is given below.
+The block's worst slack is given below. As in section 5.4, the sign-off rows
+were measured on an earlier layout, release 1.2's.
 
-+----------------------------------------------+------------------------+--------------------+
-| Check                                        | Slack                  | Source             |
-+==============================================+========================+====================+
-| Setup, SS, mode ``func``                     | +38.1 ps               | run 025 sign-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, FF                                     | +10.9 ps               | run 025 sign-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, SS                                     | +36.6 ps               | run 025 sign-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Setup, SS, on the hand-off parasitics        | +24.5 ps               | run 025 hand-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, FF, on the hand-off parasitics         | +15.8 ps               | run 025 hand-off   |
-+----------------------------------------------+------------------------+--------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,523.0 ps, +4,888.7  | run 025 hand-off   |
-| ``pclk``                                     | ps                     |                    |
-+----------------------------------------------+------------------------+--------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +15.8 ps, +20.0 ps     | run 025 hand-off   |
-| ``pclk``                                     |                        |                    |
-+----------------------------------------------+------------------------+--------------------+
++----------------------------------------------+------------------------+-----------------------------+
+| Check                                        | Slack                  | Source                      |
++==============================================+========================+=============================+
+| Setup, SS, on the hand-off parasitics        | +16.8 ps               | run 038 hand-off            |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, FF, on the hand-off parasitics         | +15.4 ps               | run 038 hand-off            |
++----------------------------------------------+------------------------+-----------------------------+
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,556.5 ps, +4,864.5  | run 038 hand-off            |
+| ``pclk``                                     | ps                     |                             |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, FF, mode ``shift``, ``clk`` and        | +15.4 ps, +20.3 ps     | run 038 hand-off            |
+| ``pclk``                                     |                        |                             |
++----------------------------------------------+------------------------+-----------------------------+
+| Setup, SS, mode ``func``                     | +38.1 ps               | run 025 sign-off, release   |
+|                                              |                        | 1.2                         |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, FF                                     | +10.9 ps               | run 025 sign-off, release   |
+|                                              |                        | 1.2                         |
++----------------------------------------------+------------------------+-----------------------------+
+| Hold, SS                                     | +36.6 ps               | run 025 sign-off, release   |
+|                                              |                        | 1.2                         |
++----------------------------------------------+------------------------+-----------------------------+
 
-The sign-off report records the same setup and hold slack among its figures
-(0.038099 ns and 0.010875 ns). The worst setup path at SS is the same in both
-(``u_index.lookup_ptr[0]`` to ``gen_engine[6].u_engine.remaining_q[11]``), and
-the hand-off reports give it 13.6 ps less slack. The worst hold path at FF is
-also the same in both. It ends at ``wd_in[40]`` of the history macro
-``u_history.gen_bank[3]``, so its slack rests on the derated typical SRAM view
-(section 9.1). The worst hold path at FF between flops has +17.0 ps in the
-hand-off report.
+On the hand-off parasitics the worst setup path at SS runs from
+``gen_engine[2].u_engine.check_passed_q`` to
+``gen_engine[4].u_engine.remaining_q[10]``. The worst hold path at FF runs from
+the input ``miss_pc[26]`` to ``u_index.miss_pc_q[26]``. The worst hold at FF
+into a macro is the fourth worst endpoint, the address input ``addr_in[5]`` of
+the history macro ``u_history.gen_bank[5]`` with +16.5 ps, and its slack rests
+on the derated typical SRAM view (section 10.1).
 
 8.6 Port budgets
 ----------------
 
-The port budgets are those of release 1.1, and the time left in the block falls
-with the period. Their use is given below, from the port reports of run 025 in
-mode ``func``.
+The port budgets are those of the 900 MHz grade, and the time left in the
+block falls with the period. Their use is given below, from the port reports of
+run 038 in mode ``func``.
 
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 522.0 ps  | 367.8 ps | +154.2 ps | +18.3 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 522.0 ps  | 353.9 ps | +168.1 ps | +15.4 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 522.0 ps  | 373.8 ps | +148.2 ps | +20.8 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 522.0 ps  | 468.4 ps | +53.6 ps  | +25.7 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 357.0 ps  | 284.9 ps | +72.1 ps  | +22.7 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 357.0 ps  | 306.8 ps | +50.2 ps  | +23.5 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 578.3 ps | +4,888.7  | +20.0 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 602.5 ps | +4,864.5  | +22.9 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 745.0 ps  | 579.6 ps | +198.4 ps | +20.0 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 745.0 ps  | 486.9 ps | +291.1 ps | +22.2 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,000.0   | 436.0 ps | +564.0 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,000.0   | 435.3 ps | +564.7 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
 The ready outputs of the miss port and the commit lanes again use the most of
 their budgets (``miss_ready``, ``cmt0_ready``), each from ``core_open``. On the
-fill lanes an output now uses the most (``fill0_data[14]``, from the lane's
-output data register). The worst scan port is ``scan_in[13]``, which is bounded
-at 778 ps rather than timed against the 745 ps of ``clk``.
+fill lanes a ready input uses the most (``fill0_ready``, into the lane's hold
+data register). The worst scan port is ``scan_in[15]``, which is bounded at 778
+ps rather than timed against the 745 ps of ``clk``.
 
 8.7 Views and scan
 ------------------
 
-Some figures of the grade's Liberty views of run 025 are given below. As in
+Some figures of the grade's Liberty views of run 038 are given below. As in
 section 5.5, they are the table points at an input slew of 20 ps for a rising
 clock edge.
 
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
 +==============================================+====================+====================+
-| ``clk`` clock tree path, minimum and maximum | 283.2 ps, 338.4 ps | 170.9 ps, 205.4 ps |
+| ``clk`` clock tree path, minimum and maximum | 279.6 ps, 342.3 ps | 160.2 ps, 208.8 ps |
 +----------------------------------------------+--------------------+--------------------+
-| ``pclk`` clock tree path, minimum and        | 135.1 ps, 145.7 ps | 77.7 ps, 84.7 ps   |
+| ``pclk`` clock tree path, minimum and        | 70.4 ps, 83.9 ps   | 44.5 ps, 52.0 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 975.6 ps           | 621.9 ps           |
+| ``clk`` minimum period                       | 983.2 ps           | 607.1 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 ``make handoff`` fails when the minimum period of ``clk`` in the slow view
-exceeds the grade's period, and it passed with 975.6 ps against 1,000 ps.
+exceeds the grade's period, and it passed with 983.2 ps against 1,000 ps.
 The grade also has views of mode ``shift`` at SS and FF. Its views of both
-modes agree with the flat routed database of release 1.2.1 within the 5 ps of
-section 5.5, by 2.7 ps at most (run 035), and its figures at TT are given in
-section 5.6.
+modes agree with the flat routed database within the 5 ps of section 5.5, by
+2.9 ps at most, and its figures at TT are given in section 5.6.
 
 The scan chains have the same pins, clocks, lengths and inversions as in
 section 7. They are stitched by location after placement, so the flops along
-them follow the grade's placement. The chain reports of the two layouts name
-other first and last flops on every chain, and share only the last flop of
-chain 14 (``u_history.gen_bank[13].write_q``). The order within the chains was
-not compared further, and test patterns must be generated for each grade. The
-scan shift simulation of the grade's ECO netlist passed on all 16 chains, with
-2,538 bits compared (run 025).
+them follow the grade's placement. The chain reports of the two grades name
+other first and last flops on every chain. The order within the chains was not
+compared further, and test patterns must be generated for each grade. The scan
+shift simulation was last run on release 1.2's netlist of the grade, where it
+passed on all 16 chains with 2,538 bits compared (run 025), and it was not run
+on release 1.6's netlist in run 038.
 
 9. The short-strip derivative
 =============================
@@ -1325,29 +1354,30 @@ scan shift simulation of the grade's ECO netlist passed on all 16 chains, with
 9.1 Part
 --------
 
-The derivative (releases 1.3 and 1.3.1, ``make GRADE=compact``) is the 900 MHz
-grade closed in a shorter strip for a chip that gives each prefetcher a shorter
-slot. It has the function, RTL, clocks, modes, port budgets and SDC of release
-1.1, and an outline, pins, grid and abstract of its own, so it does not fit
-the slot of the other releases. It is a 900 MHz part only. The 1 GHz grade
-needs 397.3 um and keeps the long slot, and no short 1 GHz grade is planned.
-Every figure of this section comes from run 034, release 1.3.1's ``make
-signoff``, from the sign-off command on ``btbpf_compact_eco``, its own checks
-and hand-off views, except the typical corner's power and drop, which ``make
-power-tt-compact`` measured on release 1.3's layout. The hand-off views are
-written to ``build/compact/handoff`` from the database of the derivative's
-redraw ECO (release 1.3.1). Release 1.3.1 changes trunk wires inside the block
-only, so its outline, pins and abstract are release 1.3's (section 9.7).
+The derivative (``make GRADE=compact``) is the 900 MHz grade closed in a
+shorter strip for a chip that gives each prefetcher a shorter slot. It has the
+function, RTL, clocks, modes, port budgets and SDC of the 900 MHz grade, and an
+outline, pins, grid and abstract of its own, so it does not fit the slot of
+the long strip. It is a 900 MHz part only. The 1 GHz grade needs 397.3 um and
+keeps the long slot, and no short 1 GHz grade is planned. Every figure of this
+section comes from run 038, from the derivative's hand-off views and reports
+and its own checks, unless another run is named. Run 034 is the sign-off
+command on release 1.3.1's layout of the derivative (``btbpf_compact_eco``),
+which also measured power and drop at SS, and run 032 is ``make GRADE=compact
+power-tt-compact`` on release 1.3's layout. The hand-off views are written to
+``build/compact/handoff`` from the database of the derivative's redraw ECO,
+which changes trunk wires inside the block only (section 9.7).
 
 9.2 Outline, pins and abstract
 ------------------------------
 
-The outline and pins are listed below against release 1.1. The pins of every
-port keep their edge and layer, the west edge keeps release 1.1's pins, and
-the north and south pins keep release 1.1's order.
+The outline and pins are listed below against the 900 MHz grade, from the
+abstracts and DEFs of run 038. The pins of every port keep their edge and
+layer, the west edge keeps the long strip's pins, and the north and south pins
+keep its order.
 
 +-----------------------------+-------------------------------+--------------------------------+
-| Item                        | Release 1.1                   | Derivative                     |
+| Item                        | 900 MHz grade                 | Derivative                     |
 +=============================+===============================+================================+
 | Die                         | 397.278 x 102.600 um,         | 323.136 x 102.600 um,          |
 |                             | 40,760.7 um2                  | 33,153.8 um2                   |
@@ -1408,38 +1438,39 @@ outline is shorter, and the misses are the same.
 9.3 Timing
 ----------
 
-The slow hand-off view gives a minimum period of 1,071.7 ps for ``clk``,
-against 1,052.5 ps for release 1.1, within the 1,111 ps period. The port
+The slow hand-off view gives a minimum period of 1,092.2 ps for ``clk``,
+against 1,078.0 ps for the 900 MHz grade, within the 1,111 ps period. The port
 groups of ``clk`` at SS and the worst hold at FF are given below from the
-hand-off parasitics, with release 1.1's from section 5.3.
+hand-off parasitics, with the 900 MHz grade's from section 5.3.
 
 +--------------------+----------+--------------------------+--------------------------+------------+
-| Ports              | Budget   | Release 1.1, used and    | Derivative, used and     | Worst hold |
+| Ports              | Budget   | 900 MHz grade, used and  | Derivative, used and     | Worst hold |
 |                    |          | slack                    | slack                    | at FF      |
 +====================+==========+==========================+==========================+============+
-| ``miss_*`` (50)    | 633.0 ps | 420.7 ps, +212.3 ps      | 440.8 ps, +192.2 ps      | +24.2 ps   |
+| ``miss_*`` (50)    | 633.0 ps | 360.2 ps, +272.8 ps      | 395.2 ps, +237.8 ps      | +19.6 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
-| ``fill*`` (148)    | 633.0 ps | 470.0 ps, +163.0 ps      | 530.3 ps, +102.7 ps      | +26.4 ps   |
+| ``fill*`` (148)    | 633.0 ps | 486.3 ps, +146.7 ps      | 490.1 ps, +142.9 ps      | +21.8 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
-| ``cmt*`` (204)     | 468.0 ps | 338.9 ps, +129.1 ps      | 379.9 ps, +88.1 ps       | +20.2 ps   |
+| ``cmt*`` (204)     | 468.0 ps | 296.7 ps, +171.3 ps      | 343.3 ps, +124.7 ps      | +18.7 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
 
-The sign-off command gives +51.5 ps of setup slack at SS and +14.3 ps of hold
-at FF on the flat layout. The port figures are 0.7 to 1.9 ps better than
-release 1.3's (442.6, 532.1 and 381.7 ps used at SS), because the hand-off
-constraints refer the ports to the register whose clock arrival is nearest the
-mean, which is another register in release 1.3.1 with a later arrival. The
-clock arrivals themselves are unchanged. The derivative's views of both modes
-agree with its flat routed database within the 5 ps of section 5.5, by 2.8 ps
-at most, and its figures at TT are given in section 5.6 (run 035).
+On the hand-off parasitics the block's worst setup slack at SS is +18.8 ps,
+from ``u_recorder.lane1_target_q[2]`` to ``u_recorder.hist_wr_data0[49]``, and
+its worst hold at FF is +14.5 ps. The sign-off command gave +51.5 ps of setup
+slack at SS and +14.3 ps of hold at FF on release 1.3.1's layout (run 034), and
+has not measured release 1.6's. The derivative's views of both modes agree with
+its flat routed database within the 5 ps of section 5.5, by 2.0 ps at most, and
+its figures at TT are given in section 5.6.
 
 9.4 Power
 ---------
 
 The power of the sustained workload at 1.111 ns is given below at SS from the
-sign-off command and at TT from ``make power-tt-compact``, with the SRAM
-allowance of release 1.1 (2.5 mW for each history macro and 1.5 mW for each
-index macro). The chip figures are those of one block times 96.
+sign-off command on release 1.3.1's layout (run 034) and at TT from ``make
+GRADE=compact power-tt-compact`` on release 1.3's layout (run 032), with the
+SRAM allowance of the 900 MHz grade (2.5 mW for each history macro and 1.5 mW
+for each index macro). Neither was repeated on release 1.6's layout (section
+10.2). The chip figures are those of one block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
@@ -1462,9 +1493,10 @@ index macro). The chip figures are those of one block times 96.
 | Power density over the die    | 3.23 W/mm2 |            | 3.29 W/mm2 |            |
 +-------------------------------+------------+------------+------------+------------+
 
-Release 1.1 draws 107.05 mW at SS over 40,760.7 um2 (2.63 W/mm2). The
-derivative draws about the same power on 18.7% less area, so the chip's grid
-and cooling must carry about 23% more power per unit area at the prefetchers.
+The 900 MHz grade drew 107.05 mW at SS over 40,760.7 um2 on release 1.1's
+layout (2.63 W/mm2, run 021). The derivative draws about the same power on
+18.7% less area, so the chip's grid and cooling must carry about 23% more power
+per unit area at the prefetchers.
 The 96 instances take 3.18 mm2 against 3.91 mm2. The SRAM figures and the
 totals are estimates, and glitch power is left out.
 
@@ -1472,7 +1504,8 @@ totals are estimates, and glitch power is left out.
 ---------------
 
 The block may drop at most 2.0% on each rail, so that the chip grid keeps 1%
-of the 3%. The drop from the M9 pins with an ideal supply is given below.
+of the 3%. The drop from the M9 pins with an ideal supply is given below, at SS
+from run 034 and at TT from run 032, as in section 9.4.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip |
@@ -1498,39 +1531,40 @@ index ways below them.
 -----------------
 
 The insertion delay from the clock pins to the sinks is given below, without
-derates. The port budgets count from the mean register arrival with the
-derates, 331.2 ps at SS and 191.0 ps at FF for ``clk``.
+derates, from the integration reports of run 038. The port budgets count from
+the mean register arrival with the derates, 313.6 ps at SS and 182.6 ps at FF
+for ``clk``, and 90.8 ps and 49.8 ps for ``pclk``.
 
 +----------------------------+-------------------+-------------------+
 | Sinks                      | SS, min, mean,    | FF, min, mean,    |
 |                            | max               | max               |
 +============================+===================+===================+
-| ``clk``, 8,508 registers   | 301.0, 330.7,     | 176.2, 190.8,     |
-|                            | 354.9 ps          | 206.3 ps          |
+| ``clk``, all 8,936 flop    | 291.9, 313.2,     | 165.2, 182.3,     |
+| and SRAM clock pins        | 339.9 ps          | 202.6 ps          |
 +----------------------------+-------------------+-------------------+
-| ``clk``, 20 SRAM clock     | 319.2, 333.1,     | 182.1, 192.5,     |
-| pins                       | 346.4 ps          | 203.4 ps          |
+| ``clk``, 20 SRAM clock     | 304.7, 318.6,     | 174.3, 186.0,     |
+| pins                       | 339.9 ps          | 197.0 ps          |
 +----------------------------+-------------------+-------------------+
-| ``pclk``, 78 registers     | 112.7, 118.3,     | 59.8, 62.8,       |
-|                            | 122.9 ps          | 65.7 ps           |
+| ``pclk``, 78 registers     | 84.0, 90.6,       | 46.0, 49.8,       |
+|                            | 96.9 ps           | 52.6 ps           |
 +----------------------------+-------------------+-------------------+
 
-The mean ``clk`` arrival is 30.1 ps (SS) and 15.6 ps (FF) later than release
-1.1's (section 5.2). The chip's tree must allow for the difference where it
-balances the derivative against other blocks.
+The mean ``clk`` arrival is 28.0 ps (SS) and 20.2 ps (FF) earlier than the
+900 MHz grade's (section 5.2). The chip's tree must allow for the difference
+where it balances the derivative against other blocks.
 
 9.7 Clock trunk rule
 --------------------
 
-Release 1.3 left 8 shapes (0.112 um of wire and patches, and four vias) below
-M6 on 2 of its 177 trunk nets, inside the block and clear of the abstract, its
-pins and the reserved groups. Release 1.3.1 redraws the three landings as an
-ECO on release 1.3's routed database (``make GRADE=compact trunk-redraw``, run
-033), with no cell added, removed, resized or moved and 5 nets routed again,
-and conformance rule 2 passes with 0 shapes. The abstract written from its
-database equals the one written from release 1.3's (``make GRADE=compact
-compare-start-abstract``), so a chip built on release 1.3's abstract takes
-release 1.3.1 unchanged.
+The landing ECO left 6 shapes below M6 on 3 of the derivative's 154 trunk
+nets, inside the block and clear of the abstract, its pins and the reserved
+groups. The redraw ECO lands those pins again in its first pass and moves no
+cell, and its second pass finds nothing left to redraw. Conformance rule 2
+passes on the released layout with 0 shapes off M6 and M7 on 154 trunk nets
+(run 038). The abstract written from the released database equals the one
+written from the landing ECO's database (``make GRADE=compact
+compare-start-abstract``) and release 1.5's, so a chip built on the earlier
+abstract takes release 1.6 unchanged.
 
 10. Estimates and open items
 ============================
@@ -1541,10 +1575,11 @@ release 1.3.1 unchanged.
 The kit's SRAM views are typical only, so the following figures are estimates:
 
 * Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
-  slow or fast view. In the hand-off report at FF, the worst hold path into a
-  macro ends at the address of a history macro with +18.9 ps, against +16.7 ps
-  for the block's worst hold in the same report (run 021). On the 1 GHz grade
-  the block's worst hold path at FF itself ends at a macro (section 8.5).
+  slow or fast view. In the hand-off report at FF of the 900 MHz grade no
+  macro pin is among the ten worst hold endpoints, which lie between +9.3 and
+  +13.0 ps. At 1 GHz the fourth worst hold endpoint at FF is the address of a
+  history macro with +16.5 ps, against +15.4 ps for the block's worst hold in
+  the same report (section 8.5).
 * The macro power, and with it the block power and the static drop at both
   corners.
 
@@ -1554,6 +1589,33 @@ inside them, and the chip must merge their layout.
 10.2 Not run or not checked
 ---------------------------
 
+The sign-off command did not run on release 1.6's layouts in run 038, and no
+power-only run completed on them. The figures below were therefore not
+measured on release 1.6's layouts, and the notes give them from the earlier
+layout and run named:
+
+* The sign-off slack at SS and FF (sections 5.4, 8.5 and 9.3), from runs 021,
+  025 and 034.
+* The sign-off command's mean register arrival and the largest offset of a
+  port register from it (sections 5.2 and 8.4), from runs 021 and 025.
+* The power and drop of the 900 MHz grade (sections 4.2, 4.3, 8.1 and 9.4),
+  from run 021. At TT only the sign-off command measures them, and no
+  power-only configuration repeats them at TT for this grade. At SS ``make
+  power-ss-eco`` was started on release 1.6's layout in run 038 and stopped
+  before it gave a figure, while it compiled its gate-level activity run.
+* The power and drop at SS of the 1 GHz grade and the derivative (sections 8.1
+  to 8.3, 9.4 and 9.5), from runs 025 and 034. Only the sign-off command
+  measures them, at the corner that the locked limits fix.
+* The power and drop at TT of the 1 GHz grade and the derivative (sections 8.2,
+  8.3, 9.4 and 9.5), from runs 025 and 032. ``make power-tt-1g`` and ``make
+  GRADE=compact power-tt-compact`` were not run on release 1.6's layouts.
+* The four-state runs and the testbench power-up (section 6.2), from run 021,
+  and the scan shift simulations (sections 7 and 8.7), from runs 021 and 025.
+* DRC, LVS and the sign-off routing check. DRC was last sampled in 88 of 440
+  windows of the die in run 021, and in run 025 on the 1 GHz grade.
+
+The following were not run or not checked on any layout:
+
 * Dynamic drop and electromigration.
 * The chip grid's drop to the block's M9 pins, and whether the chip's ties
   reach the pins under the abstract's M9 obstructions.
@@ -1561,16 +1623,9 @@ inside them, and the chip must merge their layout.
 * A comparison of the typical views with the flat routed database, which is
   made at SS and FF only.
 * The split between extraction and timer in the difference of the hand-off and
-  sign-off slack on the final layout of either grade.
+  sign-off slack on the final layout of any grade.
 * Glitch power.
-* DRC outside the 88 of 440 windows of the die that the sign-off command
-  sampled in run 021, and in run 025 on the 1 GHz grade.
 * Test patterns and fault coverage.
-* The router's own check of the five trunk nets that the ECO held fixed in its
-  last routing round, and of the 182 trunk nets that the ECO of release 1.2.1
-  held. The sign-off routing, DRC and LVS checks cover them. The redraw ECO of
-  release 1.3.1 runs the router's check-only pass on the whole layout with no
-  net held after routing, and found no fault (run 033).
 
 10.3 Open items
 ---------------
