@@ -1,0 +1,60 @@
+.. ============================================================
+.. 039_release_1_6.rst : release 1.6, make signoff
+.. ============================================================
+
+=======================
+Run 039: release 1.6
+=======================
+
+1. Run
+======
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 02:53 in a clean worktree
+at commit 0e884b9 with an empty build folder, on 8 threads. It synthesized and
+laid out the three grades (flow, landing ECO, redraw ECO in two passes) and
+wrote the hand-off views of all three in about 50 minutes, and ``make
+handoff``'s checks passed: abstracts equal, every view within 5 ps of the flat
+database (3.2, 2.9 and 2.0 ps at most), minimum periods of 1,078.0, 983.2 and
+1,092.2 ps at SS, the routing trial and the orientation table.
+
+The first sign-off configuration then built its bench. Its main C++ file was
+compiled with optimization and had not finished after 76 minutes, because the
+testbench's ``duplicate_rate`` feeder counted its branches in a task-local
+variable that the task read after its fork, which kept ``btbpf_tb`` from being
+inlined into the root. The run was stopped at 05:01. Commit d2a89b6 moves that
+count to module level, which changes only the testbench, and the worktree moved
+to it. ``make compare-layouts`` in the same build found the nine layouts equal to
+run 038's (18 files). The sign-off phase of ``make signoff`` (the six
+``signoff run --record``, the own checks of the three released layouts and
+``make compare-layouts``) was then started at 05:03 in the same build, as
+``make signoff`` runs it.
+
+2. Sign-off
+===========
+
+The sign-off command ended each configuration with::
+
+    SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    btbpf_eco: not finished
+    btbpf_1g: not finished
+    btbpf_1g_eco: not finished
+    btbpf_compact: not finished
+    btbpf_compact_eco: not finished
+
+The figures of each configuration that finished are listed below (setup at SS, hold at
+FF, static drop at SS, DRC and router markers, cells moved against the flow layout).
+
++-------------------------+----------+----------+---------+------------+-------+
+| Configuration           | Setup    | Hold     | Drop    | DRC, route | Moved |
++=========================+==========+==========+=========+============+=======+
+| ``btbpf``               | +44.1 ps | +8.7 ps  | 1.62%   | 0, 0       |       |
++-------------------------+----------+----------+---------+------------+-------+
+
+When this record was last written, ``btbpf_eco``, ``btbpf_1g``, ``btbpf_1g_eco``, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished, and the own checks and the final comparison of the layouts had not run.
+
+
+3. Not checked
+==============
+
+The power-only configurations at TT were not run. The integration notes keep
+their sign-off slack, power and drop figures from earlier releases.
