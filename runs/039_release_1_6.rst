@@ -35,7 +35,7 @@ run 038's (18 files). The sign-off phase of ``make signoff`` (the six
 The sign-off command ended each configuration with::
 
     SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    btbpf_eco: not finished
+    SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     btbpf_1g: not finished
     btbpf_1g_eco: not finished
     btbpf_compact: not finished
@@ -49,8 +49,10 @@ FF, static drop at SS, DRC and router markers, cells moved against the flow layo
 +=========================+==========+==========+=========+============+=======+
 | ``btbpf``               | +44.1 ps | +8.7 ps  | 1.62%   | 0, 0       |       |
 +-------------------------+----------+----------+---------+------------+-------+
+| ``btbpf_eco``           | +44.2 ps | +8.0 ps  | 1.62%   | 0, 0       | 0     |
++-------------------------+----------+----------+---------+------------+-------+
 
-When this record was last written, ``btbpf_eco``, ``btbpf_1g``, ``btbpf_1g_eco``, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished, and the own checks and the final comparison of the layouts had not run.
+When this record was last written, ``btbpf_1g``, ``btbpf_1g_eco``, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished, and the own checks and the final comparison of the layouts had not run.
 
 
 3. Not checked

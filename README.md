@@ -30,7 +30,7 @@ commit 0e884b9, and the nine layouts equal run 038's by digest. Its sign-off pha
 stopped after the first configuration's bench build had run with optimization for 76
 minutes, which commit d2a89b6 removes, and the phase was run again in the same build at
 d2a89b6, whose only change is to the testbench.
-When this README was last written the sign-off command had given SIGNOFF PASS on 1 of the six configurations (`btbpf`), and 5 (`btbpf_eco`, `btbpf_1g`, `btbpf_1g_eco`, `btbpf_compact`, `btbpf_compact_eco`) had not finished. The own check of the cell count fails on all three layouts: 60,618,
+When this README was last written the sign-off command had given SIGNOFF PASS on 2 of the six configurations (`btbpf`, `btbpf_eco`), and 4 (`btbpf_1g`, `btbpf_1g_eco`, `btbpf_compact`, `btbpf_compact_eco`) had not finished. The own check of the cell count fails on all three layouts: 60,618,
 61,323 and 60,494 standard cells (run 038), above the check's band of 40,000 to 60,000,
 while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
 supported in orientation R0 only. The instance, its pins, power and clocks are described
@@ -48,23 +48,23 @@ through a macro, macro power and IR drop) are estimates.
 
 | Target | 900 MHz | 1 GHz | Short strip, 900 MHz | Run |
 |---|---|---|---|---|
-| Commits recorded per cycle, at least 2.0 | run 039 not finished | run 039 not finished | run 039 not finished | sign-off bench, 039 |
-| Fills issued per cycle, at least 2.0 | run 039 not finished | run 039 not finished | run 039 not finished | sign-off bench, 039 |
-| Fills per cycle with one record in sixteen a duplicate | run 039 not finished | run 039 not finished | run 039 not finished | sign-off bench (`duplicate_rate`), 039 |
-| Miss to first fill, at most 10 cycles | run 039 not finished | run 039 not finished | run 039 not finished | sign-off bench, 039 |
-| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | run 039 not finished | run 039 not finished | run 039 not finished | sign-off slack, 039 |
-| Hold at FF (and SS), slack at least 0 | run 039 not finished | run 039 not finished | run 039 not finished | sign-off slack, 039 |
+| Commits recorded per cycle, at least 2.0 | 2.000 | run 039 not finished | run 039 not finished | sign-off bench, 039 |
+| Fills issued per cycle, at least 2.0 | 2.000 | run 039 not finished | run 039 not finished | sign-off bench, 039 |
+| Fills per cycle with one record in sixteen a duplicate | 2.000 | run 039 not finished | run 039 not finished | sign-off bench (`duplicate_rate`), 039 |
+| Miss to first fill, at most 10 cycles | 9 | run 039 not finished | run 039 not finished | sign-off bench, 039 |
+| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +44.2 ps at 1.111 ns | run 039 not finished | run 039 not finished | sign-off slack, 039 |
+| Hold at FF (and SS), slack at least 0 | +8.0 ps (FF), +37.9 ps (SS) | run 039 not finished | run 039 not finished | sign-off slack, 039 |
 | Minimum period of the slow hand-off view, at most the period | 1,078.0 ps | 983.2 ps | 1,092.2 ps | make handoff, 039 (equal to 038) |
 | Minimum period of the typical hand-off view | 776.5 ps | 708.7 ps | 775.2 ps | make handoff, 039 (equal to 038) |
 | Clock skew within clk, at most 80 ps | 59.7 ps (SS), 37.1 ps (FF) | 61.7 ps (SS), 48.1 ps (FF) | 43.0 ps (SS), 31.7 ps (FF) | own check, 038 |
 | SLVT share, at most 28% | 10.5% | 5.8% | 6.1% | own check, 038 |
-| Static IR drop at SS, at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | run 039 not finished | run 039 not finished | run 039 not finished | sign-off ir, 039 |
+| Static IR drop at SS, at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | run 039 not finished | run 039 not finished | sign-off ir, 039 |
 | Placed standard cells, about 50,000 (own check band 40,000 to 60,000) | 60,618 (FAIL) | 61,323 (FAIL) | 60,494 (FAIL) | own check, 038 |
-| Logic cells counted by the sign-off size check | run 039 not finished | run 039 not finished | run 039 not finished | sign-off size, 039 |
-| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | run 039 not finished | run 039 not finished | run 039 not finished | sign-off goals, 039 |
-| DRC, LVS, router markers, none | run 039 not finished | run 039 not finished | run 039 not finished | sign-off drc, lvs and routing, 039 |
-| Line and branch coverage, at least 90% | run 039 not finished | run 039 not finished | run 039 not finished | sign-off coverage, 039 |
-| Mutants caught, 26 of 30 and 14 of 20 | run 039 not finished | run 039 not finished | run 039 not finished | sign-off mutants, 039 |
+| Logic cells counted by the sign-off size check | 49,398 | run 039 not finished | run 039 not finished | sign-off size, 039 |
+| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | run 039 not finished | run 039 not finished | sign-off goals, 039 |
+| DRC, LVS, router markers, none | 0, pass, 0 | run 039 not finished | run 039 not finished | sign-off drc, lvs and routing, 039 |
+| Line and branch coverage, at least 90% | 98.9%, 99.2% | run 039 not finished | run 039 not finished | sign-off coverage, 039 |
+| Mutants caught, 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | run 039 not finished | run 039 not finished | sign-off mutants, 039 |
 | No shape in a reserved M7 group | 0 | 0 | 0 | conformance rule 1, 038 |
 | Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 196 trunk nets | 0 shapes off M6 and M7 on 187 trunk nets | 0 shapes off M6 and M7 on 154 trunk nets | conformance rule 2, 038 |
 | Padding of 4-input cells, every listed cell | 22085 listed instances, 0 sides short of padding | 22106 listed instances, 0 sides short of padding | 22083 listed instances, 0 sides short of padding | conformance rule 3, 038 |
@@ -73,12 +73,12 @@ through a macro, macro power and IR drop) are estimates.
 | Pins and reserved tracks on the chip's tracks, R0 (orientation supported: R0 only) | 2,063 of 2,063 (shared abstract) | same abstract | 1,775 of 1,775 | make orientation, 039 |
 | Liberty views against the flat database, func and shift at SS and FF, within 5 ps | 3.2 ps at most | 2.9 ps at most | 2.0 ps at most | make handoff, 039 |
 | DEFs and GDS equal to run 038's (DEF byte for byte, GDS by digest) | 3 of 3 layouts (flow, landing ECO, redraw ECO) | 3 of 3 layouts | 3 of 3 layouts | make compare-layouts, 039 |
-| Released layout against the flow layout: cells added, removed, resized, moved; nets routed again | run 039 not finished | run 039 not finished | run 039 not finished | sign-off frozen, 039 |
+| Released layout against the flow layout: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 498 nets routed again | run 039 not finished | run 039 not finished | sign-off frozen, 039 |
 
 The sign-off reports' last lines for run 039 read:
 
     SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    btbpf_eco: not finished
+    SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     btbpf_1g: not finished
     btbpf_1g_eco: not finished
     btbpf_compact: not finished
@@ -128,10 +128,11 @@ change list names. At 1 GHz it mirrors two cells in place, which the grade's ECO
 configuration lists as frozen exceptions. Rule 2 (clock trunks on M6 and M7) is met on all
 three released layouts in run 038 (0 shapes on 196, 187 and 154 trunk nets).
 
-In run 039 the sign-off command's figures on the 900 MHz flow layout (`btbpf`) are setup
-+44.1 ps at SS, hold +8.7 ps at FF, static drop 1.62% of VDD at SS (estimate), coverage of
-98.9% of lines and 99.2% of branches, and 27 of 30 and 17 of 20 mutants caught. The table
-above gives the released layouts' figures as each configuration finished.
+In run 039 the sign-off command's figures on the 900 MHz released layout (`btbpf_eco`)
+are setup +44.2 ps at SS, hold +8.0 ps at FF, static drop 1.62% of VDD at SS (estimate),
+coverage of 98.9% of lines and 99.2% of branches, and 27 of 30 and 17 of 20 mutants
+caught; its layout differs from the flow layout in wires only (498 nets routed again). The
+table above gives the other grades' figures as each configuration finished.
 
 Earlier releases (table below) are rebuilt from their own commits; `make signoff` at the
 present sources builds release 1.6 only. Release 1.0 to 1.5 each added one step: the trunk
@@ -157,8 +158,8 @@ Open:
   pushed out of a full region log stuck at 0. Three of the 20 control mutants survive: the
   exemption of the check read from engine 6's hold, and the clear condition of the hold
   matrix stuck at 0 and inverted. No test was written for them in this release.
-- Hold at FF is +8.7 ps on the 900 MHz flow layout in sign-off (run 039). Hold in a flat
-  chip run may be a few picoseconds worse than the block's own.
+- Hold at FF is +8.0 ps on the 900 MHz released layout in sign-off (run 039). Hold in a
+  flat chip run may be a few picoseconds worse than the block's own.
 - The integration notes give run 038's figures; their sign-off slack, power and static
   drop were not measured on release 1.6's layouts in run 038 and keep earlier runs, as
   their section 10.2 lists. The power-only configurations at TT
