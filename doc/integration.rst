@@ -520,43 +520,45 @@ um apart (section 2.4).
 4.2 Block power
 ---------------
 
-The block's power is given below for the sustained workload of the testbench
-(8,627.5 ns), at the slow corner (SS, 0.63 V, 100 C) from ``make power-ss-eco``
-and at the typical corner (TT, 0.70 V, 25 C) from the sign-off command, both in
-run 021 on release 1.1's layout. Neither has been measured on release 1.6's
-layout (section 10.2). ``make power-ss-eco`` repeats the sign-off command's
-power and drop checks on the released layout with the power corner set to SS.
-One block serves each core, and the chip figures are those of one block times
-96.
+The block's power is given below for the sustained workload of the testbench,
+at the typical corner (TT, 0.70 V, 25 C) from the sign-off command on release
+1.6's released layout in run 039 (workload of 8,837.5 ns), and at the slow
+corner (SS, 0.63 V, 100 C) from ``make power-ss-eco`` in run 021 on release
+1.1's layout (workload of 8,627.5 ns), which was not measured again for
+release 1.6 (section 10.2). ``make power-ss-eco`` repeats the sign-off
+command's power and drop checks on the released layout with the power corner
+set to SS. One block serves each core, and the chip figures are those of one
+block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.41 mW    | 0.23 W     | 3.00 mW    | 0.29 W     |
+| Clock tree cells              | 2.41 mW    | 0.23 W     | 3.42 mW    | 0.33 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 3.71 mW    | 0.36 W     | 4.64 mW    | 0.45 W     |
+| Sequential cells              | 3.71 mW    | 0.36 W     | 5.06 mW    | 0.49 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 3.51 mW    | 0.34 W     | 3.97 mW    | 0.38 W     |
+| Combinational cells           | 3.51 mW    | 0.34 W     | 4.51 mW    | 0.43 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, from their       | 51.43 mW   | 4.94 W     | 51.43 mW   | 4.94 W     |
+| SRAM macros, from their       | 51.43 mW   | 4.94 W     | 51.39 mW   | 4.93 W     |
 | Liberty views                 |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
 | SRAM allowance of the         | 46.00 mW   | 4.42 W     | 46.00 mW   | 4.42 W     |
 | specification (16 x 2.5 + 4 x |            |            |            |            |
 | 1.5 mW)                       |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 107.05 mW  | 10.28 W    | 109.04 mW  | 10.47 W    |
+| Total                         | 107.05 mW  | 10.28 W    | 110.39 mW  | 10.60 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 169.9 mA   | 16.3 A     | 155.8 mA   | 15.0 A     |
+| Supply current, derived       | 169.9 mA   | 16.3 A     | 157.7 mA   | 15.1 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
 
 The sign-off command adds the allowance of the specification to each macro on
 top of the power that its Liberty view gives. The kit's SRAM views are typical
 only, so the SRAM figures are the same at both corners, and they and the totals
-are estimates. The standard cells draw 9.62 mW at SS against 11.61 mW at TT,
-but the supply current is higher at SS because the supply is lower. The
+are estimates. The standard cells drew 9.62 mW at SS on release 1.1's layout
+and draw 12.99 mW at TT on release 1.6's. The supply current is higher at SS
+for the same power, because the supply is lower. The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -565,9 +567,10 @@ out.
 
 The specification allows a static drop of 3% of the supply on each rail,
 shared by the block and the chip grid, whose drops add. The drop that the block
-takes is given below, from the sign-off analysis of release 1.1's layout with
-an ideal supply at the M9 pin shapes (19 on VDD and 20 on VSS) and the power of
-section 4.2 at each corner. The check gives the drop of both rails as a share
+takes is given below, from the sign-off analysis with an ideal supply at the M9
+pin shapes (19 on VDD and 20 on VSS) and the power of section 4.2 at each
+corner: at TT on release 1.6's released layout (run 039), at SS on release
+1.1's (run 021). The check gives the drop of both rails as a share
 of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 
 +------------+-------+---------+-----------+---------+-------------------+----------+
@@ -579,14 +582,14 @@ of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 +------------+-------+---------+-----------+---------+-------------------+----------+
 | SS, 0.63 V | VSS   | 12.5 mV | 1.98%     | 18.9 mV | 6.4 mV (1.02%)    | run 021  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 021  |
+| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 039  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 021  |
+| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 039  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
 
 The worst point of both rails lies at both corners on the index macro
 ``u_index.gen_way[2]``, at (131.035, 23.328) on VDD and (131.035, 22.944) on
-VSS. The sign-off command checks the drop at TT, and ``make power-ss-eco`` at SS,
+VSS, on both layouts. The sign-off command checks the drop at TT, and ``make power-ss-eco`` at SS,
 the specification's corner. Both pass on both rails. The chip grid must keep
 its own drop to the block's M9 pins under 6.3 mV on VDD and 6.4 mV on VSS at
 SS. The earlier grid, with the M9 straps at twice this pitch, dropped 21.1 mV
@@ -714,9 +717,8 @@ the mode holds at 0.
 5.4 Block slack
 ---------------
 
-The block's worst slack is given below. The hand-off rows were measured on
-release 1.6's layout. The sign-off rows were measured on release 1.1's layout
-and are kept until the sign-off command has run on release 1.6's.
+The block's worst slack is given below, on release 1.6's released layout, from
+the hand-off views of run 038 and the sign-off command in run 039.
 
 +----------------------------------------------+------------------------+-----------------------------+
 | Check                                        | Slack                  | Source                      |
@@ -733,14 +735,11 @@ and are kept until the sign-off command has run on release 1.6's.
 | Hold, FF, mode ``shift``, ``clk`` and        | +9.3 ps, +18.1 ps      | run 038 hand-off            |
 | ``pclk``                                     |                        |                             |
 +----------------------------------------------+------------------------+-----------------------------+
-| Setup, SS, mode ``func``                     | +75.0 ps               | run 021 sign-off, release   |
-|                                              |                        | 1.1                         |
+| Setup, SS, mode ``func``                     | +44.2 ps               | run 039 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF                                     | +15.4 ps               | run 021 sign-off, release   |
-|                                              |                        | 1.1                         |
+| Hold, FF                                     | +8.0 ps                | run 039 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, SS                                     | +29.6 ps               | run 021 sign-off, release   |
-|                                              |                        | 1.1                         |
+| Hold, SS                                     | +37.9 ps               | run 039 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
 
 On the hand-off parasitics the worst setup path at SS runs from
@@ -1589,20 +1588,20 @@ inside them, and the chip must merge their layout.
 10.2 Not run or not checked
 ---------------------------
 
-The sign-off command did not run on release 1.6's layouts in run 038, and no
-power-only run completed on them. The figures below were therefore not
-measured on release 1.6's layouts, and the notes give them from the earlier
-layout and run named:
+The sign-off command ran on release 1.6's layouts in run 039, whose 900 MHz
+figures (sign-off slack in section 5.4, power and drop at TT in sections 4.2 and
+4.3) these notes give. No power-only run completed on release 1.6's layouts.
+The figures below were not measured on release 1.6's layouts, and the notes
+give them from the earlier layout and run named:
 
-* The sign-off slack at SS and FF (sections 5.4, 8.5 and 9.3), from runs 021,
-  025 and 034.
+* The sign-off slack of the 1 GHz grade and the derivative (sections 8.5 and
+  9.3), from runs 025 and 034.
 * The sign-off command's mean register arrival and the largest offset of a
   port register from it (sections 5.2 and 8.4), from runs 021 and 025.
-* The power and drop of the 900 MHz grade (sections 4.2, 4.3, 8.1 and 9.4),
-  from run 021. At TT only the sign-off command measures them, and no
-  power-only configuration repeats them at TT for this grade. At SS ``make
-  power-ss-eco`` was started on release 1.6's layout in run 038 and stopped
-  before it gave a figure, while it compiled its gate-level activity run.
+* The power and drop of the 900 MHz grade at SS (sections 4.2, 4.3, 8.1 and
+  9.4), from run 021. ``make power-ss-eco`` was started on release 1.6's layout
+  in run 038 and stopped before it gave a figure, while it compiled its
+  gate-level activity run.
 * The power and drop at SS of the 1 GHz grade and the derivative (sections 8.1
   to 8.3, 9.4 and 9.5), from runs 025 and 034. Only the sign-off command
   measures them, at the corner that the locked limits fix.

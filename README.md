@@ -35,8 +35,8 @@ When this README was last written the sign-off command had given SIGNOFF PASS on
 while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
 supported in orientation R0 only. The instance, its pins, power and clocks are described
 for chip integration in [doc/integration.rst](doc/integration.rst), section 8 for the
-1 GHz grade and section 9 for the derivative, with the figures of run 038 and, for sign-off
-slack, power and drop, of earlier releases.
+1 GHz grade and section 9 for the derivative, with the figures of runs 038 and 039, and of
+earlier releases where their section 10.2 says so.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ through a macro, macro power and IR drop) are estimates.
 | Minimum period of the typical hand-off view | 776.5 ps | 708.7 ps | 775.2 ps | make handoff, 039 (equal to 038) |
 | Clock skew within clk, at most 80 ps | 59.7 ps (SS), 37.1 ps (FF) | 61.7 ps (SS), 48.1 ps (FF) | 43.0 ps (SS), 31.7 ps (FF) | own check, 038 |
 | SLVT share, at most 28% | 10.5% | 5.8% | 6.1% | own check, 038 |
-| Static IR drop at SS, at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | run 039 not finished | run 039 not finished | sign-off ir, 039 |
+| Static IR drop at the sign-off power corner (TT at 900 MHz, SS for the others), at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | run 039 not finished | run 039 not finished | sign-off ir, 039 |
 | Placed standard cells, about 50,000 (own check band 40,000 to 60,000) | 60,618 (FAIL) | 61,323 (FAIL) | 60,494 (FAIL) | own check, 038 |
 | Logic cells counted by the sign-off size check | 49,398 | run 039 not finished | run 039 not finished | sign-off size, 039 |
 | Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | run 039 not finished | run 039 not finished | sign-off goals, 039 |
@@ -160,9 +160,9 @@ Open:
   matrix stuck at 0 and inverted. No test was written for them in this release.
 - Hold at FF is +8.0 ps on the 900 MHz released layout in sign-off (run 039). Hold in a
   flat chip run may be a few picoseconds worse than the block's own.
-- The integration notes give run 038's figures; their sign-off slack, power and static
-  drop were not measured on release 1.6's layouts in run 038 and keep earlier runs, as
-  their section 10.2 lists. The power-only configurations at TT
+- The integration notes give the figures of runs 038 and 039. The 900 MHz power and drop
+  at SS, and the sign-off slack, power and drop of the 1 GHz grade and the derivative,
+  keep earlier runs, as their section 10.2 lists. The power-only configurations at TT
   (`signoff/btbpf_1g_tt.toml`, `signoff/btbpf_compact_tt.toml`) were not run for release
   1.6.
 - The 900 MHz views differ from the flat database by up to 3.2 ps, against the 5 ps bar
