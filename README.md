@@ -30,7 +30,7 @@ commit 0e884b9, and the nine layouts equal run 038's by digest. Its sign-off pha
 stopped after the first configuration's bench build had run with optimization for 76
 minutes, which commit d2a89b6 removes, and the phase was run again in the same build at
 d2a89b6, whose only change is to the testbench.
-When this README was last written the sign-off command had given SIGNOFF PASS on 2 of the six configurations (`btbpf`, `btbpf_eco`), and 4 (`btbpf_1g`, `btbpf_1g_eco`, `btbpf_compact`, `btbpf_compact_eco`) had not finished. The own check of the cell count fails on all three layouts: 60,618,
+When this README was last written the sign-off command had given SIGNOFF PASS on 3 of the six configurations (`btbpf`, `btbpf_eco`, `btbpf_1g`), and 3 (`btbpf_1g_eco`, `btbpf_compact`, `btbpf_compact_eco`) had not finished. The own check of the cell count fails on all three layouts: 60,618,
 61,323 and 60,494 standard cells (run 038), above the check's band of 40,000 to 60,000,
 while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
 supported in orientation R0 only. The instance, its pins, power and clocks are described
@@ -79,7 +79,7 @@ The sign-off reports' last lines for run 039 read:
 
     SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    btbpf_1g: not finished
+    SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     btbpf_1g_eco: not finished
     btbpf_compact: not finished
     btbpf_compact_eco: not finished
