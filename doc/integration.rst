@@ -1032,10 +1032,10 @@ where the 900 MHz grade places them, so its abstract is equal to that grade's
 place, with no change of position, and routes three of their other nets again.
 The hand-off views are written from the redraw ECO's database to
 ``build/1g/handoff``. Every figure of this section comes from run 038, from the
-grade's hand-off views and reports and its own checks, unless run 025 is named.
-In run 025 the grade's sign-off command (SIGNOFF PASS, 28 checks) and ``make
-power-tt-1g`` measured release 1.2's layout, the sign-off command with power
-and drop at SS, the specification's corner.
+grade's hand-off views and reports and its own checks, unless another run is
+named. In run 039 the grade's sign-off command measured the released layout,
+with power and drop at SS, the specification's corner. ``make power-tt-1g``
+last measured release 1.2's layout, in run 025.
 
 The grade differs from the 900 MHz grade for the chip as listed below, with the
 figures of both grades from run 038 unless another run is named.
@@ -1055,11 +1055,11 @@ figures of both grades from run 038 unless another run is named.
 |                             | crossings and resets, at      | delays refer to another        |
 |                             | 1,111 ps                      | register of the grade's tree.  |
 +-----------------------------+-------------------------------+--------------------------------+
-| Power at SS, per core       | 107.05 mW, 169.9 mA (run 021, | 118.85 mW, 188.7 mA (run 025,  |
-|                             | release 1.1)                  | release 1.2)                   |
+| Power at SS, per core       | 107.05 mW, 169.9 mA (run 021, | 119.85 mW, 190.2 mA (run 039)  |
+|                             | release 1.1)                  |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Static drop at SS, VDD and  | 12.6 mV, 12.5 mV (run 021,    | 6.5 mV, 9.9 mV (run 025,       |
-| VSS                         | release 1.1)                  | release 1.2)                   |
+| Static drop at SS, VDD and  | 12.6 mV, 12.5 mV (run 021,    | 6.5 mV, 9.9 mV (run 039)       |
+| VSS                         | release 1.1)                  |                                |
 +-----------------------------+-------------------------------+--------------------------------+
 | Mean insertion delay of     | 341.2 ps, 202.5 ps            | 323.5 ps, 186.9 ps             |
 | ``clk``, SS and FF          |                               |                                |
@@ -1101,9 +1101,10 @@ port delays.
 ---------
 
 The grade's power is given below for the sustained workload of the testbench
-at 1.000 ns (7,907.5 ns), at SS from the sign-off command and at TT from ``make
-power-tt-1g``, both in run 025 on release 1.2's layout. Neither was repeated on
-release 1.6's layout (section 10.2). The SRAM allowance is scaled with the
+at 1.000 ns, at SS from the sign-off command on release 1.6's released layout in
+run 039 (workload of 8,107.5 ns), and at TT from ``make power-tt-1g`` in run
+025 on release 1.2's layout (7,907.5 ns), which was not repeated on release
+1.6's layout (section 10.2). The SRAM allowance is scaled with the
 clock to 2.78 mW for each history macro and 1.67 mW for each index macro. The
 chip figures are those of one block times 96.
 
@@ -1111,21 +1112,21 @@ chip figures are those of one block times 96.
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.71 mW    | 0.26 W     | 3.38 mW    | 0.32 W     |
+| Clock tree cells              | 3.12 mW    | 0.30 W     | 3.38 mW    | 0.32 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 4.10 mW    | 0.39 W     | 5.14 mW    | 0.49 W     |
+| Sequential cells              | 4.48 mW    | 0.43 W     | 5.14 mW    | 0.49 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 4.00 mW    | 0.38 W     | 4.43 mW    | 0.43 W     |
+| Combinational cells           | 4.23 mW    | 0.41 W     | 4.43 mW    | 0.43 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, from their       | 56.87 mW   | 5.46 W     | 56.87 mW   | 5.46 W     |
+| SRAM macros, from their       | 56.86 mW   | 5.46 W     | 56.87 mW   | 5.46 W     |
 | Liberty views                 |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
 | SRAM allowance (16 x 2.78 + 4 | 51.16 mW   | 4.91 W     | 51.16 mW   | 4.91 W     |
 | x 1.67 mW)                    |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 118.85 mW  | 11.41 W    | 120.98 mW  | 11.61 W    |
+| Total                         | 119.85 mW  | 11.51 W    | 120.98 mW  | 11.61 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 188.7 mA   | 18.1 A     | 172.8 mA   | 16.6 A     |
+| Supply current, derived       | 190.2 mA   | 18.3 A     | 172.8 mA   | 16.6 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
 
@@ -1139,18 +1140,18 @@ they and the totals are estimates, and glitch power is left out.
 
 The grade may drop at most 2.0% of the supply on each rail inside the block, so
 that the chip grid keeps at least 1% of the 3%. The drop is given below from
-the sign-off analysis at SS and the run at TT, both in run 025 on release 1.2's
-layout, with an ideal supply at the M9 pin shapes and the power of section
-8.2.
+the sign-off analysis at SS on release 1.6's released layout (run 039) and the
+run at TT on release 1.2's layout (run 025), with an ideal supply at the M9 pin
+shapes and the power of section 8.2.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip | Source   |
 |            |       | drop    | the       | limit,  | 3%      | grid              |          |
 |            |       |         | supply    | 2.0%    |         |                   |          |
 +============+=======+=========+===========+=========+=========+===================+==========+
-| SS, 0.63 V | VDD   | 6.5 mV  | 1.03%     | 12.6 mV | 18.9 mV | 12.4 mV (1.97%)   | run 025  |
+| SS, 0.63 V | VDD   | 6.5 mV  | 1.03%     | 12.6 mV | 18.9 mV | 12.4 mV (1.97%)   | run 039  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
-| SS, 0.63 V | VSS   | 9.9 mV  | 1.57%     | 12.6 mV | 18.9 mV | 9.0 mV (1.43%)    | run 025  |
+| SS, 0.63 V | VSS   | 9.9 mV  | 1.57%     | 12.6 mV | 18.9 mV | 9.0 mV (1.43%)    | run 039  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 | TT, 0.70 V | VDD   | 6.3 mV  | 0.90%     | 14.0 mV | 21.0 mV | 14.7 mV (2.10%)   | run 025  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
@@ -1245,8 +1246,8 @@ the scan inputs.
 | ``pclk``     | Hold    | +57.5       | +20.3       | +57.5         | +20.3         |
 +--------------+---------+-------------+-------------+---------------+---------------+
 
-The block's worst slack is given below. As in section 5.4, the sign-off rows
-were measured on an earlier layout, release 1.2's.
+The block's worst slack is given below, from the hand-off views of run 038 and
+the sign-off command in run 039.
 
 +----------------------------------------------+------------------------+-----------------------------+
 | Check                                        | Slack                  | Source                      |
@@ -1261,14 +1262,11 @@ were measured on an earlier layout, release 1.2's.
 | Hold, FF, mode ``shift``, ``clk`` and        | +15.4 ps, +20.3 ps     | run 038 hand-off            |
 | ``pclk``                                     |                        |                             |
 +----------------------------------------------+------------------------+-----------------------------+
-| Setup, SS, mode ``func``                     | +38.1 ps               | run 025 sign-off, release   |
-|                                              |                        | 1.2                         |
+| Setup, SS, mode ``func``                     | +26.3 ps               | run 039 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF                                     | +10.9 ps               | run 025 sign-off, release   |
-|                                              |                        | 1.2                         |
+| Hold, FF                                     | +14.2 ps               | run 039 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, SS                                     | +36.6 ps               | run 025 sign-off, release   |
-|                                              |                        | 1.2                         |
+| Hold, SS                                     | +40.6 ps               | run 039 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
 
 On the hand-off parasitics the worst setup path at SS runs from
@@ -1594,17 +1592,16 @@ figures (sign-off slack in section 5.4, power and drop at TT in sections 4.2 and
 The figures below were not measured on release 1.6's layouts, and the notes
 give them from the earlier layout and run named:
 
-* The sign-off slack of the 1 GHz grade and the derivative (sections 8.5 and
-  9.3), from runs 025 and 034.
+* The sign-off slack of the derivative (section 9.3), from run 034.
 * The sign-off command's mean register arrival and the largest offset of a
   port register from it (sections 5.2 and 8.4), from runs 021 and 025.
 * The power and drop of the 900 MHz grade at SS (sections 4.2, 4.3, 8.1 and
   9.4), from run 021. ``make power-ss-eco`` was started on release 1.6's layout
   in run 038 and stopped before it gave a figure, while it compiled its
   gate-level activity run.
-* The power and drop at SS of the 1 GHz grade and the derivative (sections 8.1
-  to 8.3, 9.4 and 9.5), from runs 025 and 034. Only the sign-off command
-  measures them, at the corner that the locked limits fix.
+* The power and drop at SS of the derivative (sections 9.4 and 9.5), from run
+  034. Only the sign-off command measures them, at the corner that the locked
+  limits fix.
 * The power and drop at TT of the 1 GHz grade and the derivative (sections 8.2,
   8.3, 9.4 and 9.5), from runs 025 and 032. ``make power-tt-1g`` and ``make
   GRADE=compact power-tt-compact`` were not run on release 1.6's layouts.

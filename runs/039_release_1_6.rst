@@ -37,7 +37,7 @@ The sign-off command ended each configuration with::
     SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    btbpf_1g_eco: not finished
+    SIGNOFF PASS btbpf_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     btbpf_compact: not finished
     btbpf_compact_eco: not finished
 
@@ -53,8 +53,10 @@ FF, static drop at SS, DRC and router markers, cells moved against the flow layo
 +-------------------------+----------+----------+---------+------------+-------+
 | ``btbpf_1g``            | +26.3 ps | +13.5 ps | 1.57%   | 0, 0       |       |
 +-------------------------+----------+----------+---------+------------+-------+
+| ``btbpf_1g_eco``        | +26.3 ps | +14.2 ps | 1.57%   | 0, 0       | 2     |
++-------------------------+----------+----------+---------+------------+-------+
 
-When this record was last written, ``btbpf_1g_eco``, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished, and the own checks and the final comparison of the layouts had not run.
+When this record was last written, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished, and the own checks and the final comparison of the layouts had not run.
 
 
 3. Not checked
