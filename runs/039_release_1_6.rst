@@ -56,8 +56,21 @@ FF, static drop at SS, DRC and router markers, cells moved against the flow layo
 | ``btbpf_1g_eco``        | +26.3 ps | +14.2 ps | 1.57%   | 0, 0       | 2     |
 +-------------------------+----------+----------+---------+------------+-------+
 
-When this record was last written, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished, and the own checks and the final comparison of the layouts had not run.
+When this record was last written, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished.
 
+
+Because the sign-off phase would reach the own checks only near the end of the
+session, they were also run in the same build from 06:37 to 07:14, while the
+sign-off command ran (``make -k eco-checks`` for each grade, and the short
+strip's floorplan check). On all three released layouts conformance rules 1 to
+3, clock skew (59.7/37.1, 61.7/48.1 and 43.0/31.7 ps at SS/FF), the placed cell
+count, scan shift (16 chains, 2,574 bits) and the four-state run of the final
+netlist pass, as do the engine proof at 900 MHz and the short strip's floorplan
+check (1,650 checks). The cell count of the final layout fails on all three::
+
+    final  standard cells    60618, +21.2% against the planned 50000, band 40000 to 60000, FAIL
+    final  standard cells    61323, +22.6% against the planned 50000, band 40000 to 60000, FAIL
+    final  standard cells    60494, +21.0% against the planned 50000, band 40000 to 60000, FAIL
 
 3. Not checked
 ==============

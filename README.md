@@ -30,8 +30,9 @@ commit 0e884b9, and the nine layouts equal run 038's by digest. Its sign-off pha
 stopped after the first configuration's bench build had run with optimization for 76
 minutes, which commit d2a89b6 removes, and the phase was run again in the same build at
 d2a89b6, whose only change is to the testbench.
-When this README was last written the sign-off command had given SIGNOFF PASS on 4 of the six configurations (`btbpf`, `btbpf_eco`, `btbpf_1g`, `btbpf_1g_eco`), and 2 (`btbpf_compact`, `btbpf_compact_eco`) had not finished. The own check of the cell count fails on all three layouts: 60,618,
-61,323 and 60,494 standard cells (run 038), above the check's band of 40,000 to 60,000,
+When this README was last written the sign-off command had given SIGNOFF PASS on 4 of the six configurations (`btbpf`, `btbpf_eco`, `btbpf_1g`, `btbpf_1g_eco`), and 2 (`btbpf_compact`, `btbpf_compact_eco`) had not finished. Every own check passes on the three released layouts in run 039
+but the cell count, which fails on all three: 60,618, 61,323 and 60,494 standard cells,
+above the check's band of 40,000 to 60,000,
 while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
 supported in orientation R0 only. The instance, its pins, power and clocks are described
 for chip integration in [doc/integration.rst](doc/integration.rst), section 8 for the
