@@ -38,7 +38,7 @@ The sign-off command ended each configuration with::
     SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    btbpf_compact: not finished
+    SIGNOFF PASS btbpf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     btbpf_compact_eco: not finished
 
 The figures of each configuration that finished are listed below (setup at SS, hold at
@@ -55,8 +55,10 @@ FF, static drop at SS, DRC and router markers, cells moved against the flow layo
 +-------------------------+----------+----------+---------+------------+-------+
 | ``btbpf_1g_eco``        | +26.3 ps | +14.2 ps | 1.57%   | 0, 0       | 2     |
 +-------------------------+----------+----------+---------+------------+-------+
+| ``btbpf_compact``       | +27.7 ps | +14.5 ps | 1.43%   | 0, 0       |       |
++-------------------------+----------+----------+---------+------------+-------+
 
-When this record was last written, ``btbpf_compact``, ``btbpf_compact_eco`` had not finished.
+When this record was last written, ``btbpf_compact_eco`` had not finished.
 
 
 Because the sign-off phase would reach the own checks only near the end of the

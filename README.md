@@ -30,7 +30,7 @@ commit 0e884b9, and the nine layouts equal run 038's by digest. Its sign-off pha
 stopped after the first configuration's bench build had run with optimization for 76
 minutes, which commit d2a89b6 removes, and the phase was run again in the same build at
 d2a89b6, whose only change is to the testbench.
-When this README was last written the sign-off command had given SIGNOFF PASS on 4 of the six configurations (`btbpf`, `btbpf_eco`, `btbpf_1g`, `btbpf_1g_eco`), and 2 (`btbpf_compact`, `btbpf_compact_eco`) had not finished. Every own check passes on the three released layouts in run 039
+When this README was last written the sign-off command had given SIGNOFF PASS on 5 of the six configurations (`btbpf`, `btbpf_eco`, `btbpf_1g`, `btbpf_1g_eco`, `btbpf_compact`), and 1 (`btbpf_compact_eco`) had not finished. Every own check passes on the three released layouts in run 039
 but the cell count, which fails on all three: 60,618, 61,323 and 60,494 standard cells,
 above the check's band of 40,000 to 60,000,
 while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
@@ -82,7 +82,7 @@ The sign-off reports' last lines for run 039 read:
     SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    btbpf_compact: not finished
+    SIGNOFF PASS btbpf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     btbpf_compact_eco: not finished
 
 ## Status
