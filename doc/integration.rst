@@ -927,16 +927,16 @@ listed below.
 +--------------------+------------------+------------------+------------------+------------+
 | Sequence           | Resets low       | Release          | Result           | Source     |
 +====================+==================+==================+==================+============+
-| Four-state run     | 100 ns, 10       | Both together    | No control       | run 021    |
+| Four-state run     | 100 ns, 10       | Both together    | No control       | run 039    |
 | from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check, |
 | state, RTL and     | ``clk`` cycles   |                  | after reset      | release    |
-| final netlist      |                  |                  |                  | 1.1        |
+| final netlist      |                  |                  |                  | 1.6        |
 +--------------------+------------------+------------------+------------------+------------+
-| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 021    |
+| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 039    |
 |                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
 |                    |                  | two ``pclk``     | back             | bench,     |
 |                    |                  | cycles later     |                  | release    |
-|                    |                  |                  |                  | 1.1        |
+|                    |                  |                  |                  | 1.6        |
 +--------------------+------------------+------------------+------------------+------------+
 
 The resets may be released in either order. When the APB side is still in reset
@@ -1011,9 +1011,8 @@ chain report of the layout and the pins of its abstract (run 038).
 
 The ``clk`` chains cut the core domain into 15 slices along the strip, and the
 ``pclk`` chain holds the APB side. The chains hold 8,994 flops in all. The scan
-shift simulation was last run on release 1.1's netlist, where it passed on all
-16 chains with 2,538 bits compared at the outputs (run 021), and it was not run
-on release 1.6's netlists in run 038. It runs without cell delays, so the shift
+shift simulation passed on all 16 chains with 2,574 bits compared at the
+outputs on each of release 1.6's released layouts (run 039). It runs without cell delays, so the shift
 timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
 8. The 1 GHz grade
@@ -1341,9 +1340,8 @@ section 7. They are stitched by location after placement, so the flops along
 them follow the grade's placement. The chain reports of the two grades name
 other first and last flops on every chain. The order within the chains was not
 compared further, and test patterns must be generated for each grade. The scan
-shift simulation was last run on release 1.2's netlist of the grade, where it
-passed on all 16 chains with 2,538 bits compared (run 025), and it was not run
-on release 1.6's netlist in run 038.
+shift simulation passed on all 16 chains with 2,574 bits compared on the
+grade's released layout (run 039).
 
 9. The short-strip derivative
 =============================
@@ -1358,10 +1356,10 @@ outline, pins, grid and abstract of its own, so it does not fit the slot of
 the long strip. It is a 900 MHz part only. The 1 GHz grade needs 397.3 um and
 keeps the long slot, and no short 1 GHz grade is planned. Every figure of this
 section comes from run 038, from the derivative's hand-off views and reports
-and its own checks, unless another run is named. Run 034 is the sign-off
-command on release 1.3.1's layout of the derivative (``btbpf_compact_eco``),
-which also measured power and drop at SS, and run 032 is ``make GRADE=compact
-power-tt-compact`` on release 1.3's layout. The hand-off views are written to
+and its own checks, unless another run is named. Run 040 is the sign-off
+command on release 1.6's released layout of the derivative
+(``btbpf_compact_eco``), which also measured power and drop at SS, and run 032
+is ``make GRADE=compact power-tt-compact`` on release 1.3's layout. The hand-off views are written to
 ``build/compact/handoff`` from the database of the derivative's redraw ECO,
 which changes trunk wires inside the block only (section 9.7).
 
@@ -1453,9 +1451,9 @@ hand-off parasitics, with the 900 MHz grade's from section 5.3.
 
 On the hand-off parasitics the block's worst setup slack at SS is +18.8 ps,
 from ``u_recorder.lane1_target_q[2]`` to ``u_recorder.hist_wr_data0[49]``, and
-its worst hold at FF is +14.5 ps. The sign-off command gave +51.5 ps of setup
-slack at SS and +14.3 ps of hold at FF on release 1.3.1's layout (run 034), and
-has not measured release 1.6's. The derivative's views of both modes agree with
+its worst hold at FF is +14.5 ps. The sign-off command gave +27.7 ps of setup
+slack at SS and +14.5 ps of hold at FF on release 1.6's released layout of the
+derivative (``btbpf_compact_eco``, run 040). The derivative's views of both modes agree with
 its flat routed database within the 5 ps of section 5.5, by 2.0 ps at most, and
 its figures at TT are given in section 5.6.
 
@@ -1463,31 +1461,31 @@ its figures at TT are given in section 5.6.
 ---------
 
 The power of the sustained workload at 1.111 ns is given below at SS from the
-sign-off command on release 1.3.1's layout (run 034) and at TT from ``make
-GRADE=compact power-tt-compact`` on release 1.3's layout (run 032), with the
-SRAM allowance of the 900 MHz grade (2.5 mW for each history macro and 1.5 mW
-for each index macro). Neither was repeated on release 1.6's layout (section
-10.2). The chip figures are those of one block times 96.
+sign-off command on release 1.6's released layout (run 040) and at TT from
+``make GRADE=compact power-tt-compact`` on release 1.3's layout (run 032), with
+the SRAM allowance of the 900 MHz grade (2.5 mW for each history macro and 1.5
+mW for each index macro). The TT figures were not repeated on release 1.6's
+layout (section 10.2). The chip figures are those of one block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.41 mW    | 0.23 W     | 3.00 mW    | 0.29 W     |
+| Clock tree cells              | 2.58 mW    | 0.25 W     | 3.00 mW    | 0.29 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 3.72 mW    | 0.36 W     | 4.66 mW    | 0.45 W     |
+| Sequential cells              | 4.04 mW    | 0.39 W     | 4.66 mW    | 0.45 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 3.41 mW    | 0.33 W     | 3.96 mW    | 0.38 W     |
+| Combinational cells           | 3.82 mW    | 0.37 W     | 3.96 mW    | 0.38 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, views and        | 97.43 mW   | 9.35 W     | 97.43 mW   | 9.35 W     |
+| SRAM macros, views and        | 97.40 mW   | 9.35 W     | 97.43 mW   | 9.35 W     |
 | allowance                     |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 106.97 mW  | 10.27 W    | 109.06 mW  | 10.47 W    |
+| Total                         | 107.83 mW  | 10.35 W    | 109.06 mW  | 10.47 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 169.8 mA   | 16.3 A     | 155.8 mA   | 15.0 A     |
+| Supply current, derived       | 171.2 mA   | 16.4 A     | 155.8 mA   | 15.0 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
-| Power density over the die    | 3.23 W/mm2 |            | 3.29 W/mm2 |            |
+| Power density over the die    | 3.25 W/mm2 |            | 3.29 W/mm2 |            |
 +-------------------------------+------------+------------+------------+------------+
 
 The 900 MHz grade drew 107.05 mW at SS over 40,760.7 um2 on release 1.1's
@@ -1502,14 +1500,14 @@ totals are estimates, and glitch power is left out.
 
 The block may drop at most 2.0% on each rail, so that the chip grid keeps 1%
 of the 3%. The drop from the M9 pins with an ideal supply is given below, at SS
-from run 034 and at TT from run 032, as in section 9.4.
+from run 040 and at TT from run 032, as in section 9.4.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip |
 |            |       | drop    | the       | limit,  | 3%      | grid              |
 |            |       |         | supply    | 2.0%    |         |                   |
 +============+=======+=========+===========+=========+=========+===================+
-| SS, 0.63 V | VDD   | 5.4 mV  | 0.85%     | 12.6 mV | 18.9 mV | 13.5 mV (2.15%)   |
+| SS, 0.63 V | VDD   | 6.2 mV  | 0.98%     | 12.6 mV | 18.9 mV | 12.7 mV (2.02%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | SS, 0.63 V | VSS   | 9.0 mV  | 1.43%     | 12.6 mV | 18.9 mV | 9.9 mV (1.57%)    |
 +------------+-------+---------+-----------+---------+---------+-------------------+
@@ -1518,7 +1516,7 @@ from run 034 and at TT from run 032, as in section 9.4.
 | TT, 0.70 V | VSS   | 8.1 mV  | 1.16%     | 14.0 mV | 21.0 mV | 12.9 mV (1.84%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 
-The worst points at SS lie on history banks, at
+On release 1.3.1's layout (run 034) the worst points at SS lay on history banks, at
 ``u_history.gen_bank[8].u_sram.u_macro`` (245.176, 23.328) um on VDD and
 ``u_history.gen_bank[4].u_sram.u_macro`` (52.600, 22.944) um on VSS. The three
 supply pairs over each index way, placed from the ways' positions, keep the
@@ -1586,29 +1584,23 @@ inside them, and the chip must merge their layout.
 10.2 Not run or not checked
 ---------------------------
 
-The sign-off command ran on release 1.6's layouts in run 039, whose 900 MHz
+The sign-off command ran on release 1.6's layouts in run 039, and on the
+derivative's released layout again in run 040, whose short-strip figures
+(sections 9.3 to 9.5) these notes give, as they give run 039's 900 MHz
 figures (sign-off slack in section 5.4, power and drop at TT in sections 4.2 and
 4.3) these notes give. No power-only run completed on release 1.6's layouts.
 The figures below were not measured on release 1.6's layouts, and the notes
 give them from the earlier layout and run named:
 
-* The sign-off slack of the derivative (section 9.3), from run 034.
 * The sign-off command's mean register arrival and the largest offset of a
   port register from it (sections 5.2 and 8.4), from runs 021 and 025.
 * The power and drop of the 900 MHz grade at SS (sections 4.2, 4.3, 8.1 and
   9.4), from run 021. ``make power-ss-eco`` was started on release 1.6's layout
   in run 038 and stopped before it gave a figure, while it compiled its
   gate-level activity run.
-* The power and drop at SS of the derivative (sections 9.4 and 9.5), from run
-  034. Only the sign-off command measures them, at the corner that the locked
-  limits fix.
 * The power and drop at TT of the 1 GHz grade and the derivative (sections 8.2,
   8.3, 9.4 and 9.5), from runs 025 and 032. ``make power-tt-1g`` and ``make
   GRADE=compact power-tt-compact`` were not run on release 1.6's layouts.
-* The four-state runs and the testbench power-up (section 6.2), from run 021,
-  and the scan shift simulations (sections 7 and 8.7), from runs 021 and 025.
-* DRC, LVS and the sign-off routing check. DRC was last sampled in 88 of 440
-  windows of the die in run 021, and in run 025 on the 1 GHz grade.
 
 The following were not run or not checked on any layout:
 
@@ -1626,8 +1618,14 @@ The following were not run or not checked on any layout:
 10.3 Open items
 ---------------
 
-* One mutant has survived every sign-off mutant run from run 012 to run 021.
-  It changes the guard of a cut in the cycle in which the running engine is
-  granted the entry before the cut, in engine 2. A SAT query on the flattened
-  block found no state in which that guard is 1, and the engine proof covers
-  it with the grant left free.
+* In the sign-off mutant runs of run 039, three of the 30 mutants over all
+  modules survived: bit 1 of the cut point of engine 6's row stuck at 0,
+  engine 3's hold compare after a grant stuck at 1, and bit 5 of the region
+  pushed out of a full region log stuck at 0. Three of the 20 control mutants
+  survived: the exemption of the check read from engine 6's hold, and the clear
+  condition of the hold matrix stuck at 0 and inverted. No test was written
+  for them.
+* The released layouts hold 60,618 (900 MHz), 61,323 (1 GHz) and 60,494
+  (short strip) standard cells with signal pins (own check, run 039), above
+  the band of 40,000 to 60,000 for which the outline was sized. The sign-off
+  command's size check counts 49,398 logic cells at 900 MHz and passes.

@@ -38,3 +38,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 037,19d3d36,make signoff --record from an empty build (release 1.5; started at e931480; sign-off phase at a0b4214; btbpf_compact run again at 19d3d36),+30.3,0,+15.9,0,0,,58383,SIGNOFF PASS on btbpf (28) btbpf_eco (29) btbpf_1g (28) btbpf_1g_eco (29) btbpf_compact (rerun) and btbpf_compact_eco (29) with --record; rule 2 fails at 900 MHz (10 shapes) and 1 GHz (4) and passes on the short strip; 27 of 30 and 16 of 20 mutants; figures are the short strip's
 038,b5cb953,first layouts of release 1.6: flow then landing ECO and redraw ECO in two passes on every grade,+33.0,0,+9.3,,,,,rule 2 after the redraw ECO: 0 shapes on every grade (1 GHz: 16 after the first pass and 0 after the second); 1 GHz first pass mirrors two cells in place; workload fill rate 2.000 with the start register; figures are the 900 MHz flow reports of the released layout
 039,d2a89b6,make signoff --record from an empty build (release 1.6; layouts and hand-off at 0e884b9; sign-off phase run again at d2a89b6),+44.1,0,+8.7,,0,,60618,SIGNOFF PASS btbpf (28) btbpf_eco (29) btbpf_1g (28) btbpf_1g_eco (29) btbpf_compact (28) when last recorded; btbpf_compact_eco running; own checks pass on the three released layouts but the final cell count (60618 61323 60494 against 40000 to 60000); nine layouts equal to 038; figures are the 900 MHz flow layout's
+040,7e8310b,short strip laid out again from an empty build and signoff run btbpf_compact_eco --record (release 1.6),+27.7,0,+14.5,,0,,60494,SIGNOFF PASS btbpf_compact_eco (29); three short-strip layouts equal to 038; own checks pass but the final cell count (60494 against 40000 to 60000); figures are the short strip released layout's

@@ -64,21 +64,22 @@ btbpf_compact,synth_cells,46281
 btbpf_compact,timed_endpoints,38978
 btbpf_compact,wire_length_um,571635
 btbpf_compact_eco,bench_commit_rate,2
+btbpf_compact_eco,bench_duplicate_fill_rate,2
 btbpf_compact_eco,bench_fill_rate,2
 btbpf_compact_eco,bench_first_fill_cycles,9
-btbpf_compact_eco,cell_area_um2,8412.56
+btbpf_compact_eco,cell_area_um2,8598.5
 btbpf_compact_eco,core_area_um2,31333.2
 btbpf_compact_eco,die_area_um2,33153.8
 btbpf_compact_eco,excepted_endpoints,472
 btbpf_compact_eco,exceptions,8
-btbpf_compact_eco,hold_slack_ns,0.015892
+btbpf_compact_eco,hold_slack_ns,0.014548
 btbpf_compact_eco,max_delays_ns,11.111
 btbpf_compact_eco,period_ns,1.111
-btbpf_compact_eco,power_mw,107.458
-btbpf_compact_eco,setup_slack_ns,0.030295
-btbpf_compact_eco,synth_cells,46281
-btbpf_compact_eco,timed_endpoints,38978
-btbpf_compact_eco,wire_length_um,571635
+btbpf_compact_eco,power_mw,107.832
+btbpf_compact_eco,setup_slack_ns,0.02771
+btbpf_compact_eco,synth_cells,49539
+btbpf_compact_eco,timed_endpoints,39290
+btbpf_compact_eco,wire_length_um,590173
 btbpf_eco,bench_commit_rate,2
 btbpf_eco,bench_fill_rate,2
 btbpf_eco,bench_first_fill_cycles,9

@@ -23,14 +23,14 @@ trunk rule on every grade.
 
 ![Routed short strip, release 1.6, after the landing ECO and both redraw passes, run 038 (make GRADE=compact picture)](doc/images/btbpf_compact_routed.png)
 
-**Release 1.6 is not signed off yet.** Its RTL mends the three defects listed under
+**Release 1.6 is not signed off: the own cell-count check fails on every grade.** Its RTL mends the three defects listed under
 Status, and its three released layouts meet conformance rules 1 to 3 (run 038). `make
 signoff` (run 039) built every layout and hand-off view from an empty build folder at
 commit 0e884b9, and the nine layouts equal run 038's by digest. Its sign-off phase was
 stopped after the first configuration's bench build had run with optimization for 76
 minutes, which commit d2a89b6 removes, and the phase was run again in the same build at
 d2a89b6, whose only change is to the testbench.
-When this README was last written the sign-off command had given SIGNOFF PASS on 5 of the six configurations (`btbpf`, `btbpf_eco`, `btbpf_1g`, `btbpf_1g_eco`, `btbpf_compact`), and 1 (`btbpf_compact_eco`) had not finished. Every own check passes on the three released layouts in run 039
+The sign-off command gave SIGNOFF PASS on all six configurations: five in run 039, and `btbpf_compact_eco`, whose run 039 record was lost with its build folder, in run 040, which laid the short strip out again from an empty build folder at commit 7e8310b (layouts equal to run 038's by digest) and signed off its released layout (29 checks). Release 1.6 is not signed off as a whole, because the own cell-count check fails. Every own check passes on the three released layouts in run 039
 but the cell count, which fails on all three: 60,618, 61,323 and 60,494 standard cells,
 above the check's band of 40,000 to 60,000,
 while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
@@ -49,23 +49,23 @@ through a macro, macro power and IR drop) are estimates.
 
 | Target | 900 MHz | 1 GHz | Short strip, 900 MHz | Run |
 |---|---|---|---|---|
-| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | run 039 not finished | sign-off bench, 039 |
-| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | run 039 not finished | sign-off bench, 039 |
-| Fills per cycle with one record in sixteen a duplicate | 2.000 | 2.000 | run 039 not finished | sign-off bench (`duplicate_rate`), 039 |
-| Miss to first fill, at most 10 cycles | 9 | 9 | run 039 not finished | sign-off bench, 039 |
-| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +44.2 ps at 1.111 ns | +26.3 ps at 1.000 ns | run 039 not finished | sign-off slack, 039 |
-| Hold at FF (and SS), slack at least 0 | +8.0 ps (FF), +37.9 ps (SS) | +14.2 ps (FF), +40.6 ps (SS) | run 039 not finished | sign-off slack, 039 |
+| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 039 |
+| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 039 |
+| Fills per cycle with one record in sixteen a duplicate | 2.000 | 2.000 | 2.000 | sign-off bench (`duplicate_rate`), 039 |
+| Miss to first fill, at most 10 cycles | 9 | 9 | 9 | sign-off bench, 039 |
+| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +44.2 ps at 1.111 ns | +26.3 ps at 1.000 ns | +27.7 ps at 1.111 ns (run 040) | sign-off slack, 039 |
+| Hold at FF (and SS), slack at least 0 | +8.0 ps (FF), +37.9 ps (SS) | +14.2 ps (FF), +40.6 ps (SS) | +14.5 ps (FF), +18.8 ps (SS) (run 040) | sign-off slack, 039 |
 | Minimum period of the slow hand-off view, at most the period | 1,078.0 ps | 983.2 ps | 1,092.2 ps | make handoff, 039 (equal to 038) |
 | Minimum period of the typical hand-off view | 776.5 ps | 708.7 ps | 775.2 ps | make handoff, 039 (equal to 038) |
 | Clock skew within clk, at most 80 ps | 59.7 ps (SS), 37.1 ps (FF) | 61.7 ps (SS), 48.1 ps (FF) | 43.0 ps (SS), 31.7 ps (FF) | own check, 038 |
 | SLVT share, at most 28% | 10.5% | 5.8% | 6.1% | own check, 038 |
-| Static IR drop at the sign-off power corner (TT at 900 MHz, SS for the others), at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | 1.57% (9.87 mV), estimate | run 039 not finished | sign-off ir, 039 |
+| Static IR drop at the sign-off power corner (TT at 900 MHz, SS for the others), at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | 1.57% (9.87 mV), estimate | 1.43% (9.01 mV, VSS at SS), estimate (run 040) | sign-off ir, 039 |
 | Placed standard cells, about 50,000 (own check band 40,000 to 60,000) | 60,618 (FAIL) | 61,323 (FAIL) | 60,494 (FAIL) | own check, 038 |
-| Logic cells counted by the sign-off size check | 49,398 | 49,398 | run 039 not finished | sign-off size, 039 |
-| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | 40,760.7 um2 | run 039 not finished | sign-off goals, 039 |
-| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | run 039 not finished | sign-off drc, lvs and routing, 039 |
-| Line and branch coverage, at least 90% | 98.9%, 99.2% | 98.9%, 99.2% | run 039 not finished | sign-off coverage, 039 |
-| Mutants caught, 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | run 039 not finished | sign-off mutants, 039 |
+| Logic cells counted by the sign-off size check | 49,398 | 49,398 | 49,398 (run 040) | sign-off size, 039 |
+| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | 40,760.7 um2 | 33,153.8 um2 (run 040) | sign-off goals, 039 |
+| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 (run 040) | sign-off drc, lvs and routing, 039 |
+| Line and branch coverage, at least 90% | 98.9%, 99.2% | 98.9%, 99.2% | 98.9%, 99.2% (run 040) | sign-off coverage, 039 |
+| Mutants caught, 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (run 040) | sign-off mutants, 039 |
 | No shape in a reserved M7 group | 0 | 0 | 0 | conformance rule 1, 038 |
 | Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 196 trunk nets | 0 shapes off M6 and M7 on 187 trunk nets | 0 shapes off M6 and M7 on 154 trunk nets | conformance rule 2, 038 |
 | Padding of 4-input cells, every listed cell | 22085 listed instances, 0 sides short of padding | 22106 listed instances, 0 sides short of padding | 22083 listed instances, 0 sides short of padding | conformance rule 3, 038 |
@@ -74,7 +74,7 @@ through a macro, macro power and IR drop) are estimates.
 | Pins and reserved tracks on the chip's tracks, R0 (orientation supported: R0 only) | 2,063 of 2,063 (shared abstract) | same abstract | 1,775 of 1,775 | make orientation, 039 |
 | Liberty views against the flat database, func and shift at SS and FF, within 5 ps | 3.2 ps at most | 2.9 ps at most | 2.0 ps at most | make handoff, 039 |
 | DEFs and GDS equal to run 038's (DEF byte for byte, GDS by digest) | 3 of 3 layouts (flow, landing ECO, redraw ECO) | 3 of 3 layouts | 3 of 3 layouts | make compare-layouts, 039 |
-| Released layout against the flow layout: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 498 nets routed again | 0, 0, 0, 2; 551 nets routed again | run 039 not finished | sign-off frozen, 039 |
+| Released layout against the flow layout: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 498 nets routed again | 0, 0, 0, 2; 551 nets routed again | 0, 0, 0, 0; 451 nets routed again (run 040) | sign-off frozen, 039 |
 
 The sign-off reports' last lines for run 039 read:
 
@@ -83,7 +83,7 @@ The sign-off reports' last lines for run 039 read:
     SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    btbpf_compact_eco: not finished
+    SIGNOFF PASS btbpf_compact_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (run 040)
 
 ## Status
 
@@ -145,9 +145,6 @@ of the streams and the APB crossing (1.5, runs 036 and 037).
 
 Open:
 
-- Run 039 (`make signoff`) had not finished every sign-off configuration when this README
-  was last written; the configurations not finished are named above, and until each gives
-  SIGNOFF PASS the release is not signed off.
 - The own check of the cell count fails on every released layout (60,618, 61,323 and
   60,494 standard cells in run 038, band 40,000 to 60,000). The duplicate compare on entry
   with every window and the start register added about 3,000 cells to release 1.5's
