@@ -522,10 +522,9 @@ um apart (section 2.4).
 
 The block's power is given below for the sustained workload of the testbench,
 at the typical corner (TT, 0.70 V, 25 C) from the sign-off command on release
-1.6's released layout in run 039 (workload of 8,837.5 ns), and at the slow
-corner (SS, 0.63 V, 100 C) from ``make power-ss-eco`` in run 021 on release
-1.1's layout (workload of 8,627.5 ns), which was not measured again for
-release 1.6 (section 10.2). ``make power-ss-eco`` repeats the sign-off
+1.6's released layout in run 039, and at the slow corner (SS, 0.63 V, 100 C)
+from ``make power-ss-eco`` on the same layout in run 041, both over a workload
+of 8,837.5 ns. ``make power-ss-eco`` repeats the sign-off
 command's power and drop checks on the released layout with the power corner
 set to SS. One block serves each core, and the chip figures are those of one
 block times 96.
@@ -534,30 +533,29 @@ block times 96.
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.41 mW    | 0.23 W     | 3.42 mW    | 0.33 W     |
+| Clock tree cells              | 2.74 mW    | 0.26 W     | 3.42 mW    | 0.33 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 3.71 mW    | 0.36 W     | 5.06 mW    | 0.49 W     |
+| Sequential cells              | 4.05 mW    | 0.39 W     | 5.06 mW    | 0.49 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 3.51 mW    | 0.34 W     | 4.51 mW    | 0.43 W     |
+| Combinational cells           | 4.24 mW    | 0.41 W     | 4.51 mW    | 0.43 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, from their       | 51.43 mW   | 4.94 W     | 51.39 mW   | 4.93 W     |
+| SRAM macros, from their       | 51.39 mW   | 4.93 W     | 51.39 mW   | 4.93 W     |
 | Liberty views                 |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
 | SRAM allowance of the         | 46.00 mW   | 4.42 W     | 46.00 mW   | 4.42 W     |
 | specification (16 x 2.5 + 4 x |            |            |            |            |
 | 1.5 mW)                       |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 107.05 mW  | 10.28 W    | 110.39 mW  | 10.60 W    |
+| Total                         | 108.42 mW  | 10.41 W    | 110.39 mW  | 10.60 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 169.9 mA   | 16.3 A     | 157.7 mA   | 15.1 A     |
+| Supply current, derived       | 172.1 mA   | 16.5 A     | 157.7 mA   | 15.1 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
 
 The sign-off command adds the allowance of the specification to each macro on
 top of the power that its Liberty view gives. The kit's SRAM views are typical
 only, so the SRAM figures are the same at both corners, and they and the totals
-are estimates. The standard cells drew 9.62 mW at SS on release 1.1's layout
-and draw 12.99 mW at TT on release 1.6's. The supply current is higher at SS
+are estimates. The standard cells draw 11.03 mW at SS and 12.99 mW at TT. The supply current is higher at SS
 for the same power, because the supply is lower. The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
@@ -569,8 +567,8 @@ The specification allows a static drop of 3% of the supply on each rail,
 shared by the block and the chip grid, whose drops add. The drop that the block
 takes is given below, from the sign-off analysis with an ideal supply at the M9
 pin shapes (19 on VDD and 20 on VSS) and the power of section 4.2 at each
-corner: at TT on release 1.6's released layout (run 039), at SS on release
-1.1's (run 021). The check gives the drop of both rails as a share
+corner, at TT (run 039) and at SS (run 041), both on release 1.6's released
+layout. The check gives the drop of both rails as a share
 of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 
 +------------+-------+---------+-----------+---------+-------------------+----------+
@@ -578,9 +576,9 @@ of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 |            |       | drop    | the       | 3%      | grid              |          |
 |            |       |         | supply    |         |                   |          |
 +============+=======+=========+===========+=========+===================+==========+
-| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 021  |
+| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 041  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| SS, 0.63 V | VSS   | 12.5 mV | 1.98%     | 18.9 mV | 6.4 mV (1.02%)    | run 021  |
+| SS, 0.63 V | VSS   | 12.4 mV | 1.98%     | 18.9 mV | 6.5 mV (1.02%)    | run 041  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
 | TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 039  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
@@ -589,9 +587,9 @@ of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 
 The worst point of both rails lies at both corners on the index macro
 ``u_index.gen_way[2]``, at (131.035, 23.328) on VDD and (131.035, 22.944) on
-VSS, on both layouts. The sign-off command checks the drop at TT, and ``make power-ss-eco`` at SS,
+VSS. The sign-off command checks the drop at TT, and ``make power-ss-eco`` at SS,
 the specification's corner. Both pass on both rails. The chip grid must keep
-its own drop to the block's M9 pins under 6.3 mV on VDD and 6.4 mV on VSS at
+its own drop to the block's M9 pins under 6.3 mV on VDD and 6.5 mV on VSS at
 SS. The earlier grid, with the M9 straps at twice this pitch, dropped 21.1 mV
 (3.35%) on VDD at SS on the layout of run 016, and the pitch was halved for
 that reason. All drop figures are estimates, because the SRAM views are
@@ -658,18 +656,18 @@ The skew and the clock reference of the port budgets are given below.
 | Mean register arrival of       | 101.0 ps | 55.2 ps  |         | run 038           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 23.3 ps  | 14.7 ps  | 55.6 ps | run 021 sign-off, |
-| port register from the mean,   |          |          |         | release 1.1       |
+| Largest offset of a ``clk``    | 16.5 ps  | 15.0 ps  | 55.6 ps | run 041 sign-off  |
+| port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The port budgets count from the mean register arrival. The chip clock tree must
 therefore bring ``clk`` to the facing registers of the BTB and the back end
 341.6 ps (SS) or 202.8 ps (FF) after it reaches the block's ``clk`` pin. Any
-difference comes off the external delay of section 5.3. The largest offset of
-a port register and the sign-off command's own mean were measured on release
-1.1's layout only (302.3 ps at SS and 177.1 ps at FF on its own extraction, run
-021).
+difference comes off the external delay of section 5.3. On its own extraction
+of the released layout the sign-off command puts the mean at 343.6 ps (SS) and
+204.9 ps (FF), and none of the 559 port registers of ``clk`` lies more than
+16.5 ps from it (run 041).
 
 5.3 Port budgets
 ----------------
@@ -1033,8 +1031,8 @@ The hand-off views are written from the redraw ECO's database to
 ``build/1g/handoff``. Every figure of this section comes from run 038, from the
 grade's hand-off views and reports and its own checks, unless another run is
 named. In run 039 the grade's sign-off command measured the released layout,
-with power and drop at SS, the specification's corner. ``make power-tt-1g``
-last measured release 1.2's layout, in run 025.
+with power and drop at SS, the specification's corner, and ``make
+power-tt-1g`` measured them at TT on the same layout in run 041.
 
 The grade differs from the 900 MHz grade for the chip as listed below, with the
 figures of both grades from run 038 unless another run is named.
@@ -1054,11 +1052,10 @@ figures of both grades from run 038 unless another run is named.
 |                             | crossings and resets, at      | delays refer to another        |
 |                             | 1,111 ps                      | register of the grade's tree.  |
 +-----------------------------+-------------------------------+--------------------------------+
-| Power at SS, per core       | 107.05 mW, 169.9 mA (run 021, | 119.85 mW, 190.2 mA (run 039)  |
-|                             | release 1.1)                  |                                |
+| Power at SS, per core       | 108.42 mW, 172.1 mA (run 041) | 119.85 mW, 190.2 mA (run 039)  |
 +-----------------------------+-------------------------------+--------------------------------+
-| Static drop at SS, VDD and  | 12.6 mV, 12.5 mV (run 021,    | 6.5 mV, 9.9 mV (run 039)       |
-| VSS                         | release 1.1)                  |                                |
+| Static drop at SS, VDD and  | 12.6 mV, 12.4 mV (run 041)    | 6.5 mV, 9.9 mV (run 039)       |
+| VSS                         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
 | Mean insertion delay of     | 341.2 ps, 202.5 ps            | 323.5 ps, 186.9 ps             |
 | ``clk``, SS and FF          |                               |                                |
@@ -1101,9 +1098,8 @@ port delays.
 
 The grade's power is given below for the sustained workload of the testbench
 at 1.000 ns, at SS from the sign-off command on release 1.6's released layout in
-run 039 (workload of 8,107.5 ns), and at TT from ``make power-tt-1g`` in run
-025 on release 1.2's layout (7,907.5 ns), which was not repeated on release
-1.6's layout (section 10.2). The SRAM allowance is scaled with the
+run 039 and at TT from ``make power-tt-1g`` on the same layout in run 041, both
+over a workload of 8,107.5 ns. The SRAM allowance is scaled with the
 clock to 2.78 mW for each history macro and 1.67 mW for each index macro. The
 chip figures are those of one block times 96.
 
@@ -1111,11 +1107,11 @@ chip figures are those of one block times 96.
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 3.12 mW    | 0.30 W     | 3.38 mW    | 0.32 W     |
+| Clock tree cells              | 3.12 mW    | 0.30 W     | 3.89 mW    | 0.37 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 4.48 mW    | 0.43 W     | 5.14 mW    | 0.49 W     |
+| Sequential cells              | 4.48 mW    | 0.43 W     | 5.60 mW    | 0.54 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 4.23 mW    | 0.41 W     | 4.43 mW    | 0.43 W     |
+| Combinational cells           | 4.23 mW    | 0.41 W     | 4.76 mW    | 0.46 W     |
 +-------------------------------+------------+------------+------------+------------+
 | SRAM macros, from their       | 56.86 mW   | 5.46 W     | 56.87 mW   | 5.46 W     |
 | Liberty views                 |            |            |            |            |
@@ -1123,9 +1119,9 @@ chip figures are those of one block times 96.
 | SRAM allowance (16 x 2.78 + 4 | 51.16 mW   | 4.91 W     | 51.16 mW   | 4.91 W     |
 | x 1.67 mW)                    |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 119.85 mW  | 11.51 W    | 120.98 mW  | 11.61 W    |
+| Total                         | 119.85 mW  | 11.51 W    | 122.27 mW  | 11.74 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 190.2 mA   | 18.3 A     | 172.8 mA   | 16.6 A     |
+| Supply current, derived       | 190.2 mA   | 18.3 A     | 174.7 mA   | 16.8 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
 
@@ -1139,8 +1135,8 @@ they and the totals are estimates, and glitch power is left out.
 
 The grade may drop at most 2.0% of the supply on each rail inside the block, so
 that the chip grid keeps at least 1% of the 3%. The drop is given below from
-the sign-off analysis at SS on release 1.6's released layout (run 039) and the
-run at TT on release 1.2's layout (run 025), with an ideal supply at the M9 pin
+the sign-off analysis at SS (run 039) and the run at TT (run 041), both on
+release 1.6's released layout, with an ideal supply at the M9 pin
 shapes and the power of section 8.2.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
@@ -1152,9 +1148,9 @@ shapes and the power of section 8.2.
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 | SS, 0.63 V | VSS   | 9.9 mV  | 1.57%     | 12.6 mV | 18.9 mV | 9.0 mV (1.43%)    | run 039  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
-| TT, 0.70 V | VDD   | 6.3 mV  | 0.90%     | 14.0 mV | 21.0 mV | 14.7 mV (2.10%)   | run 025  |
+| TT, 0.70 V | VDD   | 5.9 mV  | 0.84%     | 14.0 mV | 21.0 mV | 15.1 mV (2.16%)   | run 041  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
-| TT, 0.70 V | VSS   | 8.9 mV  | 1.27%     | 14.0 mV | 21.0 mV | 12.1 mV (1.73%)   | run 025  |
+| TT, 0.70 V | VSS   | 8.9 mV  | 1.27%     | 14.0 mV | 21.0 mV | 12.1 mV (1.73%)   | run 041  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 
 The worst points are listed below.
@@ -1166,14 +1162,14 @@ The worst points are listed below.
 +------------+-------+------------------------------------------------------+--------------------+
 | SS         | VSS   | ``u_history.gen_bank[6].u_sram.u_macro``             | (93.080, 22.944)   |
 +------------+-------+------------------------------------------------------+--------------------+
-| TT         | VDD   | ``u_counters.gen_counter[10].value[11]$_SDFF_PP0_``  | (111.699, 6.750)   |
+| TT         | VDD   | ``u_history.gen_bank[14].u_sram.u_macro``            | (386.758, 23.328)  |
 +------------+-------+------------------------------------------------------+--------------------+
 | TT         | VSS   | ``u_history.gen_bank[6].u_sram.u_macro``             | (93.080, 22.944)   |
 +------------+-------+------------------------------------------------------+--------------------+
 
 A chip grid that serves either grade in the same slot must meet the smaller of
 the two shares, which on the layouts measured is the 900 MHz grade's (6.3 mV on
-VDD and 6.4 mV on VSS at SS, section 4.3). The drop figures are estimates for
+VDD and 6.5 mV on VSS at SS, section 4.3). The drop figures are estimates for
 the reasons of section 4.3.
 
 8.4 Clock latency
@@ -1209,8 +1205,8 @@ The skew and the clock reference of the port budgets are given below.
 | Mean register arrival of       | 100.5 ps | 54.1 ps  |         | run 038           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 11.6 ps  | 13.0 ps  | 50 ps   | run 025 sign-off, |
-| port register from the mean,   |          |          |         | release 1.2       |
+| Largest offset of a ``clk``    | 20.5 ps  | 20.3 ps  | 50 ps   | run 041 sign-off  |
+| port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
@@ -1218,9 +1214,9 @@ The chip clock tree must bring ``clk`` to the facing registers of the BTB and
 the back end 323.9 ps (SS) or 187.1 ps (FF) after it reaches the block's
 ``clk`` pin, which is 17.7 ps (SS) and 15.7 ps (FF) earlier than for the 900
 MHz grade. A chip that takes either grade in the same slot must balance its tree
-for the grade that is placed. The largest offset of a port register and the
-sign-off command's own mean were measured on release 1.2's layout only (321.8
-ps at SS and 188.8 ps at FF on its own extraction, run 025).
+for the grade that is placed. On its own extraction of the released layout the
+sign-off command puts the mean at 326.2 ps (SS) and 189.6 ps (FF), and none of
+the 559 port registers of ``clk`` lies more than 20.5 ps from it (run 041).
 
 8.5 Timing
 ----------
@@ -1358,8 +1354,9 @@ keeps the long slot, and no short 1 GHz grade is planned. Every figure of this
 section comes from run 038, from the derivative's hand-off views and reports
 and its own checks, unless another run is named. Run 040 is the sign-off
 command on release 1.6's released layout of the derivative
-(``btbpf_compact_eco``), which also measured power and drop at SS, and run 032
-is ``make GRADE=compact power-tt-compact`` on release 1.3's layout. The hand-off views are written to
+(``btbpf_compact_eco``), which also measured power and drop at SS, and run 041
+gives ``make GRADE=compact power-tt-compact`` on the same layout. The hand-off
+views are written to
 ``build/compact/handoff`` from the database of the derivative's redraw ECO,
 which changes trunk wires inside the block only (section 9.7).
 
@@ -1462,36 +1459,35 @@ its figures at TT are given in section 5.6.
 
 The power of the sustained workload at 1.111 ns is given below at SS from the
 sign-off command on release 1.6's released layout (run 040) and at TT from
-``make GRADE=compact power-tt-compact`` on release 1.3's layout (run 032), with
-the SRAM allowance of the 900 MHz grade (2.5 mW for each history macro and 1.5
-mW for each index macro). The TT figures were not repeated on release 1.6's
-layout (section 10.2). The chip figures are those of one block times 96.
+``make GRADE=compact power-tt-compact`` on the same layout (run 041), with the
+SRAM allowance of the 900 MHz grade (2.5 mW for each history macro and 1.5 mW
+for each index macro). The chip figures are those of one block times 96.
 
 +-------------------------------+------------+------------+------------+------------+
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.58 mW    | 0.25 W     | 3.00 mW    | 0.29 W     |
+| Clock tree cells              | 2.58 mW    | 0.25 W     | 3.20 mW    | 0.31 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 4.04 mW    | 0.39 W     | 4.66 mW    | 0.45 W     |
+| Sequential cells              | 4.04 mW    | 0.39 W     | 5.06 mW    | 0.49 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 3.82 mW    | 0.37 W     | 3.96 mW    | 0.38 W     |
+| Combinational cells           | 3.82 mW    | 0.37 W     | 4.29 mW    | 0.41 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, views and        | 97.40 mW   | 9.35 W     | 97.43 mW   | 9.35 W     |
+| SRAM macros, views and        | 97.40 mW   | 9.35 W     | 97.40 mW   | 9.35 W     |
 | allowance                     |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 107.83 mW  | 10.35 W    | 109.06 mW  | 10.47 W    |
+| Total                         | 107.83 mW  | 10.35 W    | 109.95 mW  | 10.56 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 171.2 mA   | 16.4 A     | 155.8 mA   | 15.0 A     |
+| Supply current, derived       | 171.2 mA   | 16.4 A     | 157.1 mA   | 15.1 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
-| Power density over the die    | 3.25 W/mm2 |            | 3.29 W/mm2 |            |
+| Power density over the die    | 3.25 W/mm2 |            | 3.32 W/mm2 |            |
 +-------------------------------+------------+------------+------------+------------+
 
-The 900 MHz grade drew 107.05 mW at SS over 40,760.7 um2 on release 1.1's
-layout (2.63 W/mm2, run 021). The derivative draws about the same power on
-18.7% less area, so the chip's grid and cooling must carry about 23% more power
-per unit area at the prefetchers.
+The 900 MHz grade draws 108.42 mW at SS over 40,760.7 um2 (2.66 W/mm2, run
+041). The derivative draws about the same power on 18.7% less area, so the
+chip's grid and cooling must carry about 22% more power per unit area at the
+prefetchers.
 The 96 instances take 3.18 mm2 against 3.91 mm2. The SRAM figures and the
 totals are estimates, and glitch power is left out.
 
@@ -1500,7 +1496,7 @@ totals are estimates, and glitch power is left out.
 
 The block may drop at most 2.0% on each rail, so that the chip grid keeps 1%
 of the 3%. The drop from the M9 pins with an ideal supply is given below, at SS
-from run 040 and at TT from run 032, as in section 9.4.
+from run 040 and at TT from run 041, as in section 9.4.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip |
@@ -1511,14 +1507,14 @@ from run 040 and at TT from run 032, as in section 9.4.
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | SS, 0.63 V | VSS   | 9.0 mV  | 1.43%     | 12.6 mV | 18.9 mV | 9.9 mV (1.57%)    |
 +------------+-------+---------+-----------+---------+---------+-------------------+
-| TT, 0.70 V | VDD   | 4.8 mV  | 0.69%     | 14.0 mV | 21.0 mV | 16.2 mV (2.31%)   |
+| TT, 0.70 V | VDD   | 7.0 mV  | 1.00%     | 14.0 mV | 21.0 mV | 14.0 mV (2.00%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | TT, 0.70 V | VSS   | 8.1 mV  | 1.16%     | 14.0 mV | 21.0 mV | 12.9 mV (1.84%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 
-On release 1.3.1's layout (run 034) the worst points at SS lay on history banks, at
-``u_history.gen_bank[8].u_sram.u_macro`` (245.176, 23.328) um on VDD and
-``u_history.gen_bank[4].u_sram.u_macro`` (52.600, 22.944) um on VSS. The three
+At both corners (runs 040 and 041) the worst point of VDD lies at the clock
+buffer ``clkbuf_leaf_44_clk`` (62.100, 44.010) um, and that of VSS on history
+bank 4, ``u_history.gen_bank[4].u_sram.u_macro`` (52.600, 22.944) um. The three
 supply pairs over each index way, placed from the ways' positions, keep the
 index ways below them.
 
@@ -1584,23 +1580,10 @@ inside them, and the chip must merge their layout.
 10.2 Not run or not checked
 ---------------------------
 
-The sign-off command ran on release 1.6's layouts in run 039, and on the
-derivative's released layout again in run 040, whose short-strip figures
-(sections 9.3 to 9.5) these notes give, as they give run 039's 900 MHz
-figures (sign-off slack in section 5.4, power and drop at TT in sections 4.2 and
-4.3) these notes give. No power-only run completed on release 1.6's layouts.
-The figures below were not measured on release 1.6's layouts, and the notes
-give them from the earlier layout and run named:
-
-* The sign-off command's mean register arrival and the largest offset of a
-  port register from it (sections 5.2 and 8.4), from runs 021 and 025.
-* The power and drop of the 900 MHz grade at SS (sections 4.2, 4.3, 8.1 and
-  9.4), from run 021. ``make power-ss-eco`` was started on release 1.6's layout
-  in run 038 and stopped before it gave a figure, while it compiled its
-  gate-level activity run.
-* The power and drop at TT of the 1 GHz grade and the derivative (sections 8.2,
-  8.3, 9.4 and 9.5), from runs 025 and 032. ``make power-tt-1g`` and ``make
-  GRADE=compact power-tt-compact`` were not run on release 1.6's layouts.
+``make signoff`` ran whole on release 1.6's sources in run 041, from an empty
+build folder, and its figures equal those of runs 039 and 040, which these
+notes also cite. The power-only runs at SS (900 MHz) and at TT (1 GHz, short
+strip) ran on the same layouts in run 041.
 
 The following were not run or not checked on any layout:
 
@@ -1618,13 +1601,12 @@ The following were not run or not checked on any layout:
 10.3 Open items
 ---------------
 
-* In the sign-off mutant runs of run 039, three of the 30 mutants over all
-  modules survived: bit 1 of the cut point of engine 6's row stuck at 0,
-  engine 3's hold compare after a grant stuck at 1, and bit 5 of the region
-  pushed out of a full region log stuck at 0. Three of the 20 control mutants
-  survived: the exemption of the check read from engine 6's hold, and the clear
-  condition of the hold matrix stuck at 0 and inverted. No test was written
-  for them.
+* With the testbench of run 042, one of the 30 mutants over all modules and
+  one of the 20 control mutants survive the sign-off mutant check: engine 3's
+  hold compare after a grant stuck at 1, and the exemption of the check read
+  from engine 6's hold. Each only keeps an engine held for longer, so it
+  changes when fills come out but not which, and the specification gives no
+  cycle timing for a held stream. No test was written for them.
 * The released layouts hold 60,618 (900 MHz), 61,323 (1 GHz) and 60,494
   (short strip) standard cells with signal pins (own check, run 039), above
   the band of 40,000 to 60,000 for which the outline was sized. The sign-off
