@@ -23,67 +23,66 @@ trunk rule on every grade.
 
 ![Routed short strip, release 1.6, after the landing ECO and both redraw passes, run 038 (make GRADE=compact picture)](doc/images/btbpf_compact_routed.png)
 
-**Release 1.6 is not signed off: the own cell-count check fails on every grade.** Its RTL mends the three defects listed under
-Status, and its three released layouts meet conformance rules 1 to 3 (run 038). `make
-signoff` (run 039) built every layout and hand-off view from an empty build folder at
-commit 0e884b9, and the nine layouts equal run 038's by digest. Its sign-off phase was
-stopped after the first configuration's bench build had run with optimization for 76
-minutes, which commit d2a89b6 removes, and the phase was run again in the same build at
-d2a89b6, whose only change is to the testbench.
-The sign-off command gave SIGNOFF PASS on all six configurations: five in run 039, and `btbpf_compact_eco`, whose run 039 record was lost with its build folder, in run 040, which laid the short strip out again from an empty build folder at commit 7e8310b (layouts equal to run 038's by digest) and signed off its released layout (29 checks). Release 1.6 is not signed off as a whole, because the own cell-count check fails. Every own check passes on the three released layouts in run 039
-but the cell count, which fails on all three: 60,618, 61,323 and 60,494 standard cells,
-above the check's band of 40,000 to 60,000,
-while the sign-off command's size check counts 49,398 logic cells at 900 MHz. The block is
-supported in orientation R0 only. The instance, its pins, power and clocks are described
-for chip integration in [doc/integration.rst](doc/integration.rst), section 8 for the
-1 GHz grade and section 9 for the derivative, with the figures of runs 038 and 039, and of
-earlier releases where their section 10.2 says so.
+**Release 1.6 is not signed off: the own cell-count check fails on every grade.** Its RTL
+mends the three defects listed under Status, and its three released layouts meet
+conformance rules 1 to 3. `make signoff SIGNOFF_FLAGS=--record` (run 041) rebuilt every
+layout and hand-off view from an empty build folder at commit e2b28c0, in one piece, and
+the sign-off command gave SIGNOFF PASS on all six configurations. Its nine layouts equal
+run 038's by digest, and its figures equal those of runs 039 and 040. Every own check
+passes on the three released layouts but the cell count, which fails on all three:
+60,618, 61,323 and 60,494 standard cells, above the check's band of 40,000 to 60,000,
+while the sign-off command's size check counts 49,398 logic cells. Tests added to the
+testbench after run 041 (commit 7d92095) catch 29 of 30 and 19 of 20 mutants in the
+sign-off mutant check (run 042). The block is supported in orientation R0 only. The
+instance, its pins, power and clocks are described for chip integration in
+[doc/integration.rst](doc/integration.rst), section 8 for the 1 GHz grade and section 9
+for the derivative, with the figures of runs 038 to 041.
 
 ## Targets and results
 
 Each figure names the run that measured it (see `runs/`), on release 1.6's released
 layouts (each grade's redraw ECO) unless the row says otherwise. Run 038 is the first build
-of release 1.6's layouts, and run 039 is `make signoff` from an empty build folder, whose
-nine layouts equal run 038's. Figures that rest on the typical-only SRAM views (slack
+of release 1.6's layouts, and run 041 is `make signoff` from an empty build folder at commit
+e2b28c0, whose nine layouts equal run 038's. Figures that rest on the typical-only SRAM views (slack
 through a macro, macro power and IR drop) are estimates.
 
 | Target | 900 MHz | 1 GHz | Short strip, 900 MHz | Run |
 |---|---|---|---|---|
-| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 039 |
-| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 039 |
-| Fills per cycle with one record in sixteen a duplicate | 2.000 | 2.000 | 2.000 | sign-off bench (`duplicate_rate`), 039 |
-| Miss to first fill, at most 10 cycles | 9 | 9 | 9 | sign-off bench, 039 |
-| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +44.2 ps at 1.111 ns | +26.3 ps at 1.000 ns | +27.7 ps at 1.111 ns (run 040) | sign-off slack, 039 |
-| Hold at FF (and SS), slack at least 0 | +8.0 ps (FF), +37.9 ps (SS) | +14.2 ps (FF), +40.6 ps (SS) | +14.5 ps (FF), +18.8 ps (SS) (run 040) | sign-off slack, 039 |
-| Minimum period of the slow hand-off view, at most the period | 1,078.0 ps | 983.2 ps | 1,092.2 ps | make handoff, 039 (equal to 038) |
-| Minimum period of the typical hand-off view | 776.5 ps | 708.7 ps | 775.2 ps | make handoff, 039 (equal to 038) |
-| Clock skew within clk, at most 80 ps | 59.7 ps (SS), 37.1 ps (FF) | 61.7 ps (SS), 48.1 ps (FF) | 43.0 ps (SS), 31.7 ps (FF) | own check, 038 |
-| SLVT share, at most 28% | 10.5% | 5.8% | 6.1% | own check, 038 |
-| Static IR drop at the sign-off power corner (TT at 900 MHz, SS for the others), at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | 1.57% (9.87 mV), estimate | 1.43% (9.01 mV, VSS at SS), estimate (run 040) | sign-off ir, 039 |
-| Placed standard cells, about 50,000 (own check band 40,000 to 60,000) | 60,618 (FAIL) | 61,323 (FAIL) | 60,494 (FAIL) | own check, 038 |
-| Logic cells counted by the sign-off size check | 49,398 | 49,398 | 49,398 (run 040) | sign-off size, 039 |
-| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | 40,760.7 um2 | 33,153.8 um2 (run 040) | sign-off goals, 039 |
-| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 (run 040) | sign-off drc, lvs and routing, 039 |
-| Line and branch coverage, at least 90% | 98.9%, 99.2% | 98.9%, 99.2% | 98.9%, 99.2% (run 040) | sign-off coverage, 039 |
-| Mutants caught, 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (run 040) | sign-off mutants, 039 |
-| No shape in a reserved M7 group | 0 | 0 | 0 | conformance rule 1, 038 |
-| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 196 trunk nets | 0 shapes off M6 and M7 on 187 trunk nets | 0 shapes off M6 and M7 on 154 trunk nets | conformance rule 2, 038 |
-| Padding of 4-input cells, every listed cell | 22085 listed instances, 0 sides short of padding | 22106 listed instances, 0 sides short of padding | 22083 listed instances, 0 sides short of padding | conformance rule 3, 038 |
-| Abstract equal to the other grade's | | equal to the 900 MHz grade's (529 pins, 566 pin shapes, 607 obstructions) | own abstract (529 pins, 559 pin shapes, 594 obstructions), equal to its landing ECO's | make handoff, 039 |
-| Chip-level routing to every pin and reserved M7 track, no violation | 2,063 nets routed, 0 violations, 1,536 of 1,536 crossing nets on their track (shared abstract) | same abstract | 1,775 nets routed, 0 violations, 1,248 of 1,248 crossing nets on their track | make pin-access, 039 |
-| Pins and reserved tracks on the chip's tracks, R0 (orientation supported: R0 only) | 2,063 of 2,063 (shared abstract) | same abstract | 1,775 of 1,775 | make orientation, 039 |
-| Liberty views against the flat database, func and shift at SS and FF, within 5 ps | 3.2 ps at most | 2.9 ps at most | 2.0 ps at most | make handoff, 039 |
-| DEFs and GDS equal to run 038's (DEF byte for byte, GDS by digest) | 3 of 3 layouts (flow, landing ECO, redraw ECO) | 3 of 3 layouts | 3 of 3 layouts | make compare-layouts, 039 |
-| Released layout against the flow layout: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 498 nets routed again | 0, 0, 0, 2; 551 nets routed again | 0, 0, 0, 0; 451 nets routed again (run 040) | sign-off frozen, 039 |
+| Commits recorded per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 041 |
+| Fills issued per cycle, at least 2.0 | 2.000 | 2.000 | 2.000 | sign-off bench, 041 |
+| Fills per cycle with one record in sixteen a duplicate | 2.000 | 2.000 | 2.000 | sign-off bench (`duplicate_rate`), 041 |
+| Miss to first fill, at most 10 cycles | 9 | 9 | 9 | sign-off bench, 041 |
+| Setup at SS 0.63 V 100 C, 5% OCV, slack at least 0 | +44.2 ps at 1.111 ns | +26.3 ps at 1.000 ns | +27.7 ps at 1.111 ns | sign-off slack, 041 |
+| Hold at FF (and SS), slack at least 0 | +8.0 ps (FF), +37.9 ps (SS) | +14.2 ps (FF), +40.6 ps (SS) | +14.5 ps (FF), +18.8 ps (SS) | sign-off slack, 041 |
+| Minimum period of the slow hand-off view, at most the period | 1,078.0 ps | 983.2 ps | 1,092.2 ps | make handoff, 041 |
+| Minimum period of the typical hand-off view | 776.5 ps | 708.7 ps | 775.2 ps | make handoff, 041 |
+| Clock skew within clk, at most 80 ps | 59.7 ps (SS), 37.1 ps (FF) | 61.7 ps (SS), 48.1 ps (FF) | 43.0 ps (SS), 31.7 ps (FF) | own check, 041 |
+| SLVT share, at most 28% | 10.5% | 5.8% | 6.1% | own check, 041 |
+| Static IR drop at the sign-off power corner (TT at 900 MHz, SS for the others), at most 3% (900 MHz) or 2.0% (1 GHz, short strip) | 1.62% (11.33 mV), estimate | 1.57% (9.87 mV), estimate | 1.43% (9.01 mV, VSS at SS), estimate | sign-off ir, 041 |
+| Placed standard cells, about 50,000 (own check band 40,000 to 60,000) | 60,618 (FAIL) | 61,323 (FAIL) | 60,494 (FAIL) | own check, 041 |
+| Logic cells counted by the sign-off size check | 49,398 | 49,398 | 49,398 | sign-off size, 041 |
+| Die area, at most 40,761 um2 (33,200 um2 for the short strip) | 40,760.7 um2 | 40,760.7 um2 | 33,153.8 um2 | sign-off goals, 041 |
+| DRC, LVS, router markers, none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs and routing, 041 |
+| Line and branch coverage, at least 90% | 98.9%, 99.2% | 98.9%, 99.2% | 98.9%, 99.2% | sign-off coverage, 041 |
+| Mutants caught, 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 (run 042, testbench of 7d92095); 27 of 30, 17 of 20 in run 041 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants, 041 and 042 |
+| No shape in a reserved M7 group | 0 | 0 | 0 | conformance rule 1, 041 |
+| Clock trunks on M6 and M7, all trunk wire | 0 shapes off M6 and M7 on 196 trunk nets | 0 shapes off M6 and M7 on 187 trunk nets | 0 shapes off M6 and M7 on 154 trunk nets | conformance rule 2, 041 |
+| Padding of 4-input cells, every listed cell | 22085 listed instances, 0 sides short of padding | 22106 listed instances, 0 sides short of padding | 22083 listed instances, 0 sides short of padding | conformance rule 3, 041 |
+| Abstract equal to the other grade's | | equal to the 900 MHz grade's (529 pins, 566 pin shapes, 607 obstructions) | own abstract (529 pins, 559 pin shapes, 594 obstructions), equal to its landing ECO's | make handoff, 041 |
+| Chip-level routing to every pin and reserved M7 track, no violation | 2,063 nets routed, 0 violations, 1,536 of 1,536 crossing nets on their track (shared abstract) | same abstract | 1,775 nets routed, 0 violations, 1,248 of 1,248 crossing nets on their track | make pin-access, 041 |
+| Pins and reserved tracks on the chip's tracks, R0 (orientation supported: R0 only) | 2,063 of 2,063 (shared abstract) | same abstract | 1,775 of 1,775 | make orientation, 041 |
+| Liberty views against the flat database, func and shift at SS and FF, within 5 ps | 3.2 ps at most | 2.9 ps at most | 2.0 ps at most | make handoff, 041 |
+| DEFs and GDS equal to run 038's (DEF byte for byte, GDS by digest) | 3 of 3 layouts (flow, landing ECO, redraw ECO) | 3 of 3 layouts | 3 of 3 layouts | make compare-layouts, 041 |
+| Released layout against the flow layout: cells added, removed, resized, moved; nets routed again | 0, 0, 0, 0; 498 nets routed again | 0, 0, 0, 2; 551 nets routed again | 0, 0, 0, 0; 451 nets routed again | sign-off frozen, 041 |
 
-The sign-off reports' last lines for run 039 read:
+The sign-off reports' last lines for run 041 read:
 
     SIGNOFF PASS btbpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS btbpf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS btbpf_compact_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (run 040)
+    SIGNOFF PASS btbpf_compact_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ## Status
 
@@ -129,11 +128,16 @@ change list names. At 1 GHz it mirrors two cells in place, which the grade's ECO
 configuration lists as frozen exceptions. Rule 2 (clock trunks on M6 and M7) is met on all
 three released layouts in run 038 (0 shapes on 196, 187 and 154 trunk nets).
 
-In run 039 the sign-off command's figures on the 900 MHz released layout (`btbpf_eco`)
-are setup +44.2 ps at SS, hold +8.0 ps at FF, static drop 1.62% of VDD at SS (estimate),
+In run 041 the sign-off command's figures on the 900 MHz released layout (`btbpf_eco`)
+are setup +44.2 ps at SS, hold +8.0 ps at FF, static drop 1.62% of VDD at TT (estimate),
 coverage of 98.9% of lines and 99.2% of branches, and 27 of 30 and 17 of 20 mutants
-caught; its layout differs from the flow layout in wires only (498 nets routed again). The
-table above gives the other grades' figures as each configuration finished.
+caught; its layout differs from the flow layout in wires only (498 nets routed again).
+`make power-ss-eco` gives 108.42 mW and a drop of 2.00% of VDD at SS on the same layout
+(run 041). After run 041 the testbench gained a run of holds and cuts between pairs of
+engines and a start check on a record whose region change was just pushed out of the
+region log (commits 545c2b3 and 7d92095). With them the sign-off mutant check catches 29
+of 30 and 19 of 20 mutants (run 042, `signoff run --only lock,design,bench,coverage,mutants`
+on the 900 MHz configuration); the layouts and every other figure are unchanged by them.
 
 Earlier releases (table below) are rebuilt from their own commits; `make signoff` at the
 present sources builds release 1.6 only. Release 1.0 to 1.5 each added one step: the trunk
@@ -146,23 +150,20 @@ of the streams and the APB crossing (1.5, runs 036 and 037).
 Open:
 
 - The own check of the cell count fails on every released layout (60,618, 61,323 and
-  60,494 standard cells in run 038, band 40,000 to 60,000). The duplicate compare on entry
-  with every window and the start register added about 3,000 cells to release 1.5's
-  57,559, and the clock tree and timing repair add about 4,400 after placement. The
-  sign-off command's size check counts 49,398 logic cells and passes. The locked list of
-  open items allows no row for it, so it is listed here and not in `signoff/pending`.
-- Three of the 30 mutants over all modules survive: bit 1 of the cut point of engine 6's
-  row stuck at 0, engine 3's hold compare after a grant stuck at 1, and bit 5 of the region
-  pushed out of a full region log stuck at 0. Three of the 20 control mutants survive: the
-  exemption of the check read from engine 6's hold, and the clear condition of the hold
-  matrix stuck at 0 and inverted. No test was written for them in this release.
-- Hold at FF is +8.0 ps on the 900 MHz released layout in sign-off (run 039). Hold in a
+  60,494 standard cells, band 40,000 to 60,000, run 041), while the placed layouts pass
+  (56,201, 55,780 and 55,959). The synthesized netlist holds 49,539 cells (49,398 logic
+  cells in the sign-off size check, which passes). In the 900 MHz final DEF, counted by
+  instance name, the flow adds 6,100 cells of setup repair
+  by rebuffering, 3,922 hold buffers, 737 clock tree buffers, 454 port buffers and 79
+  slew buffers. The locked list of open items allows no row for the cell count, so it is
+  listed here and not in `signoff/pending`.
+- One of the 30 mutants over all modules and one of the 20 control mutants survive the
+  testbench of commit 7d92095 (run 042): engine 3's hold compare after a grant stuck at 1,
+  and the exemption of the check read from engine 6's hold. Each keeps an engine held for
+  longer, so it changes when fills come out but not which, and the specification gives no
+  cycle timing for a held stream. No test was written for them.
+- Hold at FF is +8.0 ps on the 900 MHz released layout in sign-off (run 041). Hold in a
   flat chip run may be a few picoseconds worse than the block's own.
-- The integration notes give the figures of runs 038 and 039. The 900 MHz power and drop
-  at SS, and the sign-off slack, power and drop of the 1 GHz grade and the derivative,
-  keep earlier runs, as their section 10.2 lists. The power-only configurations at TT
-  (`signoff/btbpf_1g_tt.toml`, `signoff/btbpf_compact_tt.toml`) were not run for release
-  1.6.
 - The 900 MHz views differ from the flat database by up to 3.2 ps, against the 5 ps bar
   (run 038).
 - The block's own static drop at SS leaves the chip grid at least 1% of the 3% per rail at
@@ -250,10 +251,11 @@ record check or `--record`. The releases are listed below with what was signed o
 | 1.3.1 | 4b4b372 | 033, the ECO and `signoff run --record` on `btbpf_compact_eco`; 034, `make signoff` | SIGNOFF PASS on releases 1.0 to 1.3 (unchanged, byte for byte) and on the short strip's trunk redraw ECO, each with the record check; every own check on releases 1.1, 1.2.1 and 1.3.1, conformance rules 1 to 3 included; `make handoff` with the short strip's abstract equal to release 1.3's, its minimum period at 1.111 ns and the routing trial | one surviving mutant of 30 on every layout |
 | 1.4 | a3c266a | 035, `make signoff`, then `make handoff-bad compare-layouts-bad` | SIGNOFF PASS on the six layouts of releases 1.0 to 1.3.1, each with the record check; the nine DEFs equal run 034's byte for byte and the nine GDS by digest; every own check on releases 1.1, 1.2.1 and 1.3.1; `make handoff` with views of mode shift at SS and FF, the comparison of both modes within 5 ps, TT reports, the orientation table of both abstracts and the routing trial's on-track item; every new check fails on its bad inputs | one surviving mutant of 30 on every layout; orientation R0 only |
 | 1.5 | 19d3d36 | 036, first build; 037, `make signoff --record` from an empty build, `btbpf_compact` run again | SIGNOFF PASS on all six layouts (btbpf_compact in a rerun after its configuration named a layout no longer built); the six mends with their tests; every own check on the three released layouts but rule 2 at 900 MHz and 1 GHz; the nine layouts equal run 036's; `make handoff` with equal abstracts, views within 5 ps and the routing trial | conformance rule 2 at 900 MHz (10 shapes) and 1 GHz (4 shapes); 3 surviving mutants of 30 and 4 of 20; the region check's residual with more than eight region changes |
-| 1.6 | d2a89b6 (layouts and hand-off built at 0e884b9) | 038, first build; 039, `make signoff --record` from an empty build, sign-off phase run again at d2a89b6 | see the status above; the three mends with their tests; rules 1 to 3 on all three released layouts; the nine layouts equal run 038's; `make handoff` with equal abstracts, views within 5 ps and the routing trial | the own cell-count check on all three layouts; 3 surviving mutants of 30 and 3 of 20 |
+| 1.6 | e2b28c0 | 038, first build; 039 and 040, `make signoff --record` in two parts; 041, `make signoff --record` whole from an empty build, power-only runs; 042, mutant check of the testbench of 7d92095 | SIGNOFF PASS on all six configurations; the three mends with their tests; rules 1 to 3 on all three released layouts; the nine layouts equal run 038's; `make handoff` with equal abstracts, views within 5 ps and the routing trial | the own cell-count check on all three layouts; 1 surviving mutant of 30 and 1 of 20 (run 042) |
 
-No tag is held in the repository. The figures of the Targets table come from runs 038 and
-039 (`runs/038_release_1_6_layouts.rst`, `runs/039_release_1_6.rst`). Releases 1.0 to 1.5
+No tag is held in the repository. The figures of the Targets table come from runs 038,
+041 and 042 (`runs/038_release_1_6_layouts.rst`, `runs/041_release_1_6_signoff.rst`,
+`runs/042_mutant_tests.rst`). Releases 1.0 to 1.5
 are rebuilt from their own commits.
 
 
