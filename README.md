@@ -273,10 +273,11 @@ run and the equivalence check, and the sign-off command's lock, design and bench
 1.0 ns. For the short strip it runs synthesis, placement, the floorplan check against the
 derivative's own targets, the early sign-off run and the equivalence check. Routing, the
 ECOs, the hand-off views and the sign-off of the layouts are left to `make signoff`.
-In run 039 the build of every layout and the hand-off took about 50 minutes on 8 threads,
-and the first sign-off configuration 30 minutes, with CI sharing the cores. CI took 39
-minutes in a clean clone with an empty environment at commit d2a89b6 while the release
-run shared the cores.
+In run 041 the build of every layout and the hand-off took about 60 minutes on 8 threads,
+and each sign-off configuration about 27 minutes, with other runs sharing the cores. CI
+took 36 minutes in a clean clone with an empty environment at commit c84c53d, with the
+testbench of run 042; its mutant check left the same two survivors as run 042, and the
+bench passed at 1.0 ns as well.
 
 `make final` builds the 900 MHz grade's flow layout (`build/final/`), `make eco` its
 landing ECO (`build/eco/`) and `make trunk-redraw` its redraw ECO in two passes, the
