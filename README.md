@@ -126,18 +126,19 @@ the next choice for that pin, takes up the pins that a removal cuts off, looks u
 for the net's wire, and mirrors or moves a cell whose trunk pin has no landing, as its
 change list names. At 1 GHz it mirrors two cells in place, which the grade's ECO sign-off
 configuration lists as frozen exceptions. Rule 2 (clock trunks on M6 and M7) is met on all
-three released layouts in run 038 (0 shapes on 196, 187 and 154 trunk nets).
+three released layouts in runs 038 and 041 (0 shapes on 196, 187 and 154 trunk nets).
 
 In run 041 the sign-off command's figures on the 900 MHz released layout (`btbpf_eco`)
 are setup +44.2 ps at SS, hold +8.0 ps at FF, static drop 1.62% of VDD at TT (estimate),
 coverage of 98.9% of lines and 99.2% of branches, and 27 of 30 and 17 of 20 mutants
 caught; its layout differs from the flow layout in wires only (498 nets routed again).
 `make power-ss-eco` gives 108.42 mW and a drop of 2.00% of VDD at SS on the same layout
-(run 041). After run 041 the testbench gained a run of holds and cuts between pairs of
-engines and a start check on a record whose region change was just pushed out of the
-region log (commits 545c2b3 and 7d92095). With them the sign-off mutant check catches 29
-of 30 and 19 of 20 mutants (run 042, `signoff run --only lock,design,bench,coverage,mutants`
-on the 900 MHz configuration); the layouts and every other figure are unchanged by them.
+(run 041). After run 041 the `hazards` run of the testbench gained rounds of holds and
+cuts between pairs of engines and a start check on a record whose region change was just
+pushed out of the region log (commits 545c2b3 and 7d92095). With them the sign-off mutant
+check catches 29 of 30 and 19 of 20 mutants (run 042, `signoff run --only
+lock,design,bench,coverage,mutants` on the 900 MHz configuration). They change only the
+testbench, and the six sign-off configurations were not run again with them.
 
 Earlier releases (table below) are rebuilt from their own commits; `make signoff` at the
 present sources builds release 1.6 only. Release 1.0 to 1.5 each added one step: the trunk
