@@ -1608,6 +1608,6 @@ The following were not run or not checked on any layout:
   changes when fills come out but not which, and the specification gives no
   cycle timing for a held stream. No test was written for them.
 * The released layouts hold 60,618 (900 MHz), 61,323 (1 GHz) and 60,494
-  (short strip) standard cells with signal pins (own check, run 039), above
+  (short strip) standard cells with signal pins (own check, run 041), above
   the band of 40,000 to 60,000 for which the outline was sized. The sign-off
   command's size check counts 49,398 logic cells at 900 MHz and passes.
