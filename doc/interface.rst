@@ -495,8 +495,10 @@ either outcome.
 |                              | DUPLICATES, and takes no fill slot. A copy is  |
 |                              | dropped only against one that will be filled,  |
 |                              | so the address is filled once even when the    |
-|                              | other engine is replaced (specification,       |
-|                              | section 2.5).                                  |
+|                              | other engine is replaced. A copy on a lower    |
+|                              | channel whose stream's start check fails in    |
+|                              | that cycle is discarded, and the other copy    |
+|                              | enters (specification, section 2.5).           |
 +------------------------------+------------------------------------------------+
 | A miss inside a running      | The miss is accepted and looked up. A hit on   |
 | stream                       | an entry that an active engine has requested,  |

@@ -267,7 +267,8 @@ order they were written.
 
 An engine is active from its start until its stream ends. A stream that ends by
 the start check is discarded at once with its reads in flight, because its
-window is still empty. A replaced stream delivers the records in its window,
+window is still empty. Its first record, which can return in the cycle of the
+check, is discarded too. A replaced stream delivers the records in its window,
 and its reads in flight are discarded. A stream that ends for any other cause
 delivers every record that it has requested.
 
@@ -350,7 +351,9 @@ entering a window is compared with the following:
 * The issue, output and skid registers of each lane, and the fill that each
   lane transferred at the last edge.
 * Every window.
-* The records entering on lower-numbered read channels in the same cycle.
+* The records entering on lower-numbered read channels in the same cycle,
+  except a record whose stream's start check fails in that cycle, since that
+  record is discarded.
 
 A record that matches is dropped on entry and counted (DUPLICATES), which can
 rise by up to three in a cycle. Markers and check entries are not compared. No

@@ -411,7 +411,9 @@ module btbpf_fill_arb #(
                 wire [NUM_ENGINES-1:0] owner = stage2_engine_q[c * NUM_ENGINES +: NUM_ENGINES];
                 wire [15:0]            code  = read_data[c * 64 + 46 +: 16];
 
-                assign entering[c] = |owner & ~stage2_check_q[c] & (code != MARKER_CODE);
+                // A record whose engine's start check fails in this cycle is
+                // discarded, so no copy on a higher channel is compared with it.
+                assign entering[c] = |(owner & ~engine_check_fail) & ~stage2_check_q[c] & (code != MARKER_CODE);
             end
         end
     endgenerate
@@ -472,10 +474,11 @@ module btbpf_fill_arb #(
     // Duplicate result
     // ------------------------------------------------------------
     // A record is a duplicate when its address is in the filter, in a fill
-    // lane, in any window, or on a lower channel in the same cycle. No two
-    // kept entries can then share an address, so the fills need no compare.
-    // Windows are never discarded while they hold records, so every copy
-    // compared will be filled.
+    // lane, in any window, or in a record that enters on a lower channel in
+    // the same cycle. No two kept entries can then share an address, so the
+    // fills need no compare. Windows are never discarded while they hold
+    // records, and a record discarded by its failing start check does not
+    // count as entering, so every copy compared will be filled.
     wire [7:0]   lane_valid   = {sent1, lane1_queued_valid, sent0, lane0_queued_valid};
     wire [367:0] lane_address = {sent1_address, lane1_queued_address, sent0_address, lane0_queued_address};
 
