@@ -43,12 +43,9 @@ its own.
 
 Run 038 is the first build of release 1.6's layouts. In the same build ``make
 handoff`` wrote the hand-off views and integration reports of every grade, and
-the own checks ran on the three released layouts. Every figure in sections 2 to 9
-comes from run 038 unless another run is named. The sign-off command did not
-run on release 1.6's layouts in run 038, and no power and drop run completed on
-them, so the sign-off, power and drop figures are the ones measured on earlier
-layouts, with their run named. Section 10.2 lists them. At 900
-MHz the hand-off views come from the redraw ECO's database
+the own checks ran on the three released layouts. The figures in sections 2 to 9
+come from run 038, and the sign-off, power and drop figures from runs 039 to 041,
+on the same layouts, with the run named. At 900 MHz the hand-off views come from the redraw ECO's database
 (``build/orfs/results/asap7/btbpf/base_redraw/6_final.odb``) and its DEF and GDS
 in ``build/trunk_redraw``. The views in ``build/handoff`` are listed below.
 

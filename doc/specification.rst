@@ -261,9 +261,9 @@ late, and a slot held by an entry that is dropped on arrival two cycles late.
 Entries arrive in history order. A record is written into the window with the
 region of the stream at that point, which becomes its fill address bits 47:42.
 A marker sets the region for the entries after it and is dropped without
-entering the window. A record whose address is in the filter or a fill lane is
-dropped as a duplicate (section 2.5). The window releases its entries in the
-order they were written.
+entering the window. A record whose address is in the filter, a fill lane or a
+window, or on a lower read channel in the same cycle, is dropped as a duplicate
+(section 2.5). The window releases its entries in the order they were written.
 
 An engine is active from its start until its stream ends. A stream that ends by
 the start check is discarded at once with its reads in flight, because its
@@ -979,9 +979,8 @@ interface specification, section 2.5.
 |                       |                              |              | open cycle                 |
 +-----------------------+------------------------------+--------------+----------------------------+
 | ``fill_rate``         | ``bench_fill_rate``          | At least 2.0 | Two grants per cycle,      |
-|                       |                              |              | duplicates of the filter   |
-|                       |                              |              | and the lanes dropped      |
-|                       |                              |              | before they enter a window |
+|                       |                              |              | duplicates dropped before  |
+|                       |                              |              | they enter a window        |
 +-----------------------+------------------------------+--------------+----------------------------+
 | ``first_fill_cycles`` | ``bench_first_fill_cycles``  | At most 10   | Nine edges (section 3.3)   |
 +-----------------------+------------------------------+--------------+----------------------------+
