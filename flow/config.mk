@@ -90,6 +90,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
+# Timing-driven placement buffers nets virtually only. Kept, its buffering added about
+# 6,600 cells and took the final layouts above 60,000 cells. The placement repair and the
+# repair after the tree buffer what timing needs.
+export GPL_KEEP_OVERFLOW  = 0
+
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL     = $(BTBPF_ROOT)/flow/padding.tcl
 export PRE_GLOBAL_PLACE_TCL             = $(BTBPF_ROOT)/flow/padding.tcl
 export POST_GLOBAL_PLACE_TCL            = $(BTBPF_ROOT)/flow/global_place_post.tcl
