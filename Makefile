@@ -47,6 +47,9 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 include $(BTBPF_ROOT)/tools/flow.mk
 include $(DESIGN_CONFIG)
 
+# The route stage takes the other stages' dont-use list unless the grade gives its own.
+ROUTE_DONT_USE ?= $(BTBPF_DONT_USE)
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -270,14 +273,14 @@ ci: place check early equiv four-state
 # ------------------------------------------------------------
 
 $(eval $(call stamp,cts,$(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS),$(BTBPF_DONT_USE),$(PLACED_DEF)))
-$(eval $(call stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS),$(BTBPF_DONT_USE),$(ORFS_RESULTS)/4_cts.odb))
+$(eval $(call stamp,route,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS),$(ROUTE_DONT_USE),$(ORFS_RESULTS)/4_cts.odb))
 $(eval $(call stamp,final,$(ORFS_RESULTS)/5_route.odb $(BTBPF_ROOT)/flow/final_report_pre.tcl,$(BTBPF_DONT_USE),$(ORFS_RESULTS)/5_route.odb))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS_RUN) do-cts
 
 $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS_RUN) do-route
+	$(ORFS_RUN) DONT_USE_CELLS='$(ROUTE_DONT_USE)' do-route
 
 $(ORFS_RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS_RUN) do-final
