@@ -4,15 +4,15 @@
 
 .PHONY: layout-digests compare-layouts compare-layouts-bad
 
-# The layouts of release 1.6 were first built in run 038, whose digests are kept: for each
+# The layouts of release 1.7 were first built in run 043, whose digests are kept: for each
 # grade the flow layout, the landing ECO and the redraw ECO, the released layout.
 RELEASED_LAYOUTS = final eco trunk_redraw 1g/final 1g/eco 1g/trunk_redraw compact/final compact/eco compact/trunk_redraw
-LAYOUT_DIGESTS   = $(BTBPF_ROOT)/runs/038_layout_digests.txt
+LAYOUT_DIGESTS   = $(BTBPF_ROOT)/runs/043_layout_digests.txt
 LAYOUT_DIGEST    = $(PYTHON) $(BTBPF_ROOT)/scripts/layout_digests.py
 
-# Written once, from the build of run 038: make layout-digests DIGEST_ROOT=that build
+# Written once, from the build of run 043: make layout-digests DIGEST_ROOT=that build
 DIGEST_ROOT   ?= $(BUILD)
-DIGEST_SOURCE ?= the build of run 038
+DIGEST_SOURCE ?= the build of run 043
 
 layout-digests:
 	$(LAYOUT_DIGEST) --root $(DIGEST_ROOT) --layouts $(RELEASED_LAYOUTS) --write $(LAYOUT_DIGESTS) \

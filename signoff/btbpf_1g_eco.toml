@@ -29,20 +29,18 @@ sdc  = ["constraints/btbpf_1g.sdc", "constraints/btbpf.sdc"]
 # ------------------------------------------------------------
 
 # The landing and redraw ECOs change wires and vias on the flow's routed layout. The
-# redraw mirrors in place the two trunk cells of its change list
-# (eco/trunk_moves_1g.txt), whose trunk pins have no landing as placed.
+# redraw's first pass mirrors the one cell of its change list (eco/trunk_moves_1g.txt),
+# and the second pass mirrors it back, so every cell stays where the flow placed it.
 [frozen]
 start  = "build/1g/final/btbpf.def"
 keep   = ["netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-except = ["clkbuf_leaf_1__010167_", "u_index.gen_plru_group[1].u_gate.u_icg"]
-reason = "ECOs that redraw clock trunk landings and route the moved nets again; the two cells of the redraw's change list are mirrored in place so that their trunk pins land within the access rule"
+reason = "metal-only ECOs that redraw clock trunk landings and route the moved nets again"
 
 # ------------------------------------------------------------
 # Targets of the ECO
 # ------------------------------------------------------------
 
-# No cell is added, removed or resized, and only the two cells of the change list are
-# mirrored in place.
+# No cell is added, removed, resized or moved.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -57,7 +55,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 2
+max    = 0
 
 # Nets routed again, recorded
 [[goal]]
