@@ -741,6 +741,34 @@ duplicate filter, and its layouts missed conformance rule 2 at 900 MHz and 1 GHz
 |      |                                |          | (``eco/trunk_redraw.tcl``).    |                                |
 +------+--------------------------------+----------+--------------------------------+--------------------------------+
 
+Release 1.6 left one defect in the duplicate compare (R57), and its final layouts
+held more standard cells than the band of the own check (R58). Both are mended for
+release 1.7.
+
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| No.  | Failing case                   | Severity | Fix                            | Covered by                     |
++======+================================+==========+================================+================================+
+| R57  | Trigger A lies in bank 2 and   | Serious  | A record whose engine's start  | The ``hazards`` run, which     |
+|      | record X in bank 3. Stream B   |          | check fails in the same cycle  | starts the second stream 12 to |
+|      | runs, and its second copy of X |          | does not count as entering, so | 18 cycles after B and expects  |
+|      | is read on channel 1. A miss   |          | no copy on a higher channel is | every record of B filled,      |
+|      | with A's index entry and other |          | compared with it (section      | END_CHECK 1 and no duplicate.  |
+|      | bits 41:2 reads A's check      |          | 2.5).                          | It fails on release 1.6's RTL. |
+|      | entry and X on channel 0 in    |          |                                |                                |
+|      | one cycle. The check fails and |          |                                |                                |
+|      | X is discarded, but B's copy   |          |                                |                                |
+|      | was dropped against it and is  |          |                                |                                |
+|      | never filled.                  |          |                                |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+| R58  | The final layouts of release   | Moderate | Timing-driven placement keeps  | The own cell-count check on    |
+|      | 1.6 hold 60,494 to 61,323      |          | none of its buffering, and     | each released layout of        |
+|      | standard cells, above the band |          | hold repair may use the HB     | release 1.7 (runs 043 and      |
+|      | of 40,000 to 60,000, with      |          | delay cells after the tree     | 044).                          |
+|      | about 6,600 buffers kept from  |          | and, at 1 GHz, after global    |                                |
+|      | timing-driven placement and    |          | routing (``flow/config.mk``,   |                                |
+|      | about 4,000 hold buffers.      |          | ``flow/cts_post.tcl``).        |                                |
++------+--------------------------------+----------+--------------------------------+--------------------------------+
+
 3. Not raised as a fault
 ========================
 
