@@ -42,3 +42,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 041,e2b28c0,make signoff --record whole from an empty build (release 1.6); make power-ss-eco; make power-tt-1g; make power-tt-compact,+44.1,0,+8.7,,0,,60618,SIGNOFF PASS btbpf (28) btbpf_eco (29) btbpf_1g (28) btbpf_1g_eco (29) btbpf_compact (28) btbpf_compact_eco (29); nine layouts equal to 038; own checks pass but the final cell count (60618 61323 60494 against 40000 to 60000); 900 MHz SS 108.42 mW and 2.00% VDD drop; figures are the 900 MHz flow layout's
 042,7d92095,signoff run btbpf --only lock design bench coverage mutants (testbench with hold-pair and region-log tests),,,,,,,,mutants 29 of 30 and 19 of 20 caught; survivors 22 and 91 change only fill timing
 043,6f96073,first layouts of release 1.7: flow with no placement buffers kept and delay cells for hold then landing ECO and redraw ECO in two passes on every grade,+18.6,0,,,,,58289,final cells 58289 59995 58794 and placed 52473 52572 51996 (band 40000 to 60000); rule 2 PASS at 900 MHz and FAIL at 1 GHz (2 shapes on 1 net) and on the short strip (6 shapes on 1 net); figures are the 900 MHz flow reports of the released layout
+044,e858b35,make signoff --record whole from an empty build (release 1.7); make power-ss-eco; make power-tt-1g; make power-tt-compact,+29.6,0,+10.7,,0,,58289,SIGNOFF PASS btbpf (28) btbpf_eco (29) btbpf_1g (28) btbpf_1g_eco (29) btbpf_compact (28) btbpf_compact_eco (29); nine layouts equal to 043; own checks pass at 900 MHz; conformance rule 2 fails at 1 GHz (2 shapes) and on the short strip (6 shapes); final cells 58289 59995 58794 in the band; 900 MHz SS 107.75 mW and 2.00% VDD drop; figures are the 900 MHz flow layout's
