@@ -575,8 +575,7 @@ $(HANDOFF_DIR)/btbpf_timing_shift_%.rpt $(HANDOFF_DIR)/btbpf_ports_shift_%.rpt: 
 
 # The Liberty views against the flat database on a few ports of each interface. The flat
 # session leaves its times for the view session, which writes the report and fails when a
-# figure differs by more than the tolerance. The tolerance holds for both modes, and the
-# three layouts differ by at most 2.8 ps at SS and FF.
+# figure differs by more than the tolerance, which holds for both modes.
 VIEW_TOLERANCE_PS = 5
 FUNC_COMPARISONS  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/btbpf_views_$(corner).rpt)
 SHIFT_COMPARISONS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/btbpf_views_shift_$(corner).rpt)

@@ -24,30 +24,39 @@ section 8 gives the figures in which the 1 GHz grade differs. Section 9
 describes the short-strip derivative, a 900 MHz part with an outline, pins and
 abstract of its own.
 
-These notes describe release 1.6. Its RTL holds a hit that finds no engine
+These notes describe release 1.7. Its RTL holds a hit that finds no engine
 free in a start register until the new stream's check has passed, compares a
 record on entry with every window for duplicates, and fails the start check of
-a record whose region is unknown (specification, sections 2.3 to 2.5). Each
-grade is laid out from it by the flow, the landing ECO and the redraw ECO on the
-clock trunks, and the redraw ECO's result is the grade's released layout. The
-redraw ECO runs twice, the second time on the first pass's database. At 1 GHz
-its first pass mirrors two trunk cells in place, because a trunk pin of each
-has no landing as placed (``eco/trunk_moves_1g.txt``). It moves no cell at
-900 MHz or on the short strip. Conformance rules 1 to 3 hold on all three
-released layouts, and rule 2 finds 0 shapes off M6 and M7 on 196, 187 and 154
-trunk nets (run 038). The outline, pins, abstract, reserved M7 groups, supply
-pins, grids, constraints and port budgets are those of release 1.5, and the
-abstracts written in run 038 compare equal to release 1.5's. Both long-strip
-grades place their pins from release 1.1's pin file, and the short strip from
-its own.
+a record whose region is unknown. A record on a lower read channel whose
+engine's start check fails in the same cycle does not count as entering the
+duplicate compare (specification, sections 2.3 to 2.5). Each grade is laid out
+from it by the flow, the landing ECO and the redraw ECO on the clock trunks,
+and the redraw ECO's result is the grade's released layout. The redraw ECO
+runs twice, the second time on the first pass's database. At 900 MHz and on
+the short strip its change lists name no cell. At 1 GHz both passes list the
+clock gate ``u_index.gen_plru_group[13].u_gate.u_icg``, whose clock input has
+no clean landing as placed (``eco/trunk_moves_1g.txt``). The first pass
+mirrors it and the second mirrors it back, so no cell moves in the released
+layout. Conformance rules 1 and 3 hold on all three released layouts. Rule 2
+holds at 900 MHz, with 0 shapes off M6 and M7 on 183 trunk nets, and fails at
+1 GHz (2 shapes on 1 of 295 trunk nets) and on the short strip (6 shapes on 1
+of 186 trunk nets), so those two grades are not signed off (run 044 own
+check). The outline, pins, abstract, reserved M7 groups, supply pins, grids,
+constraints and port budgets are those of release 1.6, and the abstracts
+written in run 044 compare equal to release 1.6's of run 041. Both long-strip grades
+place their pins from release 1.1's pin file, and the short strip from its
+own.
 
-Run 038 is the first build of release 1.6's layouts. In the same build ``make
-handoff`` wrote the hand-off views and integration reports of every grade, and
-the own checks ran on the three released layouts. The figures in sections 2 to 9
-come from run 038, and the sign-off, power and drop figures from runs 039 to 041,
-on the same layouts, with the run named. At 900 MHz the hand-off views come from the redraw ECO's database
-(``build/orfs/results/asap7/btbpf/base_redraw/6_final.odb``) and its DEF and GDS
-in ``build/trunk_redraw``. The views in ``build/handoff`` are listed below.
+Run 043 is the first build of release 1.7's layouts. Run 044 is ``make
+signoff`` from an empty build folder at commit e858b35. It lays the three
+grades out again, writes the hand-off views and integration reports of every
+grade with ``make handoff``, runs the sign-off command on six configurations
+and runs the own checks on the three released layouts. The power-only runs at
+SS (900 MHz) and at TT (1 GHz and short strip) ran in the same build. Every
+figure in sections 2 to 9 comes from run 044 unless another run is named. At
+900 MHz the hand-off views come from the redraw ECO's database
+(``build/orfs/results/asap7/btbpf/base_redraw/6_final.odb``) and its DEF and
+GDS in ``build/trunk_redraw``. The views in ``build/handoff`` are listed below.
 
 +---------------+--------------------------------+----------------------------------------+
 | View          | Files                          | Contents                               |
@@ -93,7 +102,7 @@ in ``build/trunk_redraw``. The views in ``build/handoff`` are listed below.
 -----------
 
 The outline and the core area are given below, as measured on the released
-DEF and abstract in run 038. Coordinates are in um from the lower left corner of
+DEF and abstract in run 044. Coordinates are in um from the lower left corner of
 the block in orientation R0.
 
 +--------------------------+----------------------------------------------------------+
@@ -123,7 +132,7 @@ APB and scan pins to the east edge, or exchange the BTB and back-end edges.
 ---------
 
 Each edge faces the neighbour listed below. The pin counts are those of the
-abstract check of run 038.
+abstract check of run 044.
 
 +--------+------------------------+--------------------------------+-------+---------+
 | Edge   | Neighbour              | Ports                          | Pins  | Layers  |
@@ -144,7 +153,7 @@ abstract check of run 038.
 --------
 
 The pins are grouped below by interface, with the span of their centres along
-the edge, as measured on the hand-off abstract in run 038. The M5 pins are
+the edge, as measured on the hand-off abstract in run 044. The M5 pins are
 0.024 um wide and reach 0.084 um into the block. The M4 pins are 0.024 um high
 and reach 0.084 um in, and the M6 pins are 0.032 um high and reach 0.069 um in
 (0.070 um for the clocks). Every pin centre lies on a track of the block
@@ -199,13 +208,13 @@ macros. The others face the westmost SRAM column (x 2.160 to 18.880 um), which
 blocks M1 to M4, so their wires climb to M5 or M6 in the margin and cross the
 column above M4. The router's check of the whole released layout, which the
 redraw ECO runs after its second pass, found no fault on the block's nets, these
-pins included (run 038).
+pins included (run 044).
 
 2.4 Track grid and orientation
 ------------------------------
 
 The block's tracks on the pin layers and on M7 are listed below, as offsets
-from the block's origin in the released DEF (run 038). They are the kit's default
+from the block's origin in the released DEF (run 044). They are the kit's default
 track offsets.
 
 +---------+-------------+----------------------------+--------------------------------+
@@ -250,7 +259,7 @@ um, or each group keeps only 31 whole chip tracks. MX has the same conflict
 between the 80 M4 and the 45 M6 west pins, and R180 has both. MY and R180 also
 reverse the order of the M9 straps (section 4.1).
 
-The orientations of the shared abstract, from ``make orientation`` in run 038,
+The orientations of the shared abstract, from ``make orientation`` in run 044,
 are listed below. Origins are given
 modulo 0.192 um on each axis. Where the best origin leaves pins off track, a
 second row gives the origin that puts the most signal pins on track.
@@ -291,7 +300,7 @@ no mirror does. No mirrored routing trial was run.
 
 The abstract is built from the die, the pins and the layout rules rather than
 from the layout's own shapes, so it does not change with a grade's layout. The
-abstract written from the released databases of both grades in run 038
+abstract written from the released databases of both grades in run 044
 obstructs the layers as listed below, with 607 shapes in all. The abstracts of
 the two grades compare equal.
 
@@ -347,7 +356,7 @@ the rule width must keep the extra spacing its width needs from every opening,
 including the chip's side of the die edge. Only a wire of a pin's own net may
 continue the pin in line into its window. The generation fails if a shape
 breaks this, with a line that names the shape and the opening. The results on
-the released databases of both grades in run 038 are listed below.
+the released databases of both grades in run 044 are listed below.
 
 +---------+-----------------------------------------+---------------------------------+
 | Layer   | Nearest block metal that continues no   | Wires continuing a pin into its |
@@ -381,10 +390,10 @@ draws it. It does not show the timing of the chip's wires or the chip's own
 congestion around the block. No mirrored trial is run, because the
 arithmetic of section 2.4 already decides it.
 
-The trial on the abstract of run 038 passes. On 4 threads it routed all 2,063
+The trial on the abstract of run 044 passes. On 4 threads it routed all 2,063
 nets with no router violation and no wire over an obstruction, and all 1,536
-crossing nets stayed on their own tracks. The global route took 0.6 s, the
-detailed route 0.6 s and the whole run 1.7 s. The 1 GHz grade's abstract is
+crossing nets stayed on their own tracks. The global route took 0.5 s, the
+detailed route 0.6 s and the whole run 1.5 s. The 1 GHz grade's abstract is
 equal to it and is not tried apart. Release 1.2's abstract as handed off, and a
 copy of it with the rule widths alone, failed the trial in run 029 as listed
 below.
@@ -427,8 +436,8 @@ A quarter of the M7 tracks across the block are kept free for the core's own
 nets between the BTB and the back end, which cross the block from north to
 south. The groups are generated at build time from the kit's M7 pitch and the
 core width. Their positions are given below, as measured on the hand-off
-abstract and the released DEF in run 038. No M7 obstruction or pin of the
-abstract lies in a group, and the conformance report of run 038 finds no shape
+abstract and the released DEF in run 044. No M7 obstruction or pin of the
+abstract lies in a group, and the conformance report of run 044 finds no shape
 of the block in one.
 
 +------------------------+------------------------------------------------------+
@@ -459,8 +468,8 @@ The groups were generated on the M7 grid of the technology LEF, whose default
 offset is half the pitch (x = 0.032 + 0.064 k um). Each group spans the metal
 of 32 tracks of that grid, so the first group holds tracks 82 to 113 (centres
 5.280 to 7.264 um). The block's own M7 tracks are the kit's default tracks at
-x = 0.016 + 0.064 k um (section 2.4), 0.016 um off that grid. All 10,135 M7
-wire segments of the block's signal nets in the released DEF of run 038 lie on
+x = 0.016 + 0.064 k um (section 2.4), 0.016 um off that grid. All 9,500 M7
+wire segments of the block's signal nets in the released DEF of run 044 lie on
 them, at least 0.080 um outside every group. On the block's grid a group holds
 31 whole tracks (centres 5.328 to 7.248 um in the first group), and a 32nd
 track lies on its west edge. Chip wires in a group must stay inside its edges.
@@ -476,7 +485,7 @@ only beyond the outline.
 ------------------------
 
 The grid of the block is listed below, as measured in the released DEF in run
-038. The M9 straps are the supply pins of the block, and the chip grid ties to
+044. The M9 straps are the supply pins of the block, and the chip grid ties to
 them along their length.
 
 +---------+------------------------+----------+----------+-----------------------------------+
@@ -519,9 +528,9 @@ um apart (section 2.4).
 
 The block's power is given below for the sustained workload of the testbench,
 at the typical corner (TT, 0.70 V, 25 C) from the sign-off command on release
-1.6's released layout in run 039, and at the slow corner (SS, 0.63 V, 100 C)
-from ``make power-ss-eco`` on the same layout in run 041, both over a workload
-of 8,837.5 ns. ``make power-ss-eco`` repeats the sign-off
+1.7's released layout, and at the slow corner (SS, 0.63 V, 100 C) from ``make
+power-ss-eco`` on the same layout, both in run 044 and over a workload of
+8,837.5 ns. ``make power-ss-eco`` repeats the sign-off
 command's power and drop checks on the released layout with the power corner
 set to SS. One block serves each core, and the chip figures are those of one
 block times 96.
@@ -530,11 +539,11 @@ block times 96.
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.74 mW    | 0.26 W     | 3.42 mW    | 0.33 W     |
+| Clock tree cells              | 2.63 mW    | 0.25 W     | 3.28 mW    | 0.31 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 4.05 mW    | 0.39 W     | 5.06 mW    | 0.49 W     |
+| Sequential cells              | 4.03 mW    | 0.39 W     | 5.05 mW    | 0.48 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 4.24 mW    | 0.41 W     | 4.51 mW    | 0.43 W     |
+| Combinational cells           | 3.70 mW    | 0.35 W     | 4.16 mW    | 0.40 W     |
 +-------------------------------+------------+------------+------------+------------+
 | SRAM macros, from their       | 51.39 mW   | 4.93 W     | 51.39 mW   | 4.93 W     |
 | Liberty views                 |            |            |            |            |
@@ -543,16 +552,16 @@ block times 96.
 | specification (16 x 2.5 + 4 x |            |            |            |            |
 | 1.5 mW)                       |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 108.42 mW  | 10.41 W    | 110.39 mW  | 10.60 W    |
+| Total                         | 107.75 mW  | 10.34 W    | 109.88 mW  | 10.55 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 172.1 mA   | 16.5 A     | 157.7 mA   | 15.1 A     |
+| Supply current, derived       | 171.0 mA   | 16.4 A     | 157.0 mA   | 15.1 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
 
 The sign-off command adds the allowance of the specification to each macro on
 top of the power that its Liberty view gives. The kit's SRAM views are typical
 only, so the SRAM figures are the same at both corners, and they and the totals
-are estimates. The standard cells draw 11.03 mW at SS and 12.99 mW at TT. The supply current is higher at SS
+are estimates. The standard cells draw 10.36 mW at SS and 12.49 mW at TT. The supply current is higher at SS
 for the same power, because the supply is lower. The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
@@ -564,8 +573,8 @@ The specification allows a static drop of 3% of the supply on each rail,
 shared by the block and the chip grid, whose drops add. The drop that the block
 takes is given below, from the sign-off analysis with an ideal supply at the M9
 pin shapes (19 on VDD and 20 on VSS) and the power of section 4.2 at each
-corner, at TT (run 039) and at SS (run 041), both on release 1.6's released
-layout. The check gives the drop of both rails as a share
+corner, at TT and at SS, both on release 1.7's released layout in run 044.
+The check gives the drop of both rails as a share
 of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 
 +------------+-------+---------+-----------+---------+-------------------+----------+
@@ -573,13 +582,13 @@ of the corner's VDD supply, 0.63 V at SS and 0.70 V at TT.
 |            |       | drop    | the       | 3%      | grid              |          |
 |            |       |         | supply    |         |                   |          |
 +============+=======+=========+===========+=========+===================+==========+
-| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 041  |
+| SS, 0.63 V | VDD   | 12.6 mV | 2.00%     | 18.9 mV | 6.3 mV (1.00%)    | run 044  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| SS, 0.63 V | VSS   | 12.4 mV | 1.98%     | 18.9 mV | 6.5 mV (1.02%)    | run 041  |
+| SS, 0.63 V | VSS   | 12.4 mV | 1.98%     | 18.9 mV | 6.5 mV (1.02%)    | run 044  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 039  |
+| TT, 0.70 V | VDD   | 11.3 mV | 1.62%     | 21.0 mV | 9.7 mV (1.38%)    | run 044  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
-| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 039  |
+| TT, 0.70 V | VSS   | 11.2 mV | 1.60%     | 21.0 mV | 9.8 mV (1.40%)    | run 044  |
 +------------+-------+---------+-----------+---------+-------------------+----------+
 
 The worst point of both rails lies at both corners on the index macro
@@ -599,44 +608,44 @@ typical only, and the chip grid's share was not analysed.
 --------------
 
 The two clock pins are listed below. The clocks are asynchronous to each other.
-The pin capacitance is that of the slow and fast Liberty views of run 038.
+The pin capacitance is that of the slow and fast Liberty views of run 044.
 
 +----------+----------------------+--------------------+------------------+--------------+
 | Pin      | Layer and position   | Period             | Sinks            | Capacitance, |
 |          |                      |                    |                  | SS and FF    |
 +==========+======================+====================+==================+==============+
-| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,916 flops and  | 5.18 fF,     |
-|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 5.60 fF      |
+| ``clk``  | M6, west edge, y     | 1.111 ns in        | 8,916 flops and  | 4.68 fF,     |
+|          | 51.264 to 51.296 um  | ``func``, 10 ns in | 20 SRAM clock    | 5.10 fF      |
 |          |                      | ``shift``          | pins             |              |
 +----------+----------------------+--------------------+------------------+--------------+
-| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 10.36 fF,    |
-|          | 49.216 to 49.248 um  | modes              |                  | 10.92 fF     |
+| ``pclk`` | M6, west edge, y     | 10 ns in both      | 78 flops         | 7.25 fF,     |
+|          | 49.216 to 49.248 um  | modes              |                  | 7.39 fF      |
 +----------+----------------------+--------------------+------------------+--------------+
 
 Both trees are built inside the block from BUFx4f, BUFx8, BUFx10, BUFx12 and
 BUFx24 cells, and include 103 clock gates, whose test enable is ``scan_en``
-(hand-off netlist, run 038). The trunks from each pin to the last buffer level
+(hand-off netlist, run 044). The trunks from each pin to the last buffer level
 are routed on M6 and M7, and each reaches a buffer or clock-gate pin through a
-via stack inside the pin's access region (conformance rule 2, 196 trunk nets,
-run 038).
+via stack inside the pin's access region (conformance rule 2, 183 trunk nets,
+run 044).
 
 5.2 Insertion delay and skew
 ----------------------------
 
 The insertion delay from each clock pin to its sinks is given below in ps,
-without derates, from the integration reports of run 038 on the hand-off
+without derates, from the integration reports of run 044 on the hand-off
 parasitics. It is the latency that the chip clock tree must balance against.
 
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,936 flop and   | 305.8, 341.2, 371.9 | 183.7, 202.5, 224.7 | run 038  |
+| ``clk``  | All 8,936 flop and   | 290.7, 320.8, 347.3 | 170.3, 186.1, 203.4 | run 044  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 320.3, 342.1, 366.5 | 188.1, 203.9, 223.0 | run 038  |
+| ``clk``  | The 20 SRAM clock    | 310.2, 321.5, 336.1 | 179.8, 189.6, 201.5 | run 044  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 95.3, 100.8, 107.1  | 49.7, 55.1, 60.2    | run 038  |
+| ``pclk`` | 78 flops             | 116.2, 122.1, 127.3 | 61.7, 64.7, 69.1    | run 044  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
@@ -644,33 +653,33 @@ The skew and the clock reference of the port budgets are given below.
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 59.7 ps  | 37.1 ps  | 80 ps   | run 038 own check |
+| Skew within ``clk``, over flop | 54.0 ps  | 31.1 ps  | 80 ps   | run 044 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 341.6 ps | 202.8 ps |         | run 038           |
+| Mean register arrival of       | 321.3 ps | 186.3 ps |         | run 044           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 101.0 ps | 55.2 ps  |         | run 038           |
+| Mean register arrival of       | 122.2 ps | 64.8 ps  |         | run 044           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 16.5 ps  | 15.0 ps  | 55.6 ps | run 041 sign-off  |
+| Largest offset of a ``clk``    | 19.4 ps  | 9.9 ps   | 55.6 ps | run 044 sign-off  |
 | port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The port budgets count from the mean register arrival. The chip clock tree must
 therefore bring ``clk`` to the facing registers of the BTB and the back end
-341.6 ps (SS) or 202.8 ps (FF) after it reaches the block's ``clk`` pin. Any
+321.3 ps (SS) or 186.3 ps (FF) after it reaches the block's ``clk`` pin. Any
 difference comes off the external delay of section 5.3. On its own extraction
-of the released layout the sign-off command puts the mean at 343.6 ps (SS) and
-204.9 ps (FF), and none of the 559 port registers of ``clk`` lies more than
-16.5 ps from it (run 041).
+of the released layout the sign-off command puts the mean at 326.2 ps (SS) and
+190.5 ps (FF), and none of the 560 port registers of ``clk`` lies more than
+19.4 ps from it (run 044).
 
 5.3 Port budgets
 ----------------
 
 The port budgets of the specification are listed below with their use in the
-block, from the port reports of run 038 in mode ``func``. The budget left in
+block, from the port reports of run 044 in mode ``func``. The budget left in
 the block is the period less the external delay and the setup uncertainty of 33
 ps. Every input is driven by a BUFx4_ASAP7_75t_R of the neighbour, every output
 sees 4 fF beyond its own wire, and the minimum external delay is 0.
@@ -679,30 +688,30 @@ sees 4 fF beyond its own wire, and the minimum external delay is 0.
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 360.2 ps | +272.8 ps | +12.9 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 633.0 ps  | 405.5 ps | +227.5 ps | +16.7 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 486.3 ps | +146.7 ps | +17.4 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 633.0 ps  | 499.1 ps | +133.9 ps | +24.8 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 296.7 ps | +171.3 ps | +26.4 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 468.0 ps  | 345.5 ps | +122.5 ps | +21.0 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 586.7 ps | +4,880.3  | +18.1 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 575.0 ps | +4,892.0  | +19.5 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 493.7 ps | +395.3 ps | +18.5 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 856.0 ps  | 514.7 ps | +374.3 ps | +10.3 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 465.2 ps | +645.8 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,111.0   | 459.0 ps | +652.0 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
 The ready outputs of the miss port and the commit lanes use the most of their
 budgets (``miss_ready``, ``cmt1_ready``), because each leaves ``core_open``
-through one gate. On the fill lanes an output uses the most (``fill1_valid``,
-from the second stage of the core reset synchronizer). The worst scan port is
-``scan_in[15]``, the input of the ``pclk`` chain, which is bounded at 889 ps
-rather than timed against the 856 ps of ``clk``. In mode ``shift`` the scan
+through one gate. On the fill lanes a ready input uses the most
+(``fill0_ready``, into the lane's hold data register). The worst scan port is
+``scan_in[14]``, which is bounded at 889 ps, as every scan input is, rather
+than timed against the 856 ps of ``clk``. In mode ``shift`` the scan
 ports carry 2 ns of external delay and every other port keeps its functional
 external delay. The resets enter only their two-flop synchronizers and are
 bounded to one core period without a hold check. Forty ports have no path in
@@ -712,36 +721,35 @@ the mode holds at 0.
 5.4 Block slack
 ---------------
 
-The block's worst slack is given below, on release 1.6's released layout, from
-the hand-off views of run 038 and the sign-off command in run 039.
+The block's worst slack is given below, on release 1.7's released layout, from
+the hand-off views and the sign-off command of run 044.
 
 +----------------------------------------------+------------------------+-----------------------------+
 | Check                                        | Slack                  | Source                      |
 +==============================================+========================+=============================+
-| Setup, SS, on the hand-off parasitics        | +33.0 ps               | run 038 hand-off            |
+| Setup, SS, on the hand-off parasitics        | +18.6 ps               | run 044 hand-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF, on the hand-off parasitics         | +9.3 ps                | run 038 hand-off            |
+| Hold, FF, on the hand-off parasitics         | +10.3 ps               | run 044 hand-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, SS, on the hand-off parasitics         | +39.1 ps               | run 038 hand-off            |
+| Hold, SS, on the hand-off parasitics         | +10.0 ps               | run 044 hand-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,546.1 ps, +4,880.3  | run 038 hand-off            |
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,504.8 ps, +4,892.0  | run 044 hand-off            |
 | ``pclk``                                     | ps                     |                             |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +9.3 ps, +18.1 ps      | run 038 hand-off            |
+| Hold, FF, mode ``shift``, ``clk`` and        | +10.3 ps, +19.5 ps     | run 044 hand-off            |
 | ``pclk``                                     |                        |                             |
 +----------------------------------------------+------------------------+-----------------------------+
-| Setup, SS, mode ``func``                     | +44.2 ps               | run 039 sign-off            |
+| Setup, SS, mode ``func``                     | +30.3 ps               | run 044 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF                                     | +8.0 ps                | run 039 sign-off            |
+| Hold, FF                                     | +11.5 ps               | run 044 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, SS                                     | +37.9 ps               | run 039 sign-off            |
+| Hold, SS                                     | +11.1 ps               | run 044 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
 
 On the hand-off parasitics the worst setup path at SS runs from
-``gen_engine[0].u_engine.check_passed_q`` to
-``gen_engine[3].u_engine.remaining_q[8]``. The worst hold path at FF runs from
-``gen_engine[3].u_engine.occupancy_q[1]`` to the scan input of
-``gen_engine[2].u_engine.read_slot_q[0]``. The hand-off parasitics come from
+``u_recorder.lane1_address_q[33]`` to ``u_recorder.hist_wr_data0[41]``. The
+worst hold path at FF, and at SS as well, runs from the input ``scan_in[2]``
+to the scan input of ``u_history.west_q[173]``. The hand-off parasitics come from
 the layout tool's extraction, whose net capacitances on the worst path of run
 014 were 2 to 4% above those of the sign-off extraction. On release 1.1's
 layout the hand-off reports gave the common worst setup path 16.4 ps less slack
@@ -780,17 +788,17 @@ The hand-off views carry the timing of the block as listed below.
 +--------------------+----------------------------------------------------------+
 
 Some figures of the Liberty views are given below, as read from the views of
-run 038 for a rising clock edge at an input slew of 20 ps.
+run 044 for a rising clock edge at an input slew of 20 ps.
 
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
 +==============================================+====================+====================+
-| ``clk`` clock tree path, minimum and maximum | 294.5 ps, 358.7 ps | 181.7 ps, 222.1 ps |
+| ``clk`` clock tree path, minimum and maximum | 280.9 ps, 335.6 ps | 168.9 ps, 201.4 ps |
 +----------------------------------------------+--------------------+--------------------+
-| ``pclk`` clock tree path, minimum and        | 71.1 ps, 81.1 ps   | 43.4 ps, 53.5 ps   |
+| ``pclk`` clock tree path, minimum and        | 97.9 ps, 108.5 ps  | 57.6 ps, 64.8 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 1,078.0 ps         | 616.9 ps           |
+| ``clk`` minimum period                       | 1,092.4 ps         | 610.7 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 Each Liberty view at SS and FF is compared with the flat routed database, both
@@ -800,17 +808,17 @@ comparison covers 14 ports of the four interfaces. In mode ``shift`` it covers
 ``scan_en`` on both clocks, ``scan_in[0]`` and ``scan_out[0]`` on ``clk`` and
 ``scan_in[15]`` and ``scan_out[15]`` on ``pclk``, with the case analysis of
 ``scan_en`` removed on both sides. The hand-off fails when any figure differs
-by more than 5 ps, in either mode. The largest differences of run 038 are
+by more than 5 ps, in either mode. The largest differences of run 044 are
 given below in ps, with the view less the flat figure taken as a magnitude.
 
 +----------------------------+---------------+---------------+---------------+---------------+
 | Grade                      | ``func``, SS  | ``func``, FF  | ``shift``, SS | ``shift``, FF |
 +============================+===============+===============+===============+===============+
-| 900 MHz                    | 3.2           | 3.1           | 3.1           | 3.0           |
+| 900 MHz                    | 1.8           | 1.3           | 1.6           | 1.2           |
 +----------------------------+---------------+---------------+---------------+---------------+
-| 1 GHz                      | 2.9           | 2.7           | 2.7           | 2.6           |
+| 1 GHz                      | 4.2           | 4.2           | 4.1           | 4.2           |
 +----------------------------+---------------+---------------+---------------+---------------+
-| Short strip                | 2.0           | 1.6           | 1.8           | 1.6           |
+| Short strip                | 2.9           | 2.6           | 2.7           | 2.6           |
 +----------------------------+---------------+---------------+---------------+---------------+
 
 The largest difference of each grade lies on ``pclk``, at ``apb_pready``,
@@ -827,29 +835,31 @@ shift view.
 The integration reports and the minimum period are also given at TT, from the
 typical view and parasitics (``btbpf_typical.lib``, ``btbpf_typical.spef``)
 with the kit's TT cells. The main figures of mode ``func`` are listed below
-for each grade, in ps, from run 038.
+for each grade, in ps, from run 044.
 
 +--------------------------------------+--------------------+--------------------+--------------------+
 | Figure                               | 900 MHz            | 1 GHz              | Short strip        |
 +======================================+====================+====================+====================+
-| Minimum period of ``clk``, TT view   | 776.5              | 708.7              | 775.2              |
+| Minimum period of ``clk``, TT view   | 770.0              | 707.6              | 779.1              |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Minimum period of ``clk``, SS view   | 1,078.0            | 983.2              | 1,092.2            |
+| Minimum period of ``clk``, SS view   | 1,092.4            | 978.4              | 1,087.9            |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst setup of ``clk``, TT           | +253.1             | +162.8             | +237.6             |
+| Worst setup of ``clk``, TT           | +226.5             | +190.6             | +194.6             |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst hold of ``clk``, TT            | +22.4              | +25.9              | +18.5              |
+| Worst hold of ``clk``, TT            | +12.1              | +27.3              | +23.1              |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst hold of ``pclk``, TT           | +31.8              | +33.9              | +26.6              |
+| Worst hold of ``pclk``, TT           | +27.2              | +27.8              | +28.2              |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Worst port hold, TT                  | +28.1 (``miss_*``) | +25.9 (``miss_*``) | +26.6 (``apb_*``)  |
+| Worst port hold, TT                  | +12.1 (``scan_*``) | +27.8 (``apb_*``)  | +28.2 (``apb_*``)  |
 +--------------------------------------+--------------------+--------------------+--------------------+
-| Mean ``clk`` register arrival, TT    | 254.1              | 237.3              | 230.7              |
+| Mean ``clk`` register arrival, TT    | 235.9              | 255.9              | 233.6              |
 +--------------------------------------+--------------------+--------------------+--------------------+
 
 Each of the 485 timed ports meets its budget at TT in both modes on every
 grade, and the other 40 ports have no path, as in section 5.3. The worst setup
-path at TT ends at a commit lane's ready output on each grade.
+path at TT ends at a commit lane's ready output at 900 MHz and on the short
+strip. At 1 GHz it runs from the commit lane input ``cmt0_data[12]`` to
+``u_recorder.lane0_address_q[12]``.
 
 6. Resets and power-up
 ======================
@@ -922,16 +932,15 @@ listed below.
 +--------------------+------------------+------------------+------------------+------------+
 | Sequence           | Resets low       | Release          | Result           | Source     |
 +====================+==================+==================+==================+============+
-| Four-state run     | 100 ns, 10       | Both together    | No control       | run 039    |
-| from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check, |
-| state, RTL and     | ``clk`` cycles   |                  | after reset      | release    |
-| final netlist      |                  |                  |                  | 1.6        |
+| Four-state run     | 100 ns, 10       | Both together    | No control       | run 044    |
+| from an unknown    | ``pclk`` and 90  |                  | output unknown   | own check  |
+| state, RTL and     | ``clk`` cycles   |                  | after reset      |            |
+| final netlist      |                  |                  |                  |            |
 +--------------------+------------------+------------------+------------------+------------+
-| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 039    |
+| Testbench power-up | At least 40      | ``presetn``      | Ports open,      | run 044    |
 |                    | ``clk`` cycles   | first, ``rst_n`` | CONFIG reads     | sign-off   |
-|                    |                  | two ``pclk``     | back             | bench,     |
-|                    |                  | cycles later     |                  | release    |
-|                    |                  |                  |                  | 1.6        |
+|                    |                  | two ``pclk``     | back             | bench      |
+|                    |                  | cycles later     |                  |            |
 +--------------------+------------------+------------------+------------------+------------+
 
 The resets may be released in either order. When the APB side is still in reset
@@ -965,7 +974,7 @@ analysis.
 
 The scan flops have only an inverting output, so a chain of odd length gives
 the inverse of its input at ``scan_out``. The chains are listed below, from the
-chain report of the layout and the pins of its abstract (run 038).
+chain report of the layout and the pins of its abstract (run 044).
 
 +-------+----------+-------+----------+---------------+---------------+
 | Chain | Clock    | Flops | Output   | ``scan_in``   | ``scan_out``  |
@@ -1007,8 +1016,8 @@ chain report of the layout and the pins of its abstract (run 038).
 The ``clk`` chains cut the core domain into 15 slices along the strip, and the
 ``pclk`` chain holds the APB side. The chains hold 8,994 flops in all. The scan
 shift simulation passed on all 16 chains with 2,574 bits compared at the
-outputs on each of release 1.6's released layouts (run 039). It runs without cell delays, so the shift
-timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
+outputs on the released layout (run 044 own check). It runs without cell
+delays, so the shift timing rests on mode ``shift`` in section 5.4. No test patterns were generated.
 
 8. The 1 GHz grade
 ==================
@@ -1021,18 +1030,23 @@ clock, uncertainty and port budget of the 900 MHz grade. It is synthesized from
 the same RTL and then placed, routed and given a clock tree and grid of its own,
 and the landing and redraw ECOs run on its layout as well. Its pins are placed
 where the 900 MHz grade places them, so its abstract is equal to that grade's
-(section 2.5). The first pass of the redraw ECO mirrors the trunk cells
-``clkbuf_leaf_1__010167_`` and ``u_index.gen_plru_group[1].u_gate.u_icg`` in
-place, with no change of position, and routes three of their other nets again.
-The hand-off views are written from the redraw ECO's database to
-``build/1g/handoff``. Every figure of this section comes from run 038, from the
-grade's hand-off views and reports and its own checks, unless another run is
-named. In run 039 the grade's sign-off command measured the released layout,
-with power and drop at SS, the specification's corner, and ``make
-power-tt-1g`` measured them at TT on the same layout in run 041.
+(section 2.5). Both passes of the redraw ECO list the clock gate
+``u_index.gen_plru_group[13].u_gate.u_icg``, because 26 of the 78 landing
+stacks of its clock input lie on the gate's own output net ``_010255_`` and the
+other 52 outside the access rule. The first pass mirrors the gate in place and
+the second mirrors it back, so every cell keeps its placement from the flow.
+Each pass routes two of the gate's other nets again. The router check faults
+the redrawn clock net ``clknet_leaf_18_clk`` against the output net, and the
+router draws it again with 2 shapes below M6, so conformance rule 2 fails and
+the grade is not signed off in this release. The hand-off views are written
+from the redraw ECO's database to ``build/1g/handoff``. Every figure of this
+section comes from run 044, from the grade's hand-off views and reports and its
+own checks. The grade's sign-off command measured the released layout with
+power and drop at SS, the specification's corner, and ``make power-tt-1g``
+measured them at TT on the same layout, both in run 044.
 
 The grade differs from the 900 MHz grade for the chip as listed below, with the
-figures of both grades from run 038 unless another run is named.
+figures of both grades from run 044.
 
 +-----------------------------+-------------------------------+--------------------------------+
 | Item                        | 900 MHz grade                 | 1 GHz grade                    |
@@ -1049,21 +1063,21 @@ figures of both grades from run 038 unless another run is named.
 |                             | crossings and resets, at      | delays refer to another        |
 |                             | 1,111 ps                      | register of the grade's tree.  |
 +-----------------------------+-------------------------------+--------------------------------+
-| Power at SS, per core       | 108.42 mW, 172.1 mA (run 041) | 119.85 mW, 190.2 mA (run 039)  |
+| Power at SS, per core       | 107.75 mW, 171.0 mA           | 120.45 mW, 191.2 mA            |
 +-----------------------------+-------------------------------+--------------------------------+
-| Static drop at SS, VDD and  | 12.6 mV, 12.4 mV (run 041)    | 6.5 mV, 9.9 mV (run 039)       |
+| Static drop at SS, VDD and  | 12.6 mV, 12.4 mV              | 6.6 mV, 9.9 mV                 |
 | VSS                         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Mean insertion delay of     | 341.2 ps, 202.5 ps            | 323.5 ps, 186.9 ps             |
+| Mean insertion delay of     | 320.8 ps, 186.1 ps            | 347.3 ps, 202.1 ps             |
 | ``clk``, SS and FF          |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Mean insertion delay of     | 100.8 ps, 55.1 ps             | 100.3 ps, 54.0 ps              |
+| Mean insertion delay of     | 122.1 ps, 64.7 ps             | 112.1 ps, 59.8 ps              |
 | ``pclk``, SS and FF         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
-| Least setup slack of a      | +146.7 ps on ``fill*``, 486.3 | +50.2 ps on ``cmt*``, 306.8 of |
-| ``clk`` port group at SS    | of 633.0 ps used              | 357.0 ps used                  |
+| Least setup slack of a      | +122.5 ps on ``cmt*``, 345.5  | +60.3 ps on ``fill*``, 461.7   |
+| ``clk`` port group at SS    | of 468.0 ps used              | of 522.0 ps used               |
 +-----------------------------+-------------------------------+--------------------------------+
-| Worst hold at FF on the     | +9.3 ps                       | +15.4 ps                       |
+| Worst hold at FF on the     | +10.3 ps                      | +16.8 ps                       |
 | hand-off parasitics         |                               |                                |
 +-----------------------------+-------------------------------+--------------------------------+
 | Scan chains                 | Section 7                     | Same pins, clocks, lengths and |
@@ -1076,16 +1090,16 @@ figures of both grades from run 038 unless another run is named.
 +-----------------------------+-------------------------------+--------------------------------+
 | M9 straps and supply pins   | Section 4.1                   | Same                           |
 +-----------------------------+-------------------------------+--------------------------------+
-| Clock trunks off M6 and M7  | None on 196 trunk nets        | None on 187 trunk nets         |
-| (conformance rule 2)        |                               |                                |
+| Clock trunks off M6 and M7  | None on 183 trunk nets        | 2 shapes on 1 of 295 trunk     |
+| (conformance rule 2)        |                               | nets, rule 2 fails             |
 +-----------------------------+-------------------------------+--------------------------------+
-| Trunk cells against the     | None moved                    | Two mirrored in place          |
-| flow layout                 |                               |                                |
+| Trunk cells against the     | None moved                    | None moved. One clock gate is  |
+| flow layout                 |                               | mirrored and mirrored back.    |
 +-----------------------------+-------------------------------+--------------------------------+
 
 The grade's M8 grid has a VDD strap added between each two pairs, with VDD
 centres at y 9.760 + 20 k and 16.160 + 20 k um and VSS centres at y 6.160 + 20 k
-um, k from 0 to 4 (DEF of run 038). The added straps feed the east column of
+um, k from 0 to 4 (DEF of run 044). The added straps feed the east column of
 history macros, which lies beyond the last VDD strap on M9. The SDC of mode
 ``shift`` differs from the 900 MHz grade's only in the reference register of the
 port delays.
@@ -1094,8 +1108,8 @@ port delays.
 ---------
 
 The grade's power is given below for the sustained workload of the testbench
-at 1.000 ns, at SS from the sign-off command on release 1.6's released layout in
-run 039 and at TT from ``make power-tt-1g`` on the same layout in run 041, both
+at 1.000 ns, at SS from the sign-off command on release 1.7's released layout
+and at TT from ``make power-tt-1g`` on the same layout, both in run 044 and
 over a workload of 8,107.5 ns. The SRAM allowance is scaled with the
 clock to 2.78 mW for each history macro and 1.67 mW for each index macro. The
 chip figures are those of one block times 96.
@@ -1104,21 +1118,21 @@ chip figures are those of one block times 96.
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 3.12 mW    | 0.30 W     | 3.89 mW    | 0.37 W     |
+| Clock tree cells              | 3.25 mW    | 0.31 W     | 4.07 mW    | 0.39 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 4.48 mW    | 0.43 W     | 5.60 mW    | 0.54 W     |
+| Sequential cells              | 4.69 mW    | 0.45 W     | 5.72 mW    | 0.55 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 4.23 mW    | 0.41 W     | 4.76 mW    | 0.46 W     |
+| Combinational cells           | 4.50 mW    | 0.43 W     | 4.74 mW    | 0.46 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, from their       | 56.86 mW   | 5.46 W     | 56.87 mW   | 5.46 W     |
+| SRAM macros, from their       | 56.85 mW   | 5.46 W     | 56.86 mW   | 5.46 W     |
 | Liberty views                 |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
 | SRAM allowance (16 x 2.78 + 4 | 51.16 mW   | 4.91 W     | 51.16 mW   | 4.91 W     |
 | x 1.67 mW)                    |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 119.85 mW  | 11.51 W    | 122.27 mW  | 11.74 W    |
+| Total                         | 120.45 mW  | 11.56 W    | 122.55 mW  | 11.76 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 190.2 mA   | 18.3 A     | 174.7 mA   | 16.8 A     |
+| Supply current, derived       | 191.2 mA   | 18.4 A     | 175.1 mA   | 16.8 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
 
@@ -1132,22 +1146,22 @@ they and the totals are estimates, and glitch power is left out.
 
 The grade may drop at most 2.0% of the supply on each rail inside the block, so
 that the chip grid keeps at least 1% of the 3%. The drop is given below from
-the sign-off analysis at SS (run 039) and the run at TT (run 041), both on
-release 1.6's released layout, with an ideal supply at the M9 pin
-shapes and the power of section 8.2.
+the sign-off analysis at SS and the run at TT, both on release 1.7's released
+layout in run 044, with an ideal supply at the M9 pin shapes and the power of
+section 8.2.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip | Source   |
 |            |       | drop    | the       | limit,  | 3%      | grid              |          |
 |            |       |         | supply    | 2.0%    |         |                   |          |
 +============+=======+=========+===========+=========+=========+===================+==========+
-| SS, 0.63 V | VDD   | 6.5 mV  | 1.03%     | 12.6 mV | 18.9 mV | 12.4 mV (1.97%)   | run 039  |
+| SS, 0.63 V | VDD   | 6.6 mV  | 1.05%     | 12.6 mV | 18.9 mV | 12.3 mV (1.95%)   | run 044  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
-| SS, 0.63 V | VSS   | 9.9 mV  | 1.57%     | 12.6 mV | 18.9 mV | 9.0 mV (1.43%)    | run 039  |
+| SS, 0.63 V | VSS   | 9.9 mV  | 1.57%     | 12.6 mV | 18.9 mV | 9.0 mV (1.43%)    | run 044  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
-| TT, 0.70 V | VDD   | 5.9 mV  | 0.84%     | 14.0 mV | 21.0 mV | 15.1 mV (2.16%)   | run 041  |
+| TT, 0.70 V | VDD   | 7.4 mV  | 1.06%     | 14.0 mV | 21.0 mV | 13.6 mV (1.94%)   | run 044  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
-| TT, 0.70 V | VSS   | 8.9 mV  | 1.27%     | 14.0 mV | 21.0 mV | 12.1 mV (1.73%)   | run 041  |
+| TT, 0.70 V | VSS   | 8.9 mV  | 1.27%     | 14.0 mV | 21.0 mV | 12.1 mV (1.73%)   | run 044  |
 +------------+-------+---------+-----------+---------+---------+-------------------+----------+
 
 The worst points are listed below.
@@ -1155,11 +1169,11 @@ The worst points are listed below.
 +------------+-------+------------------------------------------------------+--------------------+
 | Corner     | Rail  | Instance                                             | Location (um)      |
 +============+=======+======================================================+====================+
-| SS         | VDD   | ``u_history.gen_bank[14].u_sram.u_macro``            | (386.758, 23.328)  |
+| SS         | VDD   | ``clkbuf_leaf_74_clk``                               | (20.358, 44.010)   |
 +------------+-------+------------------------------------------------------+--------------------+
 | SS         | VSS   | ``u_history.gen_bank[6].u_sram.u_macro``             | (93.080, 22.944)   |
 +------------+-------+------------------------------------------------------+--------------------+
-| TT         | VDD   | ``u_history.gen_bank[14].u_sram.u_macro``            | (386.758, 23.328)  |
+| TT         | VDD   | ``clkbuf_leaf_74_clk``                               | (20.358, 44.010)   |
 +------------+-------+------------------------------------------------------+--------------------+
 | TT         | VSS   | ``u_history.gen_bank[6].u_sram.u_macro``             | (93.080, 22.944)   |
 +------------+-------+------------------------------------------------------+--------------------+
@@ -1173,19 +1187,19 @@ the reasons of section 4.3.
 -----------------
 
 The insertion delay from each clock pin to its sinks is given below in ps,
-without derates, from the integration reports of run 038 on the hand-off
+without derates, from the integration reports of run 044 on the hand-off
 parasitics.
 
 +----------+----------------------+---------------------+---------------------+----------+
 | Clock    | Sinks                | SS min, mean, max   | FF min, mean, max   | Source   |
 +==========+======================+=====================+=====================+==========+
-| ``clk``  | All 8,936 flop and   | 290.8, 323.5, 355.2 | 162.1, 186.9, 211.3 | run 038  |
+| ``clk``  | All 8,936 flop and   | 322.3, 347.3, 372.2 | 186.2, 202.1, 219.9 | run 044  |
 |          | SRAM clock pins      |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``clk``  | The 20 SRAM clock    | 294.1, 319.7, 345.5 | 167.7, 187.0, 211.3 | run 038  |
+| ``clk``  | The 20 SRAM clock    | 329.4, 344.8, 360.0 | 188.7, 201.3, 214.8 | run 044  |
 |          | pins                 |                     |                     |          |
 +----------+----------------------+---------------------+---------------------+----------+
-| ``pclk`` | 78 flops             | 93.2, 100.3, 108.7  | 50.4, 54.0, 58.4    | run 038  |
+| ``pclk`` | 78 flops             | 103.8, 112.1, 121.4 | 55.7, 59.8, 64.2    | run 044  |
 +----------+----------------------+---------------------+---------------------+----------+
 
 The skew and the clock reference of the port budgets are given below.
@@ -1193,33 +1207,33 @@ The skew and the clock reference of the port budgets are given below.
 +--------------------------------+----------+----------+---------+-------------------+
 | Item                           | SS       | FF       | Limit   | Source            |
 +================================+==========+==========+=========+===================+
-| Skew within ``clk``, over flop | 61.7 ps  | 48.1 ps  | 80 ps   | run 038 own check |
+| Skew within ``clk``, over flop | 48.2 ps  | 30.6 ps  | 80 ps   | run 044 own check |
 | and SRAM clock pins            |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 323.9 ps | 187.1 ps |         | run 038           |
+| Mean register arrival of       | 347.7 ps | 202.4 ps |         | run 044           |
 | ``clk``, with the 5% derates   |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Mean register arrival of       | 100.5 ps | 54.1 ps  |         | run 038           |
+| Mean register arrival of       | 112.3 ps | 59.9 ps  |         | run 044           |
 | ``pclk``, with the 5% derates  |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
-| Largest offset of a ``clk``    | 20.5 ps  | 20.3 ps  | 50 ps   | run 041 sign-off  |
+| Largest offset of a ``clk``    | 15.0 ps  | 7.9 ps   | 50 ps   | run 044 sign-off  |
 | port register from the mean,   |          |          |         |                   |
 | against the sign-off bar       |          |          |         |                   |
 +--------------------------------+----------+----------+---------+-------------------+
 
 The chip clock tree must bring ``clk`` to the facing registers of the BTB and
-the back end 323.9 ps (SS) or 187.1 ps (FF) after it reaches the block's
-``clk`` pin, which is 17.7 ps (SS) and 15.7 ps (FF) earlier than for the 900
-MHz grade. A chip that takes either grade in the same slot must balance its tree
+the back end 347.7 ps (SS) or 202.4 ps (FF) after it reaches the block's
+``clk`` pin, which is 26.4 ps (SS) and 16.1 ps (FF) later than for the 900 MHz
+grade. A chip that takes either grade in the same slot must balance its tree
 for the grade that is placed. On its own extraction of the released layout the
-sign-off command puts the mean at 326.2 ps (SS) and 189.6 ps (FF), and none of
-the 559 port registers of ``clk`` lies more than 20.5 ps from it (run 041).
+sign-off command puts the mean at 349.1 ps (SS) and 203.9 ps (FF), and none of
+the 561 port registers of ``clk`` lies more than 15.0 ps from it (run 044).
 
 8.5 Timing
 ----------
 
 The worst slack of each path group on the hand-off parasitics is given below
-in ps, from the integration reports of run 038. The group ``path delay`` holds
+in ps, from the integration reports of run 044. The group ``path delay`` holds
 the paths bounded by a maximum delay, which are the crossings, the resets and
 the scan inputs.
 
@@ -1227,114 +1241,116 @@ the scan inputs.
 | Path group   | Check   | ``func``,   | ``func``,   | ``shift``,    | ``shift``,    |
 |              |         | SS          | FF          | SS            | FF            |
 +==============+=========+=============+=============+===============+===============+
-| path delay   | Setup   | +147.2      | +512.6      | +7,513.1      | +7,734.6      |
+| path delay   | Setup   | +171.4      | +493.2      | +7,461.6      | +7,715.2      |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``clk``      | Setup   | +16.8       | +225.9      | +7,556.5      | +7,725.7      |
+| ``clk``      | Setup   | +21.6       | +232.1      | +7,452.6      | +7,687.4      |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``pclk``     | Setup   | +4,864.5    | +5,186.3    | +4,864.5      | +5,186.3      |
+| ``pclk``     | Setup   | +4,887.5    | +5,190.5    | +4,887.5      | +5,190.5      |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``clk``      | Hold    | +38.9       | +15.4       | +38.9         | +15.4         |
+| ``clk``      | Hold    | +36.3       | +16.8       | +36.3         | +16.8         |
 +--------------+---------+-------------+-------------+---------------+---------------+
-| ``pclk``     | Hold    | +57.5       | +20.3       | +57.5         | +20.3         |
+| ``pclk``     | Hold    | +50.5       | +18.7       | +50.5         | +18.7         |
 +--------------+---------+-------------+-------------+---------------+---------------+
 
-The block's worst slack is given below, from the hand-off views of run 038 and
-the sign-off command in run 039.
+The block's worst slack is given below, from the hand-off views and the
+sign-off command of run 044.
 
 +----------------------------------------------+------------------------+-----------------------------+
 | Check                                        | Slack                  | Source                      |
 +==============================================+========================+=============================+
-| Setup, SS, on the hand-off parasitics        | +16.8 ps               | run 038 hand-off            |
+| Setup, SS, on the hand-off parasitics        | +21.6 ps               | run 044 hand-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF, on the hand-off parasitics         | +15.4 ps               | run 038 hand-off            |
+| Hold, FF, on the hand-off parasitics         | +16.8 ps               | run 044 hand-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Setup, SS, mode ``shift``, ``clk`` and       | +7,556.5 ps, +4,864.5  | run 038 hand-off            |
+| Setup, SS, mode ``shift``, ``clk`` and       | +7,452.6 ps, +4,887.5  | run 044 hand-off            |
 | ``pclk``                                     | ps                     |                             |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF, mode ``shift``, ``clk`` and        | +15.4 ps, +20.3 ps     | run 038 hand-off            |
+| Hold, FF, mode ``shift``, ``clk`` and        | +16.8 ps, +18.7 ps     | run 044 hand-off            |
 | ``pclk``                                     |                        |                             |
 +----------------------------------------------+------------------------+-----------------------------+
-| Setup, SS, mode ``func``                     | +26.3 ps               | run 039 sign-off            |
+| Setup, SS, mode ``func``                     | +35.1 ps               | run 044 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, FF                                     | +14.2 ps               | run 039 sign-off            |
+| Hold, FF                                     | +16.7 ps               | run 044 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
-| Hold, SS                                     | +40.6 ps               | run 039 sign-off            |
+| Hold, SS                                     | +38.3 ps               | run 044 sign-off            |
 +----------------------------------------------+------------------------+-----------------------------+
 
 On the hand-off parasitics the worst setup path at SS runs from
-``gen_engine[2].u_engine.check_passed_q`` to
-``gen_engine[4].u_engine.remaining_q[10]``. The worst hold path at FF runs from
-the input ``miss_pc[26]`` to ``u_index.miss_pc_q[26]``. The worst hold at FF
-into a macro is the fourth worst endpoint, the address input ``addr_in[5]`` of
-the history macro ``u_history.gen_bank[5]`` with +16.5 ps, and its slack rests
-on the derated typical SRAM view (section 10.1).
+``u_engine_control.event_hit_in_stream[0]`` to
+``u_counters.gen_counter[7].value[31]``. The worst hold path at FF runs from
+the input ``cmt0_data[46]`` to ``u_recorder.lane0_address_q[46]``. No macro pin
+is among the ten worst hold endpoints at FF, which lie between +16.8 and +18.0
+ps.
 
 8.6 Port budgets
 ----------------
 
 The port budgets are those of the 900 MHz grade, and the time left in the
 block falls with the period. Their use is given below, from the port reports of
-run 038 in mode ``func``.
+run 044 in mode ``func``.
 
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 | Ports          | Clock     | External | Left in   | Most     | Worst     | Worst    |
 |                |           | delay    | the block | used, SS | setup, SS | hold, FF |
 +================+===========+==========+===========+==========+===========+==========+
-| ``miss_*``     | ``clk``   | 445 ps   | 522.0 ps  | 353.9 ps | +168.1 ps | +15.4 ps |
+| ``miss_*``     | ``clk``   | 445 ps   | 522.0 ps  | 255.2 ps | +266.8 ps | +22.9 ps |
 | (50)           |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``fill*``      | ``clk``   | 445 ps   | 522.0 ps  | 468.4 ps | +53.6 ps  | +25.7 ps |
+| ``fill*``      | ``clk``   | 445 ps   | 522.0 ps  | 461.7 ps | +60.3 ps  | +21.3 ps |
 | (148)          |           |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``cmt*`` (204) | ``clk``   | 610 ps   | 357.0 ps  | 306.8 ps | +50.2 ps  | +23.5 ps |
+| ``cmt*`` (204) | ``clk``   | 610 ps   | 357.0 ps  | 253.1 ps | +103.9 ps | +16.8 ps |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 602.5 ps | +4,864.5  | +22.9 ps |
+| ``apb_*`` (88) | ``pclk``  | 4,500 ps | 5,467.0   | 579.5 ps | +4,887.5  | +18.7 ps |
 |                |           |          | ps        |          | ps        |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``scan_*``     | ``clk``,  | 222 ps   | 745.0 ps  | 486.9 ps | +291.1 ps | +22.2 ps |
+| ``scan_*``     | ``clk``,  | 222 ps   | 745.0 ps  | 538.4 ps | +230.6 ps | +20.7 ps |
 | (33)           | ``pclk``  |          |           |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
-| ``rst_n``,     | ``clk``,  | 0 ps     | 1,000.0   | 435.3 ps | +564.7 ps | None     |
+| ``rst_n``,     | ``clk``,  | 0 ps     | 1,000.0   | 458.2 ps | +541.8 ps | None     |
 | ``presetn``    | ``pclk``  |          | ps        |          |           |          |
 +----------------+-----------+----------+-----------+----------+-----------+----------+
 
-The ready outputs of the miss port and the commit lanes again use the most of
-their budgets (``miss_ready``, ``cmt0_ready``), each from ``core_open``. On the
-fill lanes a ready input uses the most (``fill0_ready``, into the lane's hold
-data register). The worst scan port is ``scan_in[15]``, which is bounded at 778
-ps rather than timed against the 745 ps of ``clk``.
+Unlike the 900 MHz grade, the miss port and the commit lanes use the most of
+their budgets at an input (``miss_valid`` into ``u_index.miss_accept_q``,
+``cmt0_data[12]`` into ``u_recorder.lane0_address_q[12]``). On the fill lanes
+an output uses the most (``fill0_valid``, from the second stage of the core
+reset synchronizer). Of the scan ports, ``scan_in[12]`` uses the most, 538.4
+ps of its bound of 778 ps, and ``scan_out[12]`` has the least slack, +230.6 ps
+against the 745 ps of ``clk``.
 
 8.7 Views and scan
 ------------------
 
-Some figures of the grade's Liberty views of run 038 are given below. As in
+Some figures of the grade's Liberty views of run 044 are given below. As in
 section 5.5, they are the table points at an input slew of 20 ps for a rising
 clock edge.
 
 +----------------------------------------------+--------------------+--------------------+
 | Figure                                       | SS view            | FF view            |
 +==============================================+====================+====================+
-| ``clk`` clock tree path, minimum and maximum | 279.6 ps, 342.3 ps | 160.2 ps, 208.8 ps |
+| ``clk`` clock tree path, minimum and maximum | 314.1 ps, 362.1 ps | 185.4 ps, 218.4 ps |
 +----------------------------------------------+--------------------+--------------------+
-| ``pclk`` clock tree path, minimum and        | 70.4 ps, 83.9 ps   | 44.5 ps, 52.0 ps   |
+| ``pclk`` clock tree path, minimum and        | 72.0 ps, 88.1 ps   | 46.8 ps, 54.1 ps   |
 | maximum                                      |                    |                    |
 +----------------------------------------------+--------------------+--------------------+
-| ``clk`` minimum period                       | 983.2 ps           | 607.1 ps           |
+| ``clk`` minimum period                       | 978.4 ps           | 594.8 ps           |
 +----------------------------------------------+--------------------+--------------------+
 
 ``make handoff`` fails when the minimum period of ``clk`` in the slow view
-exceeds the grade's period, and it passed with 983.2 ps against 1,000 ps.
+exceeds the grade's period, and it passed with 978.4 ps against 1,000 ps.
 The grade also has views of mode ``shift`` at SS and FF. Its views of both
 modes agree with the flat routed database within the 5 ps of section 5.5, by
-2.9 ps at most, and its figures at TT are given in section 5.6.
+4.2 ps at most, and its figures at TT are given in section 5.6.
 
 The scan chains have the same pins, clocks, lengths and inversions as in
 section 7. They are stitched by location after placement, so the flops along
 them follow the grade's placement. The chain reports of the two grades name
-other first and last flops on every chain. The order within the chains was not
-compared further, and test patterns must be generated for each grade. The scan
+other first and last flops on every chain, but for the last flop of the
+``pclk`` chain, ``u_apb.u_core_reset_seen_sync.stage2_q``. The order within
+the chains was not compared further, and test patterns must be generated for each grade. The scan
 shift simulation passed on all 16 chains with 2,574 bits compared on the
-grade's released layout (run 039).
+grade's released layout (run 044 own check).
 
 9. The short-strip derivative
 =============================
@@ -1348,20 +1364,20 @@ function, RTL, clocks, modes, port budgets and SDC of the 900 MHz grade, and an
 outline, pins, grid and abstract of its own, so it does not fit the slot of
 the long strip. It is a 900 MHz part only. The 1 GHz grade needs 397.3 um and
 keeps the long slot, and no short 1 GHz grade is planned. Every figure of this
-section comes from run 038, from the derivative's hand-off views and reports
-and its own checks, unless another run is named. Run 040 is the sign-off
-command on release 1.6's released layout of the derivative
-(``btbpf_compact_eco``), which also measured power and drop at SS, and run 041
-gives ``make GRADE=compact power-tt-compact`` on the same layout. The hand-off
-views are written to
-``build/compact/handoff`` from the database of the derivative's redraw ECO,
-which changes trunk wires inside the block only (section 9.7).
+section comes from run 044, from the derivative's hand-off views and reports,
+its own checks, the sign-off command on its released layout
+(``btbpf_compact_eco``), which also measured power and drop at SS, and ``make
+GRADE=compact power-tt-compact`` on the same layout. The hand-off views are
+written to ``build/compact/handoff`` from the database of the derivative's
+redraw ECO, which changes trunk wires inside the block only. Conformance rule 2
+fails on that layout, so the derivative is not signed off in this release
+(section 9.7).
 
 9.2 Outline, pins and abstract
 ------------------------------
 
 The outline and pins are listed below against the 900 MHz grade, from the
-abstracts and DEFs of run 038. The pins of every port keep their edge and
+abstracts and DEFs of run 044. The pins of every port keep their edge and
 layer, the west edge keeps the long strip's pins, and the north and south pins
 keep its order.
 
@@ -1427,8 +1443,8 @@ outline is shorter, and the misses are the same.
 9.3 Timing
 ----------
 
-The slow hand-off view gives a minimum period of 1,092.2 ps for ``clk``,
-against 1,078.0 ps for the 900 MHz grade, within the 1,111 ps period. The port
+The slow hand-off view gives a minimum period of 1,087.9 ps for ``clk``,
+against 1,092.4 ps for the 900 MHz grade, within the 1,111 ps period. The port
 groups of ``clk`` at SS and the worst hold at FF are given below from the
 hand-off parasitics, with the 900 MHz grade's from section 5.3.
 
@@ -1436,27 +1452,28 @@ hand-off parasitics, with the 900 MHz grade's from section 5.3.
 | Ports              | Budget   | 900 MHz grade, used and  | Derivative, used and     | Worst hold |
 |                    |          | slack                    | slack                    | at FF      |
 +====================+==========+==========================+==========================+============+
-| ``miss_*`` (50)    | 633.0 ps | 360.2 ps, +272.8 ps      | 395.2 ps, +237.8 ps      | +19.6 ps   |
+| ``miss_*`` (50)    | 633.0 ps | 405.5 ps, +227.5 ps      | 423.9 ps, +209.1 ps      | +22.1 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
-| ``fill*`` (148)    | 633.0 ps | 486.3 ps, +146.7 ps      | 490.1 ps, +142.9 ps      | +21.8 ps   |
+| ``fill*`` (148)    | 633.0 ps | 499.1 ps, +133.9 ps      | 430.9 ps, +202.1 ps      | +17.4 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
-| ``cmt*`` (204)     | 468.0 ps | 296.7 ps, +171.3 ps      | 343.3 ps, +124.7 ps      | +18.7 ps   |
+| ``cmt*`` (204)     | 468.0 ps | 345.5 ps, +122.5 ps      | 387.6 ps, +80.4 ps       | +24.5 ps   |
 +--------------------+----------+--------------------------+--------------------------+------------+
 
-On the hand-off parasitics the block's worst setup slack at SS is +18.8 ps,
-from ``u_recorder.lane1_target_q[2]`` to ``u_recorder.hist_wr_data0[49]``, and
-its worst hold at FF is +14.5 ps. The sign-off command gave +27.7 ps of setup
-slack at SS and +14.5 ps of hold at FF on release 1.6's released layout of the
-derivative (``btbpf_compact_eco``, run 040). The derivative's views of both modes agree with
-its flat routed database within the 5 ps of section 5.5, by 2.0 ps at most, and
+On the hand-off parasitics the block's worst setup slack at SS is +23.1 ps,
+from ``u_engine_control.hold_q[24]`` to
+``gen_engine[3].u_engine.remaining_q[1]``, and its worst hold at FF is +11.8
+ps. The sign-off command gave +38.5 ps of setup slack at SS and +12.2 ps of hold
+at FF on release 1.7's released layout of the derivative
+(``btbpf_compact_eco``, run 044). The derivative's views of both modes agree with
+its flat routed database within the 5 ps of section 5.5, by 2.9 ps at most, and
 its figures at TT are given in section 5.6.
 
 9.4 Power
 ---------
 
 The power of the sustained workload at 1.111 ns is given below at SS from the
-sign-off command on release 1.6's released layout (run 040) and at TT from
-``make GRADE=compact power-tt-compact`` on the same layout (run 041), with the
+sign-off command on release 1.7's released layout and at TT from ``make
+GRADE=compact power-tt-compact`` on the same layout, both in run 044, with the
 SRAM allowance of the 900 MHz grade (2.5 mW for each history macro and 1.5 mW
 for each index macro). The chip figures are those of one block times 96.
 
@@ -1464,26 +1481,26 @@ for each index macro). The chip figures are those of one block times 96.
 | Item                          | SS, per    | SS, chip   | TT, per    | TT, chip   |
 |                               | core       | of 96      | core       | of 96      |
 +===============================+============+============+============+============+
-| Clock tree cells              | 2.58 mW    | 0.25 W     | 3.20 mW    | 0.31 W     |
+| Clock tree cells              | 2.55 mW    | 0.24 W     | 3.17 mW    | 0.30 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Sequential cells              | 4.04 mW    | 0.39 W     | 5.06 mW    | 0.49 W     |
+| Sequential cells              | 4.02 mW    | 0.39 W     | 5.03 mW    | 0.48 W     |
 +-------------------------------+------------+------------+------------+------------+
-| Combinational cells           | 3.82 mW    | 0.37 W     | 4.29 mW    | 0.41 W     |
+| Combinational cells           | 3.66 mW    | 0.35 W     | 4.04 mW    | 0.39 W     |
 +-------------------------------+------------+------------+------------+------------+
-| SRAM macros, views and        | 97.40 mW   | 9.35 W     | 97.40 mW   | 9.35 W     |
+| SRAM macros, views and        | 97.41 mW   | 9.35 W     | 97.41 mW   | 9.35 W     |
 | allowance                     |            |            |            |            |
 +-------------------------------+------------+------------+------------+------------+
-| Total                         | 107.83 mW  | 10.35 W    | 109.95 mW  | 10.56 W    |
+| Total                         | 107.63 mW  | 10.33 W    | 109.65 mW  | 10.53 W    |
 +-------------------------------+------------+------------+------------+------------+
-| Supply current, derived       | 171.2 mA   | 16.4 A     | 157.1 mA   | 15.1 A     |
+| Supply current, derived       | 170.8 mA   | 16.4 A     | 156.6 mA   | 15.0 A     |
 |                               | at 0.63 V  |            | at 0.70 V  |            |
 +-------------------------------+------------+------------+------------+------------+
-| Power density over the die    | 3.25 W/mm2 |            | 3.32 W/mm2 |            |
+| Power density over the die    | 3.25 W/mm2 |            | 3.31 W/mm2 |            |
 +-------------------------------+------------+------------+------------+------------+
 
-The 900 MHz grade draws 108.42 mW at SS over 40,760.7 um2 (2.66 W/mm2, run
-041). The derivative draws about the same power on 18.7% less area, so the
-chip's grid and cooling must carry about 22% more power per unit area at the
+The 900 MHz grade draws 107.75 mW at SS over 40,760.7 um2 (2.64 W/mm2, run
+044). The derivative draws about the same power on 18.7% less area, so the
+chip's grid and cooling must carry about 23% more power per unit area at the
 prefetchers.
 The 96 instances take 3.18 mm2 against 3.91 mm2. The SRAM figures and the
 totals are estimates, and glitch power is left out.
@@ -1493,25 +1510,27 @@ totals are estimates, and glitch power is left out.
 
 The block may drop at most 2.0% on each rail, so that the chip grid keeps 1%
 of the 3%. The drop from the M9 pins with an ideal supply is given below, at SS
-from run 040 and at TT from run 041, as in section 9.4.
+and at TT from run 044, as in section 9.4.
 
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | Corner     | Rail  | Block   | Share of  | Block   | Limit,  | Left for the chip |
 |            |       | drop    | the       | limit,  | 3%      | grid              |
 |            |       |         | supply    | 2.0%    |         |                   |
 +============+=======+=========+===========+=========+=========+===================+
-| SS, 0.63 V | VDD   | 6.2 mV  | 0.98%     | 12.6 mV | 18.9 mV | 12.7 mV (2.02%)   |
+| SS, 0.63 V | VDD   | 5.4 mV  | 0.85%     | 12.6 mV | 18.9 mV | 13.5 mV (2.15%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | SS, 0.63 V | VSS   | 9.0 mV  | 1.43%     | 12.6 mV | 18.9 mV | 9.9 mV (1.57%)    |
 +------------+-------+---------+-----------+---------+---------+-------------------+
-| TT, 0.70 V | VDD   | 7.0 mV  | 1.00%     | 14.0 mV | 21.0 mV | 14.0 mV (2.00%)   |
+| TT, 0.70 V | VDD   | 5.3 mV  | 0.76%     | 14.0 mV | 21.0 mV | 15.7 mV (2.24%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 | TT, 0.70 V | VSS   | 8.1 mV  | 1.16%     | 14.0 mV | 21.0 mV | 12.9 mV (1.84%)   |
 +------------+-------+---------+-----------+---------+---------+-------------------+
 
-At both corners (runs 040 and 041) the worst point of VDD lies at the clock
-buffer ``clkbuf_leaf_44_clk`` (62.100, 44.010) um, and that of VSS on history
-bank 4, ``u_history.gen_bank[4].u_sram.u_macro`` (52.600, 22.944) um. The three
+At SS the worst point of VDD lies on history bank 8,
+``u_history.gen_bank[8].u_sram.u_macro`` (245.176, 23.328) um, and at TT at
+the flop ``u_counters.gen_counter[12].value[29]`` (20.223, 42.930) um. That of
+VSS lies at both corners on history bank 4,
+``u_history.gen_bank[4].u_sram.u_macro`` (52.600, 22.944) um. The three
 supply pairs over each index way, placed from the ways' positions, keep the
 index ways below them.
 
@@ -1519,40 +1538,44 @@ index ways below them.
 -----------------
 
 The insertion delay from the clock pins to the sinks is given below, without
-derates, from the integration reports of run 038. The port budgets count from
-the mean register arrival with the derates, 313.6 ps at SS and 182.6 ps at FF
-for ``clk``, and 90.8 ps and 49.8 ps for ``pclk``.
+derates, from the integration reports of run 044. The port budgets count from
+the mean register arrival with the derates, 318.7 ps at SS and 184.6 ps at FF
+for ``clk``, and 94.5 ps and 51.5 ps for ``pclk``.
 
 +----------------------------+-------------------+-------------------+
 | Sinks                      | SS, min, mean,    | FF, min, mean,    |
 |                            | max               | max               |
 +============================+===================+===================+
-| ``clk``, all 8,936 flop    | 291.9, 313.2,     | 165.2, 182.3,     |
-| and SRAM clock pins        | 339.9 ps          | 202.6 ps          |
+| ``clk``, all 8,936 flop    | 284.0, 318.2,     | 164.8, 184.3,     |
+| and SRAM clock pins        | 353.4 ps          | 207.1 ps          |
 +----------------------------+-------------------+-------------------+
-| ``clk``, 20 SRAM clock     | 304.7, 318.6,     | 174.3, 186.0,     |
-| pins                       | 339.9 ps          | 197.0 ps          |
+| ``clk``, 20 SRAM clock     | 294.9, 322.0,     | 168.2, 187.8,     |
+| pins                       | 340.0 ps          | 202.1 ps          |
 +----------------------------+-------------------+-------------------+
-| ``pclk``, 78 registers     | 84.0, 90.6,       | 46.0, 49.8,       |
-|                            | 96.9 ps           | 52.6 ps           |
+| ``pclk``, 78 registers     | 88.2, 94.3,       | 47.1, 51.4,       |
+|                            | 98.8 ps           | 55.1 ps           |
 +----------------------------+-------------------+-------------------+
 
-The mean ``clk`` arrival is 28.0 ps (SS) and 20.2 ps (FF) earlier than the
+The mean ``clk`` arrival is 2.6 ps (SS) and 1.7 ps (FF) earlier than the
 900 MHz grade's (section 5.2). The chip's tree must allow for the difference
 where it balances the derivative against other blocks.
 
 9.7 Clock trunk rule
 --------------------
 
-The landing ECO left 6 shapes below M6 on 3 of the derivative's 154 trunk
-nets, inside the block and clear of the abstract, its pins and the reserved
-groups. The redraw ECO lands those pins again in its first pass and moves no
-cell, and its second pass finds nothing left to redraw. Conformance rule 2
-passes on the released layout with 0 shapes off M6 and M7 on 154 trunk nets
-(run 038). The abstract written from the released database equals the one
-written from the landing ECO's database (``make GRADE=compact
-compare-start-abstract``) and release 1.5's, so a chip built on the earlier
-abstract takes release 1.6 unchanged.
+The landing ECO left 21 shapes below M6 at 12 pins on 9 of the derivative's
+186 trunk nets. The redraw ECO moves no cell. Its first pass lands those pins
+again, but the router check faults the redrawn net ``clknet_2_2__f_clk``, and
+the router draws it again with 13 shapes below M6 at the four buffer inputs it
+feeds. The second pass redraws that net and leaves 6 shapes. Conformance rule 2
+therefore fails on the released layout, with 6 shapes off M6 and M7 on 1 of 186
+trunk nets (run 044 own check), and the derivative is not signed off in this
+release. The shapes lie inside the block, rule 1 finds no shape in a reserved
+group, and the abstract generation's check of the openings passes. The
+abstract written from the released database equals the one written from the
+landing ECO's database (``make GRADE=compact compare-start-abstract``) and
+release 1.6's, so a chip built on the earlier abstract takes release 1.7
+unchanged.
 
 10. Estimates and open items
 ============================
@@ -1563,11 +1586,12 @@ abstract takes release 1.6 unchanged.
 The kit's SRAM views are typical only, so the following figures are estimates:
 
 * Every slack through a macro. The SRAM arcs carry a 10% derate in place of a
-  slow or fast view. In the hand-off report at FF of the 900 MHz grade no
-  macro pin is among the ten worst hold endpoints, which lie between +9.3 and
-  +13.0 ps. At 1 GHz the fourth worst hold endpoint at FF is the address of a
-  history macro with +16.5 ps, against +15.4 ps for the block's worst hold in
-  the same report (section 8.5).
+  slow or fast view. In the hand-off report at FF of the 900 MHz grade the
+  fifth worst hold endpoint is the chip enable ``ce_in`` of the index macro
+  ``u_index.gen_way[0]`` with +17.1 ps, against +10.3 ps for the block's worst
+  hold in the same report (section 5.4). At 1 GHz no macro pin is among the
+  ten worst hold endpoints at FF, which lie between +16.8 and +18.0 ps
+  (section 8.5).
 * The macro power, and with it the block power and the static drop at both
   corners.
 
@@ -1577,10 +1601,13 @@ inside them, and the chip must merge their layout.
 10.2 Not run or not checked
 ---------------------------
 
-``make signoff`` ran whole on release 1.6's sources in run 041, from an empty
-build folder, and its figures equal those of runs 039 and 040, which these
-notes also cite. The power-only runs at SS (900 MHz) and at TT (1 GHz, short
-strip) ran on the same layouts in run 041.
+``make signoff`` ran whole on release 1.7's sources in run 044, from an empty
+build folder at commit e858b35. The sign-off command passed on all six
+configurations. The power-only runs at SS (900 MHz) and at TT (1 GHz and short
+strip) ran on the same layouts in the same build. Conformance rule 2 fails on
+the released layouts of the 1 GHz grade and the short strip (sections 8.1 and
+9.7), so these two grades are not signed off in release 1.7. Their figures in
+sections 8 and 9 are those of the layouts as built.
 
 The following were not run or not checked on any layout:
 
@@ -1598,13 +1625,14 @@ The following were not run or not checked on any layout:
 10.3 Open items
 ---------------
 
-* With the testbench of run 042, one of the 30 mutants over all modules and
-  one of the 20 control mutants survive the sign-off mutant check: engine 3's
-  hold compare after a grant stuck at 1, and the exemption of the check read
-  from engine 6's hold. Each only keeps an engine held for longer, so it
+* One of the 30 mutants over all modules and one of the 20 control mutants
+  survive the mutant check of every sign-off configuration in run 044:
+  engine 3's hold compare after a grant stuck at 1, and the exemption of the
+  check read from engine 6's hold. Each only keeps an engine held for longer, so it
   changes when fills come out but not which, and the specification gives no
   cycle timing for a held stream. No test was written for them.
-* The released layouts hold 60,618 (900 MHz), 61,323 (1 GHz) and 60,494
-  (short strip) standard cells with signal pins (own check, run 041), above
-  the band of 40,000 to 60,000 for which the outline was sized. The sign-off
-  command's size check counts 49,398 logic cells at 900 MHz and passes.
+* Conformance rule 2 fails on two released layouts. At 1 GHz the redraw ECO
+  leaves 2 shapes below M6 on ``clknet_leaf_18_clk`` at the clock input of
+  ``u_index.gen_plru_group[13].u_gate.u_icg``, and on the short strip 6 shapes
+  on ``clknet_2_2__f_clk``. Neither was mended in this release, and the two
+  grades are not signed off until rule 2 passes on them.
