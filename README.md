@@ -23,8 +23,9 @@ every final layout holds fewer than 60,000 standard cells.
 
 ![Routed short strip, release 1.7, after the landing ECO and both redraw passes, run 043 (make GRADE=compact picture)](doc/images/btbpf_compact_routed.png)
 
-**Release 1.7 is signed off at 900 MHz only. The 1 GHz grade and the short strip are not
-signed off, because conformance rule 2 fails on their released layouts.** Its RTL mends the
+**Release 1.7 is not signed off as a whole. Conformance rule 2 fails on the 1 GHz and
+short-strip layouts, so those two grades are not signed off, while the 900 MHz grade passes
+every sign-off configuration and every own check.** Its RTL mends the
 duplicate compare listed under Status, and the final layouts of all three grades hold
 fewer than 60,000 standard cells. `make signoff SIGNOFF_FLAGS=--record` (run 044) rebuilt
 every layout and hand-off view from an empty build folder at commit e858b35, in one
